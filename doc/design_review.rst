@@ -1,0 +1,183 @@
+============================
+Holsworthy-IQC design review
+============================
+
+The plan was reviewed before any design work, by working concrete cases through
+it step by step: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own
+hazards. Only faults that could be shown with a failing case were kept
+(R1 to R13), and the plan was changed for each. A second review of the revised
+plan, done by reading it with nothing run, found four more (S1 to S4). The
+specification carries every fix.
+
+A row's status is *planned* until the run or step that covers it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The fit wrote a chain's 8 taps in 7.2 ns at rate A while the lock took
+       5 to 7.5 ns to reach ``coef_ready``, so a corrector reading across the
+       update got taps 0 to 5 old and 6 and 7 new, all marked valid.
+     - serious
+     - Request-and-grant lock, per-chain valid bit on hclk set only by a
+       completed update, reads of a chain that is not ready return
+       ``coef_rd_valid`` = 0.
+     - coef_update run
+     - planned
+   * - R2
+     - With every AHB pin registered, an IDLE after a transfer got a wait state
+       and ERROR could not start with ``hreadyout`` low. A write in the first
+       cycle after a synchronized ``hresetn`` rose was answered OKAY and lost.
+     - serious
+     - Address-phase inputs decode straight into the registered response.
+       ``hresetn`` is synchronous to hclk and timed with the AHB budget.
+     - protocol assertions in every run, resets run
+     - planned
+   * - R3
+     - BUSY came back from clk_dp through two crossings, so a STATUS poll right
+       after START read the previous run's DONE and a configuration write
+       slipped in while clk_dp sampled it.
+     - serious
+     - The START write sets BUSY and clears DONE on hclk and locks the
+       configuration. Only the done event clears BUSY.
+     - status run
+     - planned
+   * - R4
+     - CTRL.RATE drove the mux directly. A switch mid-capture lost one to three
+       samples, a strobe in the gap was lost, ``hresetn`` alone in func_B
+       returned the rate to A mid-capture, and a switch to a stopped clock hung
+       the bridge.
+     - serious
+     - The sequencer applies a rate only between tones with nothing in flight,
+       settle and guard are held per rate, the applied rate clears only under
+       both resets, STATUS shows whether clk_dp runs, and the bridge answers
+       ERROR when it does not.
+     - modeswitch and heldclock runs
+     - planned
+   * - R5
+     - Each end of a toggle handshake was reset by its own domain only, so
+       ``hresetn`` alone after a START made the datapath see a new START, and
+       ``dp_rst_n`` alone after an odd number of bridge transfers repeated one
+       or left ``hreadyout`` low for good.
+     - serious
+     - Either reset clears both ends of every handshake and the bridge, each
+       side stays closed until the other is out of reset, and the bridge
+       answers ERROR while the datapath is in reset.
+     - handshake_resets run
+     - planned
+   * - R6
+     - A root of port buffer, gate, OR and test mux took 104 to 127 ps at SS
+       and a six-level tree over 216 um added 215 to 255 ps, 380 to 440 ps
+       against the 350 ps insertion limit.
+     - serious
+     - One AO222 cell forms the glitch-free combine and the test mux, clock
+       cells are SLVT, the trunk runs on M5 to M7 with a non-default rule,
+       macros hang on the register tree. Budget 85 + 240 + 25 ps.
+     - clock-tree step, insertion and skew measured at SS, TT and FF in
+       func_A and func_B
+     - planned
+   * - R7
+     - The clock mux reset was not synchronized to clk_a or clk_b. Its flops
+       could go metastable on release, an assertion while clk_b was high cut a
+       pulse below 452 ps, and a reset that stopped clk_dp never applied the
+       synchronous datapath resets.
+     - moderate
+     - Falling-edge reset synchronizers on each source clock, and the mux
+       resets into clk_a running.
+     - resets run (both resets from a random start) with the pulse-width
+       monitor, four-state simulation
+     - planned
+   * - R8
+     - set_read_cycles had no definition that fitted the schedule: end to end
+       a set spans over 4,096 cycles, busy time adds pipeline fill, and a
+       sample count always gives 3,072.
+     - moderate
+     - Sum over slots of each slot's read-issue span, 1,024 a slot at one
+       lane. Fill counts in result_latency_cycles.
+     - workload run, and a read bubble planted once to see the limit fail
+     - planned
+   * - R9
+     - Eight complex fields at 16 + 16 bits filled the 256-bit results entry
+       with no room for the conditioning figure and flags.
+     - moderate
+     - Image-to-tone ratios at 16 + 16 bits per capture, TX and RX terms at
+       24 + 24 bits, a 16-bit conditioning figure and flags.
+     - workload run, every field against the model with a -60 dBc image
+     - planned
+   * - R10
+     - Fewer than 8 tones, or repeated frequencies, make the 8x8 normal matrix
+       singular, and the zero pivot wrote garbage into the live store.
+     - moderate
+     - START refuses fewer than 8 tones, and a pivot below the floor fails the
+       chain with its coefficients and ready bit unchanged.
+     - status run (0, 1 and 7 tones), tones64 run, samefreq_band100 run
+     - planned
+   * - R11
+     - The IR budget left out the macros' Liberty power, about 3 mW a
+       free-running port at 1,105.92 MHz on top of the 2.0 and 1.0 mW budgets.
+     - moderate
+     - A clock gate for each macro or bank pair, straps over the banks sized
+       for about 5 mW a bank, feed over the M9 pins.
+     - sign-off power and IR checks on the workload activity
+     - planned
+   * - R12
+     - Hold repair adds about five buffers to each of the 1,680 macro inputs,
+       so a netlist sized at 49,000 cells places near 60,000.
+     - moderate
+     - ``LANES`` is chosen against the placed count projected from the first
+       synthesis, and the channels carry the hold buffers.
+     - placed cell count after hold repair on the first placed database
+     - planned
+   * - R13
+     - Two generated clocks on the mux output stop the tree builder, and in
+       shift a clk_a edge falls 10.4 ps before a scan_clk edge, so port delays
+       left on clk_a fail.
+     - moderate
+     - Clocks at the mux output are created only after the tree, and the shift
+       constraints give port delays against scan_clk.
+     - clock-tree step with the flow's constraints, early sign-off in all
+       three modes
+     - planned
+   * - S1
+     - A rate switch between tones put captures at two sample rates into one
+       fit, although the frequency words are relative to the sample rate.
+     - serious
+     - Applying a rate switch clears every chain's coefficient valid bit and
+       restarts an active run from its first chain and tone with cleared
+       normal equations.
+     - modeswitch run
+     - planned
+   * - S2
+     - For 100 MHz carrier plans at 737.28 MHz the tones lie within
+       +/-0.426 rad a sample, and the 8-tap fit's last pivot falls to about one
+       LSB of a 32-bit part.
+     - serious
+     - A diagonal load of G[0][0] >>> 8 on every diagonal entry, with the
+       pivot floor below it.
+     - samefreq_band100 run, the model's floating-point comparison
+     - planned
+   * - S3
+     - A tone off the 1,024-sample grid leaks into the image measurement:
+       word 10,496 gives 10.25 cycles a capture and -36 dB of leakage.
+     - moderate
+     - A tone-table write must hold a nonzero multiple of 1,024 that is not
+       half the sample rate, or it is answered ERROR and not written.
+     - status run
+     - planned
+   * - S4
+     - A transfer right after a write saw the old state: STATUS after START
+       read BUSY = 0 and DONE = 1, and a configuration write after START
+       slipped past the busy check.
+     - serious
+     - One wait state for a transfer whose address phase meets a write's data
+       phase.
+     - status run
+     - planned

@@ -1,0 +1,164 @@
+=================================
+Holsworthy-IQC integration notes
+=================================
+
+Holsworthy-IQC is delivered as a flat hard block with its top module
+``iqc_top``. It sits against the front end's loopback decimation block, which
+fills the notch of its L-shaped outline, takes the loopback stream and the TDD
+strobe from it, and returns the tone on the same notch edges. Software reaches
+it over AHB-Lite from the south edge, and the chains' correctors read their
+coefficients from the same edge. The ports and registers are specified in
+*Holsworthy-IQC ports and registers*.
+
+Clocks
+======
+
+The chip supplies four clocks. Their periods and uncertainties are in the
+specification, section Clocks and modes.
+
+* ``clk_a`` and ``clk_b`` come from the two outputs of the sample PLL. They are
+  asynchronous to each other and to ``hclk``. Both must keep running whenever
+  software may change the rate, because the clock mux hands over between them
+  with a handshake on both.
+* ``hclk`` is the fabric clock and must be the clock of the AHB master and of
+  the correctors that use the coefficient port.
+* ``scan_clk`` is used in shift only and may be held low otherwise.
+
+The datapath clock clk_dp is made inside the block and never leaves it. The
+datapath ports are therefore timed against clk_a in func_A and clk_b in
+func_B, and the chip's front end clocks its side of them with the same clock.
+The block's tree reaches every register within 350 ps of its clock pins, and
+its Liberty view gives the latency at each port.
+
+If software selects a rate whose clock is held, clk_dp stops at the switch.
+STATUS.DP_CLK_RUN then reads 0, the table bridge answers ERROR, and the block
+resumes when the clock starts.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - Reset
+     - Timing
+     - Minimum length
+     - Clocks that must run
+   * - ``dp_rst_n``
+     - asynchronous assert and release
+     - 32 ns
+     - the applied sample clock, and clk_a too when ``hresetn`` is also low
+   * - ``hresetn``
+     - asserted and released on hclk
+     - 8 hclk cycles
+     - hclk and the applied sample clock
+
+The reasons for these lengths, and what a reset of one domain alone does to a
+run, are in *Holsworthy-IQC ports and registers*, section Resets. The two
+resets may be released in either order. After ``hresetn`` alone, CTRL.RATE
+reads 0 and the block returns to rate A at its next idle point unless software
+writes the rate again.
+
+Pins and sides
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Edge
+     - Ports
+   * - Notch, vertical edge
+     - ``lb_data``, ``lb_valid``, ``dp_rst_n``
+   * - Notch, horizontal edge
+     - ``tdd_strobe``, ``tone_data``, ``tone_valid``
+   * - Notch, inner corner
+     - ``clk_a``, ``clk_b``, ``hclk``, ``scan_clk``
+   * - West
+     - ``rf_chain``, ``rf_lo_phase``, ``rf_lb_en``
+   * - South
+     - the AHB-Lite ports, ``hresetn``, ``irq`` and the coefficient port
+   * - North edge of the west arm
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+
+Signal pins and routing use M1 to M7. The RF controller is far away, so the RF
+control outputs leave from flops at the west edge. Their budget assumes a
+10 fF load, and the other outputs 5 fF.
+
+Power
+=====
+
+The block is fed over its VDD and VSS pins on M9. M8 and M9 carry power alone,
+so the chip's grid can cross the block on those layers, and signals may cross
+it only above M9. Its static IR drop is signed off at 3% of the supply per rail
+with ideal supplies at the M9 pins. The chip's own drop down to those pins adds
+to it, so the chip must share its rail budget between the two levels, as the
+specification describes in its section IR drop.
+
+Views
+=====
+
+The Makefile builds these views of the signed-off database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Use
+   * - GDS
+     - layout for the chip's merge
+   * - LEF
+     - abstract for the chip's floorplan and router
+   * - Liberty
+     - timing and power for each mode and corner
+   * - Netlist
+     - the routed netlist for gate-level simulation and equivalence
+   * - SPEF
+     - extracted parasitics for the chip's timing
+   * - SDC
+     - the constraints of each mode
+
+Modes and case analysis
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Mode
+     - Held by case analysis
+     - Clocks
+   * - func_A
+     - ``test_mode`` = 0, ``scan_en`` = 0, the clock mux's B enable off
+     - clk_a as clk_dp, hclk, clk_b on the mux's own synchronizers
+   * - func_B
+     - ``test_mode`` = 0, ``scan_en`` = 0, the clock mux's A enable off
+     - clk_b as clk_dp, hclk, clk_a on the mux's own synchronizers
+   * - shift
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - scan_clk on both trees, functional ports timed against it
+
+The chip ties ``test_mode`` and ``scan_en`` low in mission mode. The mux's
+enables are internal, so the chip's timing uses the block's own constraints or
+its Liberty view for each mode.
+
+Known limitations
+=================
+
+* The kit's macros have only a typical timing view and abstract power, so their
+  timing carries a 10% derate and every figure that rests on them is an
+  estimate.
+* Tone frequency words must be nonzero multiples of 1,024 and not half the
+  sample rate. Other words are refused.
+* A run takes 8 to 64 tones a chain. A fit whose pivot falls below PIVOT_FLOOR
+  leaves that chain's coefficients unchanged and sets FIT_FAIL.
+* Changing the rate clears every chain's coefficients and restarts a run in
+  progress.
+* A strobe that arrives while the sequencer is not armed is ignored, so a slow
+  correlator read costs a guard period.
+* A corrector must check ``coef_rd_valid``. During an update of its chain the
+  port returns no data.
+* The scan outputs are tied low in the RTL. The chains exist only in the
+  netlist after stitching.

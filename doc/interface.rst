@@ -1,0 +1,660 @@
+==================================
+Holsworthy-IQC ports and registers
+==================================
+
+Holsworthy-IQC presents three interfaces: the datapath ports on the sample
+clock, a 32-bit AHB-Lite slave, and the coefficient read port, both on the
+fabric clock. This document gives what is seen at them, fully enough to check
+the design from outside. The arithmetic behind the results and coefficients
+and the per-tone schedule are in the specification's unit sections and in its
+section Per-tone schedule.
+
+Ports
+=====
+
+Every output comes from a flop. ``lb_data``, ``lb_valid``, ``tdd_strobe``,
+``coef_rd_en`` and ``coef_rd_addr`` are registered in a flop at the pin. The
+AHB address-phase inputs are decoded straight into the registered response
+(``hreadyout``, ``hresp``, ``hrdata``). The datapath ports run on clk_dp, so
+at the boundary they are timed against clk_a in func_A and against clk_b in
+func_B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 7 14 10 42
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Reset
+     - Description
+   * - ``clk_a``
+     - 1
+     - in
+     -
+     -
+     - sample clock for rate A, 1,105.92 MHz
+   * - ``clk_b``
+     - 1
+     - in
+     -
+     -
+     - sample clock for rate B, 737.28 MHz
+   * - ``hclk``
+     - 1
+     - in
+     -
+     -
+     - fabric clock, 400 MHz
+   * - ``scan_clk``
+     - 1
+     - in
+     -
+     -
+     - tester clock, 100 MHz, used in shift only
+   * - ``dp_rst_n``
+     - 1
+     - in
+     - async
+     -
+     - datapath reset, active low
+   * - ``hresetn``
+     - 1
+     - in
+     - hclk
+     -
+     - fabric reset, active low, asserted and released on hclk
+   * - ``lb_data``
+     - 32
+     - in
+     - clk_dp
+     -
+     - loopback sample, I in [31:16] and Q in [15:0], two's complement
+   * - ``lb_valid``
+     - 1
+     - in
+     - clk_dp
+     -
+     - ``lb_data`` holds a sample
+   * - ``tdd_strobe``
+     - 1
+     - in
+     - clk_dp
+     -
+     - start of a TDD guard period, seen on its rising edge
+   * - ``tone_data``
+     - 32
+     - out
+     - clk_dp
+     - 0
+     - tone sample, I in [31:16] and Q in [15:0], two's complement
+   * - ``tone_valid``
+     - 1
+     - out
+     - clk_dp
+     - 0
+     - ``tone_data`` holds a tone sample
+   * - ``rf_chain``
+     - 2
+     - out
+     - clk_dp
+     - 0
+     - chain under calibration
+   * - ``rf_lo_phase``
+     - 2
+     - out
+     - clk_dp
+     - 0
+     - loopback LO phase shift: 0 for 0, 1 for 90 and 2 for 45 degrees
+   * - ``rf_lb_en``
+     - 1
+     - out
+     - clk_dp
+     - 0
+     - loopback enable
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
+       ``hwdata[31:0]``, ``hready``
+     -
+     - in
+     - hclk
+     -
+     - AHB-Lite slave inputs
+   * - ``hreadyout``
+     - 1
+     - out
+     - hclk
+     - 1
+     - transfer done
+   * - ``hresp``
+     - 1
+     - out
+     - hclk
+     - 0
+     - 1 for ERROR
+   * - ``hrdata``
+     - 32
+     - out
+     - hclk
+     - 0
+     - read data
+   * - ``irq``
+     - 1
+     - out
+     - hclk
+     - 0
+     - interrupt, see STATUS
+   * - ``coef_rd_en``
+     - 1
+     - in
+     - hclk
+     -
+     - coefficient read request
+   * - ``coef_rd_addr``
+     - 5
+     - in
+     - hclk
+     -
+     - {chain[1:0], tap[2:0]}
+   * - ``coef_rd_tx``, ``coef_rd_rx``
+     - 46 each
+     - out
+     - hclk
+     - 0
+     - TX and RX coefficient words
+   * - ``coef_rd_valid``
+     - 1
+     - out
+     - hclk
+     - 0
+     - the coefficient words hold a read's data
+   * - ``coef_ready``
+     - 4
+     - out
+     - hclk
+     - 0
+     - per chain, its coefficients are valid and readable
+   * - ``test_mode``
+     - 1
+     - in
+     -
+     -
+     - puts scan_clk on both clock trees
+   * - ``scan_en``
+     - 1
+     - in
+     - scan_clk
+     -
+     - shift enable, also the clock gates' test enable
+   * - ``scan_in``, ``scan_out``
+     - 16 each
+     - in, out
+     - scan_clk
+     - 0
+     - scan chain ends
+
+The RTL parameter ``LANES`` (1 or 2, default 1) sets the correlator's lane
+count. It changes no port or register, only the read rate of a capture.
+
+Resets
+======
+
+Both resets are active low. ``dp_rst_n`` asserts asynchronously and is released
+on clk_dp through a two-flop synchronizer. ``hresetn`` is synchronous to hclk.
+The clock mux is reset only while both are asserted, so clk_dp keeps running at
+the applied rate through a reset of one domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Reset
+     - Minimum length
+     - Reason
+   * - ``dp_rst_n``
+     - 32 ns
+     - The clk_dp side needs two flop stages to release at the slower clk_dp
+       (clk_b, 1.356 ns) and one more edge to clear its pipelines, and the
+       fabric side needs two hclk stages to see the reset and one hclk cycle
+       to close its end of each handshake: 2 x 2.5 + 3 x 1.356 + 2.5 = 11.6 ns,
+       twice that is 23.1 ns, and 32 ns covers it.
+   * - ``hresetn``
+     - 8 hclk cycles (20 ns)
+     - The fabric side resets at its first edge. Its copy into clk_dp asserts at
+       once and must be held until the clk_dp side has cleared its end of every
+       handshake and aborted the run, which takes the same 11.6 ns.
+
+The applied clock must run during ``dp_rst_n`` and clk_a during both resets,
+because every register except the synchronizers resets synchronously.
+
+A reset of one domain alone does this to a run in progress:
+
+* ``dp_rst_n`` alone returns every clk_dp register to reset. The run is
+  aborted, the sets are released and the normal equations count as empty. The
+  results table keeps its contents, but they are undefined for the aborted
+  run. On the fabric side STATUS.BUSY clears, STATUS.ABORTED sets if BUSY was
+  set, and STATUS.DP_RESET reads 1 until the reset has been released on both
+  sides. Table accesses are answered ERROR and ``coef_ready`` is 0 for every
+  chain while it lasts. A chain whose update had been granted stays not valid,
+  and the other chains' valid bits are kept. The applied rate is kept.
+* ``hresetn`` alone returns every fabric register to reset: CTRL, the
+  configuration registers, STATUS and the four coefficient valid bits, so
+  ``coef_ready`` stays 0 until the chain's next completed update. The clk_dp
+  side aborts the run at once: the tone stops, ``rf_lb_en`` falls and captures
+  stop. The applied rate is kept, but CTRL.RATE reads 0 afterwards, so the
+  sequencer applies rate A at its next idle point unless software writes
+  RATE = 1 first.
+
+Either reset clears both ends of every handshake between the domains (START,
+ABORT, rate, done, the table bridge and the coefficient lock), and each side
+stays closed until it sees the other out of reset. A START or table access that
+was in flight is lost, never repeated. After the reset ends, the first AHB
+transfer is answered normally, and the first table access after STATUS.DP_RESET
+returns to 0 reaches the tables.
+
+AHB-Lite slave
+==============
+
+The slave takes word transfers only. A transfer with ``hsize`` other than 2, an
+unaligned address, an unmapped address or a write to a read-only location is
+answered ERROR. ERROR is the two-cycle AHB response: ``hreadyout`` = 0 and
+``hresp`` = 1, then ``hreadyout`` = 1 and ``hresp`` = 1. A register access
+takes no wait state (OKAY, ``hreadyout`` = 1 in its data phase), except after
+a write.
+
+**Back-to-back after a write.** A transfer whose address phase coincides with
+the data phase of a write gets exactly one wait state (``hreadyout`` = 0 for
+one cycle). Its response and read data are decided after the write has taken
+effect, so a STATUS read right after START returns BUSY = 1 and a
+configuration write right after START is refused.
+
+**Table accesses.** The tone table, the results table and the performance
+registers are in the clk_dp domain and are reached through a bridge.
+``hreadyout`` stays low until the access is done. The datapath answers within
+24 hclk cycles at either rate, and the fabric side gives up with ERROR after 40
+hclk cycles. While the datapath is in reset (STATUS.DP_RESET = 1) or clk_dp is
+not running (STATUS.DP_CLK_RUN = 0), the bridge answers ERROR at once and sends
+no request.
+
+Register map
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 14 12 40
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - control, below
+   * - 0x004
+     - STATUS
+     - R, W1C
+     - see below
+     - status, below
+   * - 0x008
+     - TONE_COUNT
+     - RW, cfg
+     - 0
+     - [6:0] tones per chain
+   * - 0x00C
+     - CHAIN_MASK
+     - RW, cfg
+     - 0
+     - [3:0] chains to calibrate
+   * - 0x010
+     - SETTLE_A
+     - RW, cfg
+     - 64
+     - [15:0] settle time at rate A, clk_dp cycles
+   * - 0x014
+     - SETTLE_B
+     - RW, cfg
+     - 48
+     - [15:0] settle time at rate B
+   * - 0x018
+     - GUARD_A
+     - RW, cfg
+     - 8,192
+     - [17:0] guard window at rate A, clk_dp cycles from the strobe
+   * - 0x01C
+     - GUARD_B
+     - RW, cfg
+     - 6,144
+     - [17:0] guard window at rate B
+   * - 0x020
+     - COND_THRESH
+     - RW, cfg
+     - 0x8000
+     - [15:0] conditioning threshold, Q0.16
+   * - 0x024
+     - PIVOT_FLOOR
+     - RW, cfg
+     - 16
+     - [31:0] smallest pivot the fit accepts
+   * - 0x028
+     - COEF_VALID
+     - R
+     - 0
+     - [3:0] per-chain coefficient valid bits
+   * - 0x02C
+     - STROBES_MISSED
+     - R
+     - 0
+     - [15:0] strobes ignored during a run, saturating, cleared by START
+   * - 0x030
+     - PERF0
+     - R, bridge
+     - 0
+     - [15:0] worst set_read_cycles, [31:16] worst result_latency_cycles,
+       since START
+   * - 0x034
+     - PERF1
+     - R, bridge
+     - 0
+     - [15:0] last slot's read-issue span, [31:16] last set's read-issue span
+   * - 0x400 to 0x4FC
+     - TONE[0..63]
+     - RW, bridge
+     -
+     - tone entry at address 0x400 + 4 x index
+   * - 0x800 to 0xFFC
+     - RESULT
+     - R, bridge
+     -
+     - word *w* of results entry *e* at 0x800 + 32 x *e* + 4 x *w*, holding
+       entry bits [32 *w* + 31 : 32 *w*]
+
+Bits that a register does not define read 0 and ignore writes. The "cfg"
+registers and the tone table refuse writes with ERROR while STATUS.BUSY = 1, and
+are read at any time.
+
+CTRL
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - START
+     - write 1 to start a run, reads 0
+   * - 1
+     - ABORT
+     - write 1 to abort the run, reads 0
+   * - 2
+     - RATE
+     - requested rate, 0 for A and 1 for B
+   * - 3
+     - IRQ_EN
+     - ``irq`` follows STATUS.DONE
+
+A CTRL write always stores RATE and IRQ_EN. Its START and ABORT bits act as
+follows.
+
+* START = 1 while BUSY = 1 is ignored and sets START_ERR. The response is OKAY.
+* START = 1 with TONE_COUNT below 8 or above 64, or with CHAIN_MASK = 0, is
+  refused. START_ERR sets and BUSY stays 0.
+* Any other START = 1 sets BUSY and clears DONE, ABORTED, FIT_FAIL and the
+  per-chain FIT_FAIL bits at the hclk edge that completes the write's data
+  phase. STROBES_MISSED, PERF0 and PERF1 restart from 0.
+* ABORT = 1 while BUSY = 1 ends the run at once. The tone stops and no further
+  results entry or coefficient is written, except that an update already
+  granted completes its 8 taps. BUSY clears and ABORTED sets when the done
+  event returns.
+* ABORT = 1 while BUSY = 0 has no effect.
+
+STATUS
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 12 60
+
+   * - Bit
+     - Name
+     - Access
+     - Meaning
+   * - 0
+     - BUSY
+     - R
+     - a run is in progress, set by the START write and cleared by the done
+       event or a datapath reset
+   * - 1
+     - DONE
+     - W1C
+     - the last run ended
+   * - 2
+     - START_ERR
+     - W1C
+     - a START was ignored or refused
+   * - 3
+     - FIT_FAIL
+     - W1C
+     - a chain's fit hit the pivot floor in the last run
+   * - 4
+     - DP_CLK_RUN
+     - R
+     - clk_dp is running, 0 when no clk_dp activity has been seen for 16 hclk
+       cycles
+   * - 5
+     - DP_RESET
+     - R
+     - the datapath is in reset
+   * - 6
+     - RATE_APPLIED
+     - R
+     - rate in use, 0 for A and 1 for B
+   * - 7
+     - ABORTED
+     - W1C
+     - the last run was aborted by ABORT or a reset
+   * - 11:8
+     - FIT_FAIL per chain
+     - R
+     - one bit a chain, set with FIT_FAIL
+   * - 15:12
+     - CHAIN_ACTIVE
+     - R
+     - chain in progress, one-hot, 0 when idle
+
+``irq`` is IRQ_EN and DONE, registered, so it follows them one hclk cycle
+later.
+
+Tone entries
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 19:0
+     - F
+     - signed frequency word, tone frequency F x fs / 2\ :sup:`20`
+   * - 27:20
+     - A
+     - unsigned amplitude
+   * - 31:28
+     -
+     - read 0
+
+A tone-table write must hold an F that is a nonzero multiple of 1,024 and is not
+-2\ :sup:`19`, the half sample rate. The tone's bin in a 1,024-sample capture,
+*k* = F / 1,024, is then in -511 to 511 and not 0, and the tone is periodic in
+one capture. A write that breaks this rule is answered ERROR and the entry is
+not written.
+
+Results entry
+=============
+
+Each tone's results entry is 256 bits, written at the tone's index in the
+results table. The table holds the last run's last chain. Numeric fields are
+two's complement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 23:0
+     - b_tx.re
+     - TX image term, real part, Q1.23
+   * - 47:24
+     - b_tx.im
+     - TX image term, imaginary part
+   * - 71:48
+     - b_rx.re
+     - RX image term, real part, Q1.23
+   * - 95:72
+     - b_rx.im
+     - RX image term, imaginary part
+   * - 111:96
+     - rho0.re
+     - image-to-tone ratio of slot 0 (LO 0 degrees), bits [23:8] of the
+       Q1.23 value
+   * - 127:112
+     - rho0.im
+     -
+   * - 143:128
+     - rho1.re
+     - same for slot 1 (LO 90 degrees)
+   * - 159:144
+     - rho1.im
+     -
+   * - 175:160
+     - rho2.re
+     - same for slot 2 (LO 45 degrees), 0 when no third capture was taken
+   * - 191:176
+     - rho2.im
+     -
+   * - 207:192
+     - kappa
+     - conditioning figure, Q0.16
+   * - 208
+     - VALID
+     - 1
+   * - 209
+     - THREE
+     - the third capture was used
+   * - 210
+     - DEFERRED
+     - the third capture was taken after the next strobe
+   * - 211
+     - SAT
+     - a value in the entry saturated
+   * - 213:212
+     - chain
+     - chain of the run
+   * - 223:214
+     -
+     - 0
+   * - 243:224
+     - F
+     - the tone's frequency word
+   * - 255:244
+     -
+     - 0
+
+Coefficient read port
+=====================
+
+The port reads one coefficient a cycle on hclk. Its address is {chain[1:0],
+tap[2:0]}, and a read returns the TX and RX words of that tap together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - hclk edge
+     - Action
+   * - *n*
+     - ``coef_rd_en`` and ``coef_rd_addr`` are sampled into the pin flops
+   * - *n* + 1
+     - the coefficient macros are read if the chain is ready
+   * - *n* + 2
+     - the outputs load ``coef_rd_valid`` = 1 and the two words, or
+       ``coef_rd_valid`` = 0 and zero data when the chain was not ready at
+       *n* + 1 or no read was requested
+
+A coefficient word is {re[22:0], im[22:0]}, two's complement. Its format is
+given in the specification's fit section. ``coef_ready[c]`` is 1 when chain *c*
+has a valid set of coefficients, no update of it is pending and the datapath is
+not in reset.
+
+An update of chain *c* goes through a lock. When the fit asks to write the
+chain, the fabric side drops ``coef_ready[c]`` and refuses new reads of *c*,
+lets the reads already in flight finish with the old words, and clears the
+chain's valid bit. The fit then writes the 8 TX and 8 RX taps, and only when
+the update is complete does the valid bit set and ``coef_ready[c]`` rise
+again. A word returned with ``coef_rd_valid`` = 1 is therefore always from a
+complete set, the old one before the update and the new one after it.
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Requests
+     - Outcome
+   * - Solver write and an AHB read of the results table
+     - The solver's write goes first and the bridge read waits, within the
+       bridge's bound. A read of the entry being written returns either the
+       whole old 32-bit word or the whole new one. Which one is free.
+   * - AHB tone-table write during a run
+     - Refused with ERROR while BUSY = 1, and the entry is not written. Reads
+       are served, and the order against the sequencer's prefetch is free,
+       since the table does not change during a run.
+   * - Coefficient read during an update
+     - A read of the chain being updated returns ``coef_rd_valid`` = 0 from the
+       lock request until the update completes, and never a new word before the
+       whole set is written. Reads of the other chains are not affected.
+   * - START while busy
+     - Ignored with START_ERR set and an OKAY response. The run goes on.
+   * - Rate request during a run
+     - RATE is stored at once and applied at the next idle point between tones.
+       If the applied rate changes, the coefficient valid bits clear and the
+       run restarts from its first chain and first tone. A request that returns
+       to the applied rate before that point changes nothing.
+   * - AHB access while the datapath is in reset or clk_dp is stopped
+     - Register accesses are served as usual. Tone-table, results and PERF
+       accesses are answered ERROR at once.
+   * - AHB transfer right after a write
+     - One wait state, then the response as if the write had completed
+       earlier.
+   * - Strobe while the sequencer is not armed
+     - Ignored, and counted in STROBES_MISSED during a run.
+
+Performance figures
+===================
+
+The design measures its own schedule in PERF0 and PERF1, which count in clk_dp
+cycles and are cleared by START.
+
+* *set_read_cycles* of a set is the sum over the slots it used of each slot's
+  read-issue span. The span is the cycle of the slot's last read issue less
+  that of its first, plus one read interval (2 cycles at one lane, 1 at two).
+  It is exactly 1,024 a slot at one lane without bubbles.
+* *result_latency_cycles* counts from the edge that writes a tone's last
+  captured sample into its bank to the edge that writes its results entry.
+* *strobe_to_tone_cycles* is seen at the ports, from the clk_dp edge at which
+  ``tdd_strobe`` is first sampled high to the edge after which ``tone_valid``
+  is first 1. It equals L_TONE of the specification's per-tone schedule.
+
+The limits are 3,072 for set_read_cycles, 3,600 for result_latency_cycles and
+16 for strobe_to_tone_cycles.

@@ -1,0 +1,702 @@
+============================
+Holsworthy-IQC specification
+============================
+
+Holsworthy-IQC measures and corrects the IQ imbalance of the four transmit and
+four receive chains of a 4T4R TDD transceiver. In each TDD guard period it sends
+a tone into one transmit chain, captures what comes back through the loopback
+mixer at two or three LO phases, and measures the tone and its image in each
+capture. A small complex solve per tone separates the transmitter's image from
+the receiver's. After a sweep of 8 to 64 tones, a least-squares fit gives an
+8-tap complex corrector FIR for the transmit side and one for the receive side
+of the chain, and the chain's correctors read the taps over a port on the
+fabric clock. The four chains are calibrated in turn by one engine.
+
+The block is flat, in ASAP7, with the top module ``iqc_top`` and the sign-off
+level ``iqc``. Software drives it over a 32-bit AHB-Lite slave. What is seen at
+the ports and registers, the results entry and the coefficient port are given in
+*Holsworthy-IQC ports and registers*. This document explains how the block
+works inside and how its main sizes follow from the targets.
+
+Design overview
+===============
+
+The block is built from nine units, each one module under ``iqc_top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 12 54
+
+   * - Unit
+     - Module (instance)
+     - Planned cells
+     - Contents
+   * - Sequencer
+     - ``iqc_sequencer`` (``u_sequencer``)
+     - 6,000 with the AHB slave and clocks
+     - run control, tone table, results table, datapath end of the table
+       bridge, RF control outputs, rate change
+   * - AHB slave
+     - ``iqc_ahb`` (``u_ahb``)
+     -
+     - registers, fabric ends of the handshakes and of the bridge, irq
+   * - Clocks and resets
+     - ``iqc_clocks`` (``u_clocks``)
+     -
+     - clk_dp mux, hclk test mux, reset synchronizers, clock-running detector
+   * - Tone generator
+     - ``iqc_tone_gen`` (``u_tone_gen``)
+     - 7,000
+     - 32-bit NCO, pipelined CORDIC, amplitude scaling, tone output flops
+   * - Capture
+     - ``iqc_capture`` (``u_capture``)
+     - 3,000
+     - loopback pin flops, sample counter, packing, 12 capture banks with
+       their clock gates, read channel to the correlator
+   * - Correlator
+     - ``iqc_correlator`` (``u_correlator``)
+     - 20,000 at one lane
+     - reference CORDIC, complex multiply, tone and image accumulators
+   * - Solver
+     - ``iqc_solver`` (``u_solver``)
+     - 13,000 with the fit and coefficient store
+     - per-tone two- or three-capture solve, conditioning figure, decision,
+       results entry
+   * - Fit
+     - ``iqc_fit`` (``u_fit``)
+     -
+     - normal-equation accumulation in two register files, diagonal load,
+       8x8 complex solve with a pivot floor
+   * - Coefficient store
+     - ``iqc_coef_store`` (``u_coef_store``)
+     -
+     - two coefficient register files, per-chain update lock and valid bits,
+       coefficient read port
+
+The parameter ``LANES`` sets the correlator's lane count. It is planned at 1 and
+may be 2. We set it after the first synthesis, to the value whose placed count,
+projected from the synthesized count plus hold buffers and clock trees, is
+nearest the planned 49,000 cells (see `Cell count`_).
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper (``iqc_sram_*``,
+``iqc_clock_gate``, ``iqc_sync``, ``iqc_reset_sync``, ``iqc_clock_mux``). A
+wrapper holds only the kit cell or macro and its tie-offs, so the rest of the
+RTL is plain Verilog that every tool reads.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 18 48
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Clocks
+   * - clk_a
+     - 904.2 ps (1,105.92 MHz)
+     - 27 / 8 ps
+     - clk_dp in func_A, for the 400 MHz carrier plans
+   * - clk_b
+     - 1,356.3 ps (737.28 MHz)
+     - 41 / 8 ps
+     - clk_dp in func_B, for the 100 and 200 MHz plans
+   * - hclk
+     - 2.5 ns (400 MHz)
+     - 75 / 8 ps
+     - the AHB slave, the registers and the coefficient read side
+   * - scan_clk
+     - 10 ns (100 MHz)
+     - 300 / 8 ps
+     - both trees in shift
+
+clk_a, clk_b and hclk are asynchronous to each other. clk_dp is not a port. It
+is the output of a glitch-free mux of clk_a and clk_b whose last stage is one
+AO222 cell (``u_clocks/u_clock_mux/u_root``), which also passes scan_clk when
+``test_mode`` is high. clk_dp feeds every datapath flop and every macro clock
+pin except the read ports of the two coefficient register files, on one tree
+rooted at that cell. The fabric clock passes through a test mux of its own, so
+that in shift every scanned flop runs on scan_clk. The fabric side of the
+design uses that output, ``hclk_int``.
+
+The mux select is the sequencer's applied-rate register, which is in the clk_dp
+domain. Software asks for a rate with CTRL.RATE, and the sequencer applies the
+request only at an idle point between tones. The mux synchronizes the select on
+the falling edge of each source clock and switches by a handshake that stops
+the old clock in its low phase before it starts the new one, so every clk_dp
+pulse is at least the shorter source's half period (452 ps). The switch pauses
+clk_dp for a few cycles and nothing else changes in the datapath. The mux is
+reset only when both resets are asserted, and its reset selects clk_a.
+
+There are three modes, on one placement and one clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Mode
+     - Case analysis
+     - Timed
+   * - func_A
+     - ``test_mode`` = 0, ``scan_en`` = 0, the mux's B enable held off
+     - clk_a through the mux, hclk, and the mux's own synchronizers on clk_b
+   * - func_B
+     - ``test_mode`` = 0, ``scan_en`` = 0, the mux's A enable held off
+     - clk_b through the mux, hclk, and the mux's own synchronizers on clk_a
+   * - shift
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - scan_clk on both trees, with the functional ports' delays given
+       against scan_clk
+
+clk_a and clk_b are defined in every mode because the mux's synchronizers sit on
+them. Their crossings into clk_dp keep a maximum-delay bound of one clk_a
+period. The sign-off constraints create no clock at the mux output. During the
+flow, clk_a and clk_b propagate through the mux while the tree is built, and
+the exclusive clocks ``clk_dp_a`` and ``clk_dp_b`` are created at the mux
+output only once the tree exists, because two generated clocks on one pin stop
+the tree builder.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 20 16 26
+
+   * - Use
+     - Count
+     - Kit macro
+     - Size (um)
+     - Clocks
+   * - Capture banks
+     - 12
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - clk_dp, gated per bank pair
+   * - Results table, one 256-bit entry per tone
+     - 1
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - clk_dp, gated
+   * - Tone table, 20-bit frequency and 8-bit amplitude
+     - 1
+     - fakeram7_64x28
+     - 14.63 x 6.0
+     - clk_dp, gated
+   * - Normal equations, TX and RX systems
+     - 2
+     - fakeregfile_64x64
+     - 8.36 x 28.0
+     - clk_dp on both ports, gated
+   * - Coefficients, TX and RX, 4 chains x 8 taps
+     - 2
+     - fakeregfile_32x46
+     - 6.08 x 16.8
+     - write clk_dp, read hclk_int
+
+A capture bank holds 512 complex samples, two 32-bit samples to a word. A
+capture of 1,024 samples fills a pair of banks, a set holds three captures
+(slots 0, 1 and 2, for the LO at 0, 90 and 45 degrees) in six banks, and the
+two sets form a ping-pong pair. Each bank pair, and every other macro, has its
+own clock gate that is enabled only while the macro is accessed.
+
+The kit has no usable behavioural model for most of these macros, so we wrote
+our own with the LEF's pins. A single-port read is valid only in the cycle
+after the read edge, and a read that meets a write to the same address in the
+same cycle returns X. The kit's Liberty for these macros is a single typical
+view, so their instances carry a 10% derate, and every figure that rests on
+them is an estimate.
+
+Data flow
+=========
+
+A tone starts when the sequencer has armed it and ``tdd_strobe`` is seen. The
+tone generator runs the NCO from phase 0 and sends one sample a cycle to
+``tone_data``. The sequencer drives the RF controller, which closes the
+loopback with the LO at 0 degrees. The front end returns the tone on
+``lb_data``. The capture unit counts the valid loopback samples from the strobe
+and writes 1,024 of them into slot 0 of the tone's set, after the settle time.
+The LO then moves to 90 degrees and slot 1 is taken the same way.
+
+As soon as a slot is complete the capture unit hands it to the correlator. The
+correlator reads its 512 words, regenerates the reference phase for each sample
+from the sample's index with the same CORDIC as the tone generator, and
+accumulates the tone and image sums. Because the tones lie on the 1,024-sample
+grid, the sums do not depend on where in the tone the capture started. The
+solver takes the sums of slots 0 and 1, forms the image-to-tone ratio of each
+and the conditioning figure, and tells the sequencer whether a third capture at
+45 degrees is needed. With two or three captures it then separates the TX and
+RX image terms and hands the results entry to the sequencer, which writes it at
+the tone's index in the results table.
+
+The same TX and RX terms go to the fit, which adds the tone's contribution to
+the chain's normal equations. After the chain's last tone the fit loads the
+diagonal, solves both 8x8 systems and, if every pivot clears the floor, writes
+the 8 TX and 8 RX taps into the coefficient store under the chain's lock. The
+corrector reads them on hclk through the coefficient port.
+
+Per-tone schedule
+=================
+
+All times here are clk_dp edges. Edge *s* is the edge at which the strobe's pin
+flop first holds 1 after holding 0. The sequencer arms a tone when the run is
+active, the tone's entry has been prefetched and the tone's set (tone index *k*
+within the chain, set *k* mod 2) has been released by the correlator. An armed
+sequencer starts the tone on the next strobe. Strobes that arrive while it is
+not armed are ignored, and those during a run are counted in STROBES_MISSED.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Edge
+     - Event
+   * - *s*
+     - the tone starts (sample *n* = 0 at phase 0)
+   * - *s* + 2
+     - ``rf_lb_en`` = 1 and ``rf_lo_phase`` = 0 on the pins
+   * - *s* + 12
+     - the first tone sample is on ``tone_data`` with ``tone_valid`` = 1
+       (L_TONE), then one sample every cycle without gaps
+   * - from *s* + SETTLE
+     - slot 0 takes the first 1,024 valid loopback samples whose pin edge is
+       at or after this edge
+   * - *e0*, slot 0's last sample
+     - the LO goes to 90 degrees (pins two edges later), and the correlator
+       starts reading slot 0
+   * - from *e0* + SETTLE
+     - slot 1 takes the next 1,024 valid samples
+   * - *e1*, slot 1's last sample
+     - the correlator starts reading slot 1, and the sequencer decides whether
+       a third capture fits in this guard period
+   * - at most *e1* + D_DECIDE
+     - the solver's decision arrives (D_DECIDE = 1,280)
+
+SETTLE is SETTLE_A or SETTLE_B, and GUARD is GUARD_A or GUARD_B, by the applied
+rate. A third capture fits when
+(*e1* - *s*) + D_DECIDE + SETTLE + 1,024 <= GUARD. The tone keeps running until
+the decision. If the conditioning figure is at or above COND_THRESH, the tone
+stops and ``rf_lb_en`` falls. If it is below and the third capture fits, the LO
+moves to 45 degrees and slot 2 is taken from the decision edge plus SETTLE,
+after which the tone stops. If it is below and does not fit, the tone stops,
+and at the next strobe the same tone restarts from *n* = 0 with the LO at 45
+degrees, slot 2 is taken after SETTLE and the tone stops. That entry is marked
+DEFERRED. ``tone_valid`` falls at most 16 cycles after the stop decision, and
+``rf_lb_en`` falls with it.
+
+As an example, take rate A with the reset values (SETTLE_A = 64, GUARD_A =
+8,192) and a front end that returns each sample 6 cycles after it leaves. Sample
+0 is on ``lb_data`` after edge *s* + 18 and in the pin flop at *s* + 19, so
+slot 0 starts with sample 45 at *s* + 64 and ends at *e0* = *s* + 1,087. Slot
+1 runs from *s* + 1,151 to *e1* = *s* + 2,174. The test gives 2,174 + 1,280 +
+64 + 1,024 = 4,542, well inside 8,192, so a third capture is taken in the same
+guard period. A guard window of 4,096 cycles would defer it.
+
+The results entry is written when the solver is done, and the fit's update
+follows. After the chain's last tone and its update, the fit solves and writes
+the coefficients, and the sequencer moves to the next chain in the mask, lowest
+bit first. It drives the new ``rf_chain`` and clears the normal equations.
+After the last chain the done event goes to the fabric side. Tone *k* uses set
+*k* mod 2, so the correlator reads set *k* while set *k* + 1 fills. A set is
+released when every slot the tone used has been read, and a tone never starts
+on a set that has not been released, so a slow read costs a guard period and
+never data.
+
+A rate request is applied only at an idle point, with no tone, capture,
+correlator read, solve, fit update or bridge transfer in progress, so no
+capture spans a switch. Applying a changed rate clears the four coefficient
+valid bits, and an active run restarts from its first chain and first tone
+with cleared normal equations. A fit never mixes captures taken at two sample
+rates, because the frequency words are relative to the sample rate.
+
+Crossings and resets
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 38 34
+
+   * - From
+     - To
+     - What
+     - Scheme
+   * - hclk
+     - clk_dp
+     - START, ABORT
+     - toggle through a two-flop synchronizer, configuration held stable
+       while BUSY and qualified by the start toggle
+   * - hclk
+     - clk_dp
+     - rate request
+     - level through a two-flop synchronizer
+   * - hclk
+     - clk_dp
+     - AHB access to the tables and performance registers
+     - request and acknowledge toggles, address and data held until the
+       acknowledge, HREADYOUT low meanwhile, bounded wait
+   * - clk_dp
+     - hclk
+     - done event with its flags, rate change
+     - toggle, flags stable when the toggle changes
+   * - clk_dp
+     - hclk
+     - applied rate, chain in progress, missed strobes
+     - synchronizers on quasi-static values
+   * - clk_dp
+     - hclk
+     - clock running
+     - divide-by-8 toggle on clk_dp, synchronized, timed out after 16 hclk
+       cycles without a change
+   * - clk_dp
+     - hclk
+     - coefficient words
+     - through the two-port register file, under the per-chain lock
+   * - clk_dp
+     - clk_a, clk_b
+     - applied rate
+     - falling-edge synchronizers inside the clock mux
+
+The coefficient lock is a request and grant. The fit raises the chain's lock
+request. The fabric side drops ``coef_ready`` for that chain, refuses new reads
+of it, lets the reads in flight finish, clears the chain's valid bit and returns
+the grant. Only then does the fit write the taps, after which it signals
+completion and the fabric side sets the valid bit. A reset of either side during
+an update leaves the chain not valid.
+
+``dp_rst_n`` is asynchronous. It is asserted at once and released through
+reset synchronizers on clk_dp (``rst_dp_n``) and on ``hclk_int``
+(``rst_dp_h_n``, which tells the fabric side that the datapath is in reset).
+``hresetn`` is synchronous to hclk, as AHB has it, and resets the fabric side
+directly. Its copy into clk_dp (``rst_h_dp_n``) goes through a reset
+synchronizer. Scan flops in ASAP7 have no asynchronous reset, so every
+datapath and fabric register uses a synchronous reset, and only the reset
+synchronizers and the clock mux's own flops reset asynchronously. The datapath
+units are reset by either reset. The sequencer's applied-rate register is
+cleared only when both are asserted, and the mux's reset is the AND of the two,
+synchronized on the falling edges of clk_a and clk_b, so clk_dp keeps running
+through a reset of one domain and no pulse is cut.
+
+Either reset clears both ends of every handshake and of the bridge, and each
+side stays closed until it sees the other out of reset. The minimum length of
+each reset and what it does to a run in progress are given in
+*Holsworthy-IQC ports and registers*, section Resets.
+
+Scan
+====
+
+The block has 16 scan chains. Chains on the clk_dp tree and chains on the hclk
+tree are kept apart, so no lockup latches are needed. Flops are swapped for
+their scan versions after the floorplan and stitched by location after the
+first global placement. The clock mux's flops, the reset synchronizers and the
+synchronizers' flops stay unscanned, and no chain ends on a synchronizer's
+first stage. Clock gates are ICG cells behind ``iqc_clock_gate`` with their
+test enable on ``scan_en``. In the RTL the scan outputs are tied low, because
+the chains exist only after stitching.
+
+Floorplan
+=========
+
+The die is an L: a 1.4:1 rectangle, wider than tall, with its northeast
+quarter notched out for the front end's loopback decimation block. The main
+arm runs along the south edge and the short arm up the west side. The outline
+is derived in `Outline`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Region
+     - Contents
+   * - Southwest quadrant, the L's corner
+     - the 12 capture banks in two rows of six, with channels between them for
+       each group's write registers, read mux, clock gates and the hold
+       buffers on the macro inputs
+   * - West arm, above the banks
+     - the correlator, the capture unit along the notch's vertical edge, the
+       RF control output flops at the west edge
+   * - South arm, under the notch
+     - the tone generator and the sequencer along the notch's horizontal edge,
+       the solver and the fit with their macros, the results table, the
+       coefficient macros and the AHB slave along the south edge
+   * - Notch inner corner
+     - clock pins, the clock mux and the root of the tree, ``dp_rst_n``
+
+Samples enter at the notch, are packed by the capture unit and written into the
+banks, which start at the notch's inner corner. The 64-bit reads leave the
+banks northward into the correlator. Buses that cross regions are registered
+at both ends, and the RF control outputs are two register stages from the
+sequencer.
+
+The power grid uses M1 and M2 rails and straps up to M7 that share those layers
+with signals, and M8 and M9 for power alone. The block is fed over its M9 pins.
+Signals stay on M1 to M7.
+
+Budgets
+=======
+
+Outline
+-------
+
+Utilization counts cells and macros against the core area, and at RTL freeze it
+is 54%. The planned cell area is about 7,300 um2 (49,000 cells at a mean of
+about 0.15 um2), so
+
+   core area = (cell area + macro area) / 0.54
+   = (7,300 + 10,740) / 0.54 = about 33,400 um2.
+
+The L is three quarters of its bounding box. With width *W* = 1.4 *H*, its area
+is 0.75 x 1.4 *H*\ :sup:`2` = 1.05 *H*\ :sup:`2`, which gives *H* = 178.4 um
+and *W* = 249.7 um. We round *H* up to 180 um, so *W* = 252 um, the notch spans
+*x* > 126 um and *y* > 90 um, and the L holds 34,020 um2, 53% full at the
+planned area. These are planned figures. The cell area of the frozen netlist
+replaces 7,300 um2 in the formula, and the outline follows from it.
+
+Macro area
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macro
+     - Count x area (um2)
+     - Total (um2)
+   * - fakeram_256x64
+     - 12 x 702.24
+     - 8,426.9
+   * - fakeram7_64x256
+     - 1 x 1,556.10
+     - 1,556.1
+   * - fakeregfile_64x64
+     - 2 x 234.08
+     - 468.2
+   * - fakeregfile_32x46
+     - 2 x 102.14
+     - 204.3
+   * - fakeram7_64x28
+     - 1 x 87.78
+     - 87.8
+   * - All 18
+     -
+     - 10,743.2
+
+Cell count
+----------
+
+The unit estimates add up to 49,000 cells (20,000 + 13,000 + 7,000 + 6,000 +
+3,000). That is the placed count we plan for, and it includes the hold buffers.
+ASAP7's macros need about 50 ps of hold on every input at every corner, about
+five buffers an input. The macros have 1,680 inputs:
+
+   12 x 74 (capture) + 264 (results) + 36 (tones) + 2 x 142 (normal
+   equations) + 2 x 104 (coefficients) = 1,680,
+
+so about 8,400 of the placed cells are hold buffers on macro inputs, and the
+flops' own hold buffers and the clock trees add more. The first synthesis
+projects the placed count from these, and ``LANES`` is chosen against it. The
+locked ceiling is 98,000 cells, twice the plan, because synthesis settings
+alone move the count by half.
+
+Setup at the slow corner
+------------------------
+
+Setup is checked at SS, 0.63 V, 100 C, with 5% OCV on clock and data. A
+register-to-register path has this much left for its logic and wire:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - ps
+     - func_A
+     - func_B
+     - shift
+   * - Period
+     - 904.2
+     - 1,356.3
+     - 10,000
+   * - Setup uncertainty
+     - -27
+     - -41
+     - -300
+   * - Clock OCV, 5% of the 240 ps tree on launch and capture
+     - -24
+     - -24
+     - -24
+   * - Clock-to-output and setup of an RVT flop at SS
+     - -130
+     - -130
+     - -130
+   * - Left for the data path
+     - 723
+     - 1,161
+     - 9,546
+   * - Logic and wire after 5% data OCV (divide by 1.05)
+     - 689
+     - 1,106
+     - 9,091
+
+A path between leaves at opposite ends of the tree can lose up to the 80 ps
+skew limit as well, which leaves 613 ps in func_A. Rate A sets the pipeline.
+Multipliers wider than 16x16 are split or pipelined, and adders wider than
+about 48 bits are registered. The capture bank read takes 218 ps from the clock
+(240 ps with the derate) and lands in a register in the read channel.
+
+Clock tree
+----------
+
+clk_dp must reach every flop and macro clock pin within 350 ps of the clock
+pins, with at most 80 ps of skew, in func_A and func_B at every corner. The
+insertion budget at SS is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - ps
+   * - Root: port buffer and the AO222 cell
+     - 85
+   * - Tree, including its clock gates
+     - 240
+   * - Margin
+     - 25
+   * - Insertion limit
+     - 350
+
+The root sits at the notch's inner corner, about 216 um (Manhattan) from each
+of the L's three outer corners, which is the longest branch. Clock cells are
+SLVT, and the trunk runs on M5 to M7 with a non-default rule. The macros' clock
+pins hang on the register tree rather than a tree of their own, so macro and
+flop arrivals stay within the skew limit.
+
+Ports
+-----
+
+Each port budget is the external share of the period, counted from the mean
+clock arrival at the port registers. What is left inside is the period less
+that share and the setup uncertainty. The datapath budgets are the same
+fraction of the period in both rates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 16 22 22
+
+   * - Interface
+     - Share
+     - Clock
+     - External (ps)
+     - Left inside (ps)
+   * - Loopback input
+     - 45%
+     - clk_a / clk_b
+     - 407 / 610
+     - 470 / 705
+   * - TDD strobe input
+     - 40%
+     - clk_a / clk_b
+     - 362 / 542
+     - 515 / 773
+   * - Tone output
+     - 50%
+     - clk_a / clk_b
+     - 452 / 678
+     - 425 / 637
+   * - RF control output
+     - 55%
+     - clk_a / clk_b
+     - 497 / 746
+     - 380 / 569
+   * - AHB-Lite, in and out
+     - 50%
+     - hclk
+     - 1,250
+     - 1,175
+   * - Coefficient port, in and out
+     - 45%
+     - hclk
+     - 1,130
+     - 1,295
+
+The datapath inputs and the coefficient port's inputs land in a flop next to
+the pin, and every output comes from a flop next to its pin. The RF control
+outputs have the least room (380 ps in func_A for clock-to-output, the output
+buffer and 10 fF of load), so their flops sit at the west edge beside the pins.
+The AHB address-phase inputs decode straight into the registered response
+flops, which leaves 1,175 ps for that decode. Inputs are driven by a
+BUFx2_ASAP7_75t_R, and outputs drive 5 fF (10 fF on the RF control outputs).
+
+IR drop
+-------
+
+The static drop on each rail must stay within 3% of the supply, 21 mV on VDD
+and on VSS at the typical 0.7 V. Sign-off adds a fixed power to each macro on
+top of the Liberty power of every cell and macro under the workload's activity:
+
+   12 capture banks x 2.0 mW + 6 other macros x 1.0 mW = 30 mW,
+
+which alone draws 43 mA. The straps over the bank quadrant are sized for about
+5 mW a bank, the 2.0 mW budget plus the Liberty power of a bank clocked at
+1,105.92 MHz. The clock gates keep the real figure lower, since only the banks
+being accessed are clocked.
+
+The 3% is measured with ideal supplies at the block's M9 pins. Inside a
+hierarchy the drops of the levels add, so the chip's rail budget is shared out
+between them. The block's share is its own measured drop, and the grid above
+gets what is left. If the chip holds the same 3% from bump to cell, the block
+must be signed off at its smaller share, for example 2% with 1% for the grid
+above it.
+
+Verification approach
+=====================
+
+This specification and a bit-exact reference model come before the RTL. The
+model writes stimulus and expected results for each case, and the
+self-checking testbench reads them and checks the design at its ports and
+registers only. Every run checks the AHB-Lite protocol with assertions, and
+every results entry and coefficient against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it exercises
+   * - workload
+     - a sustained sweep over four chains, which measures the throughput and
+       latency figures and gives the activity for power
+   * - third
+     - tones whose conditioning figure calls for the 45-degree capture
+   * - deferred
+     - a guard window too short for the third capture, which is then taken
+       after the next strobe
+   * - modeswitch
+     - rate requests at random points under traffic, with every clk_dp pulse
+       width checked and the results compared across the switch
+   * - resets
+     - each reset alone in mid-traffic, both together from a random start
+       state, and an access in the first cycle after each reset ends
+   * - handshake_resets
+     - each reset alone in each cycle of a START handshake and of a bridge
+       read and write
+   * - coef_update
+     - coefficient read bursts stepped across an update, and a datapath reset
+       at each write cycle
+   * - status
+     - STATUS and configuration writes right after START, refused STARTs,
+       tone-table writes off the grid, back-to-back transfers after a write
+   * - tones64
+     - tone counts of 8 and 64
+   * - samefreq_band100
+     - a 100 MHz carrier plan at rate B and tables with repeated frequencies,
+       against the diagonal load and the pivot floor
+   * - heldclock
+     - a rate switch to a clock that is held, the clock-running flag and the
+       bridge's ERROR
+
+Besides the testbench, the project's own scripts run a scan shift simulation
+through every chain, a short four-state simulation in which no control output
+is unknown after reset, and the measurements that sign-off does not make
+(utilization, skew, insertion delay, SLVT share, strobe-to-tone latency on the
+netlist and the clk_dp pulse width).
