@@ -89,9 +89,9 @@ control outputs leave from flops at the west edge. Their budget assumes a
 Power
 =====
 
-The block is fed over its VDD and VSS pins on M9. M8 and M9 carry power alone,
-so the chip's grid can cross the block on those layers, and signals may cross
-it only above M9. Its static IR drop is signed off at 3% of the supply per rail
+The block is fed over its VDD and VSS pins on M9. M8 and M9 carry the block's
+power alone, so the chip connects its grid to those pins and routes no signal
+across the block. Its static IR drop is signed off at 3% of the supply per rail
 with ideal supplies at the M9 pins. The chip's own drop down to those pins adds
 to it, so the chip must share its rail budget between the two levels, as the
 specification describes in its section IR drop.
