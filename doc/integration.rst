@@ -56,9 +56,8 @@ Resets
 
 The reasons for these lengths, and what a reset of one domain alone does to a
 run, are in *Holsworthy-IQC ports and registers*, section Resets. The two
-resets may be released in either order. After ``hresetn`` alone, CTRL.RATE
-reads 0 and the block returns to rate A at its next idle point unless software
-writes the rate again.
+resets may be released in either order. Neither reset alone changes the rate in use.
+Only both together return the block to rate A.
 
 Pins and sides
 ==============

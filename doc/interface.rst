@@ -5,9 +5,9 @@ Holsworthy-IQC ports and registers
 Holsworthy-IQC presents three interfaces: the datapath ports on the sample
 clock, a 32-bit AHB-Lite slave, and the coefficient read port, both on the
 fabric clock. This document gives what is seen at them, fully enough to check
-the design from outside. The arithmetic behind the results and coefficients
-and the per-tone schedule are in the specification's unit sections and in its
-section Per-tone schedule.
+the design from outside. The arithmetic behind the results and coefficients,
+and the per-tone schedule to the edge, are in the specification's unit
+sections (the per-tone schedule in its section Sequencer).
 
 Ports
 =====
@@ -240,41 +240,80 @@ A reset of one domain alone does this to a run in progress:
 * ``hresetn`` alone returns every fabric register to reset: CTRL, the
   configuration registers, STATUS and the four coefficient valid bits, so
   ``coef_ready`` stays 0 until the chain's next completed update. The clk_dp
-  side aborts the run at once: the tone stops, ``rf_lb_en`` falls and captures
-  stop. The applied rate is kept, but CTRL.RATE reads 0 afterwards, so the
-  sequencer applies rate A at its next idle point unless software writes
-  RATE = 1 first.
+  side aborts the run at once. The tone stops, ``rf_lb_en`` falls, captures
+  stop and no done event follows. The applied rate is kept, and CTRL.RATE is
+  loaded with it while ``hresetn`` is low, so the reset asks for no rate
+  change.
 
 Either reset clears both ends of every handshake between the domains (START,
 ABORT, rate, done, the table bridge and the coefficient lock), and each side
 stays closed until it sees the other out of reset. A START or table access that
-was in flight is lost, never repeated. After the reset ends, the first AHB
-transfer is answered normally, and the first table access after STATUS.DP_RESET
-returns to 0 reaches the tables.
+was in flight is lost, never repeated. After ``hresetn`` ends, the first AHB
+transfer is answered normally. While STATUS.DP_RESET = 1, START is refused and
+table accesses are answered ERROR. The first table access after DP_RESET
+returns to 0 reaches the tables, even if the clk_dp side has not quite left
+its own reset, because its synchronizer holds the request until it has.
 
 AHB-Lite slave
 ==============
 
-The slave takes word transfers only. A transfer with ``hsize`` other than 2, an
-unaligned address, an unmapped address or a write to a read-only location is
-answered ERROR. ERROR is the two-cycle AHB response: ``hreadyout`` = 0 and
-``hresp`` = 1, then ``hreadyout`` = 1 and ``hresp`` = 1. A register access
-takes no wait state (OKAY, ``hreadyout`` = 1 in its data phase), except after
-a write.
+A transfer is accepted at the hclk edge where ``hsel``, ``htrans[1]`` and
+``hready`` are all 1. IDLE and BUSY transfers get a zero-wait OKAY. The slave
+takes word transfers only. A transfer with ``hsize`` other than 2, an unaligned
+address, an unmapped address or a write to a read-only register is answered
+ERROR and changes nothing. ERROR is the two-cycle AHB response: ``hreadyout`` =
+0 and ``hresp`` = 1, then ``hreadyout`` = 1 and ``hresp`` = 1.
 
-**Back-to-back after a write.** A transfer whose address phase coincides with
-the data phase of a write gets exactly one wait state (``hreadyout`` = 0 for
-one cycle). Its response and read data are decided after the write has taken
-effect, so a STATUS read right after START returns BUSY = 1 and a
-configuration write right after START is refused.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-**Table accesses.** The tone table, the results table and the performance
-registers are in the clk_dp domain and are reached through a bridge.
-``hreadyout`` stays low until the access is done. The datapath answers within
-24 hclk cycles at either rate, and the fabric side gives up with ERROR after 40
-hclk cycles. While the datapath is in reset (STATUS.DP_RESET = 1) or clk_dp is
-not running (STATUS.DP_CLK_RUN = 0), the bridge answers ERROR at once and sends
-no request.
+   * - Transfer
+     - Data phase
+   * - register read or write
+     - no wait state, OKAY. A write takes ``hwdata`` at the end of the data
+       phase, and the register changes at that edge
+   * - any transfer right after a write
+     - exactly one wait state (``hreadyout`` = 0, ``hresp`` = 0) when its
+       address phase coincides with the data phase of a write. Its response
+       and read data are decided after the write has taken effect
+   * - tone table, results table, PERF0, PERF1
+     - ``hreadyout`` = 0 until the bridge answers, then OKAY with the read
+       data, or ERROR
+   * - tone-table write
+     - one wait state to take ``hwdata`` and check the frequency word, then the
+       bridge as for any table access
+
+The back-to-back rule applies after every write, including a table write and a
+write answered ERROR, and to the next transfer whatever its address. So a
+STATUS read right after the START write returns BUSY = 1, and a configuration
+write right after START is refused.
+
+The tables and the performance registers are in the clk_dp domain and are
+reached through a bridge. Its answer depends on the state of the datapath.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - When the access is accepted
+     - Response
+   * - STATUS.DP_RESET = 1 or STATUS.DP_CLK_RUN = 0
+     - ERROR at once, no request sent
+   * - an earlier request has not been answered
+     - ERROR at once, no request sent
+   * - otherwise
+     - OKAY with the data, or ERROR for an address the datapath rejects,
+       within 24 hclk cycles at either rate
+   * - no answer 40 hclk cycles after the request
+     - ERROR
+   * - datapath reset while waiting
+     - ERROR at the next edge
+
+The longest data phase of a table access is 42 cycles, 40 waits and the two
+ERROR cycles. Only a clk_dp that has stopped reaches the 40-cycle limit. The
+request then stays outstanding, so a tone-table write answered ERROR this way
+still takes effect if clk_dp starts again.
 
 Register map
 ============
@@ -373,7 +412,8 @@ Register map
 
 Bits that a register does not define read 0 and ignore writes. The "cfg"
 registers and the tone table refuse writes with ERROR while STATUS.BUSY = 1, and
-are read at any time.
+are read at any time. Writes to COEF_VALID, STROBES_MISSED, PERF0, PERF1 and
+RESULT are answered ERROR.
 
 CTRL
 ----
@@ -398,19 +438,21 @@ CTRL
      - IRQ_EN
      - ``irq`` follows STATUS.DONE
 
-A CTRL write always stores RATE and IRQ_EN. Its START and ABORT bits act as
-follows.
+A CTRL write always stores RATE and IRQ_EN and is answered OKAY. Its START and
+ABORT bits are judged with BUSY as it stood before the write completes.
 
-* START = 1 while BUSY = 1 is ignored and sets START_ERR. The response is OKAY.
-* START = 1 with TONE_COUNT below 8 or above 64, or with CHAIN_MASK = 0, is
-  refused. START_ERR sets and BUSY stays 0.
-* Any other START = 1 sets BUSY and clears DONE, ABORTED, FIT_FAIL and the
-  per-chain FIT_FAIL bits at the hclk edge that completes the write's data
-  phase. STROBES_MISSED, PERF0 and PERF1 restart from 0.
+* START = 1 while BUSY = 1 is ignored and sets START_ERR.
+* START = 1 with TONE_COUNT below 8 or above 64, with CHAIN_MASK = 0, with
+  STATUS.DP_RESET = 1 or with STATUS.DP_CLK_RUN = 0 is refused. START_ERR sets
+  and BUSY stays 0.
+* Any other START = 1 sets BUSY and clears DONE, FIT_FAIL, ABORTED,
+  CHAIN_FAIL and STROBES_MISSED at the hclk edge that completes the write's
+  data phase. PERF0 and PERF1 restart from 0 when the run starts.
 * ABORT = 1 while BUSY = 1 ends the run at once. The tone stops and no further
   results entry or coefficient is written, except that an update already
   granted completes its 8 taps. BUSY clears and ABORTED sets when the done
-  event returns.
+  event returns. START and ABORT together while BUSY abort the run and set
+  START_ERR.
 * ABORT = 1 while BUSY = 0 has no effect.
 
 STATUS
@@ -427,12 +469,12 @@ STATUS
    * - 0
      - BUSY
      - R
-     - a run is in progress, set by the START write and cleared by the done
+     - a run is in progress, set by an accepted START and cleared by the done
        event or a datapath reset
    * - 1
      - DONE
      - W1C
-     - the last run ended
+     - the last run ended without an abort
    * - 2
      - START_ERR
      - W1C
@@ -440,7 +482,7 @@ STATUS
    * - 3
      - FIT_FAIL
      - W1C
-     - a chain's fit hit the pivot floor in the last run
+     - the done event reported a chain whose fit hit the pivot floor
    * - 4
      - DP_CLK_RUN
      - R
@@ -457,18 +499,20 @@ STATUS
    * - 7
      - ABORTED
      - W1C
-     - the last run was aborted by ABORT or a reset
+     - the last run ended by ABORT, or a datapath reset came while BUSY
    * - 11:8
-     - FIT_FAIL per chain
+     - CHAIN_FAIL
      - R
-     - one bit a chain, set with FIT_FAIL
+     - the chains whose fit failed in the last run, cleared by START
    * - 15:12
-     - CHAIN_ACTIVE
+     - CHAIN
      - R
-     - chain in progress, one-hot, 0 when idle
+     - the chain in progress, one-hot, 0 between chains and when idle
 
-``irq`` is IRQ_EN and DONE, registered, so it follows them one hclk cycle
-later.
+When a hardware event sets a W1C bit in the same edge as a write clears it, the
+bit is set. ``irq`` is IRQ_EN and DONE, registered, so it follows them one hclk
+cycle later. After ``hresetn`` STATUS reads 0 except DP_CLK_RUN, DP_RESET, RATE_APPLIED and
+CHAIN, which follow the datapath.
 
 Tone entries
 ------------
@@ -617,26 +661,35 @@ Requests that meet
        bridge's bound. A read of the entry being written returns either the
        whole old 32-bit word or the whole new one. Which one is free.
    * - AHB tone-table write during a run
-     - Refused with ERROR while BUSY = 1, and the entry is not written. Reads
-       are served, and the order against the sequencer's prefetch is free,
-       since the table does not change during a run.
+     - Refused with ERROR while BUSY = 1, and the entry is not written.
+       Tone-table reads are served during a run, and their order against the
+       sequencer's prefetch is free, since the table does not change.
    * - Coefficient read during an update
-     - A read of the chain being updated returns ``coef_rd_valid`` = 0 from the
-       lock request until the update completes, and never a new word before the
-       whole set is written. Reads of the other chains are not affected.
+     - A read of the chain being updated returns ``coef_rd_valid`` = 0 from
+       the lock request until the update completes, and never a new word
+       before the whole set is written. Reads of the other chains are not
+       affected.
    * - START while busy
-     - Ignored with START_ERR set and an OKAY response. The run goes on.
+     - Ignored, START_ERR set, OKAY. The run goes on.
+   * - ABORT and the run's own end
+     - If the run ends before the abort reaches the datapath, the done event
+       sets DONE and not ABORTED. Which of the two is seen is free.
    * - Rate request during a run
-     - RATE is stored at once and applied at the next idle point between tones.
-       If the applied rate changes, the coefficient valid bits clear and the
-       run restarts from its first chain and first tone. A request that returns
-       to the applied rate before that point changes nothing.
+     - RATE is stored at once and applied at the next idle point between
+       tones. If the applied rate changes, the coefficient valid bits clear and
+       the run restarts from its first chain and first tone. A request that
+       returns to the applied rate before that point changes nothing.
    * - AHB access while the datapath is in reset or clk_dp is stopped
-     - Register accesses are served as usual. Tone-table, results and PERF
-       accesses are answered ERROR at once.
+     - Register accesses are served as usual, START is refused with
+       START_ERR, and tone-table, results and PERF accesses are answered ERROR
+       at once.
    * - AHB transfer right after a write
      - One wait state, then the response as if the write had completed
        earlier.
+   * - Table access while an earlier one is still unanswered
+     - ERROR at once. This happens only after an access that timed out.
+   * - W1C write and a hardware event on the same STATUS bit
+     - The bit is set.
    * - Strobe while the sequencer is not armed
      - Ignored, and counted in STROBES_MISSED during a run.
 
@@ -654,7 +707,8 @@ cycles and are cleared by START.
   captured sample into its bank to the edge that writes its results entry.
 * *strobe_to_tone_cycles* is seen at the ports, from the clk_dp edge at which
   ``tdd_strobe`` is first sampled high to the edge after which ``tone_valid``
-  is first 1. It equals L_TONE of the specification's per-tone schedule.
+  is first 1. It equals L_TONE, the tone generator's fixed latency given in the
+  specification.
 
 The limits are 3,072 for set_read_cycles, 3,600 for result_latency_cycles and
 16 for strobe_to_tone_cycles.

@@ -1,6 +1,6 @@
-============================
+############################
 Holsworthy-IQC specification
-============================
+############################
 
 Holsworthy-IQC measures and corrects the IQ imbalance of the four transmit and
 four receive chains of a 4T4R TDD transceiver. In each TDD guard period it sends
@@ -18,6 +18,7 @@ the ports and registers, the results entry and the coefficient port are given in
 *Holsworthy-IQC ports and registers*. This document explains how the block
 works inside and how its main sizes follow from the targets.
 
+===============
 Design overview
 ===============
 
@@ -83,6 +84,7 @@ Every SRAM, clock gate and synchronizer sits behind a wrapper (``iqc_sram_*``,
 wrapper holds only the kit cell or macro and its tie-offs, so the rest of the
 RTL is plain Verilog that every tool reads.
 
+================
 Clocks and modes
 ================
 
@@ -157,6 +159,7 @@ the exclusive clocks ``clk_dp_a`` and ``clk_dp_b`` are created at the mux
 output only once the tree exists, because two generated clocks on one pin stop
 the tree builder.
 
+========
 Memories
 ========
 
@@ -208,6 +211,7 @@ same cycle returns X. The kit's Liberty for these macros is a single typical
 view, so their instances carry a 10% derate, and every figure that rests on
 them is an estimate.
 
+=========
 Data flow
 =========
 
@@ -236,80 +240,41 @@ diagonal, solves both 8x8 systems and, if every pivot clears the floor, writes
 the 8 TX and 8 RX taps into the coefficient store under the chain's lock. The
 corrector reads them on hclk through the coefficient port.
 
+=================
 Per-tone schedule
 =================
 
-All times here are clk_dp edges. Edge *s* is the edge at which the strobe's pin
-flop first holds 1 after holding 0. The sequencer arms a tone when the run is
-active, the tone's entry has been prefetched and the tone's set (tone index *k*
-within the chain, set *k* mod 2) has been released by the correlator. An armed
-sequencer starts the tone on the next strobe. Strobes that arrive while it is
-not armed are ignored, and those during a run are counted in STROBES_MISSED.
+A tone takes one guard period, or two when its third capture is deferred. The
+sequencer arms the tone ahead of the guard period and starts it on the strobe.
+The tone leaves the block a fixed number of cycles after the strobe, because
+the front end aligns its capture window to it. After the settle time slot 0
+is taken at 0 degrees, and after a second settle time slot 1 at 90 degrees,
+while the correlator reads slot 0. When slot 1 is complete the correlator reads
+it and the solver decides on the third capture. The sequencer has already
+worked out whether slot 2 still fits in the guard window, so the 45-degree
+capture is taken at once or after the next strobe. The tone stops after its
+last capture.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
+Tone *k* of a chain uses set *k* mod 2, so the correlator reads set *k* while
+set *k* + 1 fills. A set is released when every slot the tone used has been
+read, and a tone never starts on a set that has not been released, so a slow
+read costs a guard period and never data. The results entry is written when
+the solver is done, and the fit's update follows. After the chain's last tone
+the fit solves and writes the coefficients, and the next chain in the mask
+starts with cleared normal equations. After the last chain the done event goes
+to the fabric side.
 
-   * - Edge
-     - Event
-   * - *s*
-     - the tone starts (sample *n* = 0 at phase 0)
-   * - *s* + 2
-     - ``rf_lb_en`` = 1 and ``rf_lo_phase`` = 0 on the pins
-   * - *s* + 12
-     - the first tone sample is on ``tone_data`` with ``tone_valid`` = 1
-       (L_TONE), then one sample every cycle without gaps
-   * - from *s* + SETTLE
-     - slot 0 takes the first 1,024 valid loopback samples whose pin edge is
-       at or after this edge
-   * - *e0*, slot 0's last sample
-     - the LO goes to 90 degrees (pins two edges later), and the correlator
-       starts reading slot 0
-   * - from *e0* + SETTLE
-     - slot 1 takes the next 1,024 valid samples
-   * - *e1*, slot 1's last sample
-     - the correlator starts reading slot 1, and the sequencer decides whether
-       a third capture fits in this guard period
-   * - at most *e1* + D_DECIDE
-     - the solver's decision arrives (D_DECIDE = 1,280)
+A rate request is applied only at an idle point between tones, so no capture
+spans a switch. Applying a changed rate clears the four coefficient valid bits
+and restarts an active run from its first chain and first tone, because the
+frequency words are relative to the sample rate and a fit must not mix
+captures taken at two rates.
 
-SETTLE is SETTLE_A or SETTLE_B, and GUARD is GUARD_A or GUARD_B, by the applied
-rate. A third capture fits when
-(*e1* - *s*) + D_DECIDE + SETTLE + 1,024 <= GUARD. The tone keeps running until
-the decision. If the conditioning figure is at or above COND_THRESH, the tone
-stops and ``rf_lb_en`` falls. If it is below and the third capture fits, the LO
-moves to 45 degrees and slot 2 is taken from the decision edge plus SETTLE,
-after which the tone stops. If it is below and does not fit, the tone stops,
-and at the next strobe the same tone restarts from *n* = 0 with the LO at 45
-degrees, slot 2 is taken after SETTLE and the tone stops. That entry is marked
-DEFERRED. ``tone_valid`` falls at most 16 cycles after the stop decision, and
-``rf_lb_en`` falls with it.
+The sequencer's section gives the schedule to the edge, the third-capture test
+and a worked example. The tone generator's and the capture unit's sections
+give their fixed latencies.
 
-As an example, take rate A with the reset values (SETTLE_A = 64, GUARD_A =
-8,192) and a front end that returns each sample 6 cycles after it leaves. Sample
-0 is on ``lb_data`` after edge *s* + 18 and in the pin flop at *s* + 19, so
-slot 0 starts with sample 45 at *s* + 64 and ends at *e0* = *s* + 1,087. Slot
-1 runs from *s* + 1,151 to *e1* = *s* + 2,174. The test gives 2,174 + 1,280 +
-64 + 1,024 = 4,542, well inside 8,192, so a third capture is taken in the same
-guard period. A guard window of 4,096 cycles would defer it.
-
-The results entry is written when the solver is done, and the fit's update
-follows. After the chain's last tone and its update, the fit solves and writes
-the coefficients, and the sequencer moves to the next chain in the mask, lowest
-bit first. It drives the new ``rf_chain`` and clears the normal equations.
-After the last chain the done event goes to the fabric side. Tone *k* uses set
-*k* mod 2, so the correlator reads set *k* while set *k* + 1 fills. A set is
-released when every slot the tone used has been read, and a tone never starts
-on a set that has not been released, so a slow read costs a guard period and
-never data.
-
-A rate request is applied only at an idle point, with no tone, capture,
-correlator read, solve, fit update or bridge transfer in progress, so no
-capture spans a switch. Applying a changed rate clears the four coefficient
-valid bits, and an active run restarts from its first chain and first tone
-with cleared normal equations. A fit never mixes captures taken at two sample
-rates, because the frequency words are relative to the sample rate.
-
+====================
 Crossings and resets
 ====================
 
@@ -341,13 +306,16 @@ Crossings and resets
      - toggle, flags stable when the toggle changes
    * - clk_dp
      - hclk
-     - applied rate, chain in progress, missed strobes
-     - synchronizers on quasi-static values
+     - applied rate, chain in progress
+     - synchronized levels that change rarely, the chain display one-hot
+   * - clk_dp
+     - hclk
+     - missed strobes
+     - Gray count, accumulated on the fabric side
    * - clk_dp
      - hclk
      - clock running
-     - divide-by-8 toggle on clk_dp, synchronized, timed out after 16 hclk
-       cycles without a change
+     - a slow toggle on clk_dp, synchronized and watched for changes
    * - clk_dp
      - hclk
      - coefficient words
@@ -382,6 +350,7 @@ side stays closed until it sees the other out of reset. The minimum length of
 each reset and what it does to a run in progress are given in
 *Holsworthy-IQC ports and registers*, section Resets.
 
+====
 Scan
 ====
 
@@ -394,6 +363,11 @@ first stage. Clock gates are ICG cells behind ``iqc_clock_gate`` with their
 test enable on ``scan_en``. In the RTL the scan outputs are tied low, because
 the chains exist only after stitching.
 
+.. include:: plan/sequencer.rst
+
+.. include:: plan/ahb.rst
+
+=========
 Floorplan
 =========
 
@@ -432,11 +406,12 @@ The power grid uses M1 and M2 rails and straps up to M7 that share those layers
 with signals, and M8 and M9 for power alone. The block is fed over its M9 pins.
 Signals stay on M1 to M7.
 
+=======
 Budgets
 =======
 
 Outline
--------
+=======
 
 Utilization counts cells and macros against the core area, and at RTL freeze it
 is 54%. The planned cell area is about 7,300 um2 (49,000 cells at a mean of
@@ -453,7 +428,7 @@ planned area. These are planned figures. The cell area of the frozen netlist
 replaces 7,300 um2 in the formula, and the outline follows from it.
 
 Macro area
-----------
+==========
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +457,7 @@ Macro area
      - 10,743.2
 
 Cell count
-----------
+==========
 
 The unit estimates add up to 49,000 cells (20,000 + 13,000 + 7,000 + 6,000 +
 3,000). That is the placed count we plan for, and it includes the hold buffers.
@@ -499,7 +474,7 @@ locked ceiling is 98,000 cells, twice the plan, because synthesis settings
 alone move the count by half.
 
 Setup at the slow corner
-------------------------
+========================
 
 Setup is checked at SS, 0.63 V, 100 C, with 5% OCV on clock and data. A
 register-to-register path has this much left for its logic and wire:
@@ -544,7 +519,7 @@ about 48 bits are registered. The capture bank read takes 218 ps from the clock
 (240 ps with the derate) and lands in a register in the read channel.
 
 Clock tree
-----------
+==========
 
 clk_dp must reach every flop and macro clock pin within 350 ps of the clock
 pins, with at most 80 ps of skew, in func_A and func_B at every corner. The
@@ -572,7 +547,7 @@ pins hang on the register tree rather than a tree of their own, so macro and
 flop arrivals stay within the skew limit.
 
 Ports
------
+=====
 
 Each port budget is the external share of the period, counted from the mean
 clock arrival at the port registers. What is left inside is the period less
@@ -628,7 +603,7 @@ flops, which leaves 1,175 ps for that decode. Inputs are driven by a
 BUFx2_ASAP7_75t_R, and outputs drive 5 fF (10 fF on the RF control outputs).
 
 IR drop
--------
+=======
 
 The static drop on each rail must stay within 3% of the supply, 21 mV on VDD
 and on VSS at the typical 0.7 V. Sign-off adds a fixed power to each macro on
@@ -648,6 +623,7 @@ gets what is left. If the chip holds the same 3% from bump to cell, the block
 must be signed off at its smaller share, for example 2% with 1% for the grid
 above it.
 
+=====================
 Verification approach
 =====================
 
