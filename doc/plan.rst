@@ -77,7 +77,7 @@ The block is built from nine units, each one module under ``iqc_top``.
 The parameter ``LANES`` sets the correlator's lane count. It is planned at 1 and
 may be 2. We set it after the first synthesis, to the value whose placed count,
 projected from the synthesized count plus hold buffers and clock trees, is
-nearest the planned 49,000 cells (see `Cell count`_).
+nearest the planned 49,000 cells (see `cell count <plan-cell-count_>`_).
 
 Every SRAM, clock gate and synchronizer sits behind a wrapper (``iqc_sram_*``,
 ``iqc_clock_gate``, ``iqc_sync``, ``iqc_reset_sync``, ``iqc_clock_mux``). A
@@ -374,7 +374,7 @@ Floorplan
 The die is an L: a 1.4:1 rectangle, wider than tall, with its northeast
 quarter notched out for the front end's loopback decimation block. The main
 arm runs along the south edge and the short arm up the west side. The outline
-is derived in `Outline`_.
+is derived in `the budgets <plan-outline_>`_.
 
 .. list-table::
    :header-rows: 1
@@ -409,6 +409,8 @@ Signals stay on M1 to M7.
 =======
 Budgets
 =======
+
+.. _plan-outline:
 
 Outline
 =======
@@ -455,6 +457,8 @@ Macro area
    * - All 18
      -
      - 10,743.2
+
+.. _plan-cell-count:
 
 Cell count
 ==========
