@@ -32,7 +32,9 @@ its Liberty view gives the latency at each port.
 
 If software selects a rate whose clock is held, clk_dp stops at the switch.
 STATUS.DP_CLK_RUN then reads 0, the table bridge answers ERROR, and the block
-resumes when the clock starts.
+resumes when the clock starts. A source clock must not stop while it drives
+clk_dp, because the mux then cannot leave it, and no reset recovers that until
+the clock runs again.
 
 Resets
 ======
@@ -48,11 +50,18 @@ Resets
    * - ``dp_rst_n``
      - asynchronous assert and release
      - 32 ns
-     - the applied sample clock, and clk_a too when ``hresetn`` is also low
+     - hclk and the applied sample clock
    * - ``hresetn``
      - asserted and released on hclk
      - 8 hclk cycles
      - hclk and the applied sample clock
+   * - both
+     - overlapping
+     - 8 hclk cycles of overlap
+     - hclk, clk_a and clk_b
+
+At power-up both resets are asserted together, with clk_a, clk_b and hclk
+running, so that the clock mux leaves its unknown state and settles on clk_a.
 
 The reasons for these lengths, and what a reset of one domain alone does to a
 run, are in *Holsworthy-IQC ports and registers*, section Resets. The two
@@ -139,7 +148,9 @@ Modes and case analysis
      - ``test_mode`` = 1, ``scan_en`` = 1
      - scan_clk on both trees, functional ports timed against it
 
-The chip ties ``test_mode`` and ``scan_en`` low in mission mode. The mux's
+The chip ties ``test_mode`` and ``scan_en`` low in mission mode. After raising
+``test_mode``, the tester either runs clk_a and clk_b for two cycles, so that
+the mux clears its enables, or holds them low through the shift. The mux's
 enables are internal, so the chip's timing uses the block's own constraints or
 its Liberty view for each mode.
 

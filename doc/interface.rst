@@ -213,19 +213,24 @@ the applied rate through a reset of one domain.
      - Reason
    * - ``dp_rst_n``
      - 32 ns
-     - The clk_dp side needs two flop stages to release at the slower clk_dp
-       (clk_b, 1.356 ns) and one more edge to clear its pipelines, and the
-       fabric side needs two hclk stages to see the reset and one hclk cycle
-       to close its end of each handshake: 2 x 2.5 + 3 x 1.356 + 2.5 = 11.6 ns,
-       twice that is 23.1 ns, and 32 ns covers it.
+     - At least twice the time for the first clk_dp edge after a rate-switch pause to
+       clear every clk_dp register and end of a handshake, for the cleared ends
+       to pass the fabric side's two-flop synchronizers, and for one more
+       fabric cycle.
    * - ``hresetn``
      - 8 hclk cycles (20 ns)
-     - The fabric side resets at its first edge. Its copy into clk_dp asserts at
-       once and must be held until the clk_dp side has cleared its end of every
-       handshake and aborted the run, which takes the same 11.6 ns.
+     - At least twice the time for the clk_dp side to clear its ends of every handshake
+       and abort the run, and for the cleared ends to pass the fabric side's
+       synchronizers.
+   * - both together
+     - 8 hclk cycles of overlap
+     - Long enough for the clock mux to finish its handshake to clk_a and for
+       the applied rate to clear to A.
 
-The applied clock must run during ``dp_rst_n`` and clk_a during both resets,
-because every register except the synchronizers resets synchronously.
+The specification's clocks section adds these times up. Every register except
+the synchronizers resets synchronously, so the clocks must run during a reset:
+hclk and the applied sample clock for either reset, and both clk_a and clk_b
+while both resets are asserted.
 
 A reset of one domain alone does this to a run in progress:
 

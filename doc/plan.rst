@@ -114,22 +114,17 @@ Clocks and modes
      - both trees in shift
 
 clk_a, clk_b and hclk are asynchronous to each other. clk_dp is not a port. It
-is the output of a glitch-free mux of clk_a and clk_b whose last stage is one
-AO222 cell (``u_clocks/u_clock_mux/u_root``), which also passes scan_clk when
-``test_mode`` is high. clk_dp feeds every datapath flop and every macro clock
-pin except the read ports of the two coefficient register files, on one tree
-rooted at that cell. The fabric clock passes through a test mux of its own, so
-that in shift every scanned flop runs on scan_clk. The fabric side of the
-design uses that output, ``hclk_int``.
+is the output of a glitch-free mux of clk_a and clk_b, which also passes
+scan_clk in shift. clk_dp feeds every datapath flop and every macro clock pin
+except the read ports of the two coefficient register files, on one tree. The
+fabric clock passes through a test mux of its own, so that in shift every
+scanned flop runs on scan_clk.
 
 The mux select is the sequencer's applied-rate register, which is in the clk_dp
 domain. Software asks for a rate with CTRL.RATE, and the sequencer applies the
-request only at an idle point between tones. The mux synchronizes the select on
-the falling edge of each source clock and switches by a handshake that stops
-the old clock in its low phase before it starts the new one, so every clk_dp
-pulse is at least the shorter source's half period (452 ps). The switch pauses
-clk_dp for a few cycles and nothing else changes in the datapath. The mux is
-reset only when both resets are asserted, and its reset selects clk_a.
+request only at an idle point between tones, so the short pause in clk_dp that
+a switch causes goes unnoticed. The clocks section gives the mux, its
+pulse-width guarantee and its reset.
 
 There are three modes, on one placement and one clock tree.
 
@@ -151,9 +146,8 @@ There are three modes, on one placement and one clock tree.
      - scan_clk on both trees, with the functional ports' delays given
        against scan_clk
 
-clk_a and clk_b are defined in every mode because the mux's synchronizers sit on
-them. Their crossings into clk_dp keep a maximum-delay bound of one clk_a
-period. The sign-off constraints create no clock at the mux output. During the
+clk_a and clk_b are defined in every mode because the mux's own synchronizers
+sit on them. The sign-off constraints create no clock at the mux output. During the
 flow, clk_a and clk_b propagate through the mux while the tree is built, and
 the exclusive clocks ``clk_dp_a`` and ``clk_dp_b`` are created at the mux
 output only once the tree exists, because two generated clocks on one pin stop
@@ -332,18 +326,14 @@ the grant. Only then does the fit write the taps, after which it signals
 completion and the fabric side sets the valid bit. A reset of either side during
 an update leaves the chain not valid.
 
-``dp_rst_n`` is asynchronous. It is asserted at once and released through
-reset synchronizers on clk_dp (``rst_dp_n``) and on ``hclk_int``
-(``rst_dp_h_n``, which tells the fabric side that the datapath is in reset).
-``hresetn`` is synchronous to hclk, as AHB has it, and resets the fabric side
-directly. Its copy into clk_dp (``rst_h_dp_n``) goes through a reset
-synchronizer. Scan flops in ASAP7 have no asynchronous reset, so every
-datapath and fabric register uses a synchronous reset, and only the reset
-synchronizers and the clock mux's own flops reset asynchronously. The datapath
-units are reset by either reset. The sequencer's applied-rate register is
-cleared only when both are asserted, and the mux's reset is the AND of the two,
-synchronized on the falling edges of clk_a and clk_b, so clk_dp keeps running
-through a reset of one domain and no pulse is cut.
+``dp_rst_n`` is asynchronous and ``hresetn`` is synchronous to hclk, as AHB
+has it. Each is asserted at once in the other domains and released there
+through a reset synchronizer. Scan flops in ASAP7 have no asynchronous reset,
+so every datapath and fabric register resets synchronously, and only the
+reset synchronizers and the clock mux's flops reset asynchronously. The clock
+mux is reset only while both resets are asserted, so a reset of one domain
+alone never stops or cuts clk_dp. The clocks section lists the reset signals
+and which registers each one clears.
 
 Either reset clears both ends of every handshake and of the bridge, and each
 side stays closed until it sees the other out of reset. The minimum length of
@@ -366,6 +356,8 @@ the chains exist only after stitching.
 .. include:: plan/sequencer.rst
 
 .. include:: plan/ahb.rst
+
+.. include:: plan/clocks.rst
 
 =========
 Floorplan
