@@ -621,8 +621,9 @@ two's complement.
 Coefficient read port
 =====================
 
-The port reads one coefficient a cycle on hclk. Its address is {chain[1:0],
-tap[2:0]}, and a read returns the TX and RX words of that tap together.
+The port reads one tap a cycle on hclk, and a request every cycle gives a word
+every cycle. The address is {chain[1:0], tap[2:0]}, and a read returns the TX
+and RX words of that tap together.
 
 .. list-table::
    :header-rows: 1
@@ -631,26 +632,31 @@ tap[2:0]}, and a read returns the TX and RX words of that tap together.
    * - hclk edge
      - Action
    * - *n*
-     - ``coef_rd_en`` and ``coef_rd_addr`` are sampled into the pin flops
+     - the pin flops load ``coef_rd_en`` and ``coef_rd_addr``
    * - *n* + 1
-     - the coefficient macros are read if the chain is ready
+     - the read takes place if ``coef_rd_en`` was 1 and ``coef_ready`` of the
+       addressed chain is 1 on the pins in the cycle before this edge
    * - *n* + 2
-     - the outputs load ``coef_rd_valid`` = 1 and the two words, or
-       ``coef_rd_valid`` = 0 and zero data when the chain was not ready at
-       *n* + 1 or no read was requested
+     - the outputs load ``coef_rd_valid`` = 1 and both words, or
+       ``coef_rd_valid`` = 0 and zero data when no read took place at *n* + 1
 
-A coefficient word is {re[22:0], im[22:0]}, two's complement. Its format is
-given in the specification's fit section. ``coef_ready[c]`` is 1 when chain *c*
-has a valid set of coefficients, no update of it is pending and the datapath is
-not in reset.
+A coefficient word is {re[22:0], im[22:0]}, two's complement, in the format
+that the specification's fit section gives. ``coef_ready[c]`` comes from a
+flop. It is 1 when chain *c* has a complete set of coefficients, no update of
+the chain is pending and the datapath is not in reset, each as it was in the
+previous cycle.
 
 An update of chain *c* goes through a lock. When the fit asks to write the
-chain, the fabric side drops ``coef_ready[c]`` and refuses new reads of *c*,
-lets the reads already in flight finish with the old words, and clears the
-chain's valid bit. The fit then writes the 8 TX and 8 RX taps, and only when
-the update is complete does the valid bit set and ``coef_ready[c]`` rise
-again. A word returned with ``coef_rd_valid`` = 1 is therefore always from a
-complete set, the old one before the update and the new one after it.
+chain, ``coef_ready[c]`` falls and new reads of *c* are refused, the reads
+already in flight finish with the old words, and the chain's valid bit clears.
+The fit then writes the 8 TX and 8 RX taps, and only when the update is
+complete does the valid bit set and ``coef_ready[c]`` rise again. Reads of chain
+*c* across an update therefore return, in order, old words with
+``coef_rd_valid`` = 1, then ``coef_rd_valid`` = 0 with zero data, then new words
+with ``coef_rd_valid`` = 1. Every word with ``coef_rd_valid`` = 1 belongs to a
+complete set, and a burst of the 8 taps is wholly old or wholly new if the
+corrector restarts it whenever a word comes back with ``coef_rd_valid`` = 0.
+The coefficient store's section bounds how long ``coef_ready[c]`` stays 0.
 
 Requests that meet
 ==================
@@ -674,6 +680,8 @@ Requests that meet
        the lock request until the update completes, and never a new word
        before the whole set is written. Reads of the other chains are not
        affected.
+   * - Rate change and a completing update
+     - The rate change clears the valid bit, so the chain stays not ready.
    * - START while busy
      - Ignored, START_ERR set, OKAY. The run goes on.
    * - ABORT and the run's own end

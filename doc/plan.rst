@@ -192,11 +192,10 @@ Memories
      - 6.08 x 16.8
      - write clk_dp, read hclk_int
 
-A capture bank holds 512 complex samples, two 32-bit samples to a word. A
-capture of 1,024 samples fills a pair of banks, a set holds three captures
-(slots 0, 1 and 2, for the LO at 0, 90 and 45 degrees) in six banks, and the
-two sets form a ping-pong pair. Each bank pair, and every other macro, has its
-own clock gate that is enabled only while the macro is accessed.
+The capture banks hold two sets, a ping-pong pair, of three slots each, one
+slot for each LO phase. A macro is clocked only in cycles in which it is
+accessed, through a clock gate of its own or of its bank pair, which keeps the
+macros' clock power down.
 
 The kit has no usable behavioural model for most of these macros, so we wrote
 our own with the LEF's pins. A single-port read is valid only in the cycle
@@ -319,12 +318,9 @@ Crossings and resets
      - applied rate
      - falling-edge synchronizers inside the clock mux
 
-The coefficient lock is a request and grant. The fit raises the chain's lock
-request. The fabric side drops ``coef_ready`` for that chain, refuses new reads
-of it, lets the reads in flight finish, clears the chain's valid bit and returns
-the grant. Only then does the fit write the taps, after which it signals
-completion and the fabric side sets the valid bit. A reset of either side during
-an update leaves the chain not valid.
+The coefficient lock is a request and grant per chain, with a valid bit on the
+fabric side that only a completed update sets. The coefficient store's section
+gives its states and timing.
 
 ``dp_rst_n`` is asynchronous and ``hresetn`` is synchronous to hclk, as AHB
 has it. Each is asserted at once in the other domains and released there
@@ -354,6 +350,10 @@ test enable on ``scan_en``. In the RTL the scan outputs are tied low, because
 the chains exist only after stitching.
 
 .. include:: plan/sequencer.rst
+
+.. include:: plan/capture.rst
+
+.. include:: plan/coef_store.rst
 
 .. include:: plan/ahb.rst
 
