@@ -381,7 +381,7 @@ Register map
      - PIVOT_FLOOR
      - RW, cfg
      - 16
-     - [31:0] smallest pivot the fit accepts
+     - [31:0] pivot floor of the fit, in 1/256 of the diagonal load
    * - 0x028
      - COEF_VALID
      - R
@@ -601,10 +601,12 @@ two's complement.
      - the third capture was used
    * - 210
      - DEFERRED
-     - the third capture was taken after the next strobe
+     - the third capture was taken after the next strobe, 0 without a third
+       capture
    * - 211
      - SAT
-     - a value in the entry saturated
+     - a clamp in the solver's arithmetic for the slots used, or a zero tone
+       power
    * - 213:212
      - chain
      - chain of the run

@@ -353,6 +353,10 @@ the chains exist only after stitching.
 
 .. include:: plan/capture.rst
 
+.. include:: plan/solver.rst
+
+.. include:: plan/fit.rst
+
 .. include:: plan/coef_store.rst
 
 .. include:: plan/ahb.rst
