@@ -340,8 +340,9 @@ each reset and what it does to a run in progress are given in
 Scan
 ====
 
-The block has 16 scan chains. Chains on the clk_dp tree and chains on the hclk
-tree are kept apart, so no lockup latches are needed. Flops are swapped for
+The block has 16 scan chains. Chains 0 and 1 hold the flops of the hclk tree
+and chains 2 to 15 those of the clk_dp tree, so no chain crosses between the
+trees and no lockup latches are needed. Flops are swapped for
 their scan versions after the floorplan and stitched by location after the
 first global placement. The clock mux's flops, the reset synchronizers and the
 synchronizers' flops stay unscanned, and no chain ends on a synchronizer's
@@ -593,6 +594,25 @@ fraction of the period in both rates.
      - hclk
      - 1,130
      - 1,295
+   * - Scan chains 2 to 15, in and out
+     - 20%
+     - clk_a / clk_b
+     - 180 / 270
+     - 697 / 1,045
+   * - Scan chains 0 and 1, in and out
+     - 20%
+     - hclk
+     - 500
+     - 1,925
+   * - Every port in shift
+     - 20%
+     - scan_clk
+     - 2,000
+     - 7,700
+
+The scan ports have a fifth of the period outside in every mode, against
+their chains' clock in the functional modes and against scan_clk in shift,
+where every other port has the same share.
 
 The datapath inputs and the coefficient port's inputs land in a flop next to
 the pin, and every output comes from a flop next to its pin. The RF control
