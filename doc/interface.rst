@@ -213,15 +213,15 @@ the applied rate through a reset of one domain.
      - Reason
    * - ``dp_rst_n``
      - 32 ns
-     - At least twice the time for the first clk_dp edge after a rate-switch pause to
-       clear every clk_dp register and end of a handshake, for the cleared ends
-       to pass the fabric side's two-flop synchronizers, and for one more
-       fabric cycle.
+     - At least twice the time for the first clk_dp edge after a rate-switch
+       pause to clear every clk_dp register and end of a handshake, for the
+       cleared ends to pass the fabric side's two-flop synchronizers, and for
+       one more fabric cycle.
    * - ``hresetn``
      - 8 hclk cycles (20 ns)
-     - At least twice the time for the clk_dp side to clear its ends of every handshake
-       and abort the run, and for the cleared ends to pass the fabric side's
-       synchronizers.
+     - At least twice the time for the clk_dp side to clear its ends of every
+       handshake and abort the run, and for the cleared ends to pass the
+       fabric side's synchronizers.
    * - both together
      - 8 hclk cycles of overlap
      - Long enough for the clock mux to finish its handshake to clk_a and for
@@ -234,7 +234,8 @@ while both resets are asserted.
 
 A reset of one domain alone does this to a run in progress:
 
-* ``dp_rst_n`` alone returns every clk_dp register to reset. The run is
+* ``dp_rst_n`` alone returns every clk_dp register to reset, except the
+  applied rate and the clock-running divider. The run is
   aborted, the sets are released and the normal equations count as empty. The
   results table keeps its contents, but they are undefined for the aborted
   run. On the fabric side STATUS.BUSY clears, STATUS.ABORTED sets if BUSY was
@@ -258,6 +259,43 @@ transfer is answered normally. While STATUS.DP_RESET = 1, START is refused and
 table accesses are answered ERROR. The first table access after DP_RESET
 returns to 0 reaches the tables, even if the clk_dp side has not quite left
 its own reset, because its synchronizer holds the request until it has.
+
+Datapath ports
+==============
+
+The datapath ports follow the per-tone schedule, which the specification's
+sequencer section gives to the edge, with the tone generator's and capture
+unit's latencies in their own sections. At the ports it looks like this.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Behaviour
+   * - ``tdd_strobe``
+     - Its pin flop going from 0 to 1 starts the armed tone. A strobe while
+       no tone is armed is ignored, and counted in STROBES_MISSED during a
+       run. The level is otherwise not used.
+   * - ``tone_data``, ``tone_valid``
+     - Sample *n* of the tone is on the pins L_TONE + *n* edges after the
+       strobe edge, with ``tone_valid`` = 1 and no gaps until the tone stops.
+       It is I = (cos x A) >>> 8 and Q = (sin x A) >>> 8, where cos and sin
+       are the CORDIC outputs for the phase *n* x (F << 12) mod 2\ :sup:`32`.
+       ``tone_data`` is 0 while ``tone_valid`` is 0.
+   * - ``rf_lb_en``
+     - 1 from two edges after the strobe until the tone stops.
+   * - ``rf_lo_phase``
+     - 0 from the tone's start, 1 from slot 0's end, 2 for a third capture.
+       It keeps its last value after the tone stops. A deferred third capture
+       restarts the tone with 2 from the start.
+   * - ``rf_chain``
+     - the chain under calibration, changed between chains.
+   * - ``lb_data``, ``lb_valid``
+     - The *v*-th valid sample after the strobe is taken as the loopback of
+       tone sample *n* = *v*. A slot takes the first 1,024 valid samples from
+       the end of its settle time, gaps in ``lb_valid`` only stretch it, and
+       samples outside a slot are ignored.
 
 AHB-Lite slave
 ==============
