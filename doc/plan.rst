@@ -352,7 +352,11 @@ the chains exist only after stitching.
 
 .. include:: plan/sequencer.rst
 
+.. include:: plan/tone_gen.rst
+
 .. include:: plan/capture.rst
+
+.. include:: plan/correlator.rst
 
 .. include:: plan/solver.rst
 
@@ -660,8 +664,8 @@ every results entry and coefficient against the model.
    * - Run
      - What it exercises
    * - workload
-     - a sustained sweep over four chains, which measures the throughput and
-       latency figures and gives the activity for power
+     - a sustained sweep, which measures the throughput and latency figures
+       and gives the activity for power
    * - third
      - tones whose conditioning figure calls for the 45-degree capture
    * - deferred
@@ -680,12 +684,13 @@ every results entry and coefficient against the model.
      - coefficient read bursts stepped across an update, and a datapath reset
        at each write cycle
    * - status
-     - STATUS and configuration writes right after START, refused STARTs,
-       tone-table writes off the grid, back-to-back transfers after a write
+     - STATUS and configuration writes right after START, STARTs refused for
+       0, 1 and 7 tones or an empty mask, tone-table writes off the grid,
+       back-to-back transfers after a write
    * - tones64
-     - tone counts of 8 and 64
+     - 64 tones spread over the whole grid
    * - samefreq_band100
-     - a 100 MHz carrier plan at rate B and tables with repeated frequencies,
+     - a 100 MHz carrier plan at rate B, and 64 entries at one frequency,
        against the diagonal load and the pivot floor
    * - heldclock
      - a rate switch to a clock that is held, the clock-running flag and the
