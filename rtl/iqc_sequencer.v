@@ -140,7 +140,13 @@ localparam [1:0] LO_0  = 2'd0;
 localparam [1:0] LO_90 = 2'd1;
 localparam [1:0] LO_45 = 2'd2;
 
-wire rst_n = rst_dp_n && rst_h_dp_n;
+// Either reset clears the unit. The combined reset is registered once, because
+// it fans out to every flop of the unit.
+reg rst_n;
+
+always @(posedge clk) begin
+    rst_n <= rst_dp_n && rst_h_dp_n;
+end
 
 // Synchronizers from hclk
 wire start_sync;
@@ -214,7 +220,7 @@ reg  [11:0] decide_left;
 reg  [1:0]  pending;
 reg         context_wait;
 reg         update_pending;
-reg         fit_hold;
+reg  [1:0]  fit_hold;
 reg  [1:0]  rf_chain_next;
 reg  [1:0]  rf_lo_next;
 reg         rf_lb_next;
@@ -239,6 +245,7 @@ reg  [15:0] last_slot_span;
 reg  [15:0] last_set_span;
 reg  [15:0] latency_sample;
 reg         latency_sample_valid;
+reg         set_sample_valid;
 
 // Bridge
 reg  [1:0]  bridge_state;
@@ -265,11 +272,61 @@ wire strobe_rise = strobe_pin && !strobe_last;
 assign tone_start = strobe_rise && armed;
 assign capture_go = go_pulse || tone_start;
 
-// Rate and settle of the applied rate
-wire [15:0] settle = rate_applied ? run_settle_b : run_settle_a;
-wire [17:0] guard = rate_applied ? run_guard_b : run_guard_a;
-wire [15:0] settle_slot1 = (settle > SLOT1_SETTLE_CUT) ? settle - SLOT1_SETTLE_CUT : 16'd0;
-wire [15:0] settle_slot2 = (settle != 16'd0) ? settle - 16'd1 : 16'd0;
+// Settle and guard of the applied rate. These registers follow the run copies
+// and the applied rate three edges late, which is safe because no tone is armed
+// within nine edges of a rate change or a run start.
+reg  [15:0] settle;
+reg  [19:0] guard_left;
+reg  [15:0] settle_slot1;
+reg  [15:0] settle_slot2;
+reg  [19:0] rate_fit_limit;
+
+reg rate_copy;
+
+always @(posedge clk) begin
+    rate_copy <= rate_applied;
+end
+
+always @(posedge clk) begin
+    if (rate_copy) begin
+        settle <= run_settle_b;
+        guard_left <= {2'b00, run_guard_b} - FIT_MARGIN;
+    end else begin
+        settle <= run_settle_a;
+        guard_left <= {2'b00, run_guard_a} - FIT_MARGIN;
+    end
+end
+
+always @(posedge clk) begin
+    if (settle > SLOT1_SETTLE_CUT) begin
+        settle_slot1 <= settle - SLOT1_SETTLE_CUT;
+    end else begin
+        settle_slot1 <= 16'd0;
+    end
+    if (settle != 16'd0) begin
+        settle_slot2 <= settle - 16'd1;
+    end else begin
+        settle_slot2 <= 16'd0;
+    end
+    rate_fit_limit <= guard_left - {4'd0, settle};
+end
+
+// Busy flags of the other units, registered at the input
+reg tone_busy;
+reg capture_busy_q;
+reg fit_busy_q;
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        tone_busy <= 1'b0;
+        capture_busy_q <= 1'b0;
+        fit_busy_q <= 1'b0;
+    end else begin
+        tone_busy <= tone_running;
+        capture_busy_q <= capture_busy;
+        fit_busy_q <= fit_busy;
+    end
+end
 
 // Set state
 wire set_free0 = !set_open[0] && (set_started0 == set_read0);
@@ -287,20 +344,21 @@ wire slot1_done = done_match && (capture_done_slot == 2'd1) && (tone_state == TO
 wire slot2_done = done_match && (capture_done_slot == 2'd2) && (tone_state == TONE_SLOT2);
 wire on_time = !decide_left[11];
 wire third_now = need_third && fits && on_time;
-wire fit_idle = !fit_busy && !fit_hold;
+// A fit pulse is followed by two edges before fit_busy, seen through its input flop, can be trusted.
+wire fit_idle = !fit_busy_q && (fit_hold == 2'b00);
 
 // Rate application at an idle point
 wire rate_pending = rate_request_sync != rate_applied;
 wire engine_idle = (tone_state == TONE_IDLE) || ((tone_state == TONE_ARMED) && !tone_start);
 wire run_idle_point = (run_state == RUN_IDLE) || (run_state == RUN_GAP) || (run_state == RUN_CHAIN) || (run_state == RUN_TONES);
-wire units_idle = !tone_running && !capture_busy && fit_idle && set_free0 && set_free1;
+wire units_idle = !tone_busy && !tone_running && !capture_busy_q && fit_idle && set_free0 && set_free1;
 wire own_idle = (pending == 2'd0) && !update_pending && !prefetch_wait && (bridge_state == BRIDGE_IDLE) && !bridge_event;
 wire rate_apply = rate_pending && engine_idle && run_idle_point && units_idle && own_idle;
 wire restart = rate_apply && run_active && !go_abort;
 wire flush = go_abort || restart;
 
 // Arming and chain end
-wire can_arm = (run_state == RUN_TONES) && (tone_state == TONE_IDLE) && next_valid && (arm_index < run_count) && arm_set_free && !tone_running && (pending != 2'd2) && !rate_pending;
+wire can_arm = (run_state == RUN_TONES) && (tone_state == TONE_IDLE) && next_valid && (arm_index < run_count) && arm_set_free && !tone_busy && (pending != 2'd2) && !rate_pending;
 wire chain_finished = (run_state == RUN_TONES) && (tone_state == TONE_IDLE) && (results_done == run_count) && !update_pending && fit_idle;
 wire start_tone = tone_start && (tone_state == TONE_ARMED);
 
@@ -416,7 +474,7 @@ always @(posedge clk) begin
             end
 
             RUN_ABORT: begin
-                if ((run_timer >= 3'd3) && !tone_running && !capture_busy && fit_idle) begin
+                if ((run_timer >= 3'd3) && !tone_busy && !capture_busy_q && fit_idle) begin
                     run_state <= RUN_END;
                     run_timer <= 3'd0;
                     done_aborted <= 1'b1;
@@ -497,7 +555,7 @@ always @(posedge clk) begin
                     capture_set <= arm_index[0];
                     capture_slot <= 2'd0;
                     capture_settle <= settle;
-                    fit_limit <= {2'b00, guard} - {4'd0, settle} - FIT_MARGIN;
+                    fit_limit <= rate_fit_limit;
                 end
             end
 
@@ -558,13 +616,13 @@ always @(posedge clk) begin
             end
 
             TONE_STOP: begin
-                if (!tone_running) begin
+                if (!tone_busy) begin
                     tone_state <= TONE_IDLE;
                 end
             end
 
             TONE_DEFER_STOP: begin
-                if (!tone_running) begin
+                if (!tone_busy) begin
                     tone_state <= TONE_DEFER_ARMED;
                     armed <= 1'b1;
                     capture_slot <= 2'd2;
@@ -655,14 +713,14 @@ always @(posedge clk) begin
         deferred <= 1'b0;
         update_pending <= 1'b0;
         fit_update <= 1'b0;
-        fit_hold <= 1'b0;
+        fit_hold <= 2'b00;
         fit_b_tx <= 48'd0;
         fit_b_rx <= 48'd0;
         fit_freq <= 20'd0;
     end else begin
         new_tone <= 1'b0;
         fit_update <= 1'b0;
-        fit_hold <= fit_clear || fit_update || fit_solve;
+        fit_hold <= {fit_hold[0], fit_clear || fit_update || fit_solve};
 
         // pending results
         if (start_tone && !result_take) begin
@@ -719,14 +777,34 @@ always @(posedge clk) begin
     end
 end
 
+// Slot read reports, registered at the input because the correlator is far away
+reg         read_done;
+reg         read_set;
+reg  [1:0]  read_slot;
+reg  [15:0] read_span;
+
+always @(posedge clk) begin
+    if (!rst_n) begin
+        read_done <= 1'b0;
+        read_set <= 1'b0;
+        read_slot <= 2'd0;
+        read_span <= 16'd0;
+    end else begin
+        read_done <= slot_read_done && (run_state == RUN_TONES) && !go_abort;
+        read_set <= slot_read_set;
+        read_slot <= slot_read_slot;
+        read_span <= slot_span;
+    end
+end
+
 // Set tracking and read spans
-wire [16:0] span_sum0 = {1'b0, set_span0} + {1'b0, slot_span};
-wire [16:0] span_sum1 = {1'b0, set_span1} + {1'b0, slot_span};
-wire read_set0 = slot_read_done && !slot_read_set;
-wire read_set1 = slot_read_done && slot_read_set;
+wire [16:0] span_sum0 = {1'b0, set_span0} + {1'b0, read_span};
+wire [16:0] span_sum1 = {1'b0, set_span1} + {1'b0, read_span};
+wire read_set0 = read_done && !read_set;
+wire read_set1 = read_done && read_set;
 wire arm_set0 = can_arm && !arm_index[0];
 wire arm_set1 = can_arm && arm_index[0];
-wire tone_closed = ((tone_state == TONE_STOP) && !tone_running) || flush;
+wire tone_closed = ((tone_state == TONE_STOP) && !tone_busy) || flush;
 wire start_slot0 = start_tone;
 wire start_slot1 = (tone_state == TONE_SLOT0) && slot0_done;
 wire start_slot2 = ((tone_state == TONE_DECIDE) && decision_take && third_now) || ((tone_state == TONE_DEFER_ARMED) && tone_start);
@@ -746,11 +824,11 @@ always @(posedge clk) begin
 
         // slots read
         if (read_set0) begin
-            set_read0[slot_read_slot] <= 1'b1;
+            set_read0[read_slot] <= 1'b1;
             set_span0 <= span_sum0[16] ? 16'hFFFF : span_sum0[15:0];
         end
         if (read_set1) begin
-            set_read1[slot_read_slot] <= 1'b1;
+            set_read1[read_slot] <= 1'b1;
             set_span1 <= span_sum1[16] ? 16'hFFFF : span_sum1[15:0];
         end
 
@@ -791,8 +869,8 @@ always @(posedge clk) begin
             set_span1 <= 16'd0;
         end
 
-        // an abort forgets the run's sets
-        if (go_abort) begin
+        // an abort or a new run forgets the sets
+        if (go_abort || ((run_state == RUN_IDLE) && start_event)) begin
             set_open <= 2'b00;
             set_started0 <= 3'd0;
             set_started1 <= 3'd0;
@@ -835,6 +913,7 @@ always @(posedge clk) begin
         last_set_span <= 16'd0;
         latency_sample <= 16'd0;
         latency_sample_valid <= 1'b0;
+        set_sample_valid <= 1'b0;
     end else begin
         latency_sample_valid <= result_take;
         if (latency_now != 16'hFFFF) begin
@@ -843,14 +922,15 @@ always @(posedge clk) begin
             latency_sample <= 16'hFFFF;
         end
 
-        if (slot_read_done) begin
-            last_slot_span <= slot_span;
+        if (read_done) begin
+            last_slot_span <= read_span;
         end
+        set_sample_valid <= set0_released || set1_released;
         if (set0_released || set1_released) begin
             last_set_span <= released_span;
-            if (released_span > worst_set_span) begin
-                worst_set_span <= released_span;
-            end
+        end
+        if (set_sample_valid && (last_set_span > worst_set_span)) begin
+            worst_set_span <= last_set_span;
         end
         if (latency_sample_valid && (latency_sample > worst_latency)) begin
             worst_latency <= latency_sample;
@@ -895,7 +975,7 @@ end
 always @(posedge clk) begin
     if (!rst_dp_n && !rst_h_dp_n) begin
         rate_applied <= 1'b0;
-    end else if (rst_n && rate_apply) begin
+    end else if (rst_n && rst_dp_n && rst_h_dp_n && rate_apply) begin
         rate_applied <= rate_request_sync;
     end
 end
