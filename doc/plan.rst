@@ -26,51 +26,42 @@ The block is built from nine units, each one module under ``iqc_top``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 18 12 54
+   :widths: 18 26 56
 
    * - Unit
      - Module (instance)
-     - Planned cells
      - Contents
    * - Sequencer
      - ``iqc_sequencer`` (``u_sequencer``)
-     - 6,000 with the AHB slave and clocks
      - run control, tone table, results table, datapath end of the table
        bridge, RF control outputs, rate change
    * - AHB slave
      - ``iqc_ahb`` (``u_ahb``)
-     -
      - registers, fabric ends of the handshakes and of the bridge, irq
    * - Clocks and resets
      - ``iqc_clocks`` (``u_clocks``)
-     -
      - clk_dp mux, hclk test mux, reset synchronizers, clock-running detector
    * - Tone generator
      - ``iqc_tone_gen`` (``u_tone_gen``)
-     - 7,000
      - 32-bit NCO, pipelined CORDIC, amplitude scaling, tone output flops
    * - Capture
      - ``iqc_capture`` (``u_capture``)
-     - 3,000
      - loopback pin flops, sample counter, packing, 12 capture banks with
        their clock gates, read channel to the correlator
    * - Correlator
      - ``iqc_correlator`` (``u_correlator``)
-     - 20,000 at one lane
-     - reference CORDIC, complex multiply, tone and image accumulators
+     - reference NCO and CORDIC, complex multiply, tone and image
+       accumulators
    * - Solver
      - ``iqc_solver`` (``u_solver``)
-     - 13,000 with the fit and coefficient store
      - per-tone two- or three-capture solve, conditioning figure, decision,
        results entry
    * - Fit
      - ``iqc_fit`` (``u_fit``)
-     -
      - normal-equation accumulation in two register files, diagonal load,
        8x8 complex solve with a pivot floor
    * - Coefficient store
      - ``iqc_coef_store`` (``u_coef_store``)
-     -
      - two coefficient register files, per-chain update lock and valid bits,
        coefficient read port
 
@@ -464,8 +455,26 @@ Macro area
 Cell count
 ==========
 
-The unit estimates add up to 49,000 cells (20,000 + 13,000 + 7,000 + 6,000 +
-3,000). That is the placed count we plan for, and it includes the hold buffers.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Units
+     - Planned cells
+   * - Correlator, at one lane
+     - 20,000
+   * - Solver, fit and coefficient store
+     - 13,000
+   * - Tone generator
+     - 7,000
+   * - Sequencer, AHB slave, clocks and synchronizers
+     - 6,000
+   * - Capture
+     - 3,000
+   * - Total, placed
+     - 49,000
+
+The total is the placed count we plan for, and it includes the hold buffers.
 ASAP7's macros need about 50 ps of hold on every input at every corner, about
 five buffers an input. The macros have 1,680 inputs:
 
@@ -475,6 +484,9 @@ five buffers an input. The macros have 1,680 inputs:
 so about 8,400 of the placed cells are hold buffers on macro inputs, and the
 flops' own hold buffers and the clock trees add more. The first synthesis
 projects the placed count from these, and ``LANES`` is chosen against it. The
+syntheses of single units reported in their sections came out below their
+planned counts at one lane, which is why that choice waits for the whole
+block. The
 locked ceiling is 98,000 cells, twice the plan, because synthesis settings
 alone move the count by half.
 
