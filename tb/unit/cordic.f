@@ -1,0 +1,2 @@
+rtl/iqc_cordic.v
+tb/unit/tb_cordic.sv

@@ -1,0 +1,3 @@
+rtl/iqc_cordic.v
+rtl/iqc_correlator.v
+tb/unit/tb_correlator.sv
