@@ -276,7 +276,10 @@ The clk_dp side answers within 24 hclk cycles at either rate. The 40-cycle
 limit is only for a clk_dp that has stopped, and a request that ran into it
 stays outstanding until its late acknowledge arrives, so a table write answered
 ERROR this way can still take effect if clk_dp starts again. The longest data
-phase of a table access is 42 cycles (40 waits and the two ERROR cycles).
+phase of a table read is 42 cycles (40 waits and the two ERROR cycles), and of a
+TONE write 43, with the cycle that takes ``hwdata``. The back-to-back wait
+state adds one more, so ``hreadyout`` is never low for more than 43 cycles in a
+row.
 
 Crossings
 =========

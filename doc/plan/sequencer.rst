@@ -56,15 +56,19 @@ receiver acts on it at *e* + 1. Pulses last one cycle.
      - ``run_abort`` pulse
      -
 
-``capture_done`` is taken to come at the edge that writes the slot's last word
-into its bank, which is L_CAP edges after the pin edge of the slot's last
-sample. L_CAP is the capture unit's fixed latency. The capture unit starts
+``capture_done`` comes at the edge that writes the slot's last word into its
+bank, which is L_CAP = 3 edges after the pin edge of the slot's last sample
+(the capture unit's pin flop, pack stage and channel write register). The
+capture unit starts
 counting a slot's settle time at its go edge, and the slot takes the first
 1,024 valid samples whose pin edge is at or after the go edge plus
 ``capture_settle``.
 
 ``fit_busy`` is 1 while the fit clears, updates or solves, from the edge after
-the pulse that started the work. The fit raises ``fit_done`` only after the
+the pulse that started the work. ``tone_running``, ``capture_busy``,
+``fit_busy`` and the correlator's slot reports pass through an input flop, so
+the sequencer acts on them one edge late. After a fit pulse it waits two edges
+before it trusts ``fit_busy`` again. The fit raises ``fit_done`` only after the
 chain's lock has been released, so the coefficient valid bit is already set on
 hclk when the sequencer moves on. The solver's context (``tone_index``,
 ``solve_freq``, ``deferred``) describes the tone whose result is due next and
@@ -82,9 +86,8 @@ Run control
      - What happens
    * - IDLE
      - waits for the start toggle. On it, the configuration is copied into
-       the run registers, the performance counters and the missed-strobe
-       count's base are cleared, and the run goes to GAP with the whole mask
-       still to do
+       the run registers, the performance counters and the set state are
+       cleared, and the run goes to GAP with the whole mask still to do
    * - GAP
      - ``chain_active`` = 0 for 8 cycles, then CHAIN
    * - CHAIN
@@ -206,6 +209,8 @@ capture and every slot it took has been read (``slot_read_done``). The
 sequencer keeps, for each set, the slots that were started and the slots that
 were read, and releases the set when they match and no further capture can
 come. A deferred tone keeps its set through the wait for the next strobe.
+Slot reports are taken only while the run is in TONES, and an abort clears the
+set state, so a read of an aborted run that finishes late cannot hold a set.
 
 The solver's entry is written into the results table at the edge after
 ``result_valid``, at the index of the tone whose result was due. The solver's
@@ -243,7 +248,10 @@ No fit ever mixes captures taken at two sample rates.
 
 ``rate_applied`` drives the select of the clock mux. It is cleared only when
 ``rst_dp_n`` and ``rst_h_dp_n`` are both low, and a reset of one domain alone
-keeps it.
+keeps it. The settle, guard and fits limit of the applied rate are kept in
+registers that follow a change three edges later. No tone is armed within nine
+edges of a rate change or a run start, so a tone always sees the values of its
+own rate.
 
 Table bridge
 ============
@@ -263,7 +271,7 @@ fabric side) into its own registers. It answers by loading ``bridge_rdata`` and
      - PERF0, PERF1 answered in the cycle after the request is seen
    * - 0x400 to 0x4FC
      - tone table read or write at entry [7:2]. A read returns the entry in
-       bits [27:0]. The bridge waits a cycle for a prefetch read
+       bits [27:0]. The bridge goes ahead of the prefetch, which waits
    * - 0x800 to 0xFFC read
      - results table read of entry [10:5], word [4:2] selected from the
        256-bit read. The bridge waits while the solver writes
@@ -272,8 +280,11 @@ fabric side) into its own registers. It answers by loading ``bridge_rdata`` and
 
 A read of a results entry that the solver writes in the same period returns
 either the whole old word or the whole new one, because the single-port macro
-does one or the other in a cycle. The longest answer takes about 6 clk_dp
-cycles after the request is seen.
+does one or the other in a cycle. The acknowledge follows the request's
+synchronizer by at most three clk_dp edges for a table read, and by one more
+for each solver write in the way. With the two-flop synchronizers at both ends
+an access takes under 12 hclk cycles at either rate, well inside the fabric
+side's bound.
 
 Performance counters
 ====================
@@ -306,7 +317,8 @@ Resets
 ======
 
 ``rst_h_dp_n`` (``hresetn`` alone) and ``rst_dp_n`` (``dp_rst_n`` alone) both
-abort any run at once: the units are reset with the sequencer, the tone and the
+abort any run, one edge after they are seen, because their AND is registered
+once before it fans out: the units are reset with the sequencer, the tone and the
 captures stop, ``rf_lb_en`` falls and no done event is sent. Both clear the
 sequencer's ends of the start, abort, bridge and done handshakes. The
 synchronizers of the start, abort and bridge toggles are cleared by
