@@ -46,7 +46,7 @@ nominal schedule of the sequencer's worked example:
 .. code-block:: none
 
    e1 - s = LB_DELAY + 2*(SETTLE + 1024) - 8 = 2*(SETTLE + 1024) - 2
-   deferred = (e1 - s) + 1280 + SETTLE + 1024 > GUARD
+   deferred = need_third and (e1 - s) + 1280 + SETTLE + 1024 > GUARD
 
 The loopback delay (6 cycles) and the strobe-to-tone latency (12) are hidden
 inside SETTLE, since the first loopback sample reaches its pin flop 19 edges
@@ -85,8 +85,8 @@ in exact integers. The sample reaches ``lb_data`` 6 cycles after it left
 ``tone_data``, and the *v*-th valid loopback sample after a strobe is tone
 sample *n* = *v* through the channel.
 
-This gives rho_θ = brx + btx·exp(j2θ), so the
-solver's b_tx and b_rx are btx and brx, scaled to Q1.23. The generator draws,
+This gives rho_θ = brx + btx·exp(j2θ) to first order, so
+the solver's b_tx and b_rx are btx and brx scaled to Q1.23. The generator draws,
 for each chain, an 8-tap complex TX FIR and an 8-tap RX FIR whose responses lie
 between -45 and -30 dBc over the case's band, and sets btx and brx of each tone
 to those responses at the tone's frequency. The fit should then return the
