@@ -353,8 +353,11 @@ reached through a bridge. Its answer depends on the state of the datapath.
    * - datapath reset while waiting
      - ERROR at the next edge
 
-The longest data phase of a table access is 42 cycles, 40 waits and the two
-ERROR cycles. Only a clk_dp that has stopped reaches the 40-cycle limit. The
+The longest data phase of a table read is 42 cycles (40 waits and the two
+ERROR cycles), and of a tone-table write 43, with the cycle that takes
+``hwdata``. With the back-to-back wait state, ``hreadyout`` is never low for
+more than 43 cycles in a row. Only a clk_dp that has stopped reaches the
+40-cycle limit. The
 request then stays outstanding, so a tone-table write answered ERROR this way
 still takes effect if clk_dp starts again.
 
@@ -713,8 +716,8 @@ Requests that meet
        whole old 32-bit word or the whole new one. Which one is free.
    * - AHB tone-table write during a run
      - Refused with ERROR while BUSY = 1, and the entry is not written.
-       Tone-table reads are served during a run, and their order against the
-       sequencer's prefetch is free, since the table does not change.
+       Tone-table reads are served during a run. The bridge goes ahead of the
+       sequencer's prefetch, which waits.
    * - Coefficient read during an update
      - A read of the chain being updated returns ``coef_rd_valid`` = 0 from
        the lock request until the update completes, and never a new word

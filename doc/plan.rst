@@ -713,3 +713,5 @@ through every chain, a short four-state simulation in which no control output
 is unknown after reset, and the measurements that sign-off does not make
 (utilization, skew, insertion delay, SLVT share, strobe-to-tone latency on the
 netlist and the clk_dp pulse width).
+
+.. include:: plan/model.rst
