@@ -9,8 +9,8 @@ factors it once and carries both right-hand sides through the elimination. It
 owns the two normal-equation macros (``u_normal_tx`` and ``u_normal_rx``,
 ``iqc_sram_normal``, each behind its own ``iqc_clock_gate``) and drives the
 write side of the coefficient store. One 17x17 multiplier with a 66-bit
-accumulator, one restoring divider and a serial CORDIC do all the arithmetic,
-one step at a time.
+accumulator, one restoring divider (``iqc_divider``) and a serial CORDIC
+(``iqc_cordic_serial``) do all the arithmetic, one step at a time.
 
 Interfaces
 ==========
@@ -70,7 +70,10 @@ w_k = 2π·F_k/2^20. Its basis values are the CORDIC of the tone generator,
 
    e_d = (c_d, s_d) = cordic((d * inc) mod 2^32),   inc = sext(F) << 12,   d = 0..7
 
-with amplitude 32,000 and e_0 = (32000, 0) exactly. The matrix
+with amplitude 32,000 and e_0 = (32000, 0) exactly. ``iqc_cordic_serial``
+runs the same 16 rotations as ``iqc_cordic``, bit for bit, but one a cycle on
+one set of adders. An update needs only 8 values, so a second pipelined CORDIC
+of 8 stages would sit idle almost all the time. The matrix
 G[m][n] = Σ exp(jw_k(m - n)) is Toeplitz, so only its row 0 is accumulated, and
 each right-hand side gets one product per tap:
 
@@ -83,8 +86,9 @@ each right-hand side gets one product per tap:
 Every sum is clamped to 32 bits, which 64 tones of any terms never reach. R is
 N·32,000 times G, and B is 2^9·32,000 times Σ exp(jw_k·m)·beta_k.
 
-Both macros use the same word map. Each word holds re in [63:32] and im in
-[31:0].
+Each word holds re in [63:32] and im in [31:0]. The TX and RX systems share
+the matrix, so it is kept once, in the TX macro, and the RX macro holds only
+its right-hand side.
 
 .. list-table::
    :header-rows: 1
@@ -93,13 +97,13 @@ Both macros use the same word map. Each word holds re in [63:32] and im in
    * - Words
      - Contents
    * - 0 to 7
-     - row 0 of the matrix, R[0] to R[7], written to both macros
+     - TX macro: row 0 of the matrix, R[0] to R[7]
    * - 8 to 35
-     - rows 1 to 7 of the upper triangle, written at the solve. Entry (m, n)
-       with m <= n is at 8m - m(m-1)/2 + n - m
+     - TX macro: rows 1 to 7 of the upper triangle, written at the solve.
+       Entry (m, n) with m <= n is at 8m - m(m-1)/2 + n - m
    * - 36 to 43
-     - the macro's own right-hand side B[0] to B[7], later y and the taps
-   * - 44 to 63
+     - each macro: its own right-hand side B[0] to B[7], later y and h
+   * - others
      - not used
 
 ``fit_clear`` only sets an empty flag. While it is set, the next update reads
@@ -119,12 +123,13 @@ Load. With N tones, R[0].re = 32,000·N. The load is
 
 .. code-block:: none
 
-   load = (R[0].re << 10) >>> 8 = R[0].re << 2
+   load      = sat32(R[0].re << 10) >>> 8
    A[m][m+n] = (sat32(R[n].re << 10), sat32(R[n].im << 10))     n = 1..7
-   A[m][m]   = (sat32((R[0].re << 10) + load), 0)
+   A[m][m]   = (sat32(sat32(R[0].re << 10) + load), 0)
 
 so every diagonal entry carries G[0][0]/256 on top of G, at a scale of
-2^10·32,000 a tone. The imaginary part of R[0] is not used.
+2^10·32,000 a tone, and load = 128,000·N. The imaginary part of R[0] is not
+used.
 
 Pivot rule. PIVOT_FLOOR is in units of 1/256 of the load:
 
@@ -213,17 +218,39 @@ solution by about 1/257 towards zero compared with an unloaded fit.
 Operation and timing
 ====================
 
-An update runs the CORDIC for e_d and then three accumulator jobs (R[d],
-B_tx[d], B_rx[d]) for each tap, and takes 1,000 cycles at most. A solve takes at most
-12,000 cycles, most of them in the 88 divisions of 64 cycles each. A failed
-pivot ends it early, with ``fit_fail`` = 1, no lock request and no write.
+Every multiply-accumulate is a job on the shared accumulator: the operands are
+read from the macros, eight 16x16-bit partial products per complex part are
+added into the 66-bit accumulator, and the clamped result is written back.
+Latencies, counted from the edge that samples the pulse to the edge that
+clears ``fit_busy`` or raises ``fit_done``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Work
+     - Cycles
+   * - ``fit_clear``
+     - 1
+   * - ``fit_update``
+     - 993, or 873 on empty equations
+   * - ``fit_solve``, passing, to the rise of ``lock_req``
+     - 12,416
+   * - ``fit_solve`` on empty equations, or failing at pivot 0
+     - 1, or 81
+
+A solve spends about 5,800 of its cycles in the 88 divisions of 66 cycles each.
+A failing pivot ends it one cycle after the check, with ``fit_fail`` = 1, no
+lock request and no write. The lock handshake adds the coefficient store's
+grant and release times and 11 cycles of its own.
 
 After a good solve the unit raises ``lock_req[chain]``, waits for
 ``lock_grant[chain]``, writes the 8 taps of both files in 8 consecutive cycles
-(taps 0 to 7), then at one edge flips ``update_done_toggle`` with
-``update_chain`` = chain and drops the request. When the grant has fallen it
-sends ``fit_done`` with ``fit_fail`` = 0. The request is raised only while the
-grant is low.
+(taps 0 to 7, the first two edges after the grant is seen), then one edge
+after the last write flips ``update_done_toggle`` with ``update_chain`` = chain
+and drops the request at the same edge. When the grant has fallen it sends
+``fit_done`` with ``fit_fail`` = 0. The request is raised only while the grant
+is low.
 
 Abort
 -----

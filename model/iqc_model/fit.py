@@ -131,7 +131,7 @@ def accumulate(state, freq, b_tx, b_rx):
 
 def loaded_matrix(state):
     """The loaded 8x8 matrix as {(m, n): (re, im)} for m <= n, and the load."""
-    load = state.row[0][0] << (MATRIX_SHIFT - LOAD_SHIFT)
+    load = sat32(state.row[0][0] << MATRIX_SHIFT) >> LOAD_SHIFT
     matrix = {}
     for n in range(TAPS):
         re = sat32(state.row[n][0] << MATRIX_SHIFT)
