@@ -1,8 +1,9 @@
 // Restoring divider, one quotient bit every two cycles.
 // The quotient of {dividend_high, dividend_low} by divisor is formed MSB first.
 // The subtraction and the choice of the new remainder sit in separate cycles, so
-// no path holds a WIDTH-bit subtractor and the remainder mux together. The
-// divisor must stay stable from start until done; a start while busy restarts.
+// no path holds a WIDTH-bit subtractor and the remainder mux together, and the
+// remainder is tested for zero in a cycle of its own. The divisor must stay
+// stable from start until done; a start while busy restarts.
 module iqc_divider #(
     parameter integer WIDTH = 48,
     parameter integer QUOTIENT_WIDTH = 25
@@ -19,12 +20,13 @@ module iqc_divider #(
     output reg                       overflow
 );
 
-    localparam [1:0] IDLE = 2'd0;
-    localparam [1:0] CHECK = 2'd1;
-    localparam [1:0] SUBTRACT = 2'd2;
-    localparam [1:0] SELECT = 2'd3;
+    localparam [2:0] IDLE = 3'd0;
+    localparam [2:0] CHECK = 3'd1;
+    localparam [2:0] SUBTRACT = 3'd2;
+    localparam [2:0] SELECT = 3'd3;
+    localparam [2:0] FINISH = 3'd4;
 
-    reg [1:0]                phase;
+    reg [2:0]                phase;
     reg [WIDTH-1:0]          remainder;
     reg [QUOTIENT_WIDTH-1:0] low_bits;
     reg [WIDTH-1:0]          difference;
@@ -84,13 +86,16 @@ module iqc_divider #(
                         quotient <= {quotient[QUOTIENT_WIDTH-2:0], ~borrow};
                         low_bits <= {low_bits[QUOTIENT_WIDTH-2:0], 1'b0};
                         count <= count + 8'd1;
-                        if (count == QUOTIENT_WIDTH - 1) begin
-                            phase <= IDLE;
-                            remainder_nonzero <= |next_remainder;
-                            done <= 1'b1;
+                        if (count == QUOTIENT_WIDTH[7:0] - 8'd1) begin
+                            phase <= FINISH;
                         end else begin
                             phase <= SUBTRACT;
                         end
+                    end
+                    FINISH: begin
+                        remainder_nonzero <= |remainder;
+                        done <= 1'b1;
+                        phase <= IDLE;
                     end
                     default: begin
                         phase <= IDLE;

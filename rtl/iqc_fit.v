@@ -724,10 +724,10 @@ module iqc_fit (
                             state <= JOB_WAIT;
                             next_after_job <= IDLE;
                         end else if (fit_update) begin
-                            beta_tx_re <= -{{8{fit_b_tx[47]}}, fit_b_tx[47:24]};
-                            beta_tx_im <= -{{8{fit_b_tx[23]}}, fit_b_tx[23:0]};
-                            beta_rx_re <= -{{8{fit_b_rx[47]}}, fit_b_rx[47:24]};
-                            beta_rx_im <= -{{8{fit_b_rx[23]}}, fit_b_rx[23:0]};
+                            beta_tx_re <= {{8{fit_b_tx[47]}}, fit_b_tx[47:24]};
+                            beta_tx_im <= {{8{fit_b_tx[23]}}, fit_b_tx[23:0]};
+                            beta_rx_re <= {{8{fit_b_rx[47]}}, fit_b_rx[47:24]};
+                            beta_rx_im <= {{8{fit_b_rx[23]}}, fit_b_rx[23:0]};
                             increment <= {fit_freq, 12'd0};
                             phase <= 32'd0;
                             j <= 3'd0;
@@ -791,9 +791,10 @@ module iqc_fit (
                             next_after_job <= UPDATE_ROW;
                         end
                     end
+                    // B gains e * beta, so the job subtracts e * (-beta)
                     UPDATE_ROW: begin
-                        value_re <= system ? beta_rx_re : beta_tx_re;
-                        value_im <= system ? beta_rx_im : beta_tx_im;
+                        value_re <= -(system ? beta_rx_re : beta_tx_re);
+                        value_im <= -(system ? beta_rx_im : beta_tx_im);
                         job_start_address <= RHS_BASE + {3'd0, j};
                         job_start_rx <= system;
                         job_conjugate <= 1'b0;

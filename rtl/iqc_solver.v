@@ -42,16 +42,18 @@ module iqc_solver (
     localparam [3:0] STEP_NUM_IM_B = 4'd7;
     localparam [3:0] STEP_RHO_IM = 4'd8;
 
-    localparam [2:0] IDLE = 3'd0;
-    localparam [2:0] MUL_LOAD = 3'd1;
-    localparam [2:0] MUL_RUN = 3'd2;
-    localparam [2:0] MUL_DONE = 3'd3;
-    localparam [2:0] DIV_LOAD = 3'd4;
-    localparam [2:0] DIV_WAIT = 3'd5;
-    localparam [2:0] COMBINE = 3'd6;
-    localparam [2:0] SCALE = 3'd7;
+    localparam [3:0] IDLE = 4'd0;
+    localparam [3:0] MUL_LOAD = 4'd1;
+    localparam [3:0] MUL_RUN = 4'd2;
+    localparam [3:0] MUL_DONE = 4'd3;
+    localparam [3:0] DIV_LOAD = 4'd4;
+    localparam [3:0] DIV_WAIT = 4'd5;
+    localparam [3:0] COMBINE = 4'd6;
+    localparam [3:0] SCALE = 4'd7;
+    localparam [3:0] CLAMP = 4'd8;
+    localparam [3:0] COMBINE_THIRD = 4'd9;
 
-    reg [2:0]          state;
+    reg [3:0]          state;
     reg [3:0]          step;
     reg [1:0]          slot;
 
@@ -84,7 +86,7 @@ module iqc_solver (
     reg                deferred_seen;
     reg                sat;
 
-    // three-capture sums
+    // three-capture sums, then the unclamped terms
     reg signed [25:0]  s_re;
     reg signed [25:0]  s_im;
     reg signed [25:0]  t3_re;
@@ -275,18 +277,18 @@ module iqc_solver (
     assign s_im_wide = s_im;
     assign t3_re_wide = t3_re;
     assign t3_im_wide = t3_im;
-    assign two_tx_re = (rho0_re_wide - rho1_re_wide) >>> 1;
-    assign two_tx_im = (rho0_im_wide - rho1_im_wide) >>> 1;
-    assign two_rx_re = (rho0_re_wide + rho1_re_wide) >>> 1;
-    assign two_rx_im = (rho0_im_wide + rho1_im_wide) >>> 1;
+    assign two_tx_re = s_re_wide >>> 1;
+    assign two_tx_im = s_im_wide >>> 1;
+    assign two_rx_re = t3_re_wide >>> 1;
+    assign two_rx_im = t3_im_wide >>> 1;
     assign three_tx_re = (s_re_wide + s_re_wide + s_re_wide - t3_im_wide) >>> 3;
     assign three_tx_im = (s_im_wide + s_im_wide + s_im_wide + t3_re_wide) >>> 3;
     assign three_rx_re = (s_im_wide + t3_re_wide + t3_re_wide + t3_re_wide) >>> 3;
     assign three_rx_im = (t3_im_wide + t3_im_wide + t3_im_wide - s_re_wide) >>> 3;
-    assign tx_re_clamped = clamp24(three ? three_tx_re : two_tx_re);
-    assign tx_im_clamped = clamp24(three ? three_tx_im : two_tx_im);
-    assign rx_re_clamped = clamp24(three ? three_rx_re : two_rx_re);
-    assign rx_im_clamped = clamp24(three ? three_rx_im : two_rx_im);
+    assign tx_re_clamped = clamp24(s_re_wide);
+    assign tx_im_clamped = clamp24(s_im_wide);
+    assign rx_re_clamped = clamp24(t3_re_wide);
+    assign rx_im_clamped = clamp24(t3_im_wide);
 
     // Results entry
     assign result_entry = {12'd0, solve_freq, 10'd0, chain, sat, deferred_seen, three, 1'b1, kappa,
@@ -342,6 +344,187 @@ module iqc_solver (
             result_valid <= 1'b0;
             div_start <= 1'b0;
 
+            case (state)
+                // slot sums in
+                IDLE: begin
+                    if (corr_valid) begin
+                        t_re <= t_re_term[23:0];
+                        t_im <= t_im_term[23:0];
+                        i_re <= i_re_term[23:0];
+                        i_im <= i_im_term[23:0];
+                        if (t_re_term[24] || t_im_term[24] || i_re_term[24] || i_im_term[24]) begin
+                            sat <= 1'b1;
+                        end
+                        slot <= corr_slot;
+                        if (corr_slot == 2'd2) begin
+                            three <= 1'b1;
+                            deferred_seen <= deferred;
+                        end
+                        step <= STEP_POWER_RE;
+                        state <= MUL_LOAD;
+                    end
+                end
+
+                // product
+                MUL_LOAD: begin
+                    mul_a <= operand_a;
+                    mul_high <= 26'sd0;
+                    mul_low <= operand_b;
+                    mul_prev <= 1'b0;
+                    mul_count <= 5'd23;
+                    state <= MUL_RUN;
+                end
+                MUL_RUN: begin
+                    mul_high <= booth_sum >>> 1;
+                    mul_low <= {booth_sum[0], mul_low[23:1]};
+                    mul_prev <= mul_low[0];
+                    mul_count <= mul_count - 5'd1;
+                    if (mul_count == 5'd0) begin
+                        state <= MUL_DONE;
+                    end
+                end
+                MUL_DONE: begin
+                    case (step)
+                        STEP_POWER_RE: begin
+                            power <= product;
+                            step <= STEP_POWER_IM;
+                            state <= MUL_LOAD;
+                        end
+                        STEP_POWER_IM: begin
+                            power <= power + product;
+                            if (slot == 2'd1) begin
+                                step <= STEP_KAPPA;
+                                state <= DIV_LOAD;
+                            end else begin
+                                step <= STEP_NUM_RE_A;
+                                state <= MUL_LOAD;
+                            end
+                        end
+                        STEP_NUM_RE_A: begin
+                            numerator <= {product[47], product};
+                            step <= STEP_NUM_RE_B;
+                            state <= MUL_LOAD;
+                        end
+                        STEP_NUM_RE_B: begin
+                            numerator <= numerator - {product[47], product};
+                            step <= STEP_RHO_RE;
+                            state <= DIV_LOAD;
+                        end
+                        STEP_NUM_IM_A: begin
+                            numerator <= {product[47], product};
+                            step <= STEP_NUM_IM_B;
+                            state <= MUL_LOAD;
+                        end
+                        default: begin
+                            numerator <= numerator + {product[47], product};
+                            step <= STEP_RHO_IM;
+                            state <= DIV_LOAD;
+                        end
+                    endcase
+                end
+
+                // division operands
+                DIV_LOAD: begin
+                    if (step == STEP_KAPPA) begin
+                        kappa_step <= 1'b1;
+                        power0_larger <= (power0 > power);
+                        magnitude <= (power0 > power) ? power : power0;
+                        negative <= 1'b0;
+                    end else begin
+                        kappa_step <= 1'b0;
+                        magnitude <= numerator[48] ? -numerator[47:0] : numerator[47:0];
+                        negative <= numerator[48];
+                    end
+                    power_zero <= (power == 48'd0);
+                    div_start <= 1'b1;
+                    state <= DIV_WAIT;
+                end
+                DIV_WAIT: begin
+                    if (div_done) begin
+                        case (step)
+                            STEP_KAPPA: begin
+                                kappa <= kappa_value;
+                                need_third <= (kappa_value < cond_thresh);
+                                decision_valid <= 1'b1;
+                                step <= STEP_NUM_RE_A;
+                                state <= MUL_LOAD;
+                            end
+                            STEP_RHO_RE: begin
+                                if (slot == 2'd0) begin
+                                    rho0_re <= ratio[23:0];
+                                end else if (slot == 2'd1) begin
+                                    rho1_re <= ratio[23:0];
+                                end else begin
+                                    rho2_re <= ratio[23:0];
+                                end
+                                if (ratio[24]) begin
+                                    sat <= 1'b1;
+                                end
+                                step <= STEP_NUM_IM_A;
+                                state <= MUL_LOAD;
+                            end
+                            default: begin
+                                if (slot == 2'd0) begin
+                                    rho0_im <= ratio[23:0];
+                                end else if (slot == 2'd1) begin
+                                    rho1_im <= ratio[23:0];
+                                end else begin
+                                    rho2_im <= ratio[23:0];
+                                end
+                                if (ratio[24]) begin
+                                    sat <= 1'b1;
+                                end
+                                if (slot == 2'd0) begin
+                                    power0 <= power;
+                                    state <= IDLE;
+                                end else if (slot == 2'd1 && need_third) begin
+                                    state <= IDLE;
+                                end else begin
+                                    state <= COMBINE;
+                                end
+                            end
+                        endcase
+                    end
+                end
+
+                // s = rho0 - rho1 - j*rho2, t = rho0 + rho1 + rho2; rho2 is 0 without slot 2
+                COMBINE: begin
+                    s_re <= rho0_re_wide[25:0] - rho1_re_wide[25:0];
+                    s_im <= rho0_im_wide[25:0] - rho1_im_wide[25:0];
+                    t3_re <= rho0_re_wide[25:0] + rho1_re_wide[25:0];
+                    t3_im <= rho0_im_wide[25:0] + rho1_im_wide[25:0];
+                    state <= COMBINE_THIRD;
+                end
+                COMBINE_THIRD: begin
+                    s_re <= s_re + rho2_im_wide[25:0];
+                    s_im <= s_im - rho2_re_wide[25:0];
+                    t3_re <= t3_re + rho2_re_wide[25:0];
+                    t3_im <= t3_im + rho2_im_wide[25:0];
+                    state <= SCALE;
+                end
+                // terms before the clamp, into the sum registers
+                SCALE: begin
+                    s_re <= three ? three_tx_re[25:0] : two_tx_re[25:0];
+                    s_im <= three ? three_tx_im[25:0] : two_tx_im[25:0];
+                    t3_re <= three ? three_rx_re[25:0] : two_rx_re[25:0];
+                    t3_im <= three ? three_rx_im[25:0] : two_rx_im[25:0];
+                    state <= CLAMP;
+                end
+                default: begin
+                    tx_re <= tx_re_clamped[23:0];
+                    tx_im <= tx_im_clamped[23:0];
+                    rx_re <= rx_re_clamped[23:0];
+                    rx_im <= rx_im_clamped[23:0];
+                    if (tx_re_clamped[24] || tx_im_clamped[24] || rx_re_clamped[24] || rx_im_clamped[24]) begin
+                        sat <= 1'b1;
+                    end
+                    result_valid <= 1'b1;
+                    state <= IDLE;
+                end
+            endcase
+
+            // A new tone or an abort only touches the state and the tone's flags, so
+            // the datapath enables do not wait for these late inputs.
             if (run_abort || new_tone) begin
                 state <= IDLE;
                 rho2_re <= 24'sd0;
@@ -349,170 +532,8 @@ module iqc_solver (
                 three <= 1'b0;
                 deferred_seen <= 1'b0;
                 sat <= 1'b0;
-            end else begin
-                case (state)
-                    // slot sums in
-                    IDLE: begin
-                        if (corr_valid) begin
-                            t_re <= t_re_term[23:0];
-                            t_im <= t_im_term[23:0];
-                            i_re <= i_re_term[23:0];
-                            i_im <= i_im_term[23:0];
-                            if (t_re_term[24] || t_im_term[24] || i_re_term[24] || i_im_term[24]) begin
-                                sat <= 1'b1;
-                            end
-                            slot <= corr_slot;
-                            if (corr_slot == 2'd2) begin
-                                three <= 1'b1;
-                                deferred_seen <= deferred;
-                            end
-                            step <= STEP_POWER_RE;
-                            state <= MUL_LOAD;
-                        end
-                    end
-
-                    // product
-                    MUL_LOAD: begin
-                        mul_a <= operand_a;
-                        mul_high <= 26'sd0;
-                        mul_low <= operand_b;
-                        mul_prev <= 1'b0;
-                        mul_count <= 5'd23;
-                        state <= MUL_RUN;
-                    end
-                    MUL_RUN: begin
-                        mul_high <= booth_sum >>> 1;
-                        mul_low <= {booth_sum[0], mul_low[23:1]};
-                        mul_prev <= mul_low[0];
-                        mul_count <= mul_count - 5'd1;
-                        if (mul_count == 5'd0) begin
-                            state <= MUL_DONE;
-                        end
-                    end
-                    MUL_DONE: begin
-                        case (step)
-                            STEP_POWER_RE: begin
-                                power <= product;
-                                step <= STEP_POWER_IM;
-                                state <= MUL_LOAD;
-                            end
-                            STEP_POWER_IM: begin
-                                power <= power + product;
-                                if (slot == 2'd1) begin
-                                    step <= STEP_KAPPA;
-                                    state <= DIV_LOAD;
-                                end else begin
-                                    step <= STEP_NUM_RE_A;
-                                    state <= MUL_LOAD;
-                                end
-                            end
-                            STEP_NUM_RE_A: begin
-                                numerator <= {product[47], product};
-                                step <= STEP_NUM_RE_B;
-                                state <= MUL_LOAD;
-                            end
-                            STEP_NUM_RE_B: begin
-                                numerator <= numerator - {product[47], product};
-                                step <= STEP_RHO_RE;
-                                state <= DIV_LOAD;
-                            end
-                            STEP_NUM_IM_A: begin
-                                numerator <= {product[47], product};
-                                step <= STEP_NUM_IM_B;
-                                state <= MUL_LOAD;
-                            end
-                            default: begin
-                                numerator <= numerator + {product[47], product};
-                                step <= STEP_RHO_IM;
-                                state <= DIV_LOAD;
-                            end
-                        endcase
-                    end
-
-                    // division operands
-                    DIV_LOAD: begin
-                        if (step == STEP_KAPPA) begin
-                            kappa_step <= 1'b1;
-                            power0_larger <= (power0 > power);
-                            magnitude <= (power0 > power) ? power : power0;
-                            negative <= 1'b0;
-                        end else begin
-                            kappa_step <= 1'b0;
-                            magnitude <= numerator[48] ? -numerator[47:0] : numerator[47:0];
-                            negative <= numerator[48];
-                        end
-                        power_zero <= (power == 48'd0);
-                        div_start <= 1'b1;
-                        state <= DIV_WAIT;
-                    end
-                    DIV_WAIT: begin
-                        if (div_done) begin
-                            case (step)
-                                STEP_KAPPA: begin
-                                    kappa <= kappa_value;
-                                    need_third <= (kappa_value < cond_thresh);
-                                    decision_valid <= 1'b1;
-                                    step <= STEP_NUM_RE_A;
-                                    state <= MUL_LOAD;
-                                end
-                                STEP_RHO_RE: begin
-                                    if (slot == 2'd0) begin
-                                        rho0_re <= ratio[23:0];
-                                    end else if (slot == 2'd1) begin
-                                        rho1_re <= ratio[23:0];
-                                    end else begin
-                                        rho2_re <= ratio[23:0];
-                                    end
-                                    if (ratio[24]) begin
-                                        sat <= 1'b1;
-                                    end
-                                    step <= STEP_NUM_IM_A;
-                                    state <= MUL_LOAD;
-                                end
-                                default: begin
-                                    if (slot == 2'd0) begin
-                                        rho0_im <= ratio[23:0];
-                                    end else if (slot == 2'd1) begin
-                                        rho1_im <= ratio[23:0];
-                                    end else begin
-                                        rho2_im <= ratio[23:0];
-                                    end
-                                    if (ratio[24]) begin
-                                        sat <= 1'b1;
-                                    end
-                                    if (slot == 2'd0) begin
-                                        power0 <= power;
-                                        state <= IDLE;
-                                    end else if (slot == 2'd1 && need_third) begin
-                                        state <= IDLE;
-                                    end else begin
-                                        state <= COMBINE;
-                                    end
-                                end
-                            endcase
-                        end
-                    end
-
-                    // s = rho0 - rho1 - j*rho2, t = rho0 + rho1 + rho2
-                    COMBINE: begin
-                        s_re <= rho0_re_wide[25:0] - rho1_re_wide[25:0] + rho2_im_wide[25:0];
-                        s_im <= rho0_im_wide[25:0] - rho1_im_wide[25:0] - rho2_re_wide[25:0];
-                        t3_re <= rho0_re_wide[25:0] + rho1_re_wide[25:0] + rho2_re_wide[25:0];
-                        t3_im <= rho0_im_wide[25:0] + rho1_im_wide[25:0] + rho2_im_wide[25:0];
-                        state <= SCALE;
-                    end
-                    default: begin
-                        tx_re <= tx_re_clamped[23:0];
-                        tx_im <= tx_im_clamped[23:0];
-                        rx_re <= rx_re_clamped[23:0];
-                        rx_im <= rx_im_clamped[23:0];
-                        if (tx_re_clamped[24] || tx_im_clamped[24] || rx_re_clamped[24] || rx_im_clamped[24]) begin
-                            sat <= 1'b1;
-                        end
-                        result_valid <= 1'b1;
-                        state <= IDLE;
-                    end
-                endcase
+                decision_valid <= 1'b0;
+                result_valid <= 1'b0;
             end
         end
     end

@@ -233,13 +233,13 @@ clears ``fit_busy`` or raises ``fit_done``:
    * - ``fit_clear``
      - 1
    * - ``fit_update``
-     - 993, or 873 on empty equations
+     - 992, or 872 on empty equations
    * - ``fit_solve``, passing, to the rise of ``lock_req``
-     - 12,416
+     - 12,504
    * - ``fit_solve`` on empty equations, or failing at pivot 0
-     - 1, or 81
+     - 0, or 80
 
-A solve spends about 5,800 of its cycles in the 88 divisions of 66 cycles each.
+A solve spends about 5,900 of its cycles in the 88 divisions of 67 cycles each.
 A failing pivot ends it one cycle after the check, with ``fit_fail`` = 1, no
 lock request and no write. The lock handshake adds the coefficient store's
 grant and release times and 11 cycles of its own.

@@ -157,7 +157,7 @@ Operation and timing
 Each ``corr_valid`` starts the slot's work in a fixed order: P_k, then the
 decision if the slot is 1, then rho_k.re and rho_k.im, then the terms and the
 entry if the slot is the tone's last. A product takes 26 cycles and a division
-54, so every latency is a fixed number of cycles, counted from the edge that
+55, so every latency is a fixed number of cycles, counted from the edge that
 samples ``corr_valid`` to the edge that raises the pulse:
 
 .. list-table::
@@ -168,16 +168,16 @@ samples ``corr_valid`` to the edge that raises the pulse:
      - Cycles
      - Bound
    * - ``decision_valid`` after slot 1's ``corr_valid``
-     - 106
+     - 107
      - 200
    * - ``result_valid`` after slot 1's ``corr_valid``, two captures
-     - 266
+     - 270
      - 400
    * - ``result_valid`` after slot 2's ``corr_valid``
-     - 266
+     - 270
      - 400
 
-Slots of one tone must arrive in order and at least 266 cycles apart, which the
+Slots of one tone must arrive in order and at least 270 cycles apart, which the
 correlator's 1,024-cycle read of a slot guarantees. Slot 0 sums received
 without a following slot 1 produce nothing. ``new_tone`` and ``run_abort``
 return the unit to idle and clear the third ratio and the flags, so a tone
