@@ -84,7 +84,8 @@ each right-hand side gets one product per tap:
    B[d].im += (c_d*beta.im + s_d*beta.re + 2^13) >>> 14     for beta = b_tx and b_rx
 
 Every sum is clamped to 32 bits, which 64 tones of any terms never reach. R is
-N·32,000 times G, and B is 2^9·32,000 times Σ exp(jw_k·m)·beta_k.
+32,000 times row 0 of G, and B is 2^9·32,000 times Σ exp(jw_k·m)·beta_k with
+beta taken as a fraction.
 
 Each word holds re in [63:32] and im in [31:0]. The TX and RX systems share
 the matrix, so it is kept once, in the TX macro, and the RX macro holds only
@@ -109,7 +110,8 @@ its right-hand side.
 ``fit_clear`` only sets an empty flag. While it is set, the next update reads
 zeros in place of the stored words, so no clearing pass is needed. Reset,
 ``run_abort`` and the end of a solve set the flag too, because the solve works
-in place and leaves no usable equations behind.
+in place and leaves no usable equations behind. A solve of empty equations
+fails at once.
 
 Solve
 =====
@@ -143,10 +145,13 @@ on the raw pivot cannot tell a sweep at one frequency from a narrow-band sweep,
 because the load itself keeps every pivot of the loaded matrix at or above the
 load. What differs is how far the pivots rise above it. With 64 tones at one
 frequency the pivots fall to 2.0, 1.5, 1.33 and on to 1.14 times the load, so
-the third pivot fails. A narrow-band sweep of 8 or more distinct tones within
-+/-69 bins (the 100 MHz plan at clk_b) keeps its smallest pivot above 2.1 times
-the load, and a sweep spread over the whole band above 12 times. A failed
-pivot ends the solve at once.
+the third pivot fails, and 32 tones at each of two frequencies fail too (1.63).
+A narrow-band sweep within +/-69 bins (the 100 MHz plan at clk_b) with one tone
+in each equal part of the band keeps its smallest pivot above 3.5 times the
+load for 8 to 64 tones, and a sweep spread over the whole band stays above 12
+times. Tones picked at random are less safe: the smallest pivot of 2,000
+random sets of 8 bins within +/-69 was 1.81 times the load, so a narrow-band
+tone table should spread its tones. A failed pivot ends the solve at once.
 
 Elimination. For k = 0 to 7, with the pivot d = A[k][k].re:
 
