@@ -145,11 +145,11 @@ on the raw pivot cannot tell a sweep at one frequency from a narrow-band sweep,
 because the load itself keeps every pivot of the loaded matrix at or above the
 load. What differs is how far the pivots rise above it. With 64 tones at one
 frequency the pivots fall to 2.0, 1.5, 1.33 and on to 1.14 times the load, so
-the third pivot fails, and 32 tones at each of two frequencies fail too (1.63).
-A narrow-band sweep within +/-69 bins (the 100 MHz plan at clk_b) with one tone
-in each equal part of the band keeps its smallest pivot above 3.5 times the
-load for 8 to 64 tones, and a sweep spread over the whole band stays above 12
-times. Tones picked at random are less safe: the smallest pivot of 2,000
+the third pivot fails, and 32 tones at each of two frequencies fail too (1.63
+at most). A narrow-band sweep within +/-69 bins (the 100 MHz plan at clk_b)
+with one tone in each equal part of the band kept its smallest pivot above 3.1
+times the load in 360 random sweeps of 8 to 64 tones, and sweeps spread the
+same way over the whole band stayed above 5.8 times. Tones picked at random are less safe: the smallest pivot of 2,000
 random sets of 8 bins within +/-69 was 1.81 times the load, so a narrow-band
 tone table should spread its tones. A failed pivot ends the solve at once.
 
