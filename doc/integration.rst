@@ -166,7 +166,8 @@ Known limitations
   leaves that chain's coefficients unchanged and sets FIT_FAIL. PIVOT_FLOOR is
   relative to the fit's diagonal load, and at its reset value no pivot of a
   loaded matrix fails, so software must write the floor that the
-  specification's fit section recommends before it relies on FIT_FAIL.
+  specification's fit section gives (1.75 times the load) before it relies on
+  FIT_FAIL.
 * Tones in a narrow band (the 100 MHz plans) should be spread evenly over it.
   Bins picked at random leave the fit less pivot margin.
 * Changing the rate clears every chain's coefficients and restarts a run in
