@@ -185,7 +185,7 @@ module iqc_solver (
     wire signed [47:0] product;
 
     assign booth_pair = {mul_low[0], mul_prev};
-    assign mul_a_wide = mul_a;
+    assign mul_a_wide = {{2{mul_a[23]}}, mul_a};
     assign booth_addend = (booth_pair == 2'b01) ? mul_a_wide : ((booth_pair == 2'b10) ? -mul_a_wide : 26'sd0);
     assign booth_sum = mul_high + booth_addend;
     assign product_wide = {mul_high, mul_low};
@@ -243,10 +243,10 @@ module iqc_solver (
     assign kappa_value = div_overflow ? 16'd0 : ((quotient[24:16] != 9'd0) ? 16'hFFFF : quotient[15:0]);
 
     // Term combination
-    wire signed [27:0] two_tx_re;
-    wire signed [27:0] two_tx_im;
-    wire signed [27:0] two_rx_re;
-    wire signed [27:0] two_rx_im;
+    wire signed [25:0] two_tx_re;
+    wire signed [25:0] two_tx_im;
+    wire signed [25:0] two_rx_re;
+    wire signed [25:0] two_rx_im;
     wire signed [27:0] three_tx_re;
     wire signed [27:0] three_tx_im;
     wire signed [27:0] three_rx_re;
@@ -256,31 +256,31 @@ module iqc_solver (
     wire [24:0]        rx_re_clamped;
     wire [24:0]        rx_im_clamped;
 
-    wire signed [27:0] rho0_re_wide;
-    wire signed [27:0] rho0_im_wide;
-    wire signed [27:0] rho1_re_wide;
-    wire signed [27:0] rho1_im_wide;
-    wire signed [27:0] rho2_re_wide;
-    wire signed [27:0] rho2_im_wide;
+    wire signed [25:0] rho0_re_wide;
+    wire signed [25:0] rho0_im_wide;
+    wire signed [25:0] rho1_re_wide;
+    wire signed [25:0] rho1_im_wide;
+    wire signed [25:0] rho2_re_wide;
+    wire signed [25:0] rho2_im_wide;
     wire signed [27:0] s_re_wide;
     wire signed [27:0] s_im_wide;
     wire signed [27:0] t3_re_wide;
     wire signed [27:0] t3_im_wide;
 
-    assign rho0_re_wide = rho0_re;
-    assign rho0_im_wide = rho0_im;
-    assign rho1_re_wide = rho1_re;
-    assign rho1_im_wide = rho1_im;
-    assign rho2_re_wide = rho2_re;
-    assign rho2_im_wide = rho2_im;
-    assign s_re_wide = s_re;
-    assign s_im_wide = s_im;
-    assign t3_re_wide = t3_re;
-    assign t3_im_wide = t3_im;
-    assign two_tx_re = s_re_wide >>> 1;
-    assign two_tx_im = s_im_wide >>> 1;
-    assign two_rx_re = t3_re_wide >>> 1;
-    assign two_rx_im = t3_im_wide >>> 1;
+    assign rho0_re_wide = {{2{rho0_re[23]}}, rho0_re};
+    assign rho0_im_wide = {{2{rho0_im[23]}}, rho0_im};
+    assign rho1_re_wide = {{2{rho1_re[23]}}, rho1_re};
+    assign rho1_im_wide = {{2{rho1_im[23]}}, rho1_im};
+    assign rho2_re_wide = {{2{rho2_re[23]}}, rho2_re};
+    assign rho2_im_wide = {{2{rho2_im[23]}}, rho2_im};
+    assign s_re_wide = {{2{s_re[25]}}, s_re};
+    assign s_im_wide = {{2{s_im[25]}}, s_im};
+    assign t3_re_wide = {{2{t3_re[25]}}, t3_re};
+    assign t3_im_wide = {{2{t3_im[25]}}, t3_im};
+    assign two_tx_re = s_re >>> 1;
+    assign two_tx_im = s_im >>> 1;
+    assign two_rx_re = t3_re >>> 1;
+    assign two_rx_im = t3_im >>> 1;
     assign three_tx_re = (s_re_wide + s_re_wide + s_re_wide - t3_im_wide) >>> 3;
     assign three_tx_im = (s_im_wide + s_im_wide + s_im_wide + t3_re_wide) >>> 3;
     assign three_rx_re = (s_im_wide + t3_re_wide + t3_re_wide + t3_re_wide) >>> 3;
@@ -489,25 +489,25 @@ module iqc_solver (
 
                 // s = rho0 - rho1 - j*rho2, t = rho0 + rho1 + rho2; rho2 is 0 without slot 2
                 COMBINE: begin
-                    s_re <= rho0_re_wide[25:0] - rho1_re_wide[25:0];
-                    s_im <= rho0_im_wide[25:0] - rho1_im_wide[25:0];
-                    t3_re <= rho0_re_wide[25:0] + rho1_re_wide[25:0];
-                    t3_im <= rho0_im_wide[25:0] + rho1_im_wide[25:0];
+                    s_re <= rho0_re_wide - rho1_re_wide;
+                    s_im <= rho0_im_wide - rho1_im_wide;
+                    t3_re <= rho0_re_wide + rho1_re_wide;
+                    t3_im <= rho0_im_wide + rho1_im_wide;
                     state <= COMBINE_THIRD;
                 end
                 COMBINE_THIRD: begin
-                    s_re <= s_re + rho2_im_wide[25:0];
-                    s_im <= s_im - rho2_re_wide[25:0];
-                    t3_re <= t3_re + rho2_re_wide[25:0];
-                    t3_im <= t3_im + rho2_im_wide[25:0];
+                    s_re <= s_re + rho2_im_wide;
+                    s_im <= s_im - rho2_re_wide;
+                    t3_re <= t3_re + rho2_re_wide;
+                    t3_im <= t3_im + rho2_im_wide;
                     state <= SCALE;
                 end
                 // terms before the clamp, into the sum registers
                 SCALE: begin
-                    s_re <= three ? three_tx_re[25:0] : two_tx_re[25:0];
-                    s_im <= three ? three_tx_im[25:0] : two_tx_im[25:0];
-                    t3_re <= three ? three_rx_re[25:0] : two_rx_re[25:0];
-                    t3_im <= three ? three_rx_im[25:0] : two_rx_im[25:0];
+                    s_re <= three ? three_tx_re[25:0] : two_tx_re;
+                    s_im <= three ? three_tx_im[25:0] : two_tx_im;
+                    t3_re <= three ? three_rx_re[25:0] : two_rx_re;
+                    t3_im <= three ? three_rx_im[25:0] : two_rx_im;
                     state <= CLAMP;
                 end
                 default: begin
