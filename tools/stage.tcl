@@ -1,0 +1,8 @@
+# A flow stage under laypnr: the end checks that fit the stage, then the stage's own script.
+# Placed slack is reported by the timing stage, not judged here.
+set stage $::env(FLOW_STAGE)
+switch $stage {
+  scan_stitch { check_run {placement power_grid} }
+  timing { check_run {clocked timed} }
+}
+source flow/$stage.tcl

@@ -1,0 +1,50 @@
+# Tool invocations: synthesis (gatesyn), layout (laypnr), equivalence (eqcheck)
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 4
+EQCHECK_THREADS ?= 4
+EQCHECK_WALL ?= 1200
+
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIBERTY := $(foreach vt,LVT RVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+  $(foreach macro,fakeram_256x64 fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64 fakeregfile_32x46,$(LIB_DIR)/$(macro).lib)
+
+# Each step appends its wall time in seconds to $(BUILD)/stage_times.txt.
+timed = start=$$(date +%s); $(2); status=$$?; \
+  echo "$(1) $$(( $$(date +%s) - start ))" >> $(BUILD)/stage_times.txt; exit $$status
+
+# Synthesis: $(call synthesize,OUT_DIR)
+synthesize = mkdir -p $(1) && $(call timed,synth,\
+  $(GATESYN) --run-record $(1)/run.json tools/synth.tcl iqc_top $(1) constraints/flow.sdc $(SYNTH_THREADS) $(RTL_FILES) \
+  > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; false; })
+
+# Layout stage: $(call layout_stage,SCRIPT,BUILD_DIR[,MODE]), through tools/stage.tcl. With --no-guess
+# a constraint that names nothing stops the run.
+layout_stage = mkdir -p $(2) && $(call timed,$(1)$(if $(3),_$(3)),\
+  FLOW_STAGE=$(1) FLOW_BUILD=$(2) FLOW_THREADS=$(PNR_THREADS) FLOW_MODE=$(3) $(LAYPNR) --no-guess -exit tools/stage.tcl \
+  > $(2)/$(1)$(if $(3),_$(3)).log 2>&1 || { tail -30 $(2)/$(1)$(if $(3),_$(3)).log; false; })
+
+# Equivalence of a netlist with the RTL: $(call equivalence,NAME,NETLIST,HINTS)
+# The job runs in the real folder with its inputs one folder below. Scan outputs are taken
+# off the reference and off a copy of the netlist, and scan_en is held low.
+equivalence = rm -rf $(EQCHECK_DIR)/$(1) && mkdir -p $(EQCHECK_DIR)/$(1)/in && $(call timed,eqcheck_$(1),\
+  $(GATESYN) ref --top iqc_top $(addprefix --lib ,$(LIBERTY)) --remove-port scan_out \
+    --findings $(EQCHECK_DIR)/$(1)/in/ref.findings -o $(EQCHECK_DIR)/$(1)/in/ref.v $(RTL_FILES) \
+    > $(EQCHECK_DIR)/$(1)/ref.log 2>&1 && \
+  python3 tools/drop_output.py $(2) iqc_top scan_out $(EQCHECK_DIR)/$(1)/in/net.v && \
+  $(if $(3),cp -r $(3) $(EQCHECK_DIR)/$(1)/in/stages &&) \
+  sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(LIBERTY)))|' -e 's|@HINTS@|$(if $(3),in/stages)|' \
+    -e 's|@WALL@|$(EQCHECK_WALL)|' -e 's|@THREADS@|$(EQCHECK_THREADS)|' tools/eqcheck.yaml > $(EQCHECK_DIR)/$(1)/job.yaml && \
+  ( cd $(EQCHECK_DIR)/$(1) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 ) || \
+  { tail -5 $(EQCHECK_DIR)/$(1)/eqcheck.out; false; })
+
+comma := ,
+space := $(subst ,, )
