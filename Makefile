@@ -1,0 +1,24 @@
+# Holsworthy-IQC: RTL to the placed database
+
+include tools/tools.mk
+include flow/Makefile.inc
+
+.PHONY: synth floorplan place timing eqcheck check-floorplan check-floorplan-selftest clean
+
+synth: $(SYNTH_DIR)/synth.v
+
+floorplan: $(PLACE_DIR)/pdn.odb
+
+place: $(PLACE_DIR)/placed.def timing
+
+timing: $(PLACE_DIR)/reports/func_A.summary.txt $(PLACE_DIR)/reports/func_B.summary.txt
+
+eqcheck: $(BUILD)/eqcheck/synth.pass $(BUILD)/eqcheck/placed.pass
+
+check-floorplan: $(BUILD)/check_floorplan.pass
+
+check-floorplan-selftest: $(PLACE_DIR)/placed.def
+	python3 scripts/check_floorplan.py --selftest --def $(PLACE_DIR)/placed.def --settings $(SETTINGS) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PLACE_DIR) $(BUILD)/eqcheck $(BUILD)/check_floorplan.pass $(BUILD)/stage_times.txt
