@@ -77,20 +77,20 @@ Pins and sides
 
    * - Edge
      - Ports
-   * - Notch, vertical edge
-     - ``lb_data``, ``lb_valid``, ``dp_rst_n``
-   * - Notch, horizontal edge
-     - ``tdd_strobe``, ``tone_data``, ``tone_valid``
-   * - Notch, inner corner
-     - ``clk_a``, ``clk_b``, ``hclk``, ``scan_clk``
-   * - West
+   * - Notch, vertical edge, from the inner corner up
+     - ``clk_a``, ``clk_b``, ``hclk``, ``scan_clk``, ``dp_rst_n``, then
+       ``lb_data`` and ``lb_valid``
+   * - Notch, horizontal edge, from the inner corner east
+     - ``tdd_strobe``, then ``tone_data`` and ``tone_valid``
+   * - West, level with the west arm
      - ``rf_chain``, ``rf_lo_phase``, ``rf_lb_en``
-   * - South
-     - the AHB-Lite ports, ``hresetn``, ``irq`` and the coefficient port
+   * - South, under the southeast arm
+     - the AHB-Lite ports, ``hresetn``, ``irq``, then the coefficient port
    * - North edge of the west arm
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 
-Signal pins and routing use M1 to M7. The RF controller is far away, so the RF
+Pins on vertical edges are on M4 and pins on horizontal edges on M5. Signal
+routing uses M1 to M7. The RF controller is far away, so the RF
 control outputs leave from flops at the west edge. Their budget assumes a
 10 fF load, and the other outputs 5 fF.
 

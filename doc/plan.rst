@@ -407,19 +407,30 @@ Budgets
 Outline
 =======
 
-Utilization counts cells and macros against the core area, and at RTL freeze it
-is 54%. The planned cell area is about 7,300 um2 (49,000 cells at a mean of
-about 0.15 um2), so
+Utilization counts the placed cells, taps included, and the macros against
+the core, and at RTL freeze it is 54%. The planned placed cell area is about
+7,300 um2 (49,000 cells at a mean of about 0.15 um2), so the core must hold
 
-   core area = (cell area + macro area) / 0.54
-   = (7,300 + 10,740) / 0.54 = about 33,400 um2.
+   core area = (placed cell area + macro area) / 0.54
+   = (7,300 + 10,743) / 0.54 = 33,413 um2.
 
-The L is three quarters of its bounding box. With width *W* = 1.4 *H*, its area
-is 0.75 x 1.4 *H*\ :sup:`2` = 1.05 *H*\ :sup:`2`, which gives *H* = 178.4 um
-and *W* = 249.7 um. We round *H* up to 180 um, so *W* = 252 um, the notch spans
-*x* > 126 um and *y* > 90 um, and the L holds 34,020 um2, 53% full at the
-planned area. These are planned figures. The cell area of the frozen netlist
-replaces 7,300 um2 in the formula, and the outline follows from it.
+The die is an L of width *W* = 1.4 *H* whose northeast quarter is cut away.
+Taken as three quarters of its bounding box, its area is
+0.75 x 1.4 *H*\ :sup:`2` = 1.05 *H*\ :sup:`2`, which gives *H* = 178.4 um and
+*W* = 249.7 um as a first estimate. The core is the die less a margin *m* on
+every edge, the notch edges included, so the exact condition is
+
+   (*W* - 2\ *m*) (*H*/2 - 2\ *m*) + (*W*/2 - 2\ *m*) *H*/2 = core area.
+
+With *m* = 1.08 um this gives *H* = 180.86 um. Rounded up to two rows and *W*
+to two sites, the planned die is 253.26 x 180.90 um, and the notch covers
+*x* > 126.63 um and *y* > 90.45 um. The long arm must also hold the two rows of
+capture banks, 84.5 um with the gap between them, which the 90.45 um arm does.
+
+These are planned figures. The floorplan script computes the same from the
+synthesized netlist, with the scan swap and the growth in placement added to
+its cell area, so the frozen netlist's figure replaces 7,300 um2 and the
+outline follows from it.
 
 Macro area
 ==========
@@ -557,7 +568,7 @@ insertion budget at SS is:
    * - Insertion limit
      - 350
 
-The root sits at the notch's inner corner, about 216 um (Manhattan) from each
+The root sits at the notch's inner corner, about 217 um (Manhattan) from each
 of the L's three outer corners, which is the longest branch. Clock cells are
 SLVT, and the trunk runs on M5 to M7 with a non-default rule. The macros' clock
 pins hang on the register tree rather than a tree of their own, so macro and
