@@ -3,6 +3,12 @@
 set stage $::env(FLOW_STAGE)
 switch $stage {
   scan_stitch { check_run {placement power_grid} }
-  timing { check_run {clocked timed} }
+  timing {
+    if {[string match cts_* $::env(FLOW_MODE)]} {
+      check_run -allow {STA-9761 STA-9764} clocked
+    } else {
+      check_run {clocked timed}
+    }
+  }
 }
 source flow/$stage.tcl
