@@ -26,8 +26,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   create_generated_clock -name clk_dp_b -source [get_ports clk_b] -master_clock clk_b -combinational -add [get_pins u_clocks.u_clock_mux.u_root/Y]
   set_clock_uncertainty -setup 41 [get_clocks clk_dp_b]
   set_clock_uncertainty -hold 8 [get_clocks clk_dp_b]
-  # The masters stop at the mux output, where the generated clocks take over.
-  set_sense -type clock -stop_propagation -clocks [get_clocks {clk_a clk_b}] [get_pins u_clocks.u_clock_mux.u_root/Y]
+  # The masters stop just behind the mux output, where the generated clocks take over. Stopped on the
+  # output pin itself they would no longer reach the generated clocks' source.
+  set root_loads [get_pins -of_objects [get_nets -of_objects [get_pins u_clocks.u_clock_mux.u_root/Y]] -filter "direction == input"]
+  set_sense -type clock -stop_propagation -clocks [get_clocks {clk_a clk_b}] $root_loads
   # The mux passes one rate at a time.
   set_clock_groups -physically_exclusive -group [get_clocks clk_dp_a] -group [get_clocks clk_dp_b]
   set dp_clock_a clk_dp_a
@@ -70,13 +72,10 @@ set_input_delay {*}$rate_b -min 0 $dp_scan_inputs
 set_output_delay {*}$rate_b -max 270 $dp_scan_outputs
 set_output_delay {*}$rate_b -min 0 $dp_scan_outputs
 
-# Scan enable is left free here, so that it is timed and buffered like any other net.
-set_input_delay {*}$fabric_arrival -max 500 [get_ports scan_en]
-set_input_delay {*}$fabric_arrival -min 0 [get_ports scan_en]
-set_input_delay {*}[concat [at_mean_arrival $dp_clock_a] -add_delay] -max 180 [get_ports scan_en]
-set_input_delay {*}[concat [at_mean_arrival $dp_clock_a] -add_delay] -min 0 [get_ports scan_en]
-set_input_delay {*}$rate_b -max 270 [get_ports scan_en]
-set_input_delay {*}$rate_b -min 0 [get_ports scan_en]
+# Scan enable is left free here, so that it is timed and buffered like any other net. One delay
+# against clk_a times it into every tree, the other trees through the crossing bounds.
+set_input_delay {*}[at_mean_arrival $dp_clock_a] -max 180 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival $dp_clock_a] -min 0 [get_ports scan_en]
 
 # Crossings
 # Clocks from different ports keep a bound of one clk_a period and no hold requirement, as in the sign-off modes.
