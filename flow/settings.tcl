@@ -41,6 +41,11 @@ set clock_layers M4-M7
 set placement_density 0.60
 set placement_seed 1
 
+# Clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_skew_target 60
+
 # Scan
 set scan_chains 16
 set fabric_scan_chains {0 1}
