@@ -89,10 +89,10 @@ Pins and sides
    * - North edge of the west arm
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 
-Pins on vertical edges are on M4 and pins on horizontal edges on M5. Signal
-routing uses M1 to M7. The RF controller is far away, so the RF
-control outputs leave from flops at the west edge. Their budget assumes a
-10 fF load, and the other outputs 5 fF.
+Pins on vertical edges are on M4 and pins on horizontal edges on M5. Signals
+route on M2 to M7, and M1 holds the cells' pins and the rails. The RF
+controller is far away, so the RF control outputs leave from flops at the west
+edge. Their budget assumes a 10 fF load, and the other outputs 5 fF.
 
 Power
 =====

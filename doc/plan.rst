@@ -394,9 +394,8 @@ banks northward into the correlator. Buses that cross regions are registered
 at both ends, and the RF control outputs are two register stages from the
 sequencer.
 
-The power grid uses M1 and M2 rails and straps up to M7 that share those layers
-with signals, and M8 and M9 for power alone. The block is fed over its M9 pins.
-Signals stay on M1 to M7.
+Signals route on M2 to M7. M8 and M9 carry power alone, and the block is fed
+over its M9 pins.
 
 =======
 Budgets
@@ -408,8 +407,10 @@ Outline
 =======
 
 Utilization counts the placed cells, taps included, and the macros against
-the core, and at RTL freeze it is 54%. The planned placed cell area is about
-7,300 um2 (49,000 cells at a mean of about 0.15 um2), so the core must hold
+the core, and at RTL freeze it is 54%. The placed cell area is the synthesized
+area, with flops at their scan size, grown by what placement adds (the
+floorplan section gives the factor). The plan has about 7,300 um2 of placed
+cells (49,000 cells at a mean of about 0.15 um2), so the core must hold
 
    core area = (placed cell area + macro area) / 0.54
    = (7,300 + 10,743) / 0.54 = 33,413 um2.
@@ -422,15 +423,16 @@ every edge, the notch edges included, so the exact condition is
 
    (*W* - 2\ *m*) (*H*/2 - 2\ *m*) + (*W*/2 - 2\ *m*) *H*/2 = core area.
 
-With *m* = 1.08 um this gives *H* = 180.86 um. Rounded up to two rows and *W*
-to two sites, the planned die is 253.26 x 180.90 um, and the notch covers
-*x* > 126.63 um and *y* > 90.45 um. The long arm must also hold the two rows of
-capture banks, 84.5 um with the gap between them, which the 90.45 um arm does.
+With the floorplan's margin of 1.08 um this gives *H* = 180.86 um. Rounded up
+to two rows and *W* to two sites, the planned die is 253.26 x 180.90 um, and
+the notch covers *x* > 126.63 um and *y* > 90.45 um. The long arm must also
+hold the two rows of capture banks, which sets a least height when the cells
+are fewer than planned.
 
 These are planned figures. The floorplan script computes the same from the
-synthesized netlist, with the scan swap and the growth in placement added to
-its cell area, so the frozen netlist's figure replaces 7,300 um2 and the
-outline follows from it.
+synthesized netlist, so the frozen netlist's figure replaces 7,300 um2 and the
+outline follows from it. The floorplan section gives the figures of the
+netlist in use.
 
 Macro area
 ==========
@@ -568,9 +570,10 @@ insertion budget at SS is:
    * - Insertion limit
      - 350
 
-The root sits at the notch's inner corner, about 217 um (Manhattan) from each
-of the L's three outer corners, which is the longest branch. Clock cells are
-SLVT, and the trunk runs on M5 to M7 with a non-default rule. The macros' clock
+The root sits at the notch's inner corner, at the planned size about 217 um
+(Manhattan) from each of the L's three outer corners, which is the longest
+branch. Clock cells are SLVT, and the trunk runs on M5 to M7 with a
+non-default rule. The macros' clock
 pins hang on the register tree rather than a tree of their own, so macro and
 flop arrivals stay within the skew limit.
 
