@@ -39,7 +39,8 @@ A row's status is *planned* until the run or step that covers it has passed.
      - serious
      - Address-phase inputs decode straight into the registered response.
        ``hresetn`` is synchronous to hclk and timed with the AHB budget.
-     - protocol assertions in every run, resets run
+     - AHB protocol checker in every run, resets run (transfers in the first
+       cycle after ``hresetn``)
      - planned
    * - R3
      - BUSY came back from clk_dp through two crossings, so a STATUS poll right
@@ -60,7 +61,8 @@ A row's status is *planned* until the run or step that covers it has passed.
        settle and guard are held per rate, the applied rate clears only under
        both resets, STATUS shows whether clk_dp runs, and the bridge answers
        ERROR when it does not.
-     - modeswitch and heldclock runs
+     - modeswitch run, resets run (``hresetn`` alone at rate B), heldclock
+       run
      - planned
    * - R5
      - Each end of a toggle handshake was reset by its own domain only, so
@@ -92,8 +94,8 @@ A row's status is *planned* until the run or step that covers it has passed.
      - moderate
      - Falling-edge reset synchronizers on each source clock, and the mux
        resets into clk_a running.
-     - resets run (both resets from a random start) with the pulse-width
-       monitor, four-state simulation
+     - resets run (both resets from the start state at their minimum
+       lengths), four-state simulation, clk_dp pulse-width check
      - planned
    * - R8
      - set_read_cycles had no definition that fitted the schedule: end to end
@@ -118,7 +120,8 @@ A row's status is *planned* until the run or step that covers it has passed.
      - moderate
      - START refuses fewer than 8 tones, and a pivot below the floor fails the
        chain with its coefficients and ready bit unchanged.
-     - status run (0, 1 and 7 tones), tones64 run, samefreq_band100 run
+     - status run (0, 1, 7 and 65 tones), tones64 run (64 and 8 tones),
+       samefreq_band100 run
      - planned
    * - R11
      - The IR budget left out the macros' Liberty power, about 3 mW a
