@@ -41,15 +41,8 @@ set crossing_bound 900
 source constraints/ports.sdc
 
 # Crossings
-# The applied rate reaches the clock mux synchronizers, which run on the falling edges of clk_a and clk_b.
+# The applied rate and hresetn reach the clock mux synchronizers, which run on the falling edges of clk_a and clk_b.
+# In test mode neither side of the mux reads the other's enable, so clk_a and clk_b share no path.
 set_max_delay -ignore_clock_latency 900 -from [get_clocks scan_clk] -to [get_clocks {clk_a clk_b}]
-# Each side of the clock mux reads the other side's enable through its synchronizer.
-set_max_delay -ignore_clock_latency 900 -from [get_clocks clk_a] -to [get_clocks clk_b]
-# As above, from the B side.
-set_max_delay -ignore_clock_latency 900 -from [get_clocks clk_b] -to [get_clocks clk_a]
 # No hold requirement into the synchronizers of the clock mux.
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_a clk_b}]
-# No hold requirement between the two sides of the clock mux.
-set_false_path -hold -from [get_clocks clk_a] -to [get_clocks clk_b]
-# As above, from the B side.
-set_false_path -hold -from [get_clocks clk_b] -to [get_clocks clk_a]
