@@ -3,7 +3,7 @@
 include tools/tools.mk
 include flow/Makefile.inc
 
-.PHONY: synth floorplan place timing eqcheck check-floorplan check-floorplan-selftest clean
+.PHONY: synth floorplan place timing eqcheck check-floorplan check-floorplan-selftest cts-trial clean
 
 synth: $(SYNTH_DIR)/synth.v
 
@@ -14,6 +14,8 @@ place: $(PLACE_DIR)/placed.def timing
 timing: $(PLACE_DIR)/reports/func_A.summary.txt $(PLACE_DIR)/reports/func_B.summary.txt
 
 eqcheck: $(BUILD)/eqcheck/synth.pass $(BUILD)/eqcheck/placed.pass
+
+cts-trial: $(PLACE_DIR)/reports/cts_func_A.summary.txt $(PLACE_DIR)/reports/cts_func_B.summary.txt $(PLACE_DIR)/reports/cts_flow.summary.txt
 
 check-floorplan: $(BUILD)/check_floorplan.pass
 
