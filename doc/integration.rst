@@ -65,8 +65,8 @@ running, so that the clock mux leaves its unknown state and settles on clk_a.
 
 The reasons for these lengths, and what a reset of one domain alone does to a
 run, are in *Holsworthy-IQC ports and registers*, section Resets. The two
-resets may be released in either order. Neither reset alone changes the rate in use.
-Only both together return the block to rate A.
+resets may be released in either order. Neither reset alone changes the rate
+in use. Only both together return the block to rate A.
 
 Pins and sides
 ==============

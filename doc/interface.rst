@@ -557,8 +557,8 @@ STATUS
 
 When a hardware event sets a W1C bit in the same edge as a write clears it, the
 bit is set. ``irq`` is IRQ_EN and DONE, registered, so it follows them one hclk
-cycle later. After ``hresetn`` STATUS reads 0 except DP_CLK_RUN, DP_RESET, RATE_APPLIED and
-CHAIN, which follow the datapath.
+cycle later. After ``hresetn`` STATUS reads 0 except DP_CLK_RUN, DP_RESET,
+RATE_APPLIED and CHAIN, which follow the datapath.
 
 Tone entries
 ------------
