@@ -140,9 +140,9 @@ There are three modes, on one placement and one clock tree.
 clk_a and clk_b are defined in every mode because the mux's own synchronizers
 sit on them. The sign-off constraints create no clock at the mux output.
 During the flow, clk_a and clk_b propagate through the mux while the tree is
-built, and the exclusive clocks ``clk_dp_a`` and ``clk_dp_b`` are created at the mux
-output only once the tree exists, because two generated clocks on one pin stop
-the tree builder.
+built, and the exclusive clocks ``clk_dp_a`` and ``clk_dp_b`` are created at
+the mux output only once the tree exists, because two generated clocks on one
+pin stop the tree builder.
 
 ========
 Memories
