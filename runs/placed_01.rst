@@ -95,5 +95,8 @@ flops, 204 on each hclk chain and 391 or 392 on each clk_dp chain).
 sdc and exceptions: the scan ports in func_A and func_B and every port in shift
 have delays that no ``[[timing.port]]`` entry of the configuration covers, and
 four exceptions of the shift constraints between clk_a and clk_b matched no path
-(test mode keeps each side of the mux from reading the other), which were then
-removed. Routing, DRC, hold and parasitics were not run.
+(test mode keeps each side of the mux from reading the other). With those four
+removed, and a copy of the configuration given entries for the scan ports
+(func_A 0.18 ns, func_B 0.27 ns) and for every port in shift (2.0 ns), the early
+run ended SIGNOFF PARTIAL with lock, placement, exceptions, constrained and sdc
+passed. Routing, DRC, hold and parasitics were not run.
