@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the placed DEF and the flow's settings to the floorplan and scan targets.
-
-Checked: utilization of the L, macro keep-outs, pin sides, capture bank orientation,
-the scan chains and their clock trees, and the routing layers. Exit 1 on any miss.
---selftest damages copies of the DEF one way each and passes only if every copy fails.
-"""
+"""Floorplan and scan targets, held against the placed DEF and the flow's settings."""
 import argparse
 import copy
 import glob
@@ -445,7 +440,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef-dir", required=True)
-    parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--selftest", action="store_true",
+                        help="damage copies of the DEF one way each; pass only if every copy fails")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
