@@ -397,6 +397,8 @@ sequencer.
 Signals route on M2 to M7. M8 and M9 carry power alone, and the block is fed
 over its M9 pins.
 
+.. include:: plan/floorplan.rst
+
 =======
 Budgets
 =======
@@ -418,16 +420,10 @@ cells (49,000 cells at a mean of about 0.15 um2), so the core must hold
 The die is an L of width *W* = 1.4 *H* whose northeast quarter is cut away.
 Taken as three quarters of its bounding box, its area is
 0.75 x 1.4 *H*\ :sup:`2` = 1.05 *H*\ :sup:`2`, which gives *H* = 178.4 um and
-*W* = 249.7 um as a first estimate. The core is the die less a margin *m* on
-every edge, the notch edges included, so the exact condition is
-
-   (*W* - 2\ *m*) (*H*/2 - 2\ *m*) + (*W*/2 - 2\ *m*) *H*/2 = core area.
-
-With the floorplan's margin of 1.08 um this gives *H* = 180.86 um. Rounded up
-to two rows and *W* to two sites, the planned die is 253.26 x 180.90 um, and
-the notch covers *x* > 126.63 um and *y* > 90.45 um. The long arm must also
-hold the two rows of capture banks, which sets a least height when the cells
-are fewer than planned.
+*W* = 249.7 um as a first estimate. The floorplan section solves the same
+condition for the L core exactly, with the core margin and the rounding to the
+row and site grid. At the planned area that gives a die of 253.26 x 180.90 um
+with the notch above *x* = 126.63 um and *y* = 90.45 um.
 
 These are planned figures. The floorplan script computes the same from the
 synthesized netlist, so the frozen netlist's figure replaces 7,300 um2 and the
