@@ -107,7 +107,9 @@ specification describes in its section IR drop.
 Views
 =====
 
-The Makefile builds these views of the signed-off database:
+The block is handed off as these views, all from the one database that passes
+sign-off. The Makefile does not build them yet. It takes the design from RTL
+to the placed database so far.
 
 .. list-table::
    :header-rows: 1
