@@ -21,9 +21,17 @@ module iqc_clocks (
 
 wire mux_rst_n;
 wire monitor_rst_n;
+reg  hresetn_held;
+
+// hresetn copy for the other domains
+// The port carries the full AHB input delay, so the clk_dp and clock mux synchronizers
+// take it from an hclk flop, which also gives their asynchronous assert a clean edge.
+always @(posedge hclk_int) begin
+    hresetn_held <= hresetn;
+end
 
 // clock muxes
-assign mux_rst_n = dp_rst_n | hresetn;
+assign mux_rst_n = dp_rst_n | hresetn_held;
 
 iqc_clock_mux u_clock_mux (
     .clk_a     (clk_a),
@@ -51,7 +59,7 @@ iqc_reset_sync u_dp_reset (
 
 iqc_reset_sync u_h_dp_reset (
     .clk         (clk_dp),
-    .reset_n_in  (hresetn),
+    .reset_n_in  (hresetn_held),
     .reset_n_out (rst_h_dp_n)
 );
 

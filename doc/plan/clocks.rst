@@ -134,8 +134,11 @@ idle point, so nothing in the datapath notices the pause.
 Mux reset
 ---------
 
-The raw mux reset is ``dp_rst_n`` OR ``hresetn``, asserted only while both
-resets are. It passes through two falling-edge flops on each source clock, in
+The raw mux reset is ``dp_rst_n`` OR ``hresetn_held``, asserted only while both
+resets are. ``hresetn_held`` is ``hresetn`` taken by one ``hclk_int`` flop. The port
+already carries the AHB input delay of 1.25 ns, more than the 0.9 ns bound on a
+crossing, so the mux and the clk_dp synchronizer take the flop's copy, which
+also gives their asynchronous assert a clean edge. It passes through two falling-edge flops on each source clock, in
 assertion as well as release, so it can only act while that clock is low. On
 the clk_a side it forces the select to A, and on the clk_b side it forces the
 B enable off. The mux then reaches "clk_a running" by its normal handshake,
@@ -223,7 +226,7 @@ Resets
      - wire from ``hresetn``
      - every hclk register, as a synchronous reset
    * - mux reset
-     - ``dp_rst_n`` OR ``hresetn``, two falling-edge flops on each source
+     - ``dp_rst_n`` OR ``hresetn_held``, two falling-edge flops on each source
      - the clk_dp mux
 
 Each reset synchronizer asserts its output as soon as its input falls and
@@ -242,7 +245,7 @@ The fabric side sees the datapath in reset on its next edge. clk_dp keeps
 running at the applied rate.
 
 ``hresetn`` alone resets every hclk register at the next hclk edge and asserts
-``rst_h_dp_n`` at once, so the clk_dp units reset at their next edge as they do
+``rst_h_dp_n`` one hclk edge later, through ``hresetn_held``, so the clk_dp units reset at their next edge as they do
 for ``dp_rst_n``. ``rst_dp_h_n`` stays high, and clk_dp keeps running at the
 applied rate.
 
@@ -278,10 +281,11 @@ the longest clk_dp pause, 3.4 ns, before the first clk_dp edge.
      - 12.3
 
 Twice 12.3 ns is 24.6 ns, which the 32 ns minimum covers. For ``hresetn``, the
-fabric side resets at its first edge, and ``rst_h_dp_n`` must stay asserted
-until the clk_dp side has cleared its ends (4.8 ns) and those cleared values
-have passed the fabric side's synchronizers (5.0 ns), 9.8 ns in all. Eight hclk
-cycles (20 ns) cover it twice. Both resets together also need the mux handshake
+fabric side resets at its first edge, ``rst_h_dp_n`` follows one hclk cycle later
+(2.5 ns), and it must stay asserted until the clk_dp side has cleared its ends
+(4.8 ns) and those cleared values have passed the fabric side's synchronizers
+(5.0 ns), 12.3 ns in all. Eight hclk
+cycles (20 ns) cover it with 7.7 ns to spare. Both resets together also need the mux handshake
 to finish while both are asserted, about 4 x 1.356 + 3 x 0.904 = 8.1 ns, and
 one clk_a edge after it to clear the applied rate, which the 20 ns of overlap
 that the two minimums give covers.
