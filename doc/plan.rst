@@ -331,33 +331,12 @@ each reset and what it does to a run in progress are given in
 Scan
 ====
 
-The block has 16 scan chains. Chains 0 and 1 hold the flops of the hclk tree
-and chains 2 to 15 those of the clk_dp tree, so no chain crosses between the
-trees and no lockup latches are needed. Flops are swapped for
-their scan versions after the floorplan and stitched by location after the
-first global placement. The clock mux's flops, the reset synchronizers and the
-synchronizers' flops stay unscanned, and no chain ends on a synchronizer's
-first stage. Clock gates are ICG cells behind ``iqc_clock_gate`` with their
-test enable on ``scan_en``. In the RTL the scan outputs are tied low, because
-the chains exist only after stitching.
-
-.. include:: plan/sequencer.rst
-
-.. include:: plan/tone_gen.rst
-
-.. include:: plan/capture.rst
-
-.. include:: plan/correlator.rst
-
-.. include:: plan/solver.rst
-
-.. include:: plan/fit.rst
-
-.. include:: plan/coef_store.rst
-
-.. include:: plan/ahb.rst
-
-.. include:: plan/clocks.rst
+The block has 16 scan chains, inserted in layout. No chain crosses between the
+clk_dp tree and the hclk tree, so no lockup latches are needed. Clock gates are
+ICG cells behind ``iqc_clock_gate`` with their test enable on ``scan_en``. In
+the RTL the scan outputs are tied low, because the chains exist only after
+stitching. The floorplan section gives the chains' split between the trees,
+the flops left out and the order of stitching.
 
 =========
 Floorplan
