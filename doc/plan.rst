@@ -70,10 +70,10 @@ may be 2. We set it after the first synthesis, to the value whose placed count,
 projected from the synthesized count plus hold buffers and clock trees, is
 nearest the planned 49,000 cells (see `cell count <plan-cell-count_>`_).
 
-Every SRAM, clock gate and synchronizer sits behind a wrapper (``iqc_sram_*``,
+Each SRAM, clock gate and synchronizer sits behind a wrapper (``iqc_sram_*``,
 ``iqc_clock_gate``, ``iqc_sync``, ``iqc_reset_sync``, ``iqc_clock_mux``). A
 wrapper holds only the kit cell or macro and its tie-offs, so the rest of the
-RTL is plain Verilog that every tool reads.
+RTL is plain Verilog that all the tools read.
 
 ================
 Clocks and modes
@@ -106,10 +106,10 @@ Clocks and modes
 
 clk_a, clk_b and hclk are asynchronous to each other. clk_dp is not a port. It
 is the output of a glitch-free mux of clk_a and clk_b, which also passes
-scan_clk in shift. clk_dp feeds every datapath flop and every macro clock pin
+scan_clk in shift. clk_dp feeds all datapath flops and macro clock pins
 except the read ports of the two coefficient register files, on one tree. The
-fabric clock passes through a test mux of its own, so that in shift every
-scanned flop runs on scan_clk.
+fabric clock passes through a test mux of its own, so that in shift all
+scanned flops run on scan_clk.
 
 The mux select is the sequencer's applied-rate register, which is in the clk_dp
 domain. Software asks for a rate with CTRL.RATE, and the sequencer applies the
@@ -128,16 +128,16 @@ There are three modes, on one placement and one clock tree.
      - Timed
    * - func_A
      - ``test_mode`` = 0, ``scan_en`` = 0, the mux's B enable held off
-     - clk_a through the mux, hclk, and the mux's own synchronizers on clk_b
+     - clk_a through the mux, hclk, and the mux's synchronizers on clk_b
    * - func_B
      - ``test_mode`` = 0, ``scan_en`` = 0, the mux's A enable held off
-     - clk_b through the mux, hclk, and the mux's own synchronizers on clk_a
+     - clk_b through the mux, hclk, and the mux's synchronizers on clk_a
    * - shift
      - ``test_mode`` = 1, ``scan_en`` = 1
      - scan_clk on both trees, with the functional ports' delays given
        against scan_clk
 
-clk_a and clk_b are defined in every mode because the mux's own synchronizers
+clk_a and clk_b are defined in all three modes because the mux's synchronizers
 sit on them. The sign-off constraints create no clock at the mux output.
 During the flow, clk_a and clk_b propagate through the mux while the tree is
 built, and the exclusive clocks ``clk_dp_a`` and ``clk_dp_b`` are created at
@@ -192,8 +192,8 @@ The kit has no usable behavioural model for most of these macros, so we wrote
 our own with the LEF's pins. A single-port read is valid only in the cycle
 after the read edge, and a read that meets a write to the same address in the
 same cycle returns X. The kit's Liberty for these macros is a single typical
-view, so their instances carry a 10% derate, and every figure that rests on
-them is an estimate.
+view, so their instances carry a 10% derate, and the figures that rest on
+them are estimates.
 
 =========
 Data flow
@@ -220,7 +220,7 @@ the tone's index in the results table.
 
 The same TX and RX terms go to the fit, which adds the tone's contribution to
 the chain's normal equations. After the chain's last tone the fit loads the
-diagonal, solves both 8x8 systems and, if every pivot clears the floor, writes
+diagonal, solves both 8x8 systems and, if all pivots clear the floor, writes
 the 8 TX and 8 RX taps into the coefficient store under the chain's lock. The
 corrector reads them on hclk through the coefficient port.
 
@@ -240,7 +240,7 @@ capture is taken at once or after the next strobe. The tone stops after its
 last capture.
 
 Tone *k* of a chain uses set *k* mod 2, so the correlator reads set *k* while
-set *k* + 1 fills. A set is released when every slot the tone used has been
+set *k* + 1 fills. A set is released when all slots the tone used have been
 read, and a tone never starts on a set that has not been released, so a slow
 read costs a guard period and never data. The results entry is written when
 the solver is done, and the fit's update follows. After the chain's last tone
@@ -316,7 +316,7 @@ gives its states and timing.
 ``dp_rst_n`` is asynchronous and ``hresetn`` is synchronous to hclk, as AHB
 has it. Each is asserted at once in the other domains and released there
 through a reset synchronizer. Scan flops in ASAP7 have no asynchronous reset,
-so every datapath and fabric register resets synchronously, and only the
+so datapath and fabric registers reset synchronously, and only the
 reset synchronizers and the clock mux's flops reset asynchronously. The clock
 mux is reset only while both resets are asserted, so a reset of one domain
 alone never stops or cuts clk_dp. The clocks section lists the reset signals
@@ -463,14 +463,14 @@ Cell count
      - 49,000
 
 The total is the placed count we plan for, and it includes the hold buffers.
-ASAP7's macros need about 50 ps of hold on every input at every corner, about
+ASAP7's macros need about 50 ps of hold on each input at all corners, about
 five buffers an input. The macros have 1,680 inputs:
 
    12 x 74 (capture) + 264 (results) + 36 (tones) + 2 x 142 (normal
    equations) + 2 x 104 (coefficients) = 1,680,
 
 so about 8,400 of the placed cells are hold buffers on macro inputs, and the
-flops' own hold buffers and the clock trees add more. The first synthesis
+flops' hold buffers and the clock trees add more. The first synthesis
 projects the placed count from these, and ``LANES`` is chosen against it. The
 syntheses of single units reported in their sections came out below their
 planned counts at one lane, which is why that choice waits for the whole
@@ -526,8 +526,8 @@ about 48 bits are registered. The capture bank read takes 218 ps from the clock
 Clock tree
 ==========
 
-clk_dp must reach every flop and macro clock pin within 350 ps of the clock
-pins, with at most 80 ps of skew, in func_A and func_B at every corner. The
+clk_dp must reach all flops and macro clock pins within 350 ps of the clock
+pins, with at most 80 ps of skew, in func_A and func_B at all corners. The
 insertion budget at SS is:
 
 .. list-table::
@@ -615,12 +615,12 @@ fraction of the period in both rates.
      - 2,000
      - 7,700
 
-The scan ports have a fifth of the period outside in every mode, against
+The scan ports have a fifth of the period outside in all modes, against
 their chains' clock in the functional modes and against scan_clk in shift,
-where every other port has the same share.
+where all other ports have the same share.
 
 The datapath inputs and the coefficient port's inputs land in a flop next to
-the pin, and every output comes from a flop next to its pin. The RF control
+the pin, and each output comes from a flop next to its pin. The RF control
 outputs have the least room (380 ps in func_A for clock-to-output, the output
 buffer and 10 fF of load), so their flops sit at the west edge beside the pins.
 The AHB address-phase inputs decode straight into the registered response
@@ -632,7 +632,7 @@ IR drop
 
 The static drop on each rail must stay within 3% of the supply, 21 mV on VDD
 and on VSS at the typical 0.7 V. Sign-off adds a fixed power to each macro on
-top of the Liberty power of every cell and macro under the workload's activity:
+top of the Liberty power of all cells and macros under the workload's activity:
 
    12 capture banks x 2.0 mW + 6 other macros x 1.0 mW = 30 mW,
 
@@ -643,7 +643,7 @@ being accessed are clocked.
 
 The 3% is measured with ideal supplies at the block's M9 pins. Inside a
 hierarchy the drops of the levels add, so the chip's rail budget is shared out
-between them. The block's share is its own measured drop, and the grid above
+between them. The block's share is its measured drop, and the grid above
 gets what is left. If the chip holds the same 3% from bump to cell, the block
 must be signed off at its smaller share, for example 2% with 1% for the grid
 above it.
@@ -655,8 +655,8 @@ Verification approach
 This specification and a bit-exact reference model come before the RTL. The
 model writes stimulus and expected results for each case, and the
 self-checking testbench reads them and checks the design at its ports and
-registers only. Every run checks the AHB-Lite protocol with assertions, and
-every results entry and coefficient against the model.
+registers only. Each run checks the AHB-Lite protocol with assertions and
+compares the results entries and coefficients with the model.
 
 .. list-table::
    :header-rows: 1
@@ -673,7 +673,7 @@ every results entry and coefficient against the model.
      - a guard window too short for the third capture, which is then taken
        after the next strobe
    * - modeswitch
-     - rate requests at random points under traffic, with every clk_dp pulse
+     - rate requests at random points under traffic, with the clk_dp pulse
        width checked and the results compared across the switch
    * - resets
      - each reset alone in mid-traffic, both together from a random start
@@ -697,8 +697,8 @@ every results entry and coefficient against the model.
      - a rate switch to a clock that is held, the clock-running flag and the
        bridge's ERROR
 
-Besides the testbench, the project's own scripts run a scan shift simulation
-through every chain, a short four-state simulation in which no control output
+Besides the testbench, the project's scripts run a scan shift simulation
+through all chains, a short four-state simulation in which no control output
 is unknown after reset, and the measurements that sign-off does not make
 (utilization, skew, insertion delay, SLVT share, strobe-to-tone latency on the
 netlist and the clk_dp pulse width).
