@@ -219,9 +219,10 @@ the applied rate through a reset of one domain.
        one more fabric cycle.
    * - ``hresetn``
      - 8 hclk cycles (20 ns)
-     - At least twice the time for the clk_dp side to clear its ends of every
-       handshake and abort the run, and for the cleared ends to pass the
-       fabric side's synchronizers.
+     - Longer than the time for the hclk flop that carries it into the clk_dp
+       domain, for the clk_dp side to clear its ends of every handshake and
+       abort the run, and for the cleared ends to pass the fabric side's
+       synchronizers.
    * - both together
      - 8 hclk cycles of overlap
      - Long enough for the clock mux to finish its handshake to clk_a and for
