@@ -754,7 +754,7 @@ Performance figures
 ===================
 
 The design measures its own schedule in PERF0 and PERF1, which count in clk_dp
-cycles and are cleared by START.
+cycles, saturate at 65,535 and are cleared when a run starts.
 
 * *set_read_cycles* of a set is the sum over the slots it used of each slot's
   read-issue span. The span is the cycle of the slot's last read issue less
