@@ -38,7 +38,7 @@ read_rtl -top $top {*}$rtl
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -stages $out/stages -removed $out/removed.txt
+synthesize -effort high -stages $out/stages -removed $out/removed.txt
 write_netlist $out/synth.v
 
 report_results > $out/results.txt
