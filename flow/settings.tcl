@@ -50,7 +50,8 @@ set clock_skew_target 60
 set scan_chains 16
 set fabric_scan_chains {0 1}
 set scan_flops {DFFHQNx1_ASAP7_75t_* DFFHQNx2_ASAP7_75t_* DFFHQNx3_ASAP7_75t_*}
-set unscanned {u_clocks.u_clock_mux.* u_clocks.u_dp_reset.* u_clocks.u_h_dp_reset.* u_clocks.u_dp_h_reset.*}
+# Flops that drive asynchronous resets or the clock mux stay off the chains
+set unscanned {u_clocks.u_clock_mux.* u_clocks.hresetn_held* u_clocks.u_dp_reset.* u_clocks.u_h_dp_reset.* u_clocks.u_dp_h_reset.*}
 set synchronizer_first_stages {*.meta$* *.meta\[*}
 
 # Timing report
