@@ -24,3 +24,13 @@ check-floorplan-selftest: $(PLACE_DIR)/placed.def
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PLACE_DIR) $(BUILD)/eqcheck $(BUILD)/check_floorplan.pass $(BUILD)/stage_times.txt
+
+# Continuous integration: the sign-off command's function checks, the model's tests, the flow
+# through global placement with equivalence, the floorplan check, and the early sign-off run.
+PYTHON ?= python3
+
+ci:
+	signoff run signoff/iqc.toml --only lock,design,bench --out $(BUILD)/signoff/ci
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
+	$(MAKE) place eqcheck check-floorplan check-floorplan-selftest
+	signoff run signoff/iqc.toml --early $(PLACE_DIR)/placed.def --out $(BUILD)/signoff/early
