@@ -3,7 +3,7 @@
 include tools/tools.mk
 include flow/Makefile.inc
 
-.PHONY: synth floorplan place timing eqcheck check-floorplan check-floorplan-selftest cts-trial clean
+.PHONY: synth floorplan place timing eqcheck check-floorplan check-floorplan-selftest cts-trial clean ci
 
 synth: $(SYNTH_DIR)/synth.v
 
