@@ -66,7 +66,7 @@ Normal equations
 Tone *k* with frequency word F_k contributes at the frequencies
 w_k = 2π·F_k/2^20. Its basis values are the CORDIC of the tone generator,
 
-.. code-block:: none
+.. code-block:: text
 
    e_d = (c_d, s_d) = cordic((d * inc) mod 2^32),   inc = sext(F) << 12,   d = 0..7
 
@@ -77,7 +77,7 @@ of 8 stages would sit idle almost all the time. The matrix
 G[m][n] = Σ exp(jw_k(m - n)) is Toeplitz, so only its row 0 is accumulated, and
 each right-hand side gets one product per tap:
 
-.. code-block:: none
+.. code-block:: text
 
    R[d].re += c_d        R[d].im -= s_d                       R[d] = G[0][d], 32 bits
    B[d].re += (c_d*beta.re - s_d*beta.im + 2^13) >>> 14
@@ -123,7 +123,7 @@ threshold and the 66-bit accumulator are in flops.
 
 Load. With N tones, R[0].re = 32,000·N. The load is
 
-.. code-block:: none
+.. code-block:: text
 
    load      = sat32(R[0].re << 10) >>> 8
    A[m][m+n] = (sat32(R[n].re << 10), sat32(R[n].im << 10))     n = 1..7
@@ -135,7 +135,7 @@ used.
 
 Pivot rule. PIVOT_FLOOR is in units of 1/256 of the load:
 
-.. code-block:: none
+.. code-block:: text
 
    threshold = min(ceil(PIVOT_FLOOR * load / 256), 2^31 - 1)     PIVOT_FLOOR unsigned
    pivot d_k fails when d_k <= 0 or d_k < threshold
@@ -155,7 +155,7 @@ tone table should spread its tones. A failed pivot ends the solve at once.
 
 Elimination. For k = 0 to 7, with the pivot d = A[k][k].re:
 
-.. code-block:: none
+.. code-block:: text
 
    for i = k+1..7:
        u = (sat32((A[k][i].re << 26) // d), sat32((A[k][i].im << 26) // d))   Q5.26
@@ -171,7 +171,7 @@ is read before it is overwritten by u, because the rows are taken in order.
 
 Back substitution. For i = 6 down to 0, for TX and RX:
 
-.. code-block:: none
+.. code-block:: text
 
    h[i] = (sat32((y[i].re·2^26 - Σ_{j>i} (u[i][j]·h[j]).re) >>> 26),
            sat32((y[i].im·2^26 - Σ_{j>i} (u[i][j]·h[j]).im) >>> 26))
@@ -180,7 +180,7 @@ with h[7] = y[7] and u[i][j] the stored A[i][j]. h is 2^29 times the tap.
 
 Taps. The coefficient word is {re[22:0], im[22:0]} of
 
-.. code-block:: none
+.. code-block:: text
 
    tap = (sat23(h.re >>> 7), sat23(h.im >>> 7))       Q1.22
 

@@ -43,7 +43,7 @@ Deferral
 The fits rule of the sequencer section needs *e1* - *s*. The model takes the
 nominal schedule of the sequencer's worked example:
 
-.. code-block:: none
+.. code-block:: text
 
    e1 - s = LB_DELAY + 2*(SETTLE + 1024) - 8 = 2*(SETTLE + 1024) - 2
    deferred = need_third and (e1 - s) + 1280 + SETTLE + 1024 > GUARD
@@ -70,7 +70,7 @@ Each chain and tone index has seven Q1.15 integers: btx, brx (complex) and the
 gains g0, g90 and g45. A tone sample *x* on the tone pins while the LO phase is
 θ becomes
 
-.. code-block:: none
+.. code-block:: text
 
    y.re = x.re + ((btx.re*x.re + btx.im*x.im) >>> 15)
    y.im = x.im + ((btx.im*x.re - btx.re*x.im) >>> 15)

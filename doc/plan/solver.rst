@@ -62,7 +62,7 @@ changes a value sets the entry's SAT flag.
 For each slot *k* the solver forms 24-bit terms, the tone power and the
 image-to-tone ratio:
 
-.. code-block:: none
+.. code-block:: text
 
    T.re = sat24(corr_t_re >>> 16)      T.im = sat24(corr_t_im >>> 16)
    I.re = sat24(corr_i_re >>> 16)      I.im = sat24(corr_i_im >>> 16)
@@ -79,7 +79,7 @@ above about half amplitude at unity loopback gain, and sets SAT.
 
 After slot 1 the conditioning figure and the decision follow:
 
-.. code-block:: none
+.. code-block:: text
 
    kappa      = min((min(P_0, P_1) * 2^16) // max(P_0, P_1), 0xFFFF)   (Q0.16)
    need_third = kappa < COND_THRESH
@@ -88,13 +88,13 @@ kappa is 0 when both powers are 0. The cap at 0xFFFF does not set SAT.
 
 With two captures the terms are
 
-.. code-block:: none
+.. code-block:: text
 
    b_tx = (rho_0 - rho_1) >>> 1        b_rx = (rho_0 + rho_1) >>> 1
 
 per part. With three captures (LO at 0, 90 and 45 degrees) they are
 
-.. code-block:: none
+.. code-block:: text
 
    s.re = rho_0.re - rho_1.re + rho_2.im      t.re = rho_0.re + rho_1.re + rho_2.re
    s.im = rho_0.im - rho_1.im - rho_2.re      t.im = rho_0.im + rho_1.im + rho_2.im
