@@ -344,8 +344,9 @@ wire slot1_done = done_match && (capture_done_slot == 2'd1) && (tone_state == TO
 wire slot2_done = done_match && (capture_done_slot == 2'd2) && (tone_state == TONE_SLOT2);
 wire on_time = !decide_left[11];
 wire third_now = need_third && fits && on_time;
-// A fit pulse is followed by two edges before fit_busy, seen through its input flop, can be trusted.
-wire fit_idle = !fit_busy_q && (fit_hold == 2'b00);
+// After a fit pulse, fit_busy is seen through its input flop only two edges
+// after the pulse ends, so the pulse and those two cycles count as busy.
+wire fit_idle = !fit_busy_q && (fit_hold == 2'b00) && !fit_clear && !fit_update && !fit_solve;
 
 // Rate application at an idle point
 wire rate_pending = rate_request_sync != rate_applied;

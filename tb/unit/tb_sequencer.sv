@@ -216,6 +216,10 @@ integer updates = 0;
 integer solves = 0;
 always @(posedge clk) begin
     fit_done <= 0;
+    if ((fit_clear || fit_update || fit_solve) && fit_busy) begin
+        $display("FAIL fit pulse while fit_busy (cycle %0d)", cycle);
+        errors = errors + 1;
+    end
     if (fit_clear || fit_update) begin
         fit_busy <= 1;
         fit_left <= 30;
