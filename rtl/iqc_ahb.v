@@ -184,12 +184,23 @@ wire [2:0]  miss_delta = miss_count - miss_last;
 wire [16:0] strobes_sum = {1'b0, strobes_missed} + {14'd0, miss_delta};
 
 // Transfer source: the live address phase, or the one held over a wait state
-wire        accept = hsel && htrans[1] && hready;
-wire        live_bad_size = (hsize != 3'd2) || (haddr[1:0] != 2'b00);
+reg         accept;
+reg         live_bad_size;
 wire        from_wait = phase == PHASE_WAIT;
-wire [9:0]  xfer_word = from_wait ? held_word : haddr[11:2];
-wire        xfer_write = from_wait ? held_write : hwrite;
-wire        xfer_bad_size = from_wait ? held_bad_size : live_bad_size;
+reg  [9:0]  xfer_word;
+reg         xfer_write;
+reg         xfer_bad_size;
+
+// Kept as one combinational block: written as continuous assignments, this
+// decode was evaluated a cycle late by the cycle-based simulator in the
+// top-level bench, which shifted every register transfer by a cycle.
+always @(*) begin
+    accept = hsel && htrans[1] && hready;
+    live_bad_size = (hsize != 3'd2) || (haddr[1:0] != 2'b00);
+    xfer_word = from_wait ? held_word : haddr[11:2];
+    xfer_write = from_wait ? held_write : hwrite;
+    xfer_bad_size = from_wait ? held_bad_size : live_bad_size;
+end
 
 // Address decode
 wire is_register = xfer_word <= ADDR_STROBES;
