@@ -287,13 +287,21 @@ always @(posedge clk) begin
     rate_copy <= rate_applied;
 end
 
+reg  [19:0] guard_left_a;
+reg  [19:0] guard_left_b;
+
+always @(posedge clk) begin
+    guard_left_a <= {2'b00, run_guard_a} - FIT_MARGIN;
+    guard_left_b <= {2'b00, run_guard_b} - FIT_MARGIN;
+end
+
 always @(posedge clk) begin
     if (rate_copy) begin
         settle <= run_settle_b;
-        guard_left <= {2'b00, run_guard_b} - FIT_MARGIN;
+        guard_left <= guard_left_b;
     end else begin
         settle <= run_settle_a;
-        guard_left <= {2'b00, run_guard_a} - FIT_MARGIN;
+        guard_left <= guard_left_a;
     end
 end
 
@@ -881,19 +889,21 @@ always @(posedge clk) begin
     end
 end
 
-// Result latency counters, one a set, from its last capture_done
+// Result latency counters, one a set, from its last capture_done. A counter
+// starts at 2, so in the cycle of result_valid it already holds the edges up to
+// the results write.
 always @(posedge clk) begin
     if (!rst_n) begin
         latency0 <= 16'd0;
         latency1 <= 16'd0;
     end else begin
         if (capture_done && !capture_done_set) begin
-            latency0 <= 16'd1;
+            latency0 <= 16'd2;
         end else if (latency0 != 16'hFFFF) begin
             latency0 <= latency0 + 16'd1;
         end
         if (capture_done && capture_done_set) begin
-            latency1 <= 16'd1;
+            latency1 <= 16'd2;
         end else if (latency1 != 16'hFFFF) begin
             latency1 <= latency1 + 16'd1;
         end
@@ -917,11 +927,7 @@ always @(posedge clk) begin
         set_sample_valid <= 1'b0;
     end else begin
         latency_sample_valid <= result_take;
-        if (latency_now != 16'hFFFF) begin
-            latency_sample <= latency_now + 16'd1;
-        end else begin
-            latency_sample <= 16'hFFFF;
-        end
+        latency_sample <= latency_now;
 
         if (read_done) begin
             last_slot_span <= read_span;
