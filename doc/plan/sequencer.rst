@@ -185,11 +185,12 @@ next tone's start. ``rf_chain`` changes at the edge after CHAIN and is on the
 pins one edge later. Every RF output is two flops from the decision: stage 1 is
 loaded with the state, stage 2 drives the pin.
 
-The LO changes on the pins two edges after the go of the slot it serves. With
-a front end that returns a sample *D* cycles after it leaves, the first sample
-taken at the new phase reaches the pin flop *D* + 1 edges after that, so SETTLE
-must be at least L_CAP + *D* + 4 for slot 1 to hold only samples of the new
-phase. The reset values leave room for this.
+For slot 1 the LO reaches the pins at *x0* + 2. With a front end that returns
+a sample *D* cycles after it leaves, the first sample sent at 90 degrees is in
+the loopback pin flop at *x0* + *D* + 3, so SETTLE must be at least
+L_CAP + *D* + 3 (12 for *D* = 6) for slot 1 to hold only samples of the new
+phase. Slot 0 and an in-period slot 2 need *D* + 3. The reset values leave room
+for this.
 
 Worked example
 --------------
@@ -234,7 +235,8 @@ applies a request that differs from the applied rate at the first idle point,
 where all of these hold: no tone is armed for a deferred capture or running,
 ``tone_running``, ``capture_busy`` and ``fit_busy`` are 0, both sets are
 released, no result is pending, no fit update or solve is outstanding, no
-bridge transfer is in progress and no strobe starts a tone in that cycle. The
+bridge transfer or prefetch read is in progress and no strobe starts a tone in
+that cycle. The
 run may be idle, in GAP or CHAIN, or in TONES with the engine idle or armed.
 While a change is pending the engine arms no new tone, so the run drains to an
 idle point.
