@@ -166,10 +166,8 @@ Known limitations
   sample rate. Other words are refused.
 * A run takes 8 to 64 tones a chain. A fit whose pivot falls below PIVOT_FLOOR
   leaves that chain's coefficients unchanged and sets FIT_FAIL. PIVOT_FLOOR is
-  relative to the fit's diagonal load, and at its reset value no pivot of a
-  loaded matrix fails, so software must write the floor that the
-  specification's fit section gives (1.75 times the load) before it relies on
-  FIT_FAIL.
+  relative to the fit's diagonal load, and its reset value (448, 1.75 times the
+  load) rejects a sweep of repeated frequencies.
 * Tones in a narrow band (the 100 MHz plans) should be spread evenly over it.
   Bins picked at random leave the fit less pivot margin.
 * Changing the rate clears every chain's coefficients and restarts a run in

@@ -422,7 +422,7 @@ Register map
    * - 0x024
      - PIVOT_FLOOR
      - RW, cfg
-     - 16
+     - 448
      - [31:0] pivot floor of the fit, in 1/256 of the diagonal load
    * - 0x028
      - COEF_VALID

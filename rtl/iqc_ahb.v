@@ -418,7 +418,7 @@ always @(posedge hclk) begin
         guard_a <= 18'd8192;
         guard_b <= 18'd6144;
         cond_thresh <= 16'h8000;
-        pivot_floor <= 32'd16;
+        pivot_floor <= 32'd448;
     end else if (apply_write) begin
         case (data_word)
             ADDR_TONE_COUNT: tone_count <= hwdata[6:0];

@@ -70,7 +70,7 @@ ERROR. Reads of a register return 0 in the bits the table does not list.
    * - 0x024
      - PIVOT_FLOOR
      - RW, config
-     - [31:0] pivot floor of the fit, reset 16
+     - [31:0] pivot floor of the fit, reset 448 (1.75 times the diagonal load)
    * - 0x028
      - COEF_VALID
      - R

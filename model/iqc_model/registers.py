@@ -28,7 +28,7 @@ CONFIG = {
     GUARD_A: (18, 8192),
     GUARD_B: (18, 6144),
     COND_THRESH: (16, 0x8000),
-    PIVOT_FLOOR: (32, 16),
+    PIVOT_FLOOR: (32, 448),
 }
 
 # CTRL bits
