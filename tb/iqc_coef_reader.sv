@@ -47,6 +47,7 @@ module iqc_coef_reader
   longint      cycle;
   longint      ready_fall_cycle;
   bit          seen_new;
+  bit          old_valid;
   int          window_class [8];
   bit          window_valid [8];
   int          window_fill;
@@ -98,6 +99,7 @@ module iqc_coef_reader
       new_tx[chain][t] = words[t][91:46];
       new_rx[chain][t] = words[t][45:0];
     end
+    old_valid = chain_state[chain] == CHAIN_VALID;
     chain_state[chain] = CHAIN_UPDATING;
     seen_new = 0;
     window_fill = 0;
@@ -233,7 +235,7 @@ module iqc_coef_reader
                            coef_rd_tx, coef_rd_rx, expected_tx[chain][tap], expected_rx[chain][tap]));
       end
       CHAIN_UPDATING: begin
-        is_old = coef_rd_tx === expected_tx[chain][tap] && coef_rd_rx === expected_rx[chain][tap];
+        is_old = old_valid && coef_rd_tx === expected_tx[chain][tap] && coef_rd_rx === expected_rx[chain][tap];
         is_new = coef_rd_tx === new_tx[chain][tap] && coef_rd_rx === new_rx[chain][tap];
         if (!is_old && !is_new) begin
           report($sformatf("chain %0d tap %0d during its update: tx %h rx %h is neither old nor new",

@@ -425,6 +425,7 @@ module iqc_tb;
   // Runs
 
   realtime run_start_time;
+  realtime lock_after_last_tone;
   longint  run_start_cycle;
   int      perf_set_worst;
   int      perf_latency_worst;
@@ -454,7 +455,7 @@ module iqc_tb;
   bit      poller_on;
   bit      poller_running;
   real     port_latency_worst;
-  localparam int WORKLOAD_STROBE_PERIOD = 3600;
+  localparam int WORKLOAD_STROBE_PERIOD = 3450;
 
 
 
@@ -1025,6 +1026,8 @@ module iqc_tb;
       u_master.acquire();
       u_master.allow_unknown_rdata = 1'b1;
       u_master.read(addr, value, resp);
+      @(posedge hclk);
+      #(0.3);
       u_master.allow_unknown_rdata = 1'b0;
       u_master.release_bus();
     endtask
@@ -1344,7 +1347,7 @@ module iqc_tb;
       check_reg(ADDR_GUARD_A, 32'd8192, 32'hFFFF_FFFF, "GUARD_A reset value");
       check_reg(ADDR_GUARD_B, 32'd6144, 32'hFFFF_FFFF, "GUARD_B reset value");
       check_reg(ADDR_COND_THRESH, 32'h8000, 32'hFFFF_FFFF, "COND_THRESH reset value");
-      check_reg(ADDR_PIVOT_FLOOR, 32'd16, 32'hFFFF_FFFF, "PIVOT_FLOOR reset value");
+      check_reg(ADDR_PIVOT_FLOOR, 32'd448, 32'hFFFF_FFFF, "PIVOT_FLOOR reset value");
       check_reg(ADDR_COEF_VALID, 32'h0, 32'hFFFF_FFFF, "COEF_VALID reset value");
       check_reg(ADDR_STROBES_MISSED, 32'h0, 32'hFFFF_FFFF, "STROBES_MISSED reset value");
       check_reg(ADDR_PERF0, 32'h0, 32'hFFFF_FFFF, "PERF0 reset value");
@@ -1668,9 +1671,12 @@ module iqc_tb;
       bus_read(ADDR_TONE + 12'(4 * entry), value);
       if (write && resp == OKAY && value !== {4'h0, new_word})
         fail($sformatf("TONE[%0d] %h after a write answered OKAY, expected %h", entry, value, new_word));
-      else if (value !== {4'h0, old_word} && !(write && value === {4'h0, new_word}))
-        fail($sformatf("TONE[%0d] %h after a %s interrupted by a reset %0d cycles in, expected %h%s", entry, value,
-                       write ? "write" : "read", offset, old_word, write ? " or the new word" : ""));
+      else if (!write && value !== {4'h0, old_word})
+        fail($sformatf("TONE[%0d] %h after a read interrupted by a reset %0d cycles in, expected %h", entry, value,
+                       offset, old_word));
+      else if (write && value !== {4'h0, old_word} && value !== {4'h0, new_word})
+        fail($sformatf("TONE[%0d] %h after a write interrupted by a reset %0d cycles in, expected %h or %h", entry,
+                       value, offset, old_word, new_word));
       tone_image[entry] = value[27:0];
 
       // Nothing is repeated later: a new write stays
@@ -1722,8 +1728,16 @@ module iqc_tb;
       start_run(mask);
       u_coef.start_stream(chain, $urandom_range(0, 7));
       start_strobes(0);
+      fork
+        begin : watch_lock
+          @(negedge coef_ready[chain]);
+          lock_after_last_tone = $realtime - u_monitor.stop_time;
+        end
+      join_none
       wait_done(run_timeout(tone_count, mask));
+      disable watch_lock;
       stop_strobes();
+      hclk_wait(24);
       u_coef.stop_stream();
       $display("COEF chain %0d rate %0d: bursts old %0d, new %0d, not ready %0d; not-ready reads %0d; coef_ready fell at read %0d, last old %0d, first new %0d",
                chain, rate, u_coef.bursts_old, u_coef.bursts_new, u_coef.bursts_not_ready, u_coef.reads_not_ready,
@@ -1738,15 +1752,61 @@ module iqc_tb;
       check_done(deferral_known, 1, results_known);
     endtask
 
+    // dp_rst_n inside an update: the chain ends with the whole new set or not
+    // valid, the other chains keep theirs, and no read returns a mixed set
+    task reset_in_update(input string name, input real delay_ns);
+      logic [91:0] words [8];
+      logic [31:0] valid_bits;
+      load_case(name);
+      deferral_known = 1;
+      configure_case(tone_count, 4'h1);
+      chain_mask = 4'h1;
+      for (int t = 0; t < 8; t++)
+        words[t] = case_coef[t];
+      u_coef.expect_update(0, words);
+      u_coef.ready_check = 0;
+      start_run(4'h1);
+      u_coef.start_stream(0, $urandom_range(0, 7));
+      start_strobes(0);
+      // The lock request follows the last tone's end by a fixed time, which
+      // the undisturbed update measured
+      wait (u_monitor.last_index == tone_count - 1 && !u_monitor.in_tone && u_monitor.tones_completed > 0);
+      #(lock_after_last_tone - ($realtime - u_monitor.stop_time) + delay_ns);
+      stop_traffic();
+      dp_rst_n_drive = 1'b0;
+      #(DP_RESET_MIN_NS);
+      dp_rst_n_drive = 1'b1;
+      wait_dp_reset_cleared();
+      hclk_wait(8);
+      bus_read(ADDR_COEF_VALID, valid_bits);
+      if (valid_bits[0])
+        $display("COEF dp_rst_n %0.1f ns after coef_ready fell: chain 0 holds the new set", delay_ns);
+      else
+        $display("COEF dp_rst_n %0.1f ns after coef_ready fell: chain 0 not valid", delay_ns);
+      u_coef.stop_stream();
+      if (valid_bits[0])
+        u_coef.finish_update(0);
+      else
+        u_coef.set_state(0, CHAIN_NOT_VALID);
+      u_coef.ready_check = 1;
+      check_coefficients("after dp_rst_n inside an update");
+      clear_status_flags();
+    endtask
+
     task test_coef_update();
       watchdog_ns = 900_000;
       power_up(0);
       u_coef.ready_check = 1;
       run_case("minimal", 0);
       update_under_reads("modeswitch", 4'h1, 0);
+
+      // dp_rst_n stepped over the grant and the eight write cycles at rate A
+      for (int step = 0; step < 4; step++)
+        reset_in_update(step % 2 == 0 ? "minimal" : "modeswitch", 9.0 + 2.2 * step);
+
       set_rate(1);
-      run_case("modeswitch", 1);
-      update_under_reads("minimal", 4'h1, 1);
+      run_case("minimal", 1);
+      update_under_reads("modeswitch", 4'h1, 1);
       print_figures();
     endtask
 

@@ -83,6 +83,7 @@ module iqc_tone_monitor
   int      started_chain [$];
   int      started_index [$];
   int      errors;
+  realtime stop_time;
 
   // rf_lb_en and rf_lo_phase change times
   realtime rf_lb_en_rise;
@@ -445,6 +446,7 @@ module iqc_tone_monitor
       report($sformatf("tone_valid fell %0d edges after rf_lb_en, expected %0d", edge_number - lb_en_fall_edge, TONE_DRAIN));
     last_needs_restart_check = !deferred_restart && !third_in_guard;
     last_third_ruled_out = fits && decision_edge >= 0 && slot_done[1] && decision_edge - slot_end[1] <= D_DECIDE;
+    stop_time = $realtime;
     tones_completed++;
   endtask
 
