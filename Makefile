@@ -34,3 +34,4 @@ ci:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
 	$(MAKE) place eqcheck check-floorplan check-floorplan-selftest
 	signoff run signoff/iqc.toml --early $(PLACE_DIR)/placed.def --out $(BUILD)/signoff/early
+-include scripts/checks.mk

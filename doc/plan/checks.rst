@@ -1,0 +1,174 @@
+Project checks
+==============
+
+Sign-off measures timing, power, layout and the testbench, but not every target
+of the specification. The targets it leaves out are held by the project's own
+checks, which read the design's database, netlist or a simulation of it.
+``make checks`` runs them all and ``make checks-selftest`` runs each on a damaged
+input. They check the final database once ``build/final/final.odb`` exists, and
+the placed database with the trial clock tree until then (``CHECK_STAGE``
+chooses). Each check prints one line ``CHECK name PASS|FAIL figure limit``, writes
+that line with its figures to ``build/checks/name.txt`` and fails when its target
+is missed or when it cannot run. A missing input, a run that crashes or times
+out and a bench that ends without a verdict are all failures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 30 24
+
+   * - Check
+     - Target
+     - Reads
+     - Placed database
+   * - ``clock_insertion``
+     - at most 350 ps
+     - clock tree database, func_A and func_B at SS, TT and FF
+     - 231.0 ps (func_B, SS)
+   * - ``clock_skew``
+     - at most 80 ps
+     - the same
+     - 13.7 ps (FF)
+   * - ``slvt_share``
+     - at most 35% of the cells
+     - DEF
+     - 10.75%
+   * - ``floorplan_def``
+     - the floorplan check's targets
+     - DEF, through ``scripts/check_floorplan.py``
+     - pass, 53.7% of the L
+   * - ``strobe_to_tone_rtl``, ``strobe_to_tone_netlist``
+     - exactly L_TONE = 12 edges, at most 16
+     - RTL, netlist
+     - 12 and 12
+   * - ``clock_pulse_rtl``, ``clock_pulse_netlist``
+     - every clk_dp phase at least 452 ps
+     - RTL, netlist
+     - 452.1 ps over 10 rate changes, both
+   * - ``scan_shift``
+     - all 16 chains shift
+     - netlist and the stitcher's chain report
+     - 16 of 16
+   * - ``reset_x_rtl``, ``reset_x_netlist``
+     - no unknown output after the resets
+     - RTL, netlist
+     - 0 unknown samples, both
+
+The placed figures were taken on ``build/place`` with the trial clock tree
+(``make cts-trial``) and placement estimates of the wires. They rest on the
+macros' typical-only Liberty and are estimates until the routed database is
+checked with its extracted parasitics.
+
+Clock tree
+----------
+
+``scripts/clock_tree.tcl`` runs in the layout tool, once for each functional mode
+and corner: it reads the database, the mode's constraints and the corner's
+Liberty (the macros keep their single typical view), and takes the wires from a
+SPEF, from extraction when the database is routed, or from placement estimates.
+It walks the tree from ``u_clocks/u_clock_mux/u_root/Y`` through buffers,
+inverters and clock gates to every register and macro clock pin behind it, 5,520
+on the placed database, and takes the rising edge's arrival at each from the
+clock port. The mux's own flops sit on clk_a and clk_b ahead of the root, so they
+are not sinks. The derates of the constraints are set to 1 first, because OCV is
+a timing margin on top of the tree's own skew.
+
+Insertion delay is the latest arrival. Skew is the spread between the earliest
+and the latest arrival over all sinks, taken on the late and on the early
+analysis, the larger of the two. This is stricter than the skew between pairs of
+registers that share a path. ``scripts/clock_tree_verdict.tcl`` then takes the
+worst of the six runs and fails on a mode and corner that did not run.
+
+SLVT share
+----------
+
+``scripts/check_slvt.py`` counts the DEF's components by the Vt suffix of their
+kit cell. The share is taken over the logic cells. Taps, fillers and decaps are
+left out, because taps and fillers have no transistors, a decap's leakage is
+gate leakage whatever its Vt, and their number follows the free area rather
+than the logic. Counting them would lower the share (the placed DEF has 5,243
+taps, and the share over all standard cells is 9.42%). Macros have no Vt and are
+left out too.
+
+Simulations
+-----------
+
+The benches in ``tb/own`` run in the simulator in four states from X, on the RTL
+and on the netlist, with the kit's cell models and their timing off. The models
+are written for RVT only, so ``scripts/cell_models.py`` writes a copy of them for
+each Vt suffix into ``build/checks``. In that copy each flop and latch output has
+10 ps of delay. With zero-delay flops, a flop whose clock arrives a few delta
+cycles later behind the tree would take its neighbour's new value. In a netlist
+the benches find clk_dp as the net on the root cell's output
+(``scripts/netlist_net.py``).
+
+The benches program a run of the minimal case's eight tones over AHB-Lite after
+both resets at their minimum lengths (``dp_rst_n`` 32 ns, ``hresetn`` 8 hclk
+cycles), and wait for STATUS.DP_RESET to clear before the tone table is written.
+
+* ``strobe_to_tone_tb`` raises ``tdd_strobe`` 500 clk_dp edges after START and
+  counts from the edge at which the strobe's pin flop takes 1 to the edge after
+  which ``tone_valid`` is 1. It fails on any count other than 12.
+* ``clock_pulse_tb`` runs the eight tones on all four chains with the loopback
+  closed six cycles after the tone, strobes every 2,600 edges, and writes
+  CTRL.RATE at random points, each request held until STATUS.RATE_APPLIED shows
+  it, with register and tone-table reads between. It measures every high and low
+  phase of clk_dp after ``dp_rst_n`` is released, and fails on fewer than four
+  rate changes. clk_a and clk_b are exactly 3:2, so the bench stretches one clk_b
+  low phase in 16 by a random amount to sweep their phase relation.
+* ``scan_shift_tb`` holds clk_a, clk_b and hclk low, sets ``test_mode`` and
+  ``scan_en``, and shifts a random pattern through all 16 chains for the longest
+  chain plus 96 cycles. Chain lengths come from
+  ``build/place/reports/scan_chains.txt``. Every SDFH inverts, so a chain of *n*
+  flops returns the pattern *n* cycles later, inverted when *n* is odd.
+* ``reset_x_tb`` samples the control outputs every 20 ps from each reset's
+  release (``hreadyout``, ``hresp``, ``irq``, ``coef_rd_valid``, ``coef_ready``
+  from ``hresetn``, and ``tone_valid``, ``rf_chain``, ``rf_lo_phase``,
+  ``rf_lb_en`` from ``dp_rst_n``), ``tone_data`` while ``tone_valid`` is 1,
+  ``hrdata`` of every read, and the coefficient data while ``coef_rd_valid`` is
+  1.
+
+Self-tests
+----------
+
+Each self-test runs the check on a damaged input and passes only if the check
+measures its figure and fails on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Check
+     - Damaged input
+     - Seen to fail with
+   * - ``clock_insertion``, ``clock_skew``
+     - the placed database, whose clk_dp has no tree
+     - 11,063.6 ps and 4,800.8 ps
+   * - ``slvt_share``
+     - the DEF with every RVT cell renamed SLVT
+     - 78.7%
+   * - ``strobe_to_tone``
+     - RTL with one more valid stage in the tone generator
+       (``tests/cases/checks/l_tone_moved.patch``)
+     - 13 edges
+   * - ``clock_pulse``
+     - RTL whose mux sides do not wait for the other's enable
+       (``mux_without_break_before_make.patch``)
+     - a 29.3 ps phase
+   * - ``scan_shift``
+     - the netlist with ``scan_in[7]`` tied to 0
+     - 15 of 16 chains
+   * - ``reset_x``
+     - RTL with ``rf_chain``'s next value left out of the reset
+       (``rf_chain_without_reset.patch``)
+     - ``rf_chain`` unknown from 35.5 ns
+
+Gaps
+----
+
+The pulse-width benches run with zero-delay gates, so the clk_dp phases they
+measure are those of the mux's logic and not of the routed cells. Skew inside
+the root cell and the tree's duty-cycle distortion are not simulated. In
+``reset_x_tb`` no chain has coefficients after the resets, so ``coef_rd_valid``
+stays 0 and the coefficient data is not seen valid. ``clock_pulse_tb`` does not
+compare results with the reference model across a switch, which the
+testbench's modeswitch run does.

@@ -1,0 +1,54 @@
+# clk_dp insertion delay or skew, worst over both functional modes and three corners
+
+set limits [dict create insertion 350.0 skew 80.0]
+set modes {func_A func_B}
+set corners {SS TT FF}
+
+set quantity [lindex $argv 0]
+set figure_files [lrange $argv 1 end]
+if {![dict exists $limits $quantity]} {
+  puts "FAULT no quantity '$quantity'"
+  puts "VERDICT clock_tree FAIL unread none"
+  exit 1
+}
+set limit [dict get $limits $quantity]
+
+# One line a mode and corner from scripts/clock_tree.tcl
+set seen [dict create]
+foreach path $figure_files {
+  if {[catch {open $path} channel]} {
+    puts "FAULT no figures in $path"
+    continue
+  }
+  set text [string trim [read $channel]]
+  close $channel
+  if {![regexp {^(\S+) (\S+) insertion_ps ([0-9.]+) skew_ps ([0-9.]+) } $text -> mode corner insertion skew]} {
+    puts "FAULT cannot read $path"
+    continue
+  }
+  dict set seen "$mode $corner" [dict create insertion $insertion skew $skew]
+  puts "MEASURE $text"
+}
+
+set worst -1.0
+set status PASS
+foreach mode $modes {
+  foreach corner $corners {
+    if {![dict exists $seen "$mode $corner"]} {
+      puts "FAULT $mode at $corner was not measured"
+      set status FAIL
+      continue
+    }
+    set figure [dict get $seen "$mode $corner" $quantity]
+    set worst [expr {max($worst, $figure)}]
+    if {$figure > $limit} {
+      puts "FAULT $mode $corner: $quantity $figure ps over the limit of $limit ps"
+      set status FAIL
+    }
+  }
+}
+if {$worst < 0} {
+  set worst unread
+}
+puts "VERDICT clock_$quantity $status $worst $limit"
+exit [expr {$status eq "PASS" ? 0 : 1}]
