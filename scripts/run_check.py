@@ -52,8 +52,8 @@ def main():
     if exit_code not in (0, None) and status == "PASS":
         status = "FAIL"
         notes.append("exit code %d" % exit_code)
-    if exit_code is not None and exit_code != 0 and not verdict_seen:
-        notes.append("exit code %d without a verdict" % exit_code)
+    if exit_code not in (0, None) and not verdict_seen:
+        notes.append("exit code %d" % exit_code)
     if status == "PASS" and not figure:
         status = "FAIL"
         notes.append("no figure found")
