@@ -98,10 +98,10 @@ module iqc_ahb_master
 
   // Idle cycles vary between deselected and selected IDLE
   task automatic drive_idle();
-    drive_hsel = $urandom_range(0, 1);
+    drive_hsel = 1'($urandom_range(0, 1));
     drive_htrans = HTRANS_IDLE;
     drive_haddr = 12'($urandom);
-    drive_hwrite = $urandom_range(0, 1);
+    drive_hwrite = 1'($urandom_range(0, 1));
     drive_hsize = HSIZE_WORD;
   endtask
 

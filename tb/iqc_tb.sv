@@ -7,8 +7,6 @@ module iqc_tb;
   // Response codes of iqc_ahb_master
   localparam int OKAY = 0;
   localparam int ERROR = 1;
-  localparam int RESET = 2;
-  localparam int TIMEOUT = 3;
 
   localparam string CASES = "tests/cases";
   localparam real DP_SKEW = 0.01;
@@ -424,7 +422,6 @@ module iqc_tb;
   // ---------------------------------------------------------------------------
   // Runs
 
-  realtime run_start_time;
   realtime lock_after_last_tone;
   longint  run_start_cycle;
   int      perf_set_worst;
@@ -793,7 +790,6 @@ module iqc_tb;
       u_master.release_bus();
       if (status[ST_BUSY] !== 1'b1 || status[ST_DONE] !== 1'b0 || status[ST_START_ERR] !== 1'b0)
         fail($sformatf("STATUS %h in the transfer after START: BUSY=1, DONE=0, START_ERR=0 expected", status));
-      run_start_time = $realtime;
       run_start_cycle = dp_cycle;
 
       // Strobes only once the run is active on the datapath
@@ -1209,13 +1205,11 @@ module iqc_tb;
     // No run goes on: STATUS idle and a strobe starts no tone
     task check_nothing_runs(input string what);
       logic [31:0] status;
-      int starts;
       bit taken;
       hclk_wait(16);
       read_status(status);
       if (status[ST_BUSY] !== 1'b0 || status[15:12] !== 4'h0 || status[ST_DONE] !== 1'b0)
         fail($sformatf("%s: STATUS %h, no run expected", what, status));
-      starts = u_monitor.tone_starts;
       send_strobe(taken);
       if (taken)
         fail($sformatf("%s: a strobe started a tone with no run", what));
@@ -1560,10 +1554,9 @@ module iqc_tb;
       print_figures();
     endtask
 
-    task apply_reset(input bit fabric, input int after_edges, output bit was_dp);
+    task apply_reset(input bit fabric, input int after_edges);
       repeat (after_edges)
         @(posedge hclk);
-      was_dp = !fabric;
       if (fabric) begin
         #(RESET_DRIVE_DELAY);
         hresetn_drive = 1'b0;
@@ -1579,18 +1572,7 @@ module iqc_tb;
       end
     endtask
 
-    task after_handshake_reset(input bit fabric, input bit was_busy);
-      if (fabric) begin
-        // The reset already ended: the first transfers follow in the next test step
-        hclk_wait(1);
-      end else begin
-        wait_dp_reset_cleared();
-      end
-    endtask
-
     task handshake_start(input bit fabric, input int offset);
-      bit was_dp;
-      logic [31:0] status;
       write_config(tone_count, chain_mask);
       clear_status_flags();
       u_monitor.new_run();
@@ -1625,7 +1607,7 @@ module iqc_tb;
           u_coef.set_state(c, CHAIN_NOT_VALID);
       end else begin
         fork
-          apply_reset(0, offset + 1, was_dp);
+          apply_reset(0, offset + 1);
           first_access_after_dp_reset(1);
         join
         wait_dp_reset_cleared();
@@ -1643,7 +1625,6 @@ module iqc_tb;
       logic [31:0] value;
       int resp;
       int waits;
-      bit was_dp;
       entry = offset % 8;
       old_word = tone_image[entry];
       new_word = {8'(offset * 7 + 1), 10'(offset + 3), 10'h000};
@@ -1655,7 +1636,7 @@ module iqc_tb;
           u_master.transfer(ADDR_TONE + 12'(4 * entry), write, {4'h0, new_word}, value, resp, waits);
           u_master.release_bus();
         end
-        apply_reset(fabric, offset + 1, was_dp);
+        apply_reset(fabric, offset + 1);
       join
       if (fabric) begin
         hclk_wait(1);
