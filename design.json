@@ -63,13 +63,35 @@
   ],
   "bench": {
     "top": "iqc_tb",
-    "files": [],
+    "files": [
+      "tb/iqc_tb_pkg.sv",
+      "tb/iqc_ahb_master.sv",
+      "tb/iqc_ahb_checker.sv",
+      "tb/iqc_loopback.sv",
+      "tb/iqc_tone_monitor.sv",
+      "tb/iqc_coef_reader.sv",
+      "tb/iqc_port_checker.sv",
+      "tb/iqc_tb.sv"
+    ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=third +seed=2",
+      "+test=deferred +seed=3",
+      "+test=modeswitch +seed=4",
+      "+test=resets +seed=5",
+      "+test=handshake_resets +seed=6",
+      "+test=coef_update +seed=7",
+      "+test=status +seed=8",
+      "+test=tones64 +seed=9",
+      "+test=samefreq_band100 +seed=10",
+      "+test=heldclock +seed=11"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/iqc_model/engine.py",
