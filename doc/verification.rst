@@ -301,8 +301,12 @@ file list is the RTL, the macro models and, in this order, ``iqc_tb_pkg.sv``,
 A run passes when its last line is ``BENCH PASS``. ``+seed`` moves the clock
 phases and every random choice of the run.
 
-With the RTL of this commit, all eleven runs pass in Verilator with seeds 1 to
-3 (17.6 s for the eleven with seed 1) and in the simulator with seeds 1 and 2.
+With the RTL at the time of writing, all eleven runs pass in Verilator with
+seeds 1 to 3 and with sign-off's seeds (one a run, 1 to 11), and in the
+simulator with seeds 1 and 2 and sign-off's seeds. The runs with the most
+random choices (modeswitch, resets, handshake_resets, coef_update, status and
+heldclock) also pass in Verilator with seeds 12 to 21. The eleven runs take
+about 18 s together in Verilator.
 
 .. list-table::
    :header-rows: 1

@@ -352,23 +352,9 @@ module iqc_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Resets. hresetn is driven just after an hclk edge, dp_rst_n at any time.
+  // Bench state
 
-
-
-
-
-  // ---------------------------------------------------------------------------
-  // Bus access
-
-
-
-
-
-
-  // ---------------------------------------------------------------------------
   // Case files
-
   logic [31:0]  params [16];
   logic [27:0]  case_tones [64];
   logic [255:0] case_results [64];
@@ -379,26 +365,11 @@ module iqc_tb;
   int           case_rate;
   logic [3:0]   expected_fit_fail;
 
-
-
-  // ---------------------------------------------------------------------------
   // Configuration
-
   logic [31:0] ctrl_value;
   int          applied_rate;
 
-
-
-
-
-
-  // ---------------------------------------------------------------------------
-  // Strobes. In periodic mode a strobe follows the last one after a fixed
-  // number of cycles, like a TDD frame. Otherwise a strobe follows the end of
-  // each tone, and a missed one is repeated. Either way strobes stop after the
-  // run's last tone, so every strobe falls inside the run and STROBES_MISSED
-  // must equal the bench's own count.
-
+  // Strobes
   bit     strobes_on;
   bit     strobe_hold;
   int     strobe_period;
@@ -414,14 +385,7 @@ module iqc_tb;
   localparam int FINAL_DONE = 1;
   localparam int FINAL_MAYBE = 2;
 
-
-
-
-
-
-  // ---------------------------------------------------------------------------
   // Runs
-
   realtime lock_after_last_tone;
   longint  run_start_cycle;
   int      perf_set_worst;
@@ -430,95 +394,21 @@ module iqc_tb;
   int      runs_checked;
   int      coef_saved_state [4];
 
-
-
-
-
-
-
-
-
-
-
-  // ---------------------------------------------------------------------------
-  // Start-up
-
-
-
-  // ---------------------------------------------------------------------------
-  // Result latency from the ports: each results entry is polled from the end
-  // of its tone's slot 1 until the new word appears.
-
+  // Result polling
   bit      poller_on;
   bit      poller_running;
   real     port_latency_worst;
   localparam int WORKLOAD_STROBE_PERIOD = 3450;
 
-
-
-  // ---------------------------------------------------------------------------
-  // Tests
-
-
-
-
-
-
-  // ---------------------------------------------------------------------------
-  // Shared steps of the register and reset tests
-
-
-
-
-
-
-
-
-
-  // ---------------------------------------------------------------------------
-  // Registers, refusals and back-to-back transfers
-
-
-
-
-
-  // ---------------------------------------------------------------------------
-  // Resets in mid-traffic, both together, and accesses right after each
-
-
-
-
-
-  // ---------------------------------------------------------------------------
-  // Each reset alone at every hclk cycle of a START handshake and of a bridge
-  // read and write
-
+  // What the tone table holds
   logic [27:0] tone_image [64];
-
-
-
-
-
-
-  // ---------------------------------------------------------------------------
-  // Coefficient reads streamed across an update of the chain
-
-
-
-  // ---------------------------------------------------------------------------
-  // Rate requests at random points under traffic
-
-
-
-
-  // ---------------------------------------------------------------------------
-  // A rate request while clk_b is held low
-
-
 
   // Test steps. They live in a class so that the simulator compiles each
   // step once instead of expanding it at every call.
   class iqc_steps;
+
+    // -------------------------------------------------------------------------
+    // Resets. hresetn is driven just after an hclk edge, dp_rst_n at any time.
 
     task hreset_assert();
       @(posedge hclk);
@@ -532,22 +422,17 @@ module iqc_tb;
       hresetn_drive = 1'b1;
     endtask
 
-    task hreset_pulse(input int cycles);
-      hreset_assert();
-      repeat (cycles)
-        @(posedge hclk);
-      #(RESET_DRIVE_DELAY);
-      hresetn_drive = 1'b1;
-    endtask
-
     task dp_reset_pulse(input real length_ns);
       dp_rst_n_drive = 1'b0;
       #(length_ns);
       dp_rst_n_drive = 1'b1;
     endtask
 
+    // -------------------------------------------------------------------------
+    // Bus access
+
     task bus_transfer(input logic [11:0] addr, input logic write, input logic [31:0] wdata,
-                                output logic [31:0] rdata, output int resp, input logic [2:0] size = HSIZE_WORD);
+                      output logic [31:0] rdata, output int resp, input logic [2:0] size = HSIZE_WORD);
       int waits;
       u_master.acquire();
       u_master.transfer(addr, write, wdata, rdata, resp, waits, size);
@@ -570,7 +455,7 @@ module iqc_tb;
     endtask
 
     task check_reg(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask,
-                             input string what);
+                   input string what);
       logic [31:0] value;
       bus_read(addr, value);
       if ((value & mask) !== (expected & mask))
@@ -580,6 +465,9 @@ module iqc_tb;
     task read_status(output logic [31:0] status);
       bus_read(ADDR_STATUS, status);
     endtask
+
+    // -------------------------------------------------------------------------
+    // Case files
 
     task load_case(input string name);
       string dir;
@@ -609,6 +497,9 @@ module iqc_tb;
           return c;
       return -1;
     endfunction
+
+    // -------------------------------------------------------------------------
+    // Configuration
 
     task write_config(input int count, input logic [3:0] mask);
       bus_write(ADDR_TONE_COUNT, count);
@@ -679,6 +570,13 @@ module iqc_tb;
       hclk_wait(4);
       check_reg(ADDR_COEF_VALID, 32'h0, 32'hFFFF_FFFF, "COEF_VALID after a rate change");
     endtask
+
+    // -------------------------------------------------------------------------
+    // Strobes. In periodic mode a strobe follows the last one after a fixed
+    // number of cycles, like a TDD frame. Otherwise a strobe follows the end of
+    // each tone, and a missed one is repeated. Either way strobes stop after the
+    // run's last tone, so every strobe falls inside the run and STROBES_MISSED
+    // must equal the bench's own count.
 
     function int final_state();
       int last_index;
@@ -765,6 +663,9 @@ module iqc_tb;
       strobes_on = 0;
       dp_wait(STROBE_WAIT + 2);
     endtask
+
+    // -------------------------------------------------------------------------
+    // Runs
 
     task start_run(input logic [3:0] mask);
       logic [31:0] status;
@@ -980,6 +881,9 @@ module iqc_tb;
       check_done(exact, 1);
     endtask
 
+    // -------------------------------------------------------------------------
+    // Start-up
+
     task power_up(input bit minimum_lengths);
       dp_rst_n_drive = 1'b0;
       hresetn_drive = 1'b0;
@@ -1017,6 +921,10 @@ module iqc_tb;
       if (status[ST_DP_RESET] || !status[ST_DP_CLK_RUN])
         fail($sformatf("datapath not out of reset: STATUS %h", status));
     endtask
+
+    // -------------------------------------------------------------------------
+    // Result polling
+    // of its tone's slot 1 until the new word appears.
 
     task poll_word(input logic [11:0] addr, output logic [31:0] value, output int resp);
       u_master.acquire();
@@ -1075,6 +983,9 @@ module iqc_tb;
       end
       poller_running = 0;
     endtask
+
+    // -------------------------------------------------------------------------
+    // Tests
 
     task print_figures();
       if (runs_checked == 0)
@@ -1143,6 +1054,9 @@ module iqc_tb;
 
     // hresetn for the given cycles, with the queued transfers starting in the
     // first cycle after its release
+    // -------------------------------------------------------------------------
+    // Shared steps of the register and reset tests
+
     task hreset_then_sequence(input int cycles);
       hreset_assert();
       repeat (cycles - 1)
@@ -1241,6 +1155,9 @@ module iqc_tb;
           u_coef.set_state(c, coef_saved_state[c]);
       clear_status_flags();
     endtask
+
+    // -------------------------------------------------------------------------
+    // Registers, refusals and back-to-back transfers
 
     task check_refused_start(input string what);
       logic [31:0] status;
@@ -1452,6 +1369,9 @@ module iqc_tb;
       check_reg(ADDR_STROBES_MISSED, 32'h0, 32'hFFFF_FFFF, "STROBES_MISSED with no strobes");
     endtask
 
+    // -------------------------------------------------------------------------
+    // Resets in mid-traffic, both together, and accesses right after each
+
     task start_traffic(input string name, input int rate);
       load_case(name);
       deferral_known = rate == case_rate;
@@ -1553,6 +1473,10 @@ module iqc_tb;
       run_case("minimal");
       print_figures();
     endtask
+
+    // -------------------------------------------------------------------------
+    // Each reset alone at every hclk cycle of a START handshake and of a bridge
+    // read and write
 
     task apply_reset(input bit fabric, input int after_edges);
       repeat (after_edges)
@@ -1690,6 +1614,9 @@ module iqc_tb;
       print_figures();
     endtask
 
+    // -------------------------------------------------------------------------
+    // Coefficient reads streamed across an update of the chain
+
     task update_under_reads(input string name, input logic [3:0] mask, input int rate);
       logic [91:0] words [8];
       int chain;
@@ -1791,6 +1718,9 @@ module iqc_tb;
       print_figures();
     endtask
 
+    // -------------------------------------------------------------------------
+    // Rate requests at random points under traffic
+
     task request_rate(input int rate);
       ctrl_value = 32'h0;
       ctrl_value[CTRL_IRQ_EN] = 1'b1;
@@ -1876,6 +1806,9 @@ module iqc_tb;
       check_done(1, 1);
       print_figures();
     endtask
+
+    // -------------------------------------------------------------------------
+    // A rate request while clk_b is held low
 
     task test_heldclock();
       logic [31:0] status;
