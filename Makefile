@@ -1,9 +1,10 @@
-# Holsworthy-IQC: RTL to the placed database
+# Holsworthy-IQC: RTL to the GDS
 
 include tools/tools.mk
 include flow/Makefile.inc
 
-.PHONY: synth floorplan place timing eqcheck check-floorplan check-floorplan-selftest cts-trial clean ci
+.PHONY: synth floorplan place timing eqcheck check-floorplan check-floorplan-selftest cts-trial clean ci \
+  cts route final gds views picture signoff
 
 synth: $(SYNTH_DIR)/synth.v
 
@@ -17,21 +18,43 @@ eqcheck: $(BUILD)/eqcheck/synth.pass $(BUILD)/eqcheck/placed.pass
 
 cts-trial: $(PLACE_DIR)/reports/cts_func_A.summary.txt $(PLACE_DIR)/reports/cts_func_B.summary.txt $(PLACE_DIR)/reports/cts_flow.summary.txt
 
+cts: $(LAYOUT_DIR)/repair_shift.odb
+
+route: $(LAYOUT_DIR)/route.odb
+
+final: $(FINAL) $(CORNER_TIMING)
+
+gds: $(FINAL_DIR)/$(DESIGN).gds
+
+views: $(VIEWS)
+
+picture: doc/layout.png
+
+doc/layout.png: $(FINAL_DIR)/layout.png
+	cp $< $@
+
 check-floorplan: $(BUILD)/check_floorplan.pass
 
 check-floorplan-selftest: $(PLACE_DIR)/placed.def
 	python3 scripts/check_floorplan.py --selftest --def $(PLACE_DIR)/placed.def --settings $(SETTINGS) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PLACE_DIR) $(BUILD)/eqcheck $(BUILD)/check_floorplan.pass $(BUILD)/stage_times.txt
+	rm -rf $(SYNTH_DIR) $(PLACE_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(BUILD)/eqcheck $(BUILD)/check_floorplan.pass $(BUILD)/stage_times.txt
 
 # Continuous integration: the sign-off command's function checks, the model's tests, the flow
 # through global placement with equivalence, the floorplan check, and the early sign-off run.
 PYTHON ?= python3
 
 ci:
-	signoff run signoff/iqc.toml --only lock,design,bench --out $(BUILD)/signoff/ci
+	signoff run signoff/iqc.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
 	$(MAKE) place eqcheck check-floorplan check-floorplan-selftest
 	signoff run signoff/iqc.toml --early $(PLACE_DIR)/placed.def --out $(BUILD)/signoff/early
 -include scripts/checks.mk
+
+# Sign-off: every group on the final layout, then the project's own checks where their make include
+# is present. The checks run whatever the verdict, and the target fails with the sign-off run.
+signoff: $(SYNTH_DIR)/synth.v $(FINAL_DIR)/final.def $(FINAL_DIR)/$(DESIGN).gds $(CORNER_TIMING)
+	signoff run signoff/iqc.toml; status=$$?; \
+	$(if $(wildcard scripts/checks.mk),$(MAKE) checks || status=1;) \
+	exit $$status
