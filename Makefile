@@ -43,7 +43,8 @@ clean:
 
 # Continuous integration: the sign-off command's function checks, the model's tests, the flow
 # through global placement with equivalence, the floorplan check, and the early sign-off run.
-PYTHON ?= python3
+# The system interpreter, which has NumPy and gets pytest from the distribution
+PYTHON ?= /usr/bin/python3
 
 ci:
 	signoff run signoff/iqc.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci
