@@ -6,7 +6,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 FINAL_DIR ?= $(BUILD)/final
 PYTHON ?= python3
 
-# Inputs: the final database once it exists, else the placed one with the trial clock tree
+# Inputs: the final database once it exists, else the placed one with the first clock tree
 ifneq ($(wildcard $(FINAL_DIR)/final.odb),)
 CHECK_STAGE ?= final
 else
@@ -18,7 +18,7 @@ TREE_SPEF ?= $(wildcard $(FINAL_DIR)/final.spef)
 CHECK_DEF ?= $(FINAL_DIR)/final.def
 CHECK_NETLIST ?= $(FINAL_DIR)/final.v
 else
-TREE_DB ?= $(PLACE_DIR)/cts.odb
+TREE_DB ?= $(firstword $(wildcard $(LAYOUT_DIR)/cts.odb) $(PLACE_DIR)/cts.odb)
 TREE_SPEF ?=
 CHECK_DEF ?= $(PLACE_DIR)/placed.def
 CHECK_NETLIST ?= $(PLACE_DIR)/placed.v
@@ -36,7 +36,7 @@ SELFTEST_NAMES := clock_insertion clock_skew slvt_share strobe_to_tone clock_pul
 checks:
 	@rm -f $(foreach name,$(CHECK_NAMES),$(CHECKS_DIR)/$(name).txt)
 	@$(MAKE) --no-print-directory -k -j1 $(addprefix check-,$(CHECK_NAMES)); \
-	echo "checks on the $(CHECK_STAGE) database:"; \
+	echo "checks on the $(CHECK_STAGE) database: $(TREE_DB) $(CHECK_DEF) $(CHECK_NETLIST)"; \
 	for name in $(CHECK_NAMES); do \
 	  if [ -f $(CHECKS_DIR)/$$name.txt ]; then head -1 $(CHECKS_DIR)/$$name.txt; \
 	  else echo "CHECK $$name FAIL none none (no result)"; status=1; fi; \

@@ -6,8 +6,8 @@ of the specification. The targets it leaves out are held by the project's own
 checks, which read the design's database, netlist or a simulation of it.
 ``make checks`` runs them all and ``make checks-selftest`` runs each on a damaged
 input. They check the final database once ``build/final/final.odb`` exists, and
-the placed database with the trial clock tree until then (``CHECK_STAGE``
-chooses). Each check prints one line ``CHECK name PASS|FAIL figure limit``, writes
+until then the placed database with the clock tree of ``make cts`` or, before
+that, of ``make cts-trial`` (``CHECK_STAGE`` chooses). Each check prints one line ``CHECK name PASS|FAIL figure limit``, writes
 that line with its figures to ``build/checks/name.txt`` and fails when its target
 is missed or when it cannot run. A missing input, a run that crashes or times
 out and a bench that ends without a verdict are all failures.
