@@ -174,19 +174,23 @@ Each run is one ``+test=NAME`` plusarg. The findings are those of
      - THREE on two entries, LO at 45 degrees in the same tone
      - R9
    * - deferred
-     - case deferred (the same with GUARD_A = 3,200)
-     - two restarts at 45 degrees after the next strobe, DEFERRED on two
-       entries
+     - case deferred (the same with GUARD_A = 3,200), then case third with
+       GUARD_A = 65,536 + 3,200
+     - two restarts at 45 degrees after the next strobe and DEFERRED on two
+       entries, then the third captures back in the guard window, which needs
+       all 18 bits of GUARD_A
      -
    * - modeswitch
      - case modeswitch (chains 0 and 1) with five rate requests at random
        points: inside the strobe-to-tone window, inside a capture, after a
        tone before its result. One returns to the applied rate before the
-       next idle point. Strobes wait until a requested rate is applied
+       next idle point. Strobes wait until a requested rate is applied. A
+       sixth request comes during the last chain's fit solve
      - every applied switch restarts the run at the first chain and tone,
        COEF_VALID clears, the withdrawn request changes nothing, output edges
        stay on the tone's own clock, and the final results and coefficients
-       equal the model's
+       equal the model's. The last request lets the run end with DONE, then
+       applies and clears every valid bit
      - R4, S1
    * - resets
      - power-up with both resets at their minimum lengths from the start
@@ -305,8 +309,10 @@ With the RTL at the time of writing, all eleven runs pass in Verilator with
 seeds 1 to 3 and with sign-off's seeds (one a run, 1 to 11), and in the
 simulator with seeds 1 and 2 and sign-off's seeds. The runs with the most
 random choices (modeswitch, resets, handshake_resets, coef_update, status and
-heldclock) also pass in Verilator with seeds 12 to 21. The eleven runs take
-about 18 s together in Verilator.
+heldclock) also pass in Verilator with seeds 12 to 21, and a sample of runs
+passes with every variable of design and bench started random or all ones, as
+the netlist simulations of sign-off start them. The eleven runs take about
+19 s together in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -323,31 +329,32 @@ about 18 s together in Verilator.
      - 0.5 s
      - set read 3,072
    * - deferred
-     - 0.4 s
+     - 0.8 s
      -
    * - modeswitch
      - 1.1 s
-     - four switches applied, one request withdrawn
+     - four switches applied in the run, one request withdrawn, one applied
+       after the done event
    * - resets
-     - 2.3 s
+     - 1.8 s
      -
    * - handshake_resets
-     - 1.0 s
+     - 0.6 s
      -
    * - coef_update
-     - 3.8 s
+     - 3.7 s
      - ``coef_ready`` low for 11 reads at rate A, 13 at rate B
    * - status
      - under 0.1 s
      -
    * - tones64
-     - 2.8 s
+     - 3.0 s
      -
    * - samefreq_band100
-     - 3.6 s
+     - 4.7 s
      -
    * - heldclock
-     - 0.6 s
+     - 1.1 s
      -
 
 Planted faults
@@ -374,6 +381,10 @@ each failed its run on the first mismatch:
    * - bit 0 of the tone's Q sample inverted
      - third
      - chain 1 tone 0 sample 0: ``tone_data`` 74360001, expected 74360000
+   * - bit 16 of GUARD_A lost on its way to the sequencer
+     - deferred
+     - third capture deferred although it fitted in the guard window and the
+       decision was in time
 
 What the bench does not check
 =============================

@@ -25,7 +25,7 @@ module iqc_tb;
   real  hclk_period;
   real  clk_b_phase;
   real  hclk_phase;
-  bit   clk_b_held;
+  bit   clk_b_held = 1'b0;
 
   // Ports
   logic        dp_rst_n;
@@ -62,7 +62,7 @@ module iqc_tb;
 
   int changes_on_a;
   int changes_on_b;
-  bit checks_on;
+  bit checks_on = 1'b0;
 
   // A single-slave bus: the slave's hreadyout is the bus hready
   assign hready = hreadyout;
@@ -196,7 +196,7 @@ module iqc_tb;
   // Clocks. clk_b and hclk start at an offset so that no clk_b edge meets a
   // clk_a edge or a bench drive point (clk_a and clk_b edges share a 226 ps grid).
 
-  bit clocks_set;
+  bit clocks_set = 1'b0;
 
   initial begin
     clk_a = 1'b0;
@@ -229,6 +229,7 @@ module iqc_tb;
   end
 
   initial begin
+    tdd_strobe = 1'b0;
     scan_clk = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
@@ -265,7 +266,7 @@ module iqc_tb;
   string first_error;
   string test_name;
   int    seed;
-  realtime watchdog_ns;
+  realtime watchdog_ns = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -307,10 +308,10 @@ module iqc_tb;
   // datapath runs on. The tone monitor switches it when a tone starts on the
   // other clock, and the bench when it sees a new applied rate.
 
-  longint dp_cycle;
+  longint dp_cycle = 0;
   event    dp_tick_event;
-  bit      strobe_request;
-  int      strobe_high_ticks;
+  bit      strobe_request = 1'b0;
+  int      strobe_high_ticks = 0;
 
   always @(posedge clk_a) begin
     #(DP_SKEW);
@@ -824,7 +825,8 @@ module iqc_tb;
       end
     endtask
 
-    task check_done(input bit flags_exact, input bit strobes_exact, input bit results_known = 1);
+    task check_done(input bit flags_exact, input bit strobes_exact, input bit results_known = 1,
+                    input bit rate_changed_after = 0);
       logic [31:0] status;
       logic [31:0] expected;
       logic [31:0] missed;
@@ -850,7 +852,10 @@ module iqc_tb;
       check_perf();
       if (results_known)
         check_results(flags_exact);
-      settle_coefficients(chain_mask, expected_fit_fail);
+      if (rate_changed_after)
+        rate_changed();
+      else
+        settle_coefficients(chain_mask, expected_fit_fail);
       check_coefficients({"after case ", case_name});
 
       // DONE clears by W1C, and irq follows a cycle later
@@ -864,9 +869,11 @@ module iqc_tb;
     endtask
 
     // One case from configuration to checks
-    task run_case(input string name, input int rate = -1, input int period = 0);
+    task run_case(input string name, input int rate = -1, input int period = 0, input int guard_a = -1);
       bit exact;
       load_case(name);
+      if (guard_a >= 0)
+        params[4] = guard_a;
       if (rate < 0)
         rate = case_rate;
       exact = rate == case_rate;
@@ -890,9 +897,6 @@ module iqc_tb;
       test_mode = 1'b0;
       scan_en = 1'b0;
       scan_in = 16'h0;
-      tdd_strobe = 1'b0;
-      strobe_request = 0;
-      strobe_high_ticks = 0;
       applied_rate = 0;
       if (minimum_lengths) begin
         // Both resets together at their minimum lengths, released at random phases
@@ -1030,6 +1034,16 @@ module iqc_tb;
       watchdog_ns = 400_000;
       power_up(0);
       run_case(name);
+      print_figures();
+    endtask
+
+    // The third case's captures fit again when GUARD_A has bit 16 set over the
+    // deferred case's 3,200, so the whole 18-bit field must reach the sequencer
+    task test_deferred();
+      watchdog_ns = 500_000;
+      power_up(0);
+      run_case("deferred");
+      run_case("third", 0, 0, 32'h1_0000 + 32'd3200);
       print_figures();
     endtask
 
@@ -1755,6 +1769,10 @@ module iqc_tb;
       realtime deadline;
       int target;
       int points [5];
+      logic [91:0] words [8];
+      logic valid;
+      logic [45:0] tx;
+      logic [45:0] rx;
       watchdog_ns = 1_200_000;
       power_up(0);
       load_case("modeswitch");
@@ -1800,10 +1818,40 @@ module iqc_tb;
         $display("RATE %0d applied at %t, run restarted", target, $realtime);
         strobe_hold = 0;
       end
+      // A request during the last chain's fit solve is applied only after the
+      // done event: the run ends normally, then the valid bits clear. The solve
+      // starts about 2,400 cycles after the last tone and takes 12,500.
+      wait (final_state() == FINAL_DONE);
+      dp_wait(5000);
+      for (int t = 0; t < 8; t++)
+        words[t] = case_coef[t];
+      u_coef.set_valid(0, words);
+      for (int a = 0; a < 8; a++)
+        u_coef.read(5'(a), valid, tx, rx);
+      for (int t = 0; t < 8; t++)
+        words[t] = case_coef[8 + t];
+      u_coef.set_state(1, CHAIN_NOT_VALID);
+      u_coef.expect_update(1, words);
+      u_coef.start_stream(1, 0);
+      target = 1 - applied_rate;
+      request_rate(target);
       wait_done(run_timeout(tone_count, chain_mask));
       stop_strobes();
+      deadline = $realtime + 2000;
+      do begin
+        hclk_wait(4);
+        read_status(status);
+      end while (status[ST_RATE_APPLIED] != target[0] && $realtime < deadline);
+      if (status[ST_RATE_APPLIED] != target[0])
+        fail("rate requested during the last fit not applied after the done event");
+      hclk_wait(8);
+      u_coef.stop_stream();
+      if (!u_coef.seen_new)
+        fail("chain 1's new coefficients never read valid before the switch after the done event");
+      applied_rate = target;
+      u_monitor.active_rate = target;
       u_monitor.check_idle();
-      check_done(1, 1);
+      check_done(1, 1, 1, 1);
       print_figures();
     endtask
 
@@ -1877,7 +1925,7 @@ module iqc_tb;
       case (test_name)
         "workload": test_workload();
         "third": test_single("third");
-        "deferred": test_single("deferred");
+        "deferred": test_deferred();
         "tones64": test_tones64();
         "samefreq_band100": test_samefreq_band100();
         "modeswitch": test_modeswitch();
