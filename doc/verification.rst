@@ -309,9 +309,9 @@ With the RTL at the time of writing, all eleven runs pass in Verilator with
 seeds 1 to 3 and with sign-off's seeds (one a run, 1 to 11), and in the
 simulator with seeds 1 and 2 and sign-off's seeds. The runs with the most
 random choices (modeswitch, resets, handshake_resets, coef_update, status and
-heldclock) also pass in Verilator with seeds 12 to 21, and a sample of runs
-passes with every variable of design and bench started random or all ones, as
-the netlist simulations of sign-off start them. The eleven runs take about
+heldclock) also pass in Verilator with seeds 12 to 21, and every run passes
+with each variable of design and bench started all ones, and started random,
+as the netlist simulations of sign-off start them. The eleven runs take about
 19 s together in Verilator.
 
 .. list-table::
