@@ -5,14 +5,16 @@ CHECK_THREADS ?= 2
 CHECK_SEED ?= 1
 CHECK_RUN_LIMIT ?= 900
 
+# A script in the layout tool: $(call layout_script,SCRIPT)
+layout_script = timeout $(CHECK_RUN_LIMIT) $(LAYPNR) --no-guess -threads $(CHECK_THREADS) -exit $(1)
+
 # clk_dp tree of a database, one layout run a mode and corner, each writing DIR/MODE.CORNER.txt:
 # $(call clock_tree_runs,DATABASE,SPEF,DIR). A run that fails leaves its file out, and the
 # verdict then fails on the missing mode and corner.
 clock_tree_runs = rm -rf $(3) && mkdir -p $(3) && \
   for mode in func_A func_B; do for corner in SS TT FF; do \
     CHECK_DB=$(1) CHECK_SPEF=$(2) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(3)/$$mode.$$corner.txt \
-    timeout $(CHECK_RUN_LIMIT) $(LAYPNR) --no-guess -threads $(CHECK_THREADS) -exit scripts/clock_tree.tcl \
-      > $(3)/$$mode.$$corner.log 2>&1 || echo "clock tree run of $$mode at $$corner failed, see $(3)/$$mode.$$corner.log"; \
+    $(call layout_script,scripts/clock_tree.tcl) > $(3)/$$mode.$$corner.log 2>&1 || echo "clock tree run of $$mode at $$corner failed, see $(3)/$$mode.$$corner.log"; \
   done; done
 
 # A bench in four states from X, with the cell models' timing off: $(call simulate,TOP,FILES,OPTIONS)
