@@ -7,6 +7,7 @@ FINAL_DIR ?= $(BUILD)/final
 PYTHON ?= python3
 
 # Inputs: the final database once it exists, else the placed one with the first clock tree
+FIRST_TREE_DB ?= $(firstword $(wildcard $(LAYOUT_DIR)/cts.odb) $(PLACE_DIR)/cts.odb)
 ifneq ($(wildcard $(FINAL_DIR)/final.odb),)
 CHECK_STAGE ?= final
 else
@@ -18,7 +19,7 @@ TREE_SPEF ?= $(wildcard $(FINAL_DIR)/final.spef)
 CHECK_DEF ?= $(FINAL_DIR)/final.def
 CHECK_NETLIST ?= $(FINAL_DIR)/final.v
 else
-TREE_DB ?= $(firstword $(wildcard $(LAYOUT_DIR)/cts.odb) $(PLACE_DIR)/cts.odb)
+TREE_DB ?= $(FIRST_TREE_DB)
 TREE_SPEF ?=
 CHECK_DEF ?= $(PLACE_DIR)/placed.def
 CHECK_NETLIST ?= $(PLACE_DIR)/placed.v
@@ -30,7 +31,7 @@ CHECK_NAMES := clock_insertion clock_skew slvt_share floorplan_def strobe_to_ton
 SELFTEST_NAMES := clock_insertion clock_skew slvt_share strobe_to_tone clock_pulse scan_shift reset_x
 
 .PHONY: checks checks-selftest $(addprefix check-,$(CHECK_NAMES)) $(addprefix selftest-,$(SELFTEST_NAMES)) \
-  $(CHECKS_DIR)/clock_tree $(CHECKS_DIR)/selftest/clock_tree
+  $(CHECKS_DIR)/clock_tree $(CHECKS_DIR)/selftest/no_tree $(CHECKS_DIR)/selftest/unbalanced
 
 # Every check runs, and a check that left no result counts as failed.
 checks:
@@ -97,14 +98,27 @@ check-scan_shift: $(cell_models)
 	@$(call run_check,scan_shift,$(CHECKS_DIR)/scan_shift.txt) --input "$(CHECK_NETLIST) $(SCAN_REPORT)" \
 	  -- sh -c '$(call clk_dp_net,$(CHECK_NETLIST)) && exec $(call simulate,scan_shift_tb,$(call netlist_files,$(CHECK_NETLIST)) tb/own/scan_shift_tb.sv,+define+CLK_DP=dut.$$net +chains=$(SCAN_REPORT))'
 
-# Self-tests. The clock tree check gets the placed database, whose clk_dp has no tree yet.
-$(CHECKS_DIR)/selftest/clock_tree:
+# Self-tests. Insertion delay gets the placed database, whose clk_dp has no tree yet, and skew
+# a copy of the first tree with its most loaded buffer cut to the smallest size.
+$(CHECKS_DIR)/selftest/no_tree:
 	@$(call clock_tree_runs,$(PLACE_DIR)/placed.odb,,$@)
 
-selftest-clock_insertion selftest-clock_skew: selftest-clock_%: $(CHECKS_DIR)/selftest/clock_tree
-	@$(call run_check,clock_$*,$(CHECKS_DIR)/selftest/clock_$*.txt) --input $(PLACE_DIR)/placed.odb \
+selftest-clock_insertion: $(CHECKS_DIR)/selftest/no_tree
+	@$(call run_check,clock_insertion,$(CHECKS_DIR)/selftest/clock_insertion.txt) --input $(PLACE_DIR)/placed.odb \
 	  --expect-fail "a database without a clock tree" \
-	  -- tclsh scripts/clock_tree_verdict.tcl $* $(CHECKS_DIR)/selftest/clock_tree/*.txt
+	  -- tclsh scripts/clock_tree_verdict.tcl insertion $</*.txt
+
+$(CHECKS_DIR)/selftest/unbalanced.odb: $(FIRST_TREE_DB) scripts/unbalance_clock_tree.tcl
+	@mkdir -p $(@D)
+	CHECK_DB=$< CHECK_OUT=$@ $(call layout_script,scripts/unbalance_clock_tree.tcl) > $(@:.odb=.log) 2>&1
+
+$(CHECKS_DIR)/selftest/unbalanced: $(CHECKS_DIR)/selftest/unbalanced.odb
+	@$(call clock_tree_runs,$<,,$@)
+
+selftest-clock_skew: $(CHECKS_DIR)/selftest/unbalanced
+	@$(call run_check,clock_skew,$(CHECKS_DIR)/selftest/clock_skew.txt) --input $(CHECKS_DIR)/selftest/unbalanced.odb \
+	  --expect-fail "the most loaded clock buffer cut to BUFx2" \
+	  -- tclsh scripts/clock_tree_verdict.tcl skew $</*.txt
 
 # A DEF in which every RVT cell has become SLVT
 $(CHECKS_DIR)/selftest/slvt.def: $(CHECK_DEF)
