@@ -22,7 +22,7 @@ cts: $(LAYOUT_DIR)/repair_shift.odb
 
 route: $(LAYOUT_DIR)/route.odb
 
-final: $(FINAL) $(CORNER_TIMING)
+final: $(FINAL) $(CORNER_TIMING) $(BUILD)/eqcheck/final.pass
 
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
@@ -47,7 +47,7 @@ clean:
 PYTHON ?= /usr/bin/python3
 
 ci:
-	signoff run signoff/iqc.toml --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci
+	signoff run signoff/iqc.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
 	$(MAKE) place eqcheck check-floorplan check-floorplan-selftest
 	signoff run signoff/iqc.toml --early $(PLACE_DIR)/placed.def --out $(BUILD)/signoff/early
