@@ -23,11 +23,11 @@ out and a bench that ends without a verdict are all failures.
    * - ``clock_insertion``
      - at most 350 ps
      - clock tree database, func_A and func_B at SS, TT and FF
-     - 231.0 ps (func_B, SS)
+     - 243.8 ps (func_B, SS)
    * - ``clock_skew``
      - at most 80 ps
      - the same
-     - 13.7 ps (FF)
+     - 16.3 ps (FF)
    * - ``slvt_share``
      - at most 35% of the cells
      - DEF
@@ -66,7 +66,7 @@ and corner: it reads the database, the mode's constraints and the corner's
 Liberty (the macros keep their single typical view), and takes the wires from a
 SPEF, from extraction when the database is routed, or from placement estimates.
 It walks the tree from ``u_clocks/u_clock_mux/u_root/Y`` through buffers,
-inverters and clock gates to every register and macro clock pin behind it, 5,520
+inverters and clock gates to every register and macro clock pin behind it, 5,560
 on the placed database, and takes the rising edge's arrival at each from the
 clock port. The mux's own flops sit on clk_a and clk_b ahead of the root, so they
 are not sinks. The derates of the constraints are set to 1 first, because OCV is
@@ -140,9 +140,14 @@ measures its figure and fails on it.
    * - Check
      - Damaged input
      - Seen to fail with
-   * - ``clock_insertion``, ``clock_skew``
+   * - ``clock_insertion``
      - the placed database, whose clk_dp has no tree
-     - 11,063.6 ps and 4,800.8 ps
+     - 11,718.8 ps
+   * - ``clock_skew``
+     - the first tree with its most loaded buffer (46 loads) cut to BUFx2
+       (``scripts/unbalance_clock_tree.tcl``), whose insertion delay stays
+       within 350 ps
+     - 101.0 ps at SS
    * - ``slvt_share``
      - the DEF with every RVT cell renamed SLVT
      - 78.7%
@@ -153,7 +158,7 @@ measures its figure and fails on it.
    * - ``clock_pulse``
      - RTL whose mux sides do not wait for the other's enable
        (``mux_without_break_before_make.patch``)
-     - a 29.3 ps phase
+     - a 303.7 ps phase
    * - ``scan_shift``
      - the netlist with ``scan_in[7]`` tied to 0
      - 15 of 16 chains
