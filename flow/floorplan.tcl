@@ -77,12 +77,43 @@ proc snap {value step} {
   expr {ceil($value / $step - 1e-6) * $step}
 }
 
+# Centre of the macro's first signal pin on M4, in database units from its lower edge
+proc pin_height {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} { return [expr {([$box yMin] + [$box yMax]) / 2}] }
+      }
+    }
+  }
+  error "floorplan: [$master getName] has no signal pin on M4"
+}
+
+# The router reaches a macro pin only on an M4 track, and rows and tracks meet every eight rows. A macro
+# therefore takes the first row at or above y where its pins lie on the tracks, upright or upside down.
 proc place_on_grid {inst x y orientation} {
   global site_width row_height core_margin
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$tracks getGridPatternY 0] track_origin track_count track_step
+  set master [$inst getMaster]
+  set upright [pin_height $master]
+  set flipped [expr {[$master getHeight] - $upright}]
   set x [expr {$core_margin + [snap [expr {$x - $core_margin}] $site_width]}]
   set y [expr {$core_margin + [snap [expr {$y - $core_margin}] $row_height]}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-  $inst setPlacementStatus FIRM
+  for {set row 0} {$row < 8} {incr row} {
+    set base [expr {round(($y + $row * $row_height) * $dbu)}]
+    foreach {turn pin} [list $orientation $upright [dict get {R0 MX MY R180} $orientation] $flipped] {
+      if {($base + $pin - $track_origin) % $track_step == 0} {
+        place_macro -macro_name [$inst getName] -location [list $x [expr {double($base) / $dbu}]] -orientation $turn -exact
+        $inst setPlacementStatus FIRM
+        return
+      }
+    }
+  }
+  error "floorplan: no row near $y puts the pins of [$inst getName] on the M4 tracks"
 }
 
 set bank_width 16.72
@@ -92,7 +123,9 @@ if {[llength $banks] != 12} { error "floorplan: expected 12 capture banks, found
 
 # Capture banks: bank i belongs to set i/6 and slot (i mod 6)/2. Slot c of both sets sits at channel c,
 # set 0 in the upper row, and each pair of banks turns its pins into the channel between them.
-set group_width [expr {2*$bank_width + $bank_channel}]
+# Back to back, the groups stand apart by bank_group_gap, which keeps their M4 obstructions a spacing
+# apart once each bank is snapped to the site grid.
+set group_width [expr {2*$bank_width + $bank_channel + $bank_group_gap}]
 set upper_y [expr {$m + ceil($bank_height / $row_height) * $row_height + $bank_row_gap}]
 foreach bank $banks index [lsearch -all $banks *] {
   set slot [expr {($index % 6) / 2}]

@@ -23,7 +23,8 @@ set notch_pin_setback 0.15
 set macro_halo_x 1.08
 set macro_halo_y 0.54
 set bank_channel 8.64
-set bank_row_gap 0.27
+set bank_row_gap 0
+set bank_group_gap 0.078
 set tap_distance 25
 set tap_cell TAPCELL_ASAP7_75t_R
 set horizontal_pin_layer M4
