@@ -3,6 +3,8 @@
 set design iqc_top
 set build $::env(FLOW_BUILD)
 set synth_netlist [file join [file dirname $build] synth synth.v]
+set place_dir [file join [file dirname $build] place]
+set layout_dir [file join [file dirname $build] layout]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 4}]
 
@@ -46,6 +48,36 @@ set placement_seed 1
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_skew_target 60
+set clock_port_buffer BUFx4_ASAP7_75t_SL
+set clock_trunk_layers M5-M7
+set clock_trunk_rule clock_trunk
+set clock_trunk_spacing {M1:M4 *1 M5:M7 *2 M8:M9 *1}
+
+# Repair behind the tree. Slew and load keep 10% in hand for what sign-off's extraction adds.
+set repair_corners {SS FF}
+set slew_margin 10
+set cap_margin 10
+set setup_margin 10
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_buffer_percent 40
+
+# Routing
+set routing_adjustment 0.25
+set bottom_routing_layer M2
+set top_routing_layer M7
+
+# Fill
+set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ECO on the routed database: the flow constraints, then shift, where both trees run on scan_clk
+set eco_passes {flow shift}
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+# Final database and reports
+set report_corners {SS TT FF}
+set picture_width 600
 
 # Scan
 set scan_chains 16
@@ -59,7 +91,8 @@ set synchronizer_first_stages {*.meta$* *.meta\[*}
 set report_modes {func_A func_B}
 set report_paths 20
 
-proc read_libraries {} {
+# Timing corners: one session reads one corner, or several for repair
+proc read_libraries {{corners {}}} {
   global platform corner thresholds macro_masters
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach tag {L R SL} {
@@ -68,14 +101,38 @@ proc read_libraries {} {
   foreach macro $macro_masters {
     read_lef $platform/lef/$macro.lef
   }
-  foreach vt $thresholds {
-    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+  if {![llength $corners]} { set corners [list $corner] }
+  set option {}
+  if {[llength $corners] > 1} { define_corners {*}$corners }
+  foreach each $corners {
+    if {[llength $corners] > 1} { set option [list -corner $each] }
+    foreach vt $thresholds {
+      foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+        read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $each]
+      }
+    }
+    # The macros have a typical view alone. A session of several corners reads a copy for each,
+    # under a library name of its own, since one name can be read only once.
+    foreach macro $macro_masters {
+      set view $platform/lib/NLDM/$macro.lib
+      if {[llength $corners] > 1} {
+        set view [corner_copy $view $macro ${macro}_$each]
+      }
+      read_liberty {*}$option $view
     }
   }
-  foreach macro $macro_masters {
-    read_liberty $platform/lib/NLDM/$macro.lib
-  }
+}
+
+proc corner_copy {view library name} {
+  global build
+  file mkdir $build/liberty
+  set source [open $view]
+  set text [read $source]
+  close $source
+  set copy [open $build/liberty/$name.lib w]
+  puts -nonewline $copy [regsub "library\\s*\\(\\s*$library\\s*\\)" $text "library ($name)"]
+  close $copy
+  return $build/liberty/$name.lib
 }
 
 proc matches_any {name patterns} {
