@@ -7,56 +7,75 @@ checks, which read the design's database, netlist or a simulation of it.
 ``make checks`` runs them all and ``make checks-selftest`` runs each on a damaged
 input. They check the final database once ``build/final/final.odb`` exists, and
 until then the placed database with the clock tree of ``make cts`` or, before
-that, of ``make cts-trial`` (``CHECK_STAGE`` chooses). Each check prints one line ``CHECK name PASS|FAIL figure limit``, writes
-that line with its figures to ``build/checks/name.txt`` and fails when its target
-is missed or when it cannot run. A missing input, a run that crashes or times
+that, of ``make cts-trial`` (``CHECK_STAGE`` chooses). Each check prints one
+line ``CHECK name PASS|FAIL figure limit``, writes that line with its figures to
+``build/checks/name.txt`` and fails when its target is missed or when it cannot
+run. A missing input, a run that crashes or times
 out and a bench that ends without a verdict are all failures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 24 30 24
+   :widths: 20 20 24 18 18
 
    * - Check
      - Target
      - Reads
      - Placed database
+     - Final database
    * - ``clock_insertion``
      - at most 350 ps
      - clock tree database, func_A and func_B at SS, TT and FF
      - 243.8 ps (func_B, SS)
+     - 233.4 ps (func_B, SS)
    * - ``clock_skew``
      - at most 80 ps
      - the same
      - 16.3 ps (FF)
+     - 21.1 ps (SS)
    * - ``slvt_share``
      - at most 35% of the cells
      - DEF
      - 10.75%
+     - 11.76%
    * - ``floorplan_def``
      - the floorplan check's targets
      - DEF, through ``scripts/check_floorplan.py``
      - pass, 53.7% of the L
+     - fail, see below
    * - ``strobe_to_tone_rtl``, ``strobe_to_tone_netlist``
      - exactly L_TONE = 12 edges, at most 16
      - RTL, netlist
      - 12 and 12
+     - 12 and 12
    * - ``clock_pulse_rtl``, ``clock_pulse_netlist``
      - every clk_dp phase at least 452 ps
      - RTL, netlist
-     - 452.1 ps over 10 rate changes, both
+     - 452.1 ps, both
+     - 452.1 ps, both
    * - ``scan_shift``
      - all 16 chains shift
      - netlist and the stitcher's chain report
+     - 16 of 16
      - 16 of 16
    * - ``reset_x_rtl``, ``reset_x_netlist``
      - no unknown output after the resets
      - RTL, netlist
      - 0 unknown samples, both
+     - 0 unknown samples, both
 
 The placed figures were taken on ``build/place`` with the trial clock tree
-(``make cts-trial``) and placement estimates of the wires. They rest on the
-macros' typical-only Liberty and are estimates until the routed database is
-checked with its extracted parasitics.
+(``make cts-trial``) and placement estimates of the wires, the final figures on
+``build/final`` with its SPEF. Both rest on the macros' typical-only Liberty, so
+the clock figures are estimates. Each pulse-width run saw 10 rate changes.
+
+The floorplan check fails on the final DEF. It counts the fillers and decaps in
+the utilization (96.3%), and its chain trace follows only BUF cells, while
+repair has put inverter pairs into the scan paths (``scan_in[0]`` reaches its
+first flop through a BUFx2 and four inverters). Every chain therefore reads as
+cut, and 4,511 scan flops as unstitched. The scan shift simulation of the same
+netlist passes, so the chains themselves are whole. The floorplan check has to
+leave out the physical cells and trace through inverters before it can hold the
+final DEF.
 
 Clock tree
 ----------
