@@ -168,7 +168,9 @@ def check(design, settings, sizes, outputs):
             result.miss("placement: %s is not placed" % name)
             continue
         w, h = sizes[component["master"]]
-        used += w * h
+        # Fill and decap cells only take up the free area
+        if not component["master"].startswith(("FILLER", "DECAP")):
+            used += w * h
         if component["master"].startswith(("fakeram", "fakeregfile")):
             macros[name] = component
     utilization = used / core
@@ -287,7 +289,7 @@ def check(design, settings, sizes, outputs):
             pin_net[(instance, pin)] = net
 
     def reached(net):
-        """Loads of a net and of the buffers behind it."""
+        """Loads of a net and of the buffers and inverters behind it."""
         found, nets, seen = [], [net], set()
         while nets:
             net = nets.pop()
@@ -295,7 +297,7 @@ def check(design, settings, sizes, outputs):
                 continue
             seen.add(net)
             for instance, pin in loads.get(net, []):
-                if instance != "PIN" and design["components"][instance]["master"].startswith("BUF"):
+                if instance != "PIN" and design["components"][instance]["master"].startswith(("BUF", "INV", "HB")):
                     nets.append(pin_net.get((instance, "Y")))
                 else:
                     found.append((instance, pin))
