@@ -338,6 +338,24 @@ the RTL the scan outputs are tied low, because the chains exist only after
 stitching. The floorplan section gives the chains' split between the trees,
 the flops left out and the order of stitching.
 
+.. include:: plan/sequencer.rst
+
+.. include:: plan/tone_gen.rst
+
+.. include:: plan/capture.rst
+
+.. include:: plan/correlator.rst
+
+.. include:: plan/solver.rst
+
+.. include:: plan/fit.rst
+
+.. include:: plan/coef_store.rst
+
+.. include:: plan/ahb.rst
+
+.. include:: plan/clocks.rst
+
 =========
 Floorplan
 =========
@@ -704,3 +722,5 @@ is unknown after reset, and the measurements that sign-off does not make
 netlist and the clk_dp pulse width).
 
 .. include:: plan/model.rst
+
+.. include:: plan/checks.rst
