@@ -18,6 +18,7 @@ module iqc_port_checker (
   input  logic [45:0] coef_rd_rx,
   input  logic        coef_rd_valid,
   input  logic [3:0]  coef_ready,
+  // Not judged: the RTL ties it low, the stitched netlist drives it from each chain's last flop.
   input  logic [15:0] scan_out,
   input  logic        allow_unknown_rdata,
   input  logic        enable,
@@ -92,13 +93,8 @@ module iqc_port_checker (
 
   always @(posedge enable) begin
     if ($isunknown({tone_data, tone_valid, rf_chain, rf_lo_phase, rf_lb_en, hreadyout, hresp, hrdata, irq,
-                    coef_rd_tx, coef_rd_rx, coef_rd_valid, coef_ready, scan_out}))
+                    coef_rd_tx, coef_rd_rx, coef_rd_valid, coef_ready}))
       report("output unknown after reset");
-  end
-
-  always @(scan_out or enable) begin
-    if (enable && scan_out !== 16'h0)
-      report($sformatf("scan_out %h outside shift", scan_out));
   end
 
 endmodule
