@@ -33,7 +33,11 @@ foreach inst [$block getInsts] {
   dict set standing [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 global_route -start_incremental
+# test_mode is held in every mode, so the repair would pass over its nets, whose slew sign-off
+# still judges. It is freed for the slew and load repair alone.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis [expr {$pass eq "shift"}] [get_ports test_mode]
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin

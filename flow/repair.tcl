@@ -14,7 +14,11 @@ set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# test_mode is held in every mode, so the repair would pass over its nets, whose slew sign-off
+# still judges. It is freed for the slew and load repair alone.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin
 
 # Hold buffers: the delay cells that placement bars are allowed here.
