@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/synth.v"
-def = "build/place/placed.def"
+def = "build/final/final.def"
+gds = "build/final/iqc_top.gds"
 
 [[mode]]
 name = "func_A"
