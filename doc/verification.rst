@@ -140,9 +140,10 @@ Checks in every run
 
 Strobes follow the end of each tone after 16 idle cycles and are repeated
 every 256 cycles while missed, except in the workload, where they come at a
-fixed period. They stop once the last tone of the run is complete, so every
-strobe falls inside the run and STROBES_MISSED must equal the bench's own
-count. A watchdog ends every run with BENCH FAIL.
+fixed period, and in the third run, where each waits for the result of the
+tone before it (see Runs). They stop once the last tone of the run is
+complete, so every strobe falls inside the run and STROBES_MISSED must equal
+the bench's own count. A watchdog ends every run with BENCH FAIL.
 
 Runs
 ====
@@ -170,8 +171,19 @@ Each run is one ``+test=NAME`` plusarg. The findings are those of
      - R8, R9
    * - third
      - case third (chain 1, tones 2 and 5 need the 45-degree capture, which
-       fits in the guard window)
-     - THREE on two entries, LO at 45 degrees in the same tone
+       fits in the guard window). From tone 2 on, PERF0's worst result
+       latency, read as a tone ends, places the next strobe so that the new
+       tone starts in the cycle in which the ended tone presents its result
+       (after a tone with a third capture, whose latency is shorter, it
+       starts later). Then case modeswitch on chain 1 with COND_THRESH at
+       tone 1's conditioning figure, so tone 0 takes the 45-degree capture
+       and tone 1 does not. Tone 1's entry is polled until it changes, and
+       the run is aborted
+     - THREE on two entries, LO at 45 degrees in the same tone, and every
+       entry right although four tones start as the previous result is
+       written. PERF0's worst result latency, read once tone 1's entry has
+       changed, is at least the latency that the last poll of the old entry
+       bounds tone 1's by
      - R9
    * - deferred
      - case deferred (the same with GUARD_A = 3,200), then case third with
@@ -190,7 +202,10 @@ Each run is one ``+test=NAME`` plusarg. The findings are those of
        COEF_VALID clears, the withdrawn request changes nothing, output edges
        stay on the tone's own clock, and the final results and coefficients
        equal the model's. The last request lets the run end with DONE, then
-       applies and clears every valid bit
+       applies and clears every valid bit. STATUS is read in every hclk
+       cycle until then, and at most one read shows the new rate with BUSY
+       still 1 (the rate and the done event cross in separate
+       synchronizers, and BUSY is registered behind its own)
      - R4, S1
    * - resets
      - power-up with both resets at their minimum lengths from the start
@@ -245,11 +260,18 @@ Each run is one ``+test=NAME`` plusarg. The findings are those of
      - R10, S2
    * - heldclock
      - rate B is requested while clk_b is held low for about 2 us, then
-       clk_b runs again and case minimal runs at rate B
+       clk_b runs again and case minimal runs at rate B. Then clk_b is held
+       four times after a rising edge, with 33 edges between holds, and
+       STATUS is read in every hclk cycle
      - DP_CLK_RUN falls, table accesses end within the bound while clk_dp
        stops and with ERROR at once after that, START is refused, registers
        work, the refused tone write never takes effect, the switch completes
-       when clk_b returns
+       when clk_b returns. In each hold DP_CLK_RUN first reads 0 at the 19th
+       hclk edge after the first one that follows the last change of the
+       clock detector's divided clk_dp, which lies 0 to 3 edges before the
+       stop (the second synchronizer flop, the edge that notes the change,
+       16 cycles and the edge of the read). 33 edges move that change by one
+       edge, so the four holds meet all four positions
      - R4
 
 Results and coefficients are compared in full whenever the run uses the
@@ -311,8 +333,9 @@ simulator with seeds 1 and 2 and sign-off's seeds. The runs with the most
 random choices (modeswitch, resets, handshake_resets, coef_update, status and
 heldclock) also pass in Verilator with seeds 12 to 21, and every run passes
 with each variable of design and bench started all ones, and started random,
-as the netlist simulations of sign-off start them. The eleven runs take about
-19 s together in Verilator.
+as the netlist simulations of sign-off start them. The eleven runs took 16.3 s
+together in Verilator in the measurement below, and 17.7 s in sign-off's bench
+check.
 
 .. list-table::
    :header-rows: 1
@@ -322,40 +345,43 @@ as the netlist simulations of sign-off start them. The eleven runs take about
      - Verilator
      - Figures (seed 1)
    * - workload
-     - 1.6 s
+     - 1.5 s
      - set read 2,048, result latency 1,373, strobe to tone 12, 141,328
        cycles, port bound 1,400, 4 strobes missed (between the chains)
    * - third
-     - 0.5 s
-     - set read 3,072
+     - 0.6 s
+     - set read 3,072, PERF0's worst latency 1,373 after tone 1's result of
+       the modeswitch case, against a floor of 1,351 from the polls
    * - deferred
-     - 0.8 s
+     - 0.9 s
      -
    * - modeswitch
-     - 1.1 s
+     - 1.3 s
      - four switches applied in the run, one request withdrawn, one applied
        after the done event
    * - resets
      - 1.8 s
      -
    * - handshake_resets
-     - 0.6 s
+     - 0.5 s
      -
    * - coef_update
-     - 3.7 s
+     - 3.3 s
      - ``coef_ready`` low for 11 reads at rate A, 13 at rate B
    * - status
      - under 0.1 s
      -
    * - tones64
-     - 3.0 s
+     - 2.6 s
      -
    * - samefreq_band100
-     - 4.7 s
+     - 3.3 s
      -
    * - heldclock
-     - 1.1 s
-     -
+     - 0.5 s
+     - DP_CLK_RUN first read 0 at 48.834, 46.242, 46.150 and 43.558 ns
+       after the last clk_b edge, the first at the latest time its hold
+       allows and the last at the earliest
 
 Planted faults
 --------------
@@ -385,6 +411,62 @@ each failed its run on the first mismatch:
      - deferred
      - third capture deferred although it fitted in the guard window and the
        decision was in time
+   * - the solver's frequency word not loaded when a tone starts in the
+       cycle in which the previous tone's result is taken
+     - third
+     - entry 2 holds tone 1's frequency word (F ``1dc00``, expected
+       ``ec000``)
+   * - bit 10 of the result latency counter of set 1 held at 0
+     - third
+     - PERF0 worst result latency 1,318, below tone 1's 1,351 seen at the
+       ports
+   * - a pending rate applied in the run's END and ABORT states too
+     - modeswitch
+     - rate applied before the done event, 5 STATUS reads with it and BUSY
+   * - DP_CLK_RUN falls after 15 hclk cycles without a change instead of 16
+     - heldclock
+     - DP_CLK_RUN fell 41.204 ns after clk_b stopped, expected 43.704 to
+       48.704 (seed 11)
+
+Surviving mutants
+=================
+
+Three mutants of sign-off's draw survive every run. For each of them the
+reasoning below finds no sequence of port inputs that changes an output, so
+the bench has no test for it. Sign-off's own proof did not decide them within
+its time. They are listed here as misses and are not counted as covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no port shows it
+   * - ``iqc_fit``: ``mem_read_rx`` stuck at 1, so the RX normal-equation
+       macro and its clock gate are enabled in every cycle
+     - Every read that the fit uses is still made, at the same address and
+       beside the same write, so it returns the same word. The extra reads
+       only load the macro's read register in cycles whose data the fit does
+       not take, and cost power. The macro's model returns X after a cycle
+       without a read, and every run passes in four states, so no output
+       takes data from such a cycle in the runs.
+   * - ``iqc_capture``: ``!rst_n`` inverted in ``!rst_n || run_abort``, so
+       ``capture_busy`` is cleared in every cycle out of reset
+     - The flag keeps a go from starting a slot while one is in progress, and
+       the sequencer waits for it before a rate change and at the end of an
+       abort. The sequencer sends a go only after the previous slot's
+       ``capture_done``, which comes as the flag falls, and ``run_abort``
+       clears it, so each of these conditions already holds when it is
+       tested. A probe in a copy of the RTL saw no go while busy and no wait
+       held by the flag in the eleven runs, with two seeds each.
+   * - ``iqc_sequencer``: ``start_event`` inverted as the condition that
+       loads ``run_mask``
+     - ``run_mask`` then follows CHAIN_MASK in every idle cycle but the one
+       with the start event, so it takes the value of one cycle earlier. The
+       configuration registers are written before the START and refused while
+       BUSY, and the start toggle needs two clk_dp cycles through its
+       synchronizer, so both values are equal. The register is only read at
+       a restart during the run.
 
 What the bench does not check
 =============================

@@ -45,7 +45,7 @@ module iqc_ahb_master
 
   // Inputs change this long after the hclk edge
   localparam real DRIVE_DELAY = 0.1;
-  localparam int SEQUENCE_MAX = 16;
+  localparam int SEQUENCE_MAX = 64;
   localparam int DATA_PHASE_LIMIT = 200;
 
   logic [11:0] sequence_addr [SEQUENCE_MAX];
@@ -55,6 +55,7 @@ module iqc_ahb_master
   logic [31:0] sequence_rdata [SEQUENCE_MAX];
   int          sequence_resp [SEQUENCE_MAX];
   int          sequence_waits [SEQUENCE_MAX];
+  realtime     sequence_accept [SEQUENCE_MAX];
   int          sequence_count;
 
   // Set while a transfer may read a table entry that was never written
@@ -62,6 +63,10 @@ module iqc_ahb_master
 
   // One user of the bus at a time
   bit owned;
+
+  // Last hclk edge and the period before it
+  realtime last_edge;
+  realtime cycle_time;
 
   initial begin
     drive_hsel = 1'b0;
@@ -79,6 +84,8 @@ module iqc_ahb_master
     allow_unknown_rdata = 1'b0;
     sequence_count = 0;
     owned = 0;
+    last_edge = 0;
+    cycle_time = 0;
   end
 
   task automatic acquire();
@@ -90,6 +97,13 @@ module iqc_ahb_master
   task automatic release_bus();
     owned = 0;
   endtask
+
+  // hclk period, from the last two edges
+  always @(posedge hclk) begin
+    if (last_edge > 0)
+      cycle_time = $realtime - last_edge;
+    last_edge = $realtime;
+  end
 
   task automatic tick();
     @(posedge hclk);
@@ -125,6 +139,7 @@ module iqc_ahb_master
     sequence_resp[sequence_count] = RESP_TIMEOUT;
     sequence_rdata[sequence_count] = 32'h0;
     sequence_waits[sequence_count] = 0;
+    sequence_accept[sequence_count] = 0;
     sequence_count++;
   endtask
 
@@ -196,7 +211,9 @@ module iqc_ahb_master
         end
       end
 
+      // The address phase ends at the next edge
       if (ready_now === 1'b1 && address_index >= 0) begin
+        sequence_accept[address_index] = $realtime - DRIVE_DELAY + cycle_time;
         data_index = address_index;
         address_index = -1;
         data_cycles = 0;

@@ -14,6 +14,7 @@ module iqc_tb;
   localparam int STROBE_WIDTH = 4;
   localparam int STROBE_WAIT = L_TONE + 4;
   localparam int REPORT_LIMIT = 20;
+  localparam real CLOCK_STOP_SLACK = 0.002;
 
   // Clocks
   logic clk_a;
@@ -25,6 +26,7 @@ module iqc_tb;
   real  hclk_period;
   real  clk_b_phase;
   real  hclk_phase;
+  realtime hclk_first_edge = 0;
   bit   clk_b_held = 1'b0;
 
   // Ports
@@ -225,6 +227,8 @@ module iqc_tb;
     forever begin
       #(hclk_period / 2.0);
       hclk = ~hclk;
+      if (hclk && hclk_first_edge == 0)
+        hclk_first_edge = $realtime;
     end
   end
 
@@ -373,6 +377,7 @@ module iqc_tb;
   // Strobes
   bit     strobes_on;
   bit     strobe_hold;
+  bit     strobe_on_result;
   int     strobe_period;
   int     strobe_gap;
   int     strobe_retry;
@@ -578,6 +583,12 @@ module iqc_tb;
     // each tone, and a missed one is repeated. Either way strobes stop after the
     // run's last tone, so every strobe falls inside the run and STROBES_MISSED
     // must equal the bench's own count.
+    //
+    // With strobe_on_result the next tone starts in the cycle in which the
+    // tone that just ended presents its result. Its results entry is written
+    // L_CAP + the result latency after its last sample's pin edge, and PERF0
+    // read at the tone's end gives the worst latency so far. A tone whose
+    // latency is below the worst (a third capture) simply starts later.
 
     function int final_state();
       int last_index;
@@ -614,16 +625,33 @@ module iqc_tb;
       bit taken;
       bit missed_last;
       int state;
+      int completed;
+      longint result_edge;
+      logic [31:0] perf0;
 
       last_strobe = dp_cycle;
       idle_ticks = 0;
       missed_last = 0;
+      completed = u_monitor.tones_completed;
+      result_edge = -1;
       while (strobes_on) begin
         @(dp_tick_event);
         if (u_monitor.in_tone || !u_loopback.empty())
           idle_ticks = 0;
         else
           idle_ticks++;
+
+        // Edge at which the ended tone's result is presented
+        if (strobe_on_result && u_monitor.tones_completed != completed) begin
+          completed = u_monitor.tones_completed;
+          result_edge = -1;
+          if (!u_monitor.last_needs_restart_check || u_monitor.last_third_ruled_out) begin
+            bus_read(ADDR_PERF0, perf0);
+            if (perf0[31:16] != 0)
+              result_edge = u_monitor.last_capture_edge + L_CAP + perf0[31:16] - 1;
+          end
+        end
+
         if (strobe_hold)
           continue;
         state = final_state();
@@ -637,7 +665,11 @@ module iqc_tb;
             continue;
           if (missed_last && dp_cycle < last_strobe + strobe_retry)
             continue;
+          // The strobe driven after the next edge is in the pin flop one edge later
+          if (result_edge >= 0 && u_monitor.edges[u_monitor.tone_clock] < result_edge - 2)
+            continue;
         end
+        result_edge = -1;
         last_strobe = dp_cycle;
         send_strobe(taken);
         missed_last = !taken;
@@ -646,7 +678,8 @@ module iqc_tb;
       end
     endtask
 
-    task start_strobes(input int period, input int gap = 16, input int retry = 256);
+    task start_strobes(input int period, input int gap = 16, input int retry = 256, input bit on_result = 0);
+      strobe_on_result = on_result;
       strobe_period = period;
       strobe_gap = gap;
       strobe_retry = retry;
@@ -869,7 +902,8 @@ module iqc_tb;
     endtask
 
     // One case from configuration to checks
-    task run_case(input string name, input int rate = -1, input int period = 0, input int guard_a = -1);
+    task run_case(input string name, input int rate = -1, input int period = 0, input int guard_a = -1,
+                  input bit on_result = 0);
       bit exact;
       load_case(name);
       if (guard_a >= 0)
@@ -881,7 +915,7 @@ module iqc_tb;
       set_rate(rate);
       configure_case();
       start_run(chain_mask);
-      start_strobes(period);
+      start_strobes(period, 16, 256, on_result);
       wait_done(run_timeout(tone_count, chain_mask));
       stop_strobes();
       u_monitor.check_idle();
@@ -1030,11 +1064,78 @@ module iqc_tb;
       $display("FIGURE strobes_missed %0d", strobes_missed);
     endtask
 
-    task test_single(input string name);
+    // Every tone after the first two starts in the cycle of the previous
+    // tone's result, then PERF0 is held against the ports' view of a latency
+    task test_third();
       watchdog_ns = 400_000;
       power_up(0);
-      run_case(name);
+      run_case("third", -1, 0, -1, 1);
+      latency_in_perf0();
       print_figures();
+    endtask
+
+    // PERF0 holds the worst result latency since START, so once tone 1's entry
+    // is written PERF0 is at least the latency that the polls bound it by. A
+    // tone with a third capture has the shorter latency in this design (1,318
+    // cycles against 1,373), so COND_THRESH is set at tone 1's conditioning
+    // figure: tone 0 takes a third capture, tone 1 does not, and tone 1 sets
+    // the worst. The results no longer follow the case, so the run is aborted
+    // after the check.
+    task latency_in_perf0();
+      logic [11:0] addr;
+      logic [31:0] old_word;
+      logic [31:0] value;
+      logic [31:0] perf0;
+      logic [15:0] kappa0;
+      logic [15:0] kappa1;
+      int resp;
+      int starts;
+      int floor_cycles;
+      realtime asked;
+      realtime last_old;
+      realtime deadline;
+
+      load_case("modeswitch");
+      kappa0 = case_results[0][207:192];
+      kappa1 = case_results[1][207:192];
+      if (kappa0 >= kappa1)
+        fail($sformatf("case %s: tone 0's conditioning figure %h not below tone 1's %h", case_name, kappa0, kappa1));
+      params[6] = {16'h0, kappa1};
+      deferral_known = 0;
+      configure_case(tone_count, 4'h2);
+      chain_mask = 4'h2;
+      addr = ADDR_RESULT + 12'(32 * 1 + 24);
+      bus_read(addr, old_word);
+      starts = u_monitor.tone_starts;
+      start_run(4'h2);
+      start_strobes(0);
+
+      // Tone 1's last capture, then its results entry polled until it changes
+      wait (u_monitor.tone_starts == starts + 2 && u_monitor.in_tone && u_monitor.slot_done[1]);
+      last_old = 0;
+      deadline = $realtime + 20000;
+      do begin
+        asked = $realtime;
+        poll_word(addr, value, resp);
+        if (value === old_word)
+          last_old = asked;
+      end while (value === old_word && resp == OKAY && $realtime < deadline);
+      bus_read(ADDR_PERF0, perf0);
+      if (value[15:0] !== kappa1 || value[17] !== 1'b0)
+        fail($sformatf("tone 1's results word 6 %h: conditioning figure %h and no third capture expected", value, kappa1));
+      if (value === old_word || last_old <= u_monitor.last_capture_time[1][1]) begin
+        fail("tone 1's results entry not seen to change after its last capture");
+      end else begin
+        floor_cycles = $rtoi((last_old - u_monitor.last_capture_time[1][1]) / u_monitor.capture_period[1][1]) - L_CAP;
+        $display("PERF worst result latency %0d after tone 1's result, the polls bound it below by %0d",
+                 perf0[31:16], floor_cycles);
+        if (perf0[31:16] < floor_cycles)
+          fail($sformatf("PERF0 worst result latency %0d, below tone 1's %0d seen at the ports", perf0[31:16],
+                         floor_cycles));
+      end
+      stop_traffic();
+      abort_run();
+      check_coefficients("after the aborted run");
     endtask
 
     // The third case's captures fit again when GUARD_A has bit 16 set over the
@@ -1764,6 +1865,40 @@ module iqc_tb;
       endcase
     endtask
 
+    // STATUS is read in every hclk cycle until the run is done and the
+    // requested rate applied, which may happen only after the done event. The
+    // two cross in separate synchronizers and BUSY is registered behind its
+    // own, so one read may show the new rate with BUSY still 1.
+    task rate_after_done(input int rate, input realtime timeout_ns);
+      logic [31:0] status;
+      realtime deadline;
+      int early;
+      bit finished;
+      early = 0;
+      finished = 0;
+      deadline = $realtime + timeout_ns;
+      while (!finished && $realtime < deadline) begin
+        u_master.acquire();
+        u_master.clear_sequence();
+        for (int i = 0; i < 64; i++)
+          u_master.add(ADDR_STATUS, 1'b0, 32'h0);
+        u_master.run_sequence();
+        u_master.release_bus();
+        for (int i = 0; i < 64 && !finished; i++) begin
+          status = u_master.sequence_rdata[i];
+          if (status[ST_RATE_APPLIED] == rate[0] && status[ST_BUSY])
+            early++;
+          finished = status[ST_RATE_APPLIED] == rate[0] && !status[ST_BUSY];
+        end
+      end
+      if (!finished)
+        fail($sformatf("run of case %s not done with rate %0d applied within %0.0f ns", case_name, rate, timeout_ns));
+      else if (status[ST_DONE] !== 1'b1)
+        fail($sformatf("STATUS %h when the run ended with the rate request pending: DONE expected", status));
+      if (early > 1)
+        fail($sformatf("rate %0d applied before the done event: %0d STATUS reads with it and BUSY", rate, early));
+    endtask
+
     task test_modeswitch();
       logic [31:0] status;
       realtime deadline;
@@ -1835,15 +1970,8 @@ module iqc_tb;
       u_coef.start_stream(1, 0);
       target = 1 - applied_rate;
       request_rate(target);
-      wait_done(run_timeout(tone_count, chain_mask));
+      rate_after_done(target, run_timeout(tone_count, chain_mask));
       stop_strobes();
-      deadline = $realtime + 2000;
-      do begin
-        hclk_wait(4);
-        read_status(status);
-      end while (status[ST_RATE_APPLIED] != target[0] && $realtime < deadline);
-      if (status[ST_RATE_APPLIED] != target[0])
-        fail("rate requested during the last fit not applied after the done event");
       hclk_wait(8);
       u_coef.stop_stream();
       if (!u_coef.seen_new)
@@ -1918,13 +2046,70 @@ module iqc_tb;
       check_reg(ADDR_TONE + 12'h8, {4'h0, case_tones[2]}, 32'hFFFF_FFFF, "TONE[2] after a write refused with clk_dp stopped");
       clear_status_flags();
       run_case("minimal", 1);
+      for (int hold = 0; hold < 4; hold++)
+        clock_stop(hold);
       print_figures();
+    endtask
+
+    // First hclk edge at or after a time
+    function realtime hclk_edge_after(input realtime moment);
+      return hclk_first_edge + hclk_period * $ceil((moment - hclk_first_edge) / hclk_period);
+    endfunction
+
+    // clk_b is held low after a rising edge while it drives clk_dp, and STATUS
+    // is read in every hclk cycle. The clock detector's divided clk_dp changes
+    // every 4 clk_dp edges, so it last changed 0 to 3 edges before the stop.
+    // DP_CLK_RUN falls 16 hclk cycles after the edge that notes the last change
+    // behind its two-flop synchronizer, and a read shows it one edge later,
+    // that is 19 edges after the first hclk edge past that change. clk_b runs
+    // 33 edges (8 divided periods and one edge) between holds, so four holds
+    // meet each of the four positions.
+    task clock_stop(input int hold);
+      realtime edge_times [33];
+      realtime earliest;
+      realtime latest;
+      realtime fell;
+      realtime last_edge;
+      logic [31:0] status;
+      for (int k = 0; k < 33; k++) begin
+        @(posedge clk_b);
+        edge_times[k] = $realtime;
+      end
+      clk_b_held = 1;
+      last_edge = edge_times[32];
+      earliest = hclk_edge_after(edge_times[29] - CLOCK_STOP_SLACK) + 19 * hclk_period;
+      latest = hclk_edge_after(last_edge + CLOCK_STOP_SLACK) + 19 * hclk_period;
+
+      u_master.acquire();
+      u_master.clear_sequence();
+      for (int i = 0; i < 40; i++)
+        u_master.add(ADDR_STATUS, 1'b0, 32'h0);
+      u_master.run_sequence();
+      u_master.release_bus();
+      fell = 0;
+      for (int i = 0; i < 40 && fell == 0; i++) begin
+        status = u_master.sequence_rdata[i];
+        if (u_master.sequence_resp[i] != OKAY)
+          fail($sformatf("STATUS read with clk_b held answered %0d", u_master.sequence_resp[i]));
+        else if (i == 0 && !status[ST_DP_CLK_RUN])
+          fail($sformatf("DP_CLK_RUN 0 at the start of hold %0d, after clk_b ran 33 edges", hold));
+        else if (!status[ST_DP_CLK_RUN])
+          fell = u_master.sequence_accept[i];
+      end
+      $display("CLOCK hold %0d: DP_CLK_RUN first read 0 at %0.3f ns after the last clk_b edge, allowed %0.3f to %0.3f",
+               hold, fell - last_edge, earliest - last_edge, latest - last_edge);
+      if (fell == 0)
+        fail("DP_CLK_RUN still 1 40 hclk cycles after clk_b stopped");
+      else if (fell < earliest - 0.01 || fell > latest + 0.01)
+        fail($sformatf("DP_CLK_RUN fell %0.3f ns after clk_b stopped, expected %0.3f to %0.3f", fell - last_edge,
+                       earliest - last_edge, latest - last_edge));
+      clk_b_held = 0;
     endtask
 
     task run_test();
       case (test_name)
         "workload": test_workload();
-        "third": test_single("third");
+        "third": test_third();
         "deferred": test_deferred();
         "tones64": test_tones64();
         "samefreq_band100": test_samefreq_band100();

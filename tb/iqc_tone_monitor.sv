@@ -79,6 +79,7 @@ module iqc_tone_monitor
   int      deferred_restarts;
   int      third_in_guard_count;
   realtime last_capture_time [4][64];
+  longint  last_capture_edge;
   realtime capture_period [4][64];
   int      started_chain [$];
   int      started_index [$];
@@ -122,6 +123,7 @@ module iqc_tone_monitor
     guard[1] = 6144;
     tone_count = 0;
     chain_mask = 4'h0;
+    last_capture_edge = 0;
     for (int c = 0; c < 4; c++)
       for (int k = 0; k < 64; k++)
         last_capture_time[c][k] = 0;
@@ -411,6 +413,7 @@ module iqc_tone_monitor
     slot_done[slot] = 1;
     slot_open = 0;
     last_capture_time[chain][tone_index] = $realtime;
+    last_capture_edge = edge_number;
     capture_period[chain][tone_index] = time_of(edge_number) - time_of(edge_number - 1);
     if (slot == 0) begin
       slot = 1;
