@@ -6,3 +6,12 @@ cts_trial_01,clock tree trial,func_B,-1033.9,-3607.4,-25.2,0.099 density,not rou
 cts_trial_01,clock tree trial,flow,-54.7,-1124.7,-25.3,0.099 density,not routed,16536 (cells 5591) before tree buffers,runs/cts_trial_01.rst
 placed_02,legal placement after global placement,func_A,-2.6,-2.6,12.9,0.099 density,not routed,16357 (L 53.4%),runs/placed_02.rst
 placed_02,legal placement after global placement,func_B,391.3,0.0,12.9,0.099 density,not routed,16357 (L 53.4%),runs/placed_02.rst
+cts_01,clock trees with the macro clock pins taken off and put back,func_A,-184.2,,-212.0,not routed,not routed,before repair,runs/cts_01.rst
+cts_01,clock trees with the macro clock pins on their gates,func_A,-28.4,,-27.0,not routed,not routed,before repair,runs/cts_01.rst
+route_01,detailed route stopped: 2822 macro pins off the M4 tracks,flow,,,,0,not routed,,runs/route_01.rst
+route_01,detailed route with the macros on the tracks and bank groups apart,flow,,,,0,0,,runs/route_01.rst
+layout_01,GDS (layout 1 on a scratch build),all modes,35.1,0.0,-0.3,0,0,5573 (cells),runs/layout_01.rst
+layout_01,GDS (layout 2 on a scratch build),all modes,35.7,0.0,9.4,0,0,,runs/layout_01.rst
+signoff_01,GDS and whole sign-off: SIGNOFF PASS,func_A,35.7,0.0,10.2,0,0,5601 (cells; L 54.2%),runs/signoff_01.rst
+signoff_01,GDS and whole sign-off: SIGNOFF PASS,func_B,358.5,0.0,10.2,0,0,5601 (cells; L 54.2%),runs/signoff_01.rst
+signoff_01,GDS and whole sign-off: SIGNOFF PASS,shift,580.8,0.0,10.2,0,0,5601 (cells; L 54.2%),runs/signoff_01.rst
