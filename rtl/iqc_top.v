@@ -3,7 +3,7 @@
 // through the loopback at two or three LO phases, the correlator and the solver measure the
 // image terms, and the fit turns a sweep of tones into corrector FIRs read on hclk.
 module iqc_top #(
-    parameter integer LANES = 1
+    parameter integer LANES = 2
 ) (
     input  wire        clk_a,
     input  wire        clk_b,
