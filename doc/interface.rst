@@ -193,7 +193,7 @@ func_B.
      - 0
      - scan chain ends
 
-The RTL parameter ``LANES`` (1 or 2, default 1) sets the correlator's lane
+The RTL parameter ``LANES`` (1 or 2, default 2) sets the correlator's lane
 count. It changes no port or register, only the read rate of a capture.
 
 Resets

@@ -65,10 +65,10 @@ The block is built from nine units, each one module under ``iqc_top``.
      - two coefficient register files, per-chain update lock and valid bits,
        coefficient read port
 
-The parameter ``LANES`` sets the correlator's lane count. It is planned at 1 and
-may be 2. We set it after the first synthesis, to the value whose placed count,
-projected from the synthesized count plus hold buffers and clock trees, is
-nearest the planned 49,000 cells (see `cell count <plan-cell-count_>`_).
+The parameter ``LANES`` sets the correlator's lane count. It was planned at 1
+and may be 2. We set it after the first layouts, to the value whose placed count
+is nearest the planned 49,000 cells, and it is 2 (see `cell count
+<plan-cell-count_>`_).
 
 Each SRAM, clock gate and synchronizer sits behind a wrapper (``iqc_sram_*``,
 ``iqc_clock_gate``, ``iqc_sync``, ``iqc_reset_sync``, ``iqc_clock_mux``). A
@@ -487,12 +487,16 @@ five buffers an input. The macros have 1,680 inputs:
    12 x 74 (capture) + 264 (results) + 36 (tones) + 2 x 142 (normal
    equations) + 2 x 104 (coefficients) = 1,680,
 
-so about 8,400 of the placed cells are hold buffers on macro inputs, and the
-flops' hold buffers and the clock trees add more. The first synthesis
-projects the placed count from these, and ``LANES`` is chosen against it. The
-syntheses of single units reported in their sections came out below their
-planned counts at one lane, which is why that choice waits for the whole
-block. The
+so we planned about 8,400 of the placed cells as hold buffers on macro inputs,
+with the flops' hold buffers and the clock trees on top.
+
+The layouts came out differently. At one lane the block synthesized to 34,813
+cells, and the routed database placed 38,490, because hold repair needed about
+1,100 buffers in all, not 8,400. The tree builder starts each macro's clock
+gate early, which leaves most macro inputs with hold margin of their own. Two
+lanes add one correlator lane, about 10,000 cells, and synthesize to 44,369, so
+their placed count lies nearest 49,000 and ``LANES`` is 2. The run records give
+the placed count of the routed database at two lanes. The
 locked ceiling is 98,000 cells, twice the plan, because synthesis settings
 alone move the count by half.
 

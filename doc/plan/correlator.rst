@@ -208,4 +208,5 @@ not see.
      - met, 23,461 cells
 
 The plan allowed 20,000 cells at one lane. One lane needs about half of that,
-and it is not padded. Two lanes come to about the planned figure.
+and it is not padded. Two lanes come to about the planned figure, and the block
+uses two.
