@@ -423,9 +423,12 @@ row and site grid. At the planned area that gives a die of 253.26 x 180.90 um
 with the notch above *x* = 126.63 um and *y* = 90.45 um.
 
 These are planned figures. The floorplan script computes the same from the
-synthesized netlist, so the frozen netlist's figure replaces 7,300 um2 and the
-outline follows from it. The floorplan section gives the figures of the
-netlist in use.
+synthesized netlist. For the netlist frozen at RTL freeze (44,351 cells,
+6,648 um2 with flops at scan size, grown by 1.06 to 7,047 um2 placed) the core
+must hold (7,047 + 10,743) / 0.54 = 32,944 um2, and the die is an L in a
+bounding box of 251.748 x 179.820 um (45,269 um2) with the notch above
+*x* = 125.874 um and *y* = 89.910 um (11,317 um2), so the L itself covers
+33,952 um2. The floorplan section gives the derivation step by step.
 
 Macro area
 ==========

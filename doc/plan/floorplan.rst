@@ -31,7 +31,8 @@ The long arm must also hold the two rows of capture banks, 84.27 um with the row
 between them. Where 54% would give a shorter die, the bank rows set the height and
 the floorplan log says so.
 
-For the first synthesis of the full RTL (37,038 cells):
+The outline is derived from the frozen netlist (two correlator lanes, 44,351
+synthesized cells), as the flow's floorplan log gives it:
 
 .. list-table::
    :header-rows: 1
@@ -40,17 +41,22 @@ For the first synthesis of the full RTL (37,038 cells):
    * - Figure
      - Value
    * - Synthesized cell area, flops at scan size
-     - 5,406 um2
+     - 6,648 um2
    * - Macro area
      - 10,743 um2
-   * - L core for 54%
-     - 30,507 um2
-   * - Die
-     - 242.676 x 173.340 um
+   * - L core for 54%: (6,648 x 1.06 + 10,743) / 0.54
+     - 32,944 um2
+   * - Bounding box (1.4:1)
+     - 251.748 x 179.820 um (45,269 um2)
    * - Notch
-     - *x* > 121.338 um, *y* > 86.670 um
-   * - Utilization of the L after placement
-     - 54.0%
+     - *x* > 125.874 um, *y* > 89.910 um (11,317 um2)
+   * - Die, the L
+     - 33,952 um2
+   * - Utilization of the L after routing (cells, taps and macros)
+     - 54.1%
+
+The first one-lane synthesis (37,038 cells) gave a die of 242.676 x 173.340 um
+by the same rule.
 
 Macros
 ------
@@ -64,7 +70,10 @@ Bank *i* belongs to set *i*/6 and slot (*i* mod 6)/2, as the capture unit number
 them. Slot *c* of both sets sits at channel *c*, set 0 in the upper row, so each
 channel serves one slot of both sets. The two banks of a slot turn their pins
 (all on one edge of the macro) into an 8.64 um channel between them, the left one
-mirrored. Back to back the groups abut. The field is 126.24 um wide, a few
+mirrored. Back to back the groups stand 0.078 um apart. Each macro sits on the
+first row where its M4 pins meet the M4 tracks, turned upside down where that
+row needs it, because a macro placed off the tracks left 2,822 pins that the
+router could not reach. The field is 126.24 um wide, a few
 microns more than the west arm, so its east end lies under the notch.
 
 The southeast arm holds, from west to east along the south edge, the results
