@@ -15,3 +15,6 @@ layout_01,GDS (layout 2 on a scratch build),all modes,35.7,0.0,9.4,0,0,,runs/lay
 signoff_01,GDS and whole sign-off: SIGNOFF PASS,func_A,35.7,0.0,10.2,0,0,5601 (cells; L 54.2%),runs/signoff_01.rst
 signoff_01,GDS and whole sign-off: SIGNOFF PASS,func_B,358.5,0.0,10.2,0,0,5601 (cells; L 54.2%),runs/signoff_01.rst
 signoff_01,GDS and whole sign-off: SIGNOFF PASS,shift,580.8,0.0,10.2,0,0,5601 (cells; L 54.2%),runs/signoff_01.rst
+signoff_02,GDS and whole sign-off from a clean checkout (LANES 2): SIGNOFF PASS,func_A,31.5,0.0,9.1,0,0,6979 (cells; L 54.1%),runs/signoff_02.rst
+signoff_02,GDS and whole sign-off from a clean checkout (LANES 2): SIGNOFF PASS,func_B,279.0,0.0,9.1,0,0,6979 (cells; L 54.1%),runs/signoff_02.rst
+signoff_02,GDS and whole sign-off from a clean checkout (LANES 2): SIGNOFF PASS,shift,568.6,0.0,9.1,0,0,6979 (cells; L 54.1%),runs/signoff_02.rst
