@@ -106,7 +106,8 @@ Checks in every run
      - every datapath output changes only on a rising edge of clk_a or clk_b,
        during a tone only on the tone's own clock, and every fabric output
        only on a rising edge of hclk. No output is unknown after reset.
-       ``scan_out`` is 0
+       ``scan_out`` is not judged, since the stitched netlist drives it from
+       each chain's last flop
    * - Tone
      - every sample of every tone equals (cos x A) >>> 8 and (sin x A) >>> 8
        from ``cordic_grid.hex``, one a cycle, sample *n* after edge *s* + 12
