@@ -36,7 +36,7 @@ doc/layout.png: $(FINAL_DIR)/layout.png
 check-floorplan: $(BUILD)/check_floorplan.pass
 
 check-floorplan-selftest: $(PLACE_DIR)/placed.def
-	python3 scripts/check_floorplan.py --selftest --def $(PLACE_DIR)/placed.def --settings $(SETTINGS) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+	python3 scripts/check_floorplan.py --selftest --def $(PLACE_DIR)/placed.def $(FLOORPLAN_CHECK_ARGS)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PLACE_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(BUILD)/eqcheck $(BUILD)/check_floorplan.pass $(BUILD)/stage_times.txt

@@ -81,7 +81,7 @@ check-slvt_share:
 check-floorplan_def:
 	@$(call run_check,floorplan_def,$(CHECKS_DIR)/floorplan_def.txt) --input $(CHECK_DEF) \
 	  --figure 'utilization of the L: ([0-9.]+)%' --limit 54+-2 \
-	  -- $(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --settings $(SETTINGS) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+	  -- $(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) $(FLOORPLAN_CHECK_ARGS)
 
 # Strobe to first tone sample, clk_dp pulse width and unknowns after reset, on the RTL
 check-strobe_to_tone_rtl check-clock_pulse_rtl check-reset_x_rtl: check-%_rtl: $(cell_models)
