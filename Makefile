@@ -2,8 +2,9 @@
 
 include tools/tools.mk
 include flow/Makefile.inc
+include tools/equivalence.mk
 
-.PHONY: synth floorplan place timing eqcheck check-floorplan check-floorplan-selftest cts-trial clean ci \
+.PHONY: synth floorplan place timing equivalence check-floorplan check-floorplan-selftest cts-trial clean ci \
   cts route final gds views picture signoff
 
 synth: $(SYNTH_DIR)/synth.v
@@ -14,7 +15,7 @@ place: $(PLACE_DIR)/placed.def timing
 
 timing: $(PLACE_DIR)/reports/func_A.summary.txt $(PLACE_DIR)/reports/func_B.summary.txt
 
-eqcheck: $(BUILD)/eqcheck/synth.pass $(BUILD)/eqcheck/placed.pass
+equivalence: $(EQUIVALENCE)/synth.pass $(EQUIVALENCE)/placed.pass
 
 cts-trial: $(PLACE_DIR)/reports/cts_func_A.summary.txt $(PLACE_DIR)/reports/cts_func_B.summary.txt $(PLACE_DIR)/reports/cts_flow.summary.txt
 
@@ -22,7 +23,7 @@ cts: $(LAYOUT_DIR)/repair_shift.odb
 
 route: $(LAYOUT_DIR)/route.odb
 
-final: $(FINAL) $(CORNER_TIMING) $(BUILD)/eqcheck/final.pass
+final: $(FINAL) $(CORNER_TIMING) $(EQUIVALENCE)/final.pass
 
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
@@ -39,7 +40,7 @@ check-floorplan-selftest: $(PLACE_DIR)/placed.def
 	python3 scripts/check_floorplan.py --selftest --def $(PLACE_DIR)/placed.def $(FLOORPLAN_CHECK_ARGS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PLACE_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(BUILD)/eqcheck $(BUILD)/check_floorplan.pass $(BUILD)/stage_times.txt
+	rm -rf $(SYNTH_DIR) $(PLACE_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIVALENCE) $(BUILD)/check_floorplan.pass $(BUILD)/stage_times.txt
 
 # Continuous integration: the sign-off command's function checks, the model's tests, the flow
 # through global placement with equivalence, the floorplan check, and the early sign-off run.
@@ -49,7 +50,7 @@ PYTHON ?= /usr/bin/python3
 ci:
 	signoff run signoff/iqc.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
-	$(MAKE) place eqcheck check-floorplan check-floorplan-selftest
+	$(MAKE) place equivalence check-floorplan check-floorplan-selftest
 	signoff run signoff/iqc.toml --early $(PLACE_DIR)/placed.def --out $(BUILD)/signoff/early
 -include scripts/checks.mk
 

@@ -2,7 +2,7 @@ First placement of the full netlist
 ===================================
 
 The full RTL (the design at commit 997a1db, ``LANES`` = 1) went through
-``make synth floorplan place eqcheck check-floorplan`` in 43 s of wall time on 4
+``make synth floorplan place``, the equivalence proofs and ``make check-floorplan`` in 43 s of wall time on 4
 threads, and every step passed. Timing is at SS with 5% OCV and 10% on the
 macros, on placement estimates with ideal clocks, before any timing repair.
 
