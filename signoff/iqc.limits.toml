@@ -160,3 +160,9 @@ max = 3600
 [[goal]]
 figure = "bench_max_strobe_to_tone_cycles"
 max = 16
+
+# Outline at RTL freeze: the L at 54% utilization of the frozen netlist, 251.748 x 179.820 um
+# bounding box with its northeast quarter notched; sign-off's die area counts the bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 45300
