@@ -94,6 +94,3 @@ foreach from [dict keys $source_port] {
   }
 }
 
-# hresetn goes straight from its port into the reset synchronizers of clk_dp and of the clock mux. Its AHB input
-# delay alone is longer than the crossing bound, which the sign-off modes keep, so repair leaves these paths alone here.
-set_false_path -from [get_ports hresetn] -to [get_clocks [lsearch -all -inline -not [dict keys $source_port] hclk]]

@@ -189,6 +189,52 @@ synchronizers on the falling edge, bounded by a maximum delay of one clk_a
 period. The hclk test mux is ``u_clocks/u_hclk_mux/u_root``, an AO22x2 with
 A1 = hclk, A2 = NOT ``test_mode``, B1 = scan_clk and B2 = ``test_mode``.
 
+Timing exceptions
+-----------------
+
+Every exception is between clocks or from an asynchronous reset port. None
+lies inside one clock. The table gives what each one matches on the frozen
+netlist, counted by the timer on the final database (endpoints with the
+exception taken out, setup side).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Exception
+     - Endpoints
+     - Reason
+   * - Maximum delay of 900 ps and no hold check, clk_a (clk_dp) to hclk
+     - 78 in func_A
+     - Synchronizer first stages, and the bridge and status registers that
+       are loaded only after a synchronized handshake. Mirrored by clk_b in
+       func_B.
+   * - The same, hclk to clk_a (clk_dp)
+     - 181 in func_A
+     - Synchronizer first stages and the held bridge words, which are read
+       only after the request toggle has crossed.
+   * - The same between clk_a and clk_b, and hclk to the idle source
+     - 1 or 2 each
+     - The clock mux's enable and reset synchronizers
+       (``enable_a_first``, ``enable_b_first``, ``reset_a_first``,
+       ``reset_b_first``).
+   * - Maximum delay of 900 ps and no hold check from ``dp_rst_n``
+     - 6
+     - Only the reset synchronizers of clk_dp, of the clk_dp-to-hclk reset and
+       of the mux take it.
+   * - Maximum delay of 900 ps and no hold check, scan_clk to clk_a and clk_b
+       in shift
+     - 1 each
+     - The mux's enable synchronizers, which stay on their source clocks.
+
+The implementation constraints time both rates at once and leave
+``scan_en`` free, so they also bound the paths from ``scan_en`` into the
+other trees (about 400 endpoints). They once carried a false path from
+``hresetn`` to every clock but hclk, written when ``hresetn`` still fed the
+clk_dp and mux synchronizers directly. Since ``hresetn`` reaches them through
+``hresetn_held``, it matched nothing (its 413 endpoints are all on hclk), and
+it was taken out.
+
 The trees
 =========
 
