@@ -73,7 +73,8 @@ set filler_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* D
 # ECO on the routed database: the flow constraints, then shift, where both trees run on scan_clk
 set eco_passes {flow shift}
 set eco_setup_margin 5
-set eco_hold_margin 5
+# Hold keeps about twice its uncertainty in hand at FF, since one extraction stands for every corner.
+set eco_hold_margin 15
 
 # Final database and reports
 set report_corners {SS TT FF}
