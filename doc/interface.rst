@@ -733,7 +733,8 @@ Requests that meet
        sets DONE and not ABORTED. Which of the two is seen is free.
    * - Rate request during a run
      - RATE is stored at once and applied at the next idle point between
-       tones. If the applied rate changes, the coefficient valid bits clear and
+       tones. A tone already armed runs first, at the old rate, on the next
+       strobe. If the applied rate changes, the coefficient valid bits clear and
        the run restarts from its first chain and first tone. A request that
        returns to the applied rate before that point changes nothing.
    * - AHB access while the datapath is in reset or clk_dp is stopped

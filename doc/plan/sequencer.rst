@@ -236,14 +236,15 @@ where all of these hold: no tone is armed for a deferred capture or running,
 ``tone_running``, ``capture_busy`` and ``fit_busy`` are 0, both sets are
 released, no result is pending, no fit update or solve is outstanding, no
 bridge transfer or prefetch read is in progress and no strobe starts a tone in
-that cycle. The
-run may be idle, in GAP or CHAIN, or in TONES with the engine idle or armed.
-While a change is pending the engine arms no new tone, so the run drains to an
-idle point.
+that cycle. The run may be idle, in GAP or CHAIN, or in TONES with the engine
+idle. While a change is pending the engine arms no new tone, so the run drains
+to an idle point. Arming opens the tone's capture set, so a tone that was armed
+before the request still holds its set. It runs at the old rate on the next
+strobe, and the change is applied once its captures have been read. With the
+strobes stopped, the change therefore waits for the next strobe.
 
 At the idle point ``rate_applied`` takes the request. If a run is active it
-restarts: the armed tone is dropped, the remaining mask is set to the whole
-mask, the fit failures recorded so far are cleared, and the run goes to GAP, so
+restarts: the remaining mask is set to the whole mask, the fit failures recorded so far are cleared, and the run goes to GAP, so
 the first chain starts again from tone 0 with ``fit_clear``. The fabric side
 sees the change of the applied rate and clears the four coefficient valid bits.
 No fit ever mixes captures taken at two sample rates.
