@@ -11,7 +11,11 @@ plan, done by reading it with nothing run, found four more (S1 to S4). The
 specification carries every fix.
 
 A row's status names the run that covers it: the bench runs and project checks
-of the whole sign-off run ``signoff_02`` (``runs/signoff_02.rst``).
+of the whole sign-off run ``signoff_02`` (``runs/signoff_02.rst``). Each serious
+finding that a bench run covers, and R8, also has a planted fault, a small RTL
+patch in ``tests/faults`` that brings the failing case back. The status of a
+planted fault comes from the sign-off's faults check on main, which applies each
+patch to a copy of the project and must see the named bench run fail.
 
 .. list-table::
    :header-rows: 1
@@ -31,8 +35,9 @@ of the whole sign-off run ``signoff_02`` (``runs/signoff_02.rst``).
      - Request-and-grant lock, per-chain valid bit on hclk set only by a
        completed update, reads of a chain that is not ready return
        ``coef_rd_valid`` = 0.
-     - coef_update run
-     - passed (coef_update, signoff_02)
+     - coef_update run; fault ``r1_ready_at_update_start``
+     - passed (coef_update, signoff_02); fault caught by coef_update
+       (faults check on main)
    * - R2
      - With every AHB pin registered, an IDLE after a transfer got a wait state
        and ERROR could not start with ``hreadyout`` low. A write in the first
@@ -41,8 +46,9 @@ of the whole sign-off run ``signoff_02`` (``runs/signoff_02.rst``).
      - Address-phase inputs decode straight into the registered response.
        ``hresetn`` is synchronous to hclk and timed with the AHB budget.
      - AHB protocol checker in every run, resets run (transfers in the first
-       cycle after ``hresetn``)
-     - passed (every run, signoff_02)
+       cycle after ``hresetn``); fault ``r2_late_hreset``
+     - passed (every run, signoff_02); fault caught by resets (faults
+       check on main)
    * - R3
      - BUSY came back from clk_dp through two crossings, so a STATUS poll right
        after START read the previous run's DONE and a configuration write
@@ -50,8 +56,9 @@ of the whole sign-off run ``signoff_02`` (``runs/signoff_02.rst``).
      - serious
      - The START write sets BUSY and clears DONE on hclk and locks the
        configuration. Only the done event clears BUSY.
-     - status run
-     - passed (status, signoff_02)
+     - status run; fault ``r3_busy_from_datapath``
+     - passed (status, signoff_02); fault caught by status (faults check
+       on main)
    * - R4
      - CTRL.RATE drove the mux directly. A switch mid-capture lost one to three
        samples, a strobe in the gap was lost, ``hresetn`` alone in func_B
@@ -63,8 +70,9 @@ of the whole sign-off run ``signoff_02`` (``runs/signoff_02.rst``).
        both resets, STATUS shows whether clk_dp runs, and the bridge answers
        ERROR when it does not.
      - modeswitch run, resets run (``hresetn`` alone at rate B), heldclock
-       run
-     - passed (modeswitch, resets, heldclock, signoff_02)
+       run; fault ``r4_rate_mid_tone``
+     - passed (modeswitch, resets, heldclock, signoff_02); fault caught by
+       modeswitch (faults check on main)
    * - R5
      - Each end of a toggle handshake was reset by its own domain only, so
        ``hresetn`` alone after a START made the datapath see a new START, and
@@ -74,8 +82,9 @@ of the whole sign-off run ``signoff_02`` (``runs/signoff_02.rst``).
      - Either reset clears both ends of every handshake and the bridge, each
        side stays closed until the other is out of reset, and the bridge
        answers ERROR while the datapath is in reset.
-     - handshake_resets run
-     - passed (handshake_resets, signoff_02)
+     - handshake_resets run; fault ``r5_start_toggle_own_reset``
+     - passed (handshake_resets, signoff_02); fault caught by
+       handshake_resets (faults check on main)
    * - R6
      - A root of port buffer, gate, OR and test mux took 104 to 127 ps at SS
        and a six-level tree over 216 um added 215 to 255 ps, 380 to 440 ps
@@ -105,8 +114,11 @@ of the whole sign-off run ``signoff_02`` (``runs/signoff_02.rst``).
      - moderate
      - Sum over slots of each slot's read-issue span, 1,024 a slot at one
        lane. Fill counts in result_latency_cycles.
-     - workload run, and a read bubble planted once to see the limit fail
-     - figure passed (1,024); planted bubble not run
+     - workload run; fault ``r8_read_stall`` (three idle cycles a read)
+     - figure passed (1,024); fault caught by the workload run's read-span
+       check, which printed set_read_cycles 4,090 (faults check on main).
+       The goal itself was not judged, because the faults check does not
+       take a goal and a failing bench measures no figure.
    * - R9
      - Eight complex fields at 16 + 16 bits filled the 256-bit results entry
        with no room for the conditioning figure and flags.
@@ -157,8 +169,9 @@ of the whole sign-off run ``signoff_02`` (``runs/signoff_02.rst``).
      - Applying a rate switch clears every chain's coefficient valid bit and
        restarts an active run from its first chain and tone with cleared
        normal equations.
-     - modeswitch run
-     - passed (modeswitch, signoff_02)
+     - modeswitch run; fault ``s1_valid_kept_on_rate_switch``
+     - passed (modeswitch, signoff_02); fault caught by modeswitch
+       (faults check on main)
    * - S2
      - For 100 MHz carrier plans at 737.28 MHz the tones lie within
        +/-0.426 rad a sample, and the 8-tap fit's last pivot falls to about one
@@ -166,8 +179,10 @@ of the whole sign-off run ``signoff_02`` (``runs/signoff_02.rst``).
      - serious
      - A diagonal load of G[0][0] >>> 8 on every diagonal entry, with the
        pivot floor below it.
-     - samefreq_band100 run, the model's floating-point comparison
-     - passed (samefreq_band100, signoff_02)
+     - samefreq_band100 run, the model's floating-point comparison; fault
+       ``s2_load_first_entry_only``
+     - passed (samefreq_band100, signoff_02); fault caught by
+       samefreq_band100 (faults check on main)
    * - S3
      - A tone off the 1,024-sample grid leaks into the image measurement:
        word 10,496 gives 10.25 cycles a capture and -36 dB of leakage.
@@ -183,5 +198,6 @@ of the whole sign-off run ``signoff_02`` (``runs/signoff_02.rst``).
      - serious
      - One wait state for a transfer whose address phase meets a write's data
        phase.
-     - status run
-     - passed (status, signoff_02)
+     - status run; fault ``s4_no_wait_state``
+     - passed (status, signoff_02); fault caught by status (faults check
+       on main)
