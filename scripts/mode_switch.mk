@@ -1,0 +1,45 @@
+# Mode-switch simulation of the final netlist: clk_dp phases and results against the model
+
+ifeq ($(origin run_check),undefined)
+include scripts/checks.mk
+endif
+
+MODE_SWITCH_NETLIST ?= $(FINAL_DIR)/final.v
+MODE_SWITCH_ROUNDS ?= 20
+MODE_SWITCH_THREADS ?= 4
+MODE_SWITCH_LIMIT ?= 900
+MODE_SWITCH_SELFTESTS := clock_mux result_at_switch
+
+.PHONY: mode-switch mode-switch-selftest $(addprefix selftest-mode_switch_,$(MODE_SWITCH_SELFTESTS))
+
+mode-switch mode-switch-selftest $(addprefix selftest-mode_switch_,$(MODE_SWITCH_SELFTESTS)): \
+  CHECK_THREADS = $(MODE_SWITCH_THREADS)
+
+mode_switch_run = $(call run_check,mode_switch,$(1)) --timeout $(MODE_SWITCH_LIMIT)
+
+# One rate switch a round, alternately A to B and B to A, each followed by a whole run
+mode-switch: $(cell_models)
+	@$(call mode_switch_run,$(CHECKS_DIR)/mode_switch.txt) --input $(MODE_SWITCH_NETLIST) \
+	  -- sh -c '$(call clk_dp_net,$(MODE_SWITCH_NETLIST)) && exec $(call simulate,mode_switch_tb,$(call netlist_files,$(MODE_SWITCH_NETLIST)) tb/own/mode_switch_tb.sv,+define+CLK_DP=dut.$$net +rounds=$(MODE_SWITCH_ROUNDS))'
+
+# Self-tests on RTL copies: a clock mux without break-before-make, and normal equations that a
+# rate-switch restart does not clear, so the fit after the switch takes the tones before it too
+selftest-mode_switch_clock_mux: $(cell_models) $(CHECKS_DIR)/selftest/mux_without_break_before_make/rtl
+	@$(call mode_switch_run,$(CHECKS_DIR)/selftest/mode_switch_clock_mux.txt) --input $(word 2,$^) \
+	  --expect-fail "a clock mux whose sides do not wait for each other" \
+	  -- $(call simulate,mode_switch_tb,$(call rtl_files,$(word 2,$^)) tb/own/mode_switch_tb.sv,+rounds=$(MODE_SWITCH_ROUNDS))
+
+selftest-mode_switch_result_at_switch: $(cell_models) $(CHECKS_DIR)/selftest/restart_keeps_normal_equations/rtl
+	@$(call mode_switch_run,$(CHECKS_DIR)/selftest/mode_switch_result_at_switch.txt) --input $(word 2,$^) \
+	  --expect-fail "normal equations kept across a rate-switch restart" \
+	  -- $(call simulate,mode_switch_tb,$(call rtl_files,$(word 2,$^)) tb/own/mode_switch_tb.sv,+rounds=$(MODE_SWITCH_ROUNDS))
+
+mode-switch-selftest:
+	@rm -f $(foreach name,$(MODE_SWITCH_SELFTESTS),$(CHECKS_DIR)/selftest/mode_switch_$(name).txt)
+	@$(MAKE) --no-print-directory -k -j1 $(addprefix selftest-mode_switch_,$(MODE_SWITCH_SELFTESTS)); \
+	echo "mode-switch self-tests, each on a damaged input:"; \
+	for name in $(MODE_SWITCH_SELFTESTS); do \
+	  if [ -f $(CHECKS_DIR)/selftest/mode_switch_$$name.txt ]; then head -1 $(CHECKS_DIR)/selftest/mode_switch_$$name.txt; \
+	  else echo "SELFTEST mode_switch_$$name FAIL (no result)"; status=1; fi; \
+	done; \
+	! grep -q "^SELFTEST [^ ]* FAIL" $(foreach name,$(MODE_SWITCH_SELFTESTS),$(CHECKS_DIR)/selftest/mode_switch_$(name).txt) 2>/dev/null && [ "$$status" != 1 ]
