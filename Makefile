@@ -5,7 +5,7 @@ include flow/Makefile.inc
 include tools/equivalence.mk
 
 .PHONY: synth floorplan place timing equivalence check-floorplan check-floorplan-selftest cts-trial clean ci \
-  cts route final gds views picture signoff
+  cts route final gds views views-readback picture signoff
 
 synth: $(SYNTH_DIR)/synth.v
 
@@ -27,11 +27,11 @@ final: $(FINAL) $(CORNER_TIMING) $(EQUIVALENCE)/final.pass
 
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
-views: $(VIEWS)
+views: $(VIEWS) $(VIEWS_MANIFEST)
 
-picture: doc/layout.png
+picture: doc/layout.png doc/layout_routed.png
 
-doc/layout.png: $(FINAL_DIR)/layout.png
+doc/layout.png doc/layout_routed.png: doc/%: $(FINAL_DIR)/%
 	cp $< $@
 
 check-floorplan: $(BUILD)/check_floorplan.pass
@@ -40,7 +40,7 @@ check-floorplan-selftest: $(PLACE_DIR)/placed.def
 	python3 scripts/check_floorplan.py --selftest --def $(PLACE_DIR)/placed.def $(FLOORPLAN_CHECK_ARGS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PLACE_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(EQUIVALENCE) $(BUILD)/check_floorplan.pass $(BUILD)/stage_times.txt
+	rm -rf $(SYNTH_DIR) $(PLACE_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(BUILD)/views_work $(EQUIVALENCE) $(BUILD)/check_floorplan.pass $(BUILD)/stage_times.txt
 
 # Continuous integration: the sign-off command's function checks, the model's tests, the flow
 # through global placement with equivalence, the floorplan check, and the early sign-off run.
@@ -53,10 +53,13 @@ ci:
 	$(MAKE) place equivalence check-floorplan check-floorplan-selftest
 	signoff run signoff/iqc.toml --early $(PLACE_DIR)/placed.def --out $(BUILD)/signoff/early
 -include scripts/checks.mk
+-include scripts/mode_switch.mk
 
-# Sign-off: every group on the final layout, then the project's own checks where their make include
-# is present. The checks run whatever the verdict, and the target fails with the sign-off run.
+# Sign-off: every group on the final layout, then the project's own checks and the mode-switch
+# simulation where their make includes are present. These run whatever the verdict, and the target
+# fails with any of them.
 signoff: $(SYNTH_DIR)/synth.v $(FINAL_DIR)/final.def $(FINAL_DIR)/$(DESIGN).gds $(CORNER_TIMING)
 	signoff run signoff/iqc.toml; status=$$?; \
 	$(if $(wildcard scripts/checks.mk),$(MAKE) checks || status=1;) \
+	$(if $(wildcard scripts/mode_switch.mk),$(MAKE) mode-switch || status=1;) \
 	exit $$status
