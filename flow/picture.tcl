@@ -1,4 +1,4 @@
-# Layout picture of the final DEF
+# Routed view of the final DEF
 
 source flow/settings.tcl
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -12,4 +12,4 @@ read_def $build/final.def
 
 # Fillers, decaps and the supply grid would hide the placement and the signal wires.
 save_image -width $picture_width -display_option {Instances/Physical/Fill\ cell false} -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} $build/layout.png
+  -display_option {Nets/Ground false} $build/layout_routed.png
