@@ -18,3 +18,6 @@ signoff_01,GDS and whole sign-off: SIGNOFF PASS,shift,580.8,0.0,10.2,0,0,5601 (c
 signoff_02,GDS and whole sign-off from a clean checkout (LANES 2): SIGNOFF PASS,func_A,31.5,0.0,9.1,0,0,6979 (cells; L 54.1%),runs/signoff_02.rst
 signoff_02,GDS and whole sign-off from a clean checkout (LANES 2): SIGNOFF PASS,func_B,279.0,0.0,9.1,0,0,6979 (cells; L 54.1%),runs/signoff_02.rst
 signoff_02,GDS and whole sign-off from a clean checkout (LANES 2): SIGNOFF PASS,shift,568.6,0.0,9.1,0,0,6979 (cells; L 54.1%),runs/signoff_02.rst
+signoff_03,GDS and whole sign-off from a clean checkout (ECO hold margin 15 ps): SIGNOFF PASS,func_A,31.5,0.0,17.1,0,0,7048 (cells; L 54.4%),runs/signoff_03.rst
+signoff_03,GDS and whole sign-off from a clean checkout (ECO hold margin 15 ps): SIGNOFF PASS,func_B,281.4,0.0,17.1,0,0,7048 (cells; L 54.4%),runs/signoff_03.rst
+signoff_03,GDS and whole sign-off from a clean checkout (ECO hold margin 15 ps): SIGNOFF PASS,shift,568.4,0.0,17.1,0,0,7048 (cells; L 54.4%),runs/signoff_03.rst

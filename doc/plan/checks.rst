@@ -26,22 +26,22 @@ out and a bench that ends without a verdict are all failures.
      - at most 350 ps
      - clock tree database, func_A and func_B at SS, TT and FF
      - 243.8 ps (func_B, SS)
-     - 233.4 ps (func_B, SS)
+     - 229.8 ps (func_B, SS)
    * - ``clock_skew``
      - at most 80 ps
      - the same
      - 16.3 ps (FF)
-     - 21.1 ps (SS)
+     - 18.9 ps (SS)
    * - ``slvt_share``
      - at most 35% of the cells
      - DEF
      - 10.75%
-     - 11.76%
+     - 13.65%
    * - ``floorplan_def``
      - the floorplan check's targets
      - DEF, through ``scripts/check_floorplan.py``
      - pass, 53.7% of the L
-     - fail, see below
+     - pass, 54.4% of the L
    * - ``strobe_to_tone_rtl``, ``strobe_to_tone_netlist``
      - exactly L_TONE = 12 edges, at most 16
      - RTL, netlist
@@ -62,20 +62,23 @@ out and a bench that ends without a verdict are all failures.
      - RTL, netlist
      - 0 unknown samples, both
      - 0 unknown samples, both
+   * - ``mode_switch`` (``make mode-switch``)
+     - every clk_dp phase at least 452 ps, and results equal to the model
+       across each rate switch
+     - netlist
+     - not run
+     - 452.1 ps, 20 of 20 runs equal
 
 The placed figures were taken on ``build/place`` with the trial clock tree
-(``make cts-trial``) and placement estimates of the wires, the final figures on
+(``make cts-trial``) and placement estimates of the wires with the one-lane
+netlist. The final figures come from ``make checks`` and ``make mode-switch`` in
+the whole sign-off run ``signoff_03`` (``runs/signoff_03.rst``), on
 ``build/final`` with its SPEF. Both rest on the macros' typical-only Liberty, so
 the clock figures are estimates. Each pulse-width run saw 10 rate changes.
 
-The floorplan check fails on the final DEF. It counts the fillers and decaps in
-the utilization (96.3%), and its chain trace follows only BUF cells, while
-repair has put inverter pairs into the scan paths (``scan_in[0]`` reaches its
-first flop through a BUFx2 and four inverters). Every chain therefore reads as
-cut, and 4,511 scan flops as unstitched. The scan shift simulation of the same
-netlist passes, so the chains themselves are whole. The floorplan check has to
-leave out the physical cells and trace through inverters before it can hold the
-final DEF.
+On the final DEF the floorplan check leaves out fillers, decaps and taps from
+the utilization, and traces the scan chains through the buffers and inverter
+pairs that repair put into the scan paths.
 
 Clock tree
 ----------
