@@ -432,6 +432,12 @@ Known limitations
 * The abstract's size is the L's bounding box, 251.748 x 179.820 um, so a
   tool that checks overlaps by a macro's size sees the decimation block in the
   notch as an overlap. The obstructions themselves leave the notch open.
+* clk_dp keeps every phase of its source at the mux, but the tree's rising and
+  falling delays differ. At the clock pins the timer reads a low phase of
+  clk_a down to 420.4 ps at SS and 431.7 ps at FF without OCV, against the
+  452.1 ps of a half period, so a chip check of duty cycle sees the tree's
+  distortion. Sign-off's pulse-width items, against the cells' minimum widths,
+  pass in every mode with at least 373 ps to spare (signoff_03).
 * The SDC views are written at SS. At FF their port delays refer to a register
   a few ps away from the mean arrival that sign-off uses at that corner.
 * Tone frequency words must be nonzero multiples of 1,024 and not half the
