@@ -434,8 +434,8 @@ Known limitations
   notch as an overlap. The obstructions themselves leave the notch open.
 * clk_dp keeps every phase of its source at the mux, but the tree's rising and
   falling delays differ. At the clock pins the timer reads a low phase of
-  clk_a down to 420.4 ps at SS and 431.7 ps at FF without OCV, against the
-  452.1 ps of a half period, so a chip check of duty cycle sees the tree's
+  clk_a down to 419.2 ps at SS and 433.2 ps at FF without OCV, against the
+  452.1 ps of a half period (func_A, signoff_03's database), so a chip check of duty cycle sees the tree's
   distortion. Sign-off's pulse-width items, against the cells' minimum widths,
   pass in every mode with at least 373 ps to spare (signoff_03).
 * The SDC views are written at SS. At FF their port delays refer to a register
