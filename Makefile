@@ -58,8 +58,9 @@ ci:
 # Sign-off: every group on the final layout, then the project's own checks and the mode-switch
 # simulation where their make includes are present. These run whatever the verdict, and the target
 # fails with any of them.
+# SIGNOFF_FLAGS passes options such as --record or --release to the sign-off run.
 signoff: $(SYNTH_DIR)/synth.v $(FINAL_DIR)/final.def $(FINAL_DIR)/$(DESIGN).gds $(CORNER_TIMING)
-	signoff run signoff/iqc.toml; status=$$?; \
+	signoff run signoff/iqc.toml $(SIGNOFF_FLAGS); status=$$?; \
 	$(if $(wildcard scripts/checks.mk),$(MAKE) checks || status=1;) \
 	$(if $(wildcard scripts/mode_switch.mk),$(MAKE) mode-switch || status=1;) \
 	exit $$status
