@@ -740,7 +740,11 @@ Requests that meet
    * - AHB access while the datapath is in reset or clk_dp is stopped
      - Register accesses are served as usual, START is refused with
        START_ERR, and tone-table, results and PERF accesses are answered ERROR
-       at once.
+       at once. The fabric side judges this from STATUS.DP_RESET and
+       DP_CLK_RUN. A START taken while both still read ready, although the
+       source clock has just stopped or the clk_dp side has not yet left its
+       reset, sets BUSY, waits in its synchronizer, and starts the run at the
+       first clk_dp edges after that, on the mask's first chain.
    * - AHB transfer right after a write
      - One wait state, then the response as if the write had completed
        earlier.

@@ -164,7 +164,8 @@ Each run is one ``+test=NAME`` plusarg. The findings are those of
      - case workload (chains 0 and 2, 16 tones each, rate A) with a strobe
        every 3,450 cycles, just above the design's tone interval (at 3,300
        every other strobe is missed, from 3,360 up only four or five, during
-       the fit between the chains). Each results entry
+       the fit between the chains, measured at one lane and not repeated at
+       two). Each results entry
        is polled from the end of its tone's slot 1 until the new word appears
      - a polled word is the old one or the new one and nothing else, PERF0's
        worst result latency is at or below the ports' bound. Prints the
@@ -263,7 +264,10 @@ Each run is one ``+test=NAME`` plusarg. The findings are those of
      - rate B is requested while clk_b is held low for about 2 us, then
        clk_b runs again and case minimal runs at rate B. Then clk_b is held
        four times after a rising edge, with 33 edges between holds, and
-       STATUS is read in every hclk cycle
+       STATUS is read in every hclk cycle. Last, ``dp_rst_n`` is held for
+       its minimum length at rate B, clk_b is stopped just before its
+       release, START is written as soon as DP_RESET reads 0, clk_b runs
+       again, and rate A is requested in the run's first tone
      - DP_CLK_RUN falls, table accesses end within the bound while clk_dp
        stops and with ERROR at once after that, START is refused, registers
        work, the refused tone write never takes effect, the switch completes
@@ -272,7 +276,11 @@ Each run is one ``+test=NAME`` plusarg. The findings are those of
        clock detector's divided clk_dp, which lies 0 to 3 edges before the
        stop (the second synchronizer flop, the edge that notes the change,
        16 cycles and the edge of the read). 33 edges move that change by one
-       edge, so the four holds meet all four positions
+       edge, so the four holds meet all four positions. The START taken
+       before the datapath has left its reset is BUSY with no chain while
+       clk_dp stops, the run begins once clk_b runs, and the restart after
+       the rate change begins again at the mask's first chain and completes
+       case minimal at rate A
      - R4
 
 Results and coefficients are compared in full whenever the run uses the
@@ -328,15 +336,15 @@ file list is the RTL, the macro models and, in this order, ``iqc_tb_pkg.sv``,
 A run passes when its last line is ``BENCH PASS``. ``+seed`` moves the clock
 phases and every random choice of the run.
 
-With the RTL at the time of writing, all eleven runs pass in Verilator with
-seeds 1 to 3 and with sign-off's seeds (one a run, 1 to 11), and in the
-simulator with seeds 1 and 2 and sign-off's seeds. The runs with the most
-random choices (modeswitch, resets, handshake_resets, coef_update, status and
-heldclock) also pass in Verilator with seeds 12 to 21, and every run passes
-with each variable of design and bench started all ones, and started random,
-as the netlist simulations of sign-off start them. The eleven runs took 16.3 s
-together in Verilator in the measurement below, and 17.7 s in sign-off's bench
-check.
+With the frozen two-lane RTL, all eleven runs pass in Verilator with seeds 1
+to 3 and with sign-off's seeds (one a run, 1 to 11), and in the simulator with
+seeds 1 and 2 and sign-off's seeds. The runs with the most random choices
+(modeswitch, resets, handshake_resets, coef_update, status and heldclock) also
+pass in Verilator with seeds 12 to 21, heldclock with seeds 1 to 24, and every
+run passes with each variable of design and bench started all ones, and
+started random, as the netlist simulations of sign-off start them. The eleven
+runs took 19.9 s together in Verilator in sign-off's bench check of the
+mutant run below.
 
 .. list-table::
    :header-rows: 1
@@ -344,45 +352,45 @@ check.
 
    * - Run
      - Verilator
-     - Figures (seed 1)
+     - Figures (sign-off's seeds)
    * - workload
-     - 1.5 s
-     - set read 2,048, result latency 1,373, strobe to tone 12, 141,328
-       cycles, port bound 1,400, 4 strobes missed (between the chains)
+     - 2.3 s
+     - set read 1,024, result latency 862, strobe to tone 12, 140,819
+       cycles, port bound 895, 4 strobes missed (between the chains)
    * - third
-     - 0.6 s
-     - set read 3,072, PERF0's worst latency 1,373 after tone 1's result of
-       the modeswitch case, against a floor of 1,351 from the polls
+     - 0.5 s
+     - set read 1,536, PERF0's worst latency 862 after tone 1's result of
+       the modeswitch case, against a floor of 848 from the polls
    * - deferred
-     - 0.9 s
+     - 1.0 s
      -
    * - modeswitch
      - 1.3 s
      - four switches applied in the run, one request withdrawn, one applied
        after the done event
    * - resets
-     - 1.8 s
+     - 2.2 s
      -
    * - handshake_resets
-     - 0.5 s
+     - 0.7 s
      -
    * - coef_update
-     - 3.3 s
-     - ``coef_ready`` low for 11 reads at rate A, 13 at rate B
+     - 4.0 s
+     - ``coef_ready`` low for 11 reads at rate A, 14 at rate B
    * - status
      - under 0.1 s
      -
    * - tones64
-     - 2.6 s
+     - 1.9 s
      -
    * - samefreq_band100
-     - 3.3 s
+     - 4.5 s
      -
    * - heldclock
-     - 0.5 s
-     - DP_CLK_RUN first read 0 at 48.834, 46.242, 46.150 and 43.558 ns
-       after the last clk_b edge, the first at the latest time its hold
-       allows and the last at the earliest
+     - 1.4 s
+     - DP_CLK_RUN first read 0 at 43.664, 48.572, 48.480 and 45.888 ns
+       after the last clk_b edge, the first and last at the earliest time
+       their holds allow, the other two at the latest
 
 Planted faults
 --------------
@@ -420,7 +428,9 @@ each failed its run on the first mismatch:
    * - bit 10 of the result latency counter of set 1 held at 0
      - third
      - PERF0 worst result latency 1,318, below tone 1's 1,351 seen at the
-       ports
+       ports. This was seen at one lane only. At two lanes every result
+       latency is at most 862, so the fault can no longer fail the run, and
+       the PERF0 check has no planted fault that shows at two lanes
    * - a pending rate applied in the run's END and ABORT states too
      - modeswitch
      - rate applied before the done event, 5 STATUS reads with it and BUSY
@@ -429,45 +439,332 @@ each failed its run on the first mismatch:
      - DP_CLK_RUN fell 41.204 ns after clk_b stopped, expected 43.704 to
        48.704 (seed 11)
 
-Surviving mutants
-=================
+Mutants
+=======
 
-Three mutants of sign-off's draw survive every run. For each of them the
-reasoning below finds no sequence of port inputs that changes an output, so
-the bench has no test for it. Sign-off's own proof did not decide them within
-its time. They are listed here as misses and are not counted as covered.
+Sign-off draws 30 mutants over all modules and 20 more in the control logic,
+and a mutant is caught when a run fails or hangs. The draw follows the RTL's
+text, so the same mutants come back while the RTL stays as it is. On the frozen
+two-lane RTL with this bench, ``signoff run signoff/iqc.toml --only
+bench,mutants`` caught 29 of 30 (three more proved equivalent by sign-off)
+and 18 of 20 (one more proved equivalent). Three mutants survive. We show
+below that each of them changes no output in any cycle, so no test at the
+ports can catch them, and they are not counted as covered. The key steps for
+24 and 93 were also proved with a model checker, run outside the repository's
+checks. The argument for 97 rests on reasoning and on the latency figure that
+every run reads, and no proof was run for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Draw
+     - Mutant
+     - Outcome
+   * - 95
+     - ``iqc_sequencer``: ``start_event`` inverted as the condition that
+       loads ``run_mask``
+     - caught by heldclock, whose restarted run begins on chain 3
+   * - 24
+     - ``iqc_fit``: ``mem_read_rx`` stuck at 1
+     - survives, equivalent at the ports
+   * - 93
+     - ``iqc_capture``: ``!rst_n`` inverted in ``!rst_n || run_abort``, in
+       the logic of ``capture_busy``
+     - survives, equivalent at the ports
+   * - 97
+     - ``iqc_sequencer``: bit 10 of the next value of ``latency1`` stuck at 0
+     - survives, equivalent at the ports with two lanes
+
+Run mask loaded a cycle early
+-----------------------------
+
+The mutant of 95 loads CHAIN_MASK into ``run_mask`` in every idle cycle
+except the one with the start event, so at the start it holds the value of
+the cycle before. The register is read only when a rate change restarts the
+run. With the clocks running both values are always equal. After
+``dp_rst_n`` the fabric side needs two hclk edges (up to 5 ns) before
+DP_RESET reads 0 and one more to take START, while the sequencer leaves its
+reset three clk_dp edges (at most 4.1 ns at rate B) after the pin rises, so
+it always spends idle cycles with the new mask before the start event.
+
+The last step of the heldclock run removes that margin. clk_b is stopped
+just before ``dp_rst_n`` rises, so the clk_dp side is still in reset when the
+fabric side takes START. The start toggle waits in its synchronizer, which
+the specification's AHB slave section (Resets) allows for a request sent
+before the sequencer has left its reset, and the start event comes in the
+sequencer's first cycle out of reset once clk_b runs. The mutant's
+``run_mask`` then keeps its reset value 0, and the restart after the rate
+request takes chain 3 instead of chain 0. The tone monitor reports the run
+starting on chain 3, and the results and coefficients differ.
+
+RX read enable held on
+----------------------
+
+With ``mem_read_rx`` stuck at 1 (24) the RX normal-equation macro reads, and
+its clock gate opens, in every clk_dp cycle.
+
+1. The writes do not change. The macro's write port shares the gated clock
+   but has its own enable, ``mem_write_rx``, so the same words are written at
+   the same edges. A read never changes the contents, also when it meets a
+   write to its own address, where the model returns X.
+2. The fit takes ``read_data_rx`` in three places: ``start_re`` and
+   ``start_im`` at read step 2, ``value_re`` and ``value_im`` at read step 3,
+   and ``coef_wdata_rx`` in TAP_WRITE at taps 2 to 9. Each load of RX data
+   follows a cycle with ``mem_read_rx`` = 1, which the fit sets at read steps
+   0 and 1 and at taps 0 to 7. At the edge before each load the design
+   therefore reads as well, with the same address, write enable, write
+   address and contents, and its read register holds the same word, or the
+   same X, as the mutant's.
+3. In every other cycle the mutant's read register holds a word that no
+   register takes, and nothing else in the fit depends on ``read_data_rx``.
+4. In reset the extra reads load only the read register, which the fit again
+   takes only after a read of its own.
+
+Every register outside the macro's read register is therefore the same in
+both designs in every cycle, in func_A, func_B and shift (in the RTL the scan
+outputs are tied low). The mutant costs read power and nothing else. Step 2
+was also proved as a property of ``iqc_fit`` alone with the macro's read data
+left free, with a model checker run outside the repository's checks.
+
+Capture busy flag cleared out of reset
+--------------------------------------
+
+With the mutation of 93, ``capture_busy`` is cleared at every edge at which
+the capture unit is out of reset. In reset it holds its value, and a go can
+still set it.
+
+1. The flag is read in two places: ``go_accept`` = ``capture_go`` and not
+   ``capture_busy`` in the capture unit, and the sequencer's registered copy
+   ``capture_busy_q``, which holds back a rate change and the end of
+   RUN_ABORT.
+2. In the design a go never meets a set flag while the capture unit is out of
+   reset. The sequencer sends a go with ``tone_start`` from ARMED or
+   DEFER_ARMED, or as ``go_pulse`` after slot 0's ``capture_done`` or after
+   the decision. The flag rises only with an accepted go and falls at the edge
+   that raises ``capture_done``, and in between the sequencer stays in SLOT0,
+   SLOT1 or SLOT2, where it sends no go. An abort clears the flag in both
+   designs. So ``go_accept`` is the same out of reset.
+3. In the design the copy is never 1 while the tone engine is IDLE or ARMED
+   at an idle point of the run, which a rate change needs, nor in RUN_ABORT
+   from timer value 3, where the abort ends. So it decides neither.
+4. The capture unit takes ``rst_run_n`` directly and the sequencer registers
+   it once, so the sequencer enters and leaves reset one edge later. The
+   reset synchronizers hold each reset for at least two edges, so in the
+   capture unit's first cycle out of reset the sequencer's registers are
+   reset and it sends no go. Whatever the mutant's flag held in reset is
+   cleared at that cycle's edge, while the sequencer is still in reset and
+   holds its copy at 0.
+5. A go in the capture unit's first reset cycle (the sequencer still runs for
+   that edge) may be accepted by the design and refused by the mutant. It
+   loads only the settle count, the slot's set, number and frequency, the
+   take count and, through a take, the pack registers and ``slot_v_start``.
+   The next go out of reset loads each of them again before it is used, and
+   the write selects and done flags are held in reset.
+
+Both designs therefore give the same outputs in every cycle, from any start
+state and in every mode. A START as the first transfer after ``dp_rst_n``,
+from an all-ones or a random start state, meets only the cases of steps 4
+and 5. From the all-ones start of sign-off's mutant runs ``run_abort`` is
+also 1 at the first clk_dp edge, so both designs clear the flag there.
+Steps 2 to 4 were also proved as
+properties of the sequencer and the capture unit together, with every other
+unit's outputs and the memories' read data left free and each reset held for
+at least two edges, with a model checker run outside the repository's checks.
+
+Result latency bit 10
+---------------------
+
+The mutant of 97 keeps bit 10 of set 1's result latency counter at 0, so the
+counter never reaches 1,024. The counter is seen only through PERF0's worst
+result latency, which takes the counter of the tone's set in the cycle in
+which the tone's result is written.
+
+1. The counter restarts at 2 at every ``capture_done`` of set 1, the last
+   slot of the tone whose result comes next included.
+2. A slot takes at least 1,024 valid samples, and slots are captured one at a
+   time. With two lanes the correlator spends a fixed 534 cycles on a slot
+   (setup, 512 reads and the sums), so it is idle whenever a slot completes,
+   and the solver's multiplies and divisions for a slot follow in a fixed
+   order, which an overflowing division can only shorten.
+3. Every result latency is therefore at most 862 cycles, the figure that
+   every run reads in PERF0. Below 1,024 both counters hold the same value,
+   so PERF0 is the same.
+
+At one lane a slot takes 1,024 read cycles and the latency is 1,373, and the
+third run caught this mutant. For the same reason the planted fault on this
+bit (see Planted faults), which failed the third run at one lane, cannot fail
+with two lanes.
+
+Mode-switch simulation
+======================
+
+The specification asks that clk_dp shows no pulse shorter than 452 ps in a
+mode-switch simulation under traffic, and that the results match the reference
+model across the switch. ``make mode-switch`` runs that simulation on the
+routed netlist of the final database (``build/final/final.v``) with the kit's
+cell models and our macro models, in the simulator in four states. Its bench,
+``tb/own/mode_switch_tb.sv``, was written from the specification. Like the
+other own benches it watches clk_dp on the net that the root AO222 drives, and
+otherwise it drives and checks the ports only. The target prints one line
+``CHECK mode_switch PASS|FAIL figure 452``, where the figure is the narrowest
+clk_dp phase in ps, and it fails on any fault the bench reports. ``make
+signoff`` runs it after the project checks.
+
+Delay model
+-----------
+
+The netlist runs with zero delay. The cell models' specify blocks and timing
+checks are off, and only flop and latch outputs carry the 10 ps that the cell
+model script adds, so that a flop behind the tree does not race its neighbour.
+Each clk_dp phase at the root net is therefore a whole phase of clk_a or clk_b,
+or a pause, and the run shows that the mux's logic never cuts one. It leaves
+out the rise and fall delays of the clock port buffer, the AO222 and the tree,
+pulses narrower than a cell delay, which a real cell may swallow, and
+metastability in the mux's falling-edge synchronizers.
+
+The unequal rise and fall delays matter here, because a phase of clk_a is
+452.1 ps and leaves 0.1 ps for them. The timer's pulse-width report on the
+final database of ``signoff_03`` with its SPEF, without OCV, gives these
+phases of clk_a in func_A (a probe run by hand, which no project script
+repeats):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Where
+     - SS
+     - TT
+     - FF
+   * - root AO222 output, high / low (ps)
+     - 465.7 / 438.5
+     - 460.6 / 443.6
+     - 458.3 / 445.9
+   * - narrowest of the 7,087 clock pins, high / low (ps)
+     - 442.8 / 419.2
+     - 446.1 / 428.5
+     - 447.9 / 433.2
+
+The falling edge is slower than the rising one, so the low phase shrinks. In
+func_B the phases of clk_b (678.15 ps) stay far above 452 ps. Read at the mux,
+the target holds. Read at the pins of the tree, it is missed at every corner
+in func_A, by up to 32.9 ps at SS. Sign-off's own pulse-width items, against
+the cells' minimum widths, pass with at least 373 ps to spare.
+
+A run
+-----
+
+A run has 20 rounds. Each round loads a case, starts a run of 8 tones on one
+chain at the applied rate, requests the other rate at one point of a tone,
+waits for the switch on clk_dp, and lets the restarted run finish. Rounds
+alternate between the minimal case (chain 0) and the modeswitch case on chain 1
+alone, so every results entry of a round differs from what the round before
+left in the table. Strobes follow each tone after 16 idle cycles, as a TDD
+front end sends them, and the bench returns each tone sample on ``lb_data``
+six cycles later through the case's channel. Tone-table and STATUS reads go on
+through every switch.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Mutant
-     - Why no port shows it
-   * - ``iqc_fit``: ``mem_read_rx`` stuck at 1, so the RX normal-equation
-       macro and its clock gate are enabled in every cycle
-     - Every read that the fit uses is still made, at the same address and
-       beside the same write, so it returns the same word. The extra reads
-       only load the macro's read register in cycles whose data the fit does
-       not take, and cost power. The macro's model returns X after a cycle
-       without a read, and every run passes in four states, so no output
-       takes data from such a cycle in the runs.
-   * - ``iqc_capture``: ``!rst_n`` inverted in ``!rst_n || run_abort``, so
-       ``capture_busy`` is cleared in every cycle out of reset
-     - The flag keeps a go from starting a slot while one is in progress, and
-       the sequencer waits for it before a rate change and at the end of an
-       abort. The sequencer sends a go only after the previous slot's
-       ``capture_done``, which comes as the flag falls, and ``run_abort``
-       clears it, so each of these conditions already holds when it is
-       tested. A probe in a copy of the RTL saw no go while busy and no wait
-       held by the flag in the eleven runs, with two seeds each.
-   * - ``iqc_sequencer``: ``start_event`` inverted as the condition that
-       loads ``run_mask``
-     - ``run_mask`` then follows CHAIN_MASK in every idle cycle but the one
-       with the start event, so it takes the value of one cycle earlier. The
-       configuration registers are written before the START and refused while
-       BUSY, and the start toggle needs two clk_dp cycles through its
-       synchronizer, so both values are equal. The register is only read at
-       a restart during the run.
+   * - Request point
+     - Where it lands
+   * - strobe window
+     - 2 to 6 edges after the strobe of tone 1, 2 or 3, before the tone's
+       first sample
+   * - slot 0
+     - inside the 0-degree capture of tone 0 to 3
+   * - slot 1
+     - inside the 90-degree capture of tone 0 to 3
+   * - between tones
+     - 6 to 16 edges after tone 0 to 3 ends, before the next strobe
+   * - run start
+     - right after START, before the first tone
+
+The points take turns, so each comes four times, twice in each direction. In
+rounds 3, 7, 11 and 15 a request is also made and withdrawn 20 edges later
+inside slot 1 of the tone before, which must change nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Rule
+   * - clk_dp phases
+     - every high and low phase from the release of ``dp_rst_n`` at least
+       452 ps, and clk_dp never unknown
+   * - switch
+     - exactly one rate change on clk_dp for each request, none for a
+       withdrawn one, with no tone running and ``rf_lb_en`` low. At most the
+       one tone armed before the request starts between the request and the
+       switch, and none for a request inside a capture. COEF_VALID reads 0
+       after the switch
+   * - tones
+     - every sample of every tone, before and after each switch, equals the
+       model's CORDIC grid value for its tone index, which restarts at 0 after
+       a switch. The first sample comes exactly 12 edges after the strobe. The
+       LO goes from 0 to 90 degrees once a tone, and no tone stops before both
+       captures are complete
+   * - end of each run
+     - STATUS shows DONE, DP_CLK_RUN and the new rate and nothing else,
+       COEF_VALID and ``coef_ready`` show the chain, and all 8 results entries
+       (64 words) and the chain's 8 TX and RX taps equal the model's files
+   * - coverage
+     - at least 10 switches each way, and requests that landed in a capture,
+       between tones and in the strobe window
+
+Results
+-------
+
+On the final database of ``signoff_03`` with seed 1 at 4 threads, the run
+made 10 switches from A to B and 10 from B to A, all 20 runs equalled the
+model, 560,768 tone samples were checked, and the narrowest phase was
+452.1 ps high and low. The longest pause at a switch was 3.456 ns. Seeds 1
+to 3 had also passed on the final netlist of an earlier one-lane build. A
+request inside a capture was applied after that tone, and one
+between tones or in the strobe window after the tone that was already armed,
+as in this line::
+
+   MEASURE round 3 B to A, case modeswitch chain 1, requested between tones, 14 edges
+   after tone 2 ended at 178921.790 ns, applied at 184442.985 ns after 1 more tones,
+   entries and taps equal the model
+
+``make mode-switch-selftest`` runs the same bench on two RTL copies with a
+fault each, from the patches in ``tests/cases/checks``, and passes only if the
+check fails on each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - What the check printed
+   * - clock mux without break-before-make
+     - FAIL 138.5 452, low phases of 138.5, 436.1 and 361.1 ps at three
+       switches, results still equal to the model
+   * - a rate-switch restart does not clear the normal equations
+     - FAIL 452.1 452, taps of both chains differ from the model in 16 of 20
+       runs. The 4 runs whose request came before the first tone pass, since
+       no tone had updated the fit
+
+Not covered
+-----------
+
+* With strobes withheld after a tone, a rate request waits. The next tone is
+  armed as soon as a tone stops, an armed tone holds its capture set, and the
+  sequencer applies a rate only with both sets released, so the switch comes
+  after the next strobe and one more tone at the old rate, as the
+  specification's sequencer section says. ``+hold_strobes`` shows it, and the
+  target's runs, which keep strobes going, do not judge it.
+* Requests during the fit solve, after the last tone, are not made here. The
+  testbench's modeswitch run makes one.
+* No tone takes a third capture, and every run has one chain, so a switch
+  between chains or during a 45-degree capture is not exercised.
+* Rewritten results entries of tones before the switch hold the same words as
+  before it, so for those tones only the taps show the run after the switch.
 
 What the bench does not check
 =============================

@@ -702,6 +702,13 @@ module iqc_tb;
     // Runs
 
     task start_run(input logic [3:0] mask);
+      send_start(mask);
+
+      // Strobes only once the run is active on the datapath
+      wait_chain_active();
+    endtask
+
+    task send_start(input logic [3:0] mask);
       logic [31:0] status;
       ctrl_value = 32'h0;
       ctrl_value[CTRL_IRQ_EN] = 1'b1;
@@ -726,9 +733,6 @@ module iqc_tb;
       if (status[ST_BUSY] !== 1'b1 || status[ST_DONE] !== 1'b0 || status[ST_START_ERR] !== 1'b0)
         fail($sformatf("STATUS %h in the transfer after START: BUSY=1, DONE=0, START_ERR=0 expected", status));
       run_start_cycle = dp_cycle;
-
-      // Strobes only once the run is active on the datapath
-      wait_chain_active();
     endtask
 
     task wait_chain_active();
@@ -1076,8 +1080,8 @@ module iqc_tb;
 
     // PERF0 holds the worst result latency since START, so once tone 1's entry
     // is written PERF0 is at least the latency that the polls bound it by. A
-    // tone with a third capture has the shorter latency in this design (1,318
-    // cycles against 1,373), so COND_THRESH is set at tone 1's conditioning
+    // tone with a third capture has the shorter latency (1,318 cycles against
+    // 1,373 at one lane), so COND_THRESH is set at tone 1's conditioning
     // figure: tone 0 takes a third capture, tone 1 does not, and tone 1 sets
     // the worst. The results no longer follow the case, so the run is aborted
     // after the check.
@@ -2048,7 +2052,67 @@ module iqc_tb;
       run_case("minimal", 1);
       for (int hold = 0; hold < 4; hold++)
         clock_stop(hold);
+      start_before_dp_release();
       print_figures();
+    endtask
+
+    // dp_rst_n at rate B with clk_b held from just before its release, so START
+    // is taken while the clk_dp side is still in reset and the run starts in the
+    // sequencer's first cycle out of reset. A rate change then restarts the run,
+    // which must begin again on the mask's first chain.
+    task start_before_dp_release();
+      logic [31:0] status;
+      realtime deadline;
+      int starts;
+      load_case("minimal");
+      deferral_known = 1;
+      configure_case();
+      clear_status_flags();
+
+      dp_rst_n_drive = 1'b0;
+      #(DP_RESET_MIN_NS + $urandom_range(0, 999) / 1000.0);
+      clk_b_held = 1;
+      if (clk_b)
+        @(negedge clk_b);
+      #($urandom_range(10, 300) / 1000.0);
+      dp_rst_n_drive = 1'b1;
+      wait_dp_reset_cleared();
+      send_start(chain_mask);
+
+      // Nothing runs while clk_dp is stopped
+      hclk_wait($urandom_range(16, 48));
+      read_status(status);
+      if (status[ST_BUSY] !== 1'b1 || status[15:12] !== 4'h0 || status[ST_START_ERR] !== 1'b0)
+        fail($sformatf("STATUS %h after START with clk_dp stopped: BUSY=1, no chain expected", status));
+      check_outputs_quiet("START with clk_dp stopped");
+      starts = u_monitor.tone_starts;
+      clk_b_held = 0;
+      wait_chain_active();
+      start_strobes(0);
+
+      // Rate A in the first tone: the run restarts at the mask's first chain
+      wait (u_monitor.tone_starts > starts);
+      strobe_hold = 1;
+      request_rate(0);
+      for (int c = 0; c < 4; c++)
+        u_coef.set_state(c, CHAIN_UNKNOWN);
+      deadline = $realtime + 40000;
+      do begin
+        hclk_wait(16);
+        read_status(status);
+      end while (status[ST_RATE_APPLIED] !== 1'b0 && $realtime < deadline);
+      if (status[ST_RATE_APPLIED] !== 1'b0)
+        fail($sformatf("STATUS %h: rate A not applied in the run started across the reset", status));
+      wait (!u_monitor.in_tone);
+      applied_rate = 0;
+      u_monitor.active_rate = 0;
+      u_monitor.new_run();
+      rate_changed();
+      strobe_hold = 0;
+      wait_done(run_timeout(tone_count, chain_mask));
+      stop_strobes();
+      u_monitor.check_idle();
+      check_done(1, 1);
     endtask
 
     // First hclk edge at or after a time
