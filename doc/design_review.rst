@@ -10,12 +10,12 @@ hazards. Only faults that could be shown with a failing case were kept
 plan, done by reading it with nothing run, found four more (S1 to S4). The
 specification carries every fix.
 
-A row's status names the run that covers it: the bench runs and project checks
-of the whole sign-off run ``signoff_02`` (``runs/signoff_02.rst``). Each serious
+A row's status names the run that covers it: the bench runs, planted faults and
+project checks of the whole sign-off run ``signoff_04`` (``runs/signoff_04.rst``). Each serious
 finding that a bench run covers, and R8, also has a planted fault, a small RTL
 patch in ``tests/faults`` that brings the failing case back. The status of a
-planted fault comes from the sign-off's faults check on main, which applies each
-patch to a copy of the project and must see the named bench run fail.
+planted fault comes from the sign-off's faults check, which applies each patch to
+a copy of the project and must see the named bench run fail.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +36,8 @@ patch to a copy of the project and must see the named bench run fail.
        completed update, reads of a chain that is not ready return
        ``coef_rd_valid`` = 0.
      - coef_update run; fault ``r1_ready_at_update_start``
-     - passed (coef_update, signoff_02); fault caught by coef_update
-       (faults check on main)
+     - passed (coef_update, signoff_04); fault caught by coef_update
+       (signoff_04)
    * - R2
      - With every AHB pin registered, an IDLE after a transfer got a wait state
        and ERROR could not start with ``hreadyout`` low. A write in the first
@@ -47,8 +47,7 @@ patch to a copy of the project and must see the named bench run fail.
        ``hresetn`` is synchronous to hclk and timed with the AHB budget.
      - AHB protocol checker in every run, resets run (transfers in the first
        cycle after ``hresetn``); fault ``r2_late_hreset``
-     - passed (every run, signoff_02); fault caught by resets (faults
-       check on main)
+     - passed (every run, signoff_04); fault caught by resets (signoff_04)
    * - R3
      - BUSY came back from clk_dp through two crossings, so a STATUS poll right
        after START read the previous run's DONE and a configuration write
@@ -57,8 +56,7 @@ patch to a copy of the project and must see the named bench run fail.
      - The START write sets BUSY and clears DONE on hclk and locks the
        configuration. Only the done event clears BUSY.
      - status run; fault ``r3_busy_from_datapath``
-     - passed (status, signoff_02); fault caught by status (faults check
-       on main)
+     - passed (status, signoff_04); fault caught by status (signoff_04)
    * - R4
      - CTRL.RATE drove the mux directly. A switch mid-capture lost one to three
        samples, a strobe in the gap was lost, ``hresetn`` alone in func_B
@@ -71,8 +69,8 @@ patch to a copy of the project and must see the named bench run fail.
        ERROR when it does not.
      - modeswitch run, resets run (``hresetn`` alone at rate B), heldclock
        run; fault ``r4_rate_mid_tone``
-     - passed (modeswitch, resets, heldclock, signoff_02); fault caught by
-       modeswitch (faults check on main)
+     - passed (modeswitch, resets, heldclock, signoff_04); fault caught by
+       modeswitch (signoff_04)
    * - R5
      - Each end of a toggle handshake was reset by its own domain only, so
        ``hresetn`` alone after a START made the datapath see a new START, and
@@ -83,8 +81,8 @@ patch to a copy of the project and must see the named bench run fail.
        side stays closed until the other is out of reset, and the bridge
        answers ERROR while the datapath is in reset.
      - handshake_resets run; fault ``r5_start_toggle_own_reset``
-     - passed (handshake_resets, signoff_02); fault caught by
-       handshake_resets (faults check on main)
+     - passed (handshake_resets, signoff_04); fault caught by
+       handshake_resets (signoff_04)
    * - R6
      - A root of port buffer, gate, OR and test mux took 104 to 127 ps at SS
        and a six-level tree over 216 um added 215 to 255 ps, 380 to 440 ps
@@ -95,7 +93,7 @@ patch to a copy of the project and must see the named bench run fail.
        macros hang on the register tree. Budget 85 + 240 + 25 ps.
      - clock-tree step, insertion and skew measured at SS, TT and FF in
        func_A and func_B
-     - passed: 229.8 ps, 18.9 ps (signoff_02)
+     - passed: 229.8 ps, 18.9 ps (signoff_04)
    * - R7
      - The clock mux reset was not synchronized to clk_a or clk_b. Its flops
        could go metastable on release, an assertion while clk_b was high cut a
@@ -106,7 +104,7 @@ patch to a copy of the project and must see the named bench run fail.
        resets into clk_a running.
      - resets run (both resets from the start state at their minimum
        lengths), four-state simulation, clk_dp pulse-width check
-     - passed: 452.1 ps (signoff_02)
+     - passed: 452.1 ps (signoff_04)
    * - R8
      - set_read_cycles had no definition that fitted the schedule: end to end
        a set spans over 4,096 cycles, busy time adds pipeline fill, and a
@@ -116,7 +114,7 @@ patch to a copy of the project and must see the named bench run fail.
        lane. Fill counts in result_latency_cycles.
      - workload run; fault ``r8_read_stall`` (three idle cycles a read)
      - figure passed (1,024); fault caught by the workload run's read-span
-       check, which printed set_read_cycles 4,090 (faults check on main).
+       check, which printed set_read_cycles 4,090 (signoff_04).
        The goal itself was not judged, because the faults check does not
        take a goal and a failing bench measures no figure.
    * - R9
@@ -126,7 +124,7 @@ patch to a copy of the project and must see the named bench run fail.
      - Image-to-tone ratios at 16 + 16 bits per capture, TX and RX terms at
        24 + 24 bits, a 16-bit conditioning figure and flags.
      - workload run, every field against the model with a -60 dBc image
-     - passed (workload, signoff_02)
+     - passed (workload, signoff_04)
    * - R10
      - Fewer than 8 tones, or repeated frequencies, make the 8x8 normal matrix
        singular, and the zero pivot wrote garbage into the live store.
@@ -135,7 +133,7 @@ patch to a copy of the project and must see the named bench run fail.
        chain with its coefficients and ready bit unchanged.
      - status run (0, 1, 7 and 65 tones), tones64 run (64 and 8 tones),
        samefreq_band100 run
-     - passed (samefreq_band100, status, signoff_02)
+     - passed (samefreq_band100, status, signoff_04)
    * - R11
      - The IR budget left out the macros' Liberty power, about 3 mW a
        free-running port at 1,105.92 MHz on top of the 2.0 and 1.0 mW budgets.
@@ -143,7 +141,7 @@ patch to a copy of the project and must see the named bench run fail.
      - A clock gate for each macro or bank pair, straps over the banks sized
        for about 5 mW a bank, feed over the M9 pins.
      - sign-off power and IR checks on the workload activity
-     - passed: IR 2.39% (signoff_02, estimate)
+     - passed: IR 2.39% (signoff_04, estimate)
    * - R12
      - Hold repair adds about five buffers to each of the 1,680 macro inputs,
        so a netlist sized at 49,000 cells places near 60,000.
@@ -151,7 +149,7 @@ patch to a copy of the project and must see the named bench run fail.
      - ``LANES`` is chosen against the placed count projected from the first
        synthesis, and the channels carry the hold buffers.
      - placed cell count after hold repair on the first placed database
-     - passed: 48,301 placed (signoff_02)
+     - passed: 49,498 placed (signoff_04)
    * - R13
      - Two generated clocks on the mux output stop the tree builder, and in
        shift a clk_a edge falls 10.4 ps before a scan_clk edge, so port delays
@@ -161,7 +159,7 @@ patch to a copy of the project and must see the named bench run fail.
        constraints give port delays against scan_clk.
      - clock-tree step with the flow's constraints, early sign-off in all
        three modes
-     - passed (signoff_02, early run in CI)
+     - passed (signoff_04, early run in CI)
    * - S1
      - A rate switch between tones put captures at two sample rates into one
        fit, although the frequency words are relative to the sample rate.
@@ -170,8 +168,8 @@ patch to a copy of the project and must see the named bench run fail.
        restarts an active run from its first chain and tone with cleared
        normal equations.
      - modeswitch run; fault ``s1_valid_kept_on_rate_switch``
-     - passed (modeswitch, signoff_02); fault caught by modeswitch
-       (faults check on main)
+     - passed (modeswitch, signoff_04); fault caught by modeswitch
+       (signoff_04)
    * - S2
      - For 100 MHz carrier plans at 737.28 MHz the tones lie within
        +/-0.426 rad a sample, and the 8-tap fit's last pivot falls to about one
@@ -181,8 +179,8 @@ patch to a copy of the project and must see the named bench run fail.
        pivot floor below it.
      - samefreq_band100 run, the model's floating-point comparison; fault
        ``s2_load_first_entry_only``
-     - passed (samefreq_band100, signoff_02); fault caught by
-       samefreq_band100 (faults check on main)
+     - passed (samefreq_band100, signoff_04); fault caught by
+       samefreq_band100 (signoff_04)
    * - S3
      - A tone off the 1,024-sample grid leaks into the image measurement:
        word 10,496 gives 10.25 cycles a capture and -36 dB of leakage.
@@ -190,7 +188,7 @@ patch to a copy of the project and must see the named bench run fail.
      - A tone-table write must hold a nonzero multiple of 1,024 that is not
        half the sample rate, or it is answered ERROR and not written.
      - status run
-     - passed (status, signoff_02)
+     - passed (status, signoff_04)
    * - S4
      - A transfer right after a write saw the old state: STATUS after START
        read BUSY = 0 and DONE = 1, and a configuration write after START
@@ -199,5 +197,4 @@ patch to a copy of the project and must see the named bench run fail.
      - One wait state for a transfer whose address phase meets a write's data
        phase.
      - status run; fault ``s4_no_wait_state``
-     - passed (status, signoff_02); fault caught by status (faults check
-       on main)
+     - passed (status, signoff_04); fault caught by status (signoff_04)

@@ -12,7 +12,8 @@ coefficients from the same edge. The ports and registers are specified in
 
 Figures below name the run that made them. ``signoff_03`` is the whole sign-off
 of commit bd359a3 (``runs/signoff_03.rst``), and its final database is also the
-one that the views and their read-back were made from.
+one that the views and their read-back were made from. The later whole
+sign-off runs rebuilt the same database, byte for byte.
 
 Views
 =====

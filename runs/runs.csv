@@ -21,3 +21,6 @@ signoff_02,GDS and whole sign-off from a clean checkout (LANES 2): SIGNOFF PASS,
 signoff_03,GDS and whole sign-off from a clean checkout (ECO hold margin 15 ps): SIGNOFF PASS,func_A,31.5,0.0,17.1,0,0,7048 (cells; L 54.4%),runs/signoff_03.rst
 signoff_03,GDS and whole sign-off from a clean checkout (ECO hold margin 15 ps): SIGNOFF PASS,func_B,281.4,0.0,17.1,0,0,7048 (cells; L 54.4%),runs/signoff_03.rst
 signoff_03,GDS and whole sign-off from a clean checkout (ECO hold margin 15 ps): SIGNOFF PASS,shift,568.4,0.0,17.1,0,0,7048 (cells; L 54.4%),runs/signoff_03.rst
+signoff_04,GDS and whole sign-off with faults and goals from a clean checkout (recorded): SIGNOFF PASS,func_A,31.5,0.0,17.1,0,0,7048 (cells; L 54.4%),runs/signoff_04.rst
+signoff_04,GDS and whole sign-off with faults and goals from a clean checkout (recorded): SIGNOFF PASS,func_B,281.4,0.0,17.1,0,0,7048 (cells; L 54.4%),runs/signoff_04.rst
+signoff_04,GDS and whole sign-off with faults and goals from a clean checkout (recorded): SIGNOFF PASS,shift,568.4,0.0,17.1,0,0,7048 (cells; L 54.4%),runs/signoff_04.rst

@@ -5,16 +5,16 @@ iqc,bench_result_latency_port_cycles,895
 iqc,bench_set_read_cycles,1024
 iqc,bench_strobe_to_tone_cycles,12
 iqc,bench_strobes_missed,4
-iqc,cell_area_um2,6978.63
+iqc,cell_area_um2,7047.87
 iqc,core_area_um2,44341.8
 iqc,die_area_um2,45269.3
 iqc,excepted_endpoints,1092
 iqc,exceptions,35
-iqc,hold_slack_ns,0.009077
+iqc,hold_slack_ns,0.017144
 iqc,max_delays_ns,0.9
 iqc,period_ns,0.9042
-iqc,power_mw,53.0443
-iqc,setup_slack_ns,0.031513
+iqc,power_mw,53.0653
+iqc,setup_slack_ns,0.031507
 iqc,synth_cells,44351
 iqc,timed_endpoints,47308
-iqc,wire_length_um,324785
+iqc,wire_length_um,325635

@@ -72,7 +72,7 @@ out and a bench that ends without a verdict are all failures.
 The placed figures were taken on ``build/place`` with the trial clock tree
 (``make cts-trial``) and placement estimates of the wires with the one-lane
 netlist. The final figures come from ``make checks`` and ``make mode-switch`` in
-the whole sign-off run ``signoff_03`` (``runs/signoff_03.rst``), on
+the whole sign-off run ``signoff_04`` (``runs/signoff_04.rst``), on
 ``build/final`` with its SPEF. Both rest on the macros' typical-only Liberty, so
 the clock figures are estimates. Each pulse-width run saw 10 rate changes.
 
