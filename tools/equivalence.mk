@@ -3,18 +3,18 @@
 EQCHECK_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equivalence/work
 
 # The synthesized netlist with the RTL, then the placed, stitched netlist with the synthesized one
-$(EQUIVALENCE)/synth.pass: $(SYNTH_DIR)/synth.v tools/eqcheck.yaml
+$(EQUIVALENCE)/synth.pass: $(SYNTH_DIR)/synth.v $(call content,tools/eqcheck.yaml)
 	@$(call equivalence,synth,$(SYNTH_DIR)/synth.v,$(SYNTH_DIR)/stages)
 	@grep Verdict $(EQCHECK_DIR)/synth/eqcheck.out
 	@touch $@
 
-$(EQUIVALENCE)/placed.pass: $(PLACE_DIR)/placed.v $(EQUIVALENCE)/synth.pass tools/eqcheck_netlists.yaml
+$(EQUIVALENCE)/placed.pass: $(PLACE_DIR)/placed.v $(EQUIVALENCE)/synth.pass $(call content,tools/eqcheck_netlists.yaml)
 	@$(call netlist_equivalence,placed,$(SYNTH_DIR)/synth.v,$(PLACE_DIR)/placed.v)
 	@grep Verdict $(EQCHECK_DIR)/placed/eqcheck.out
 	@touch $@
 
 # The final netlist with the synthesized one, register by register
-$(EQUIVALENCE)/final.pass: $(FINAL_DIR)/final.v $(EQUIVALENCE)/synth.pass tools/eqcheck_netlists.yaml
+$(EQUIVALENCE)/final.pass: $(FINAL_DIR)/final.v $(EQUIVALENCE)/synth.pass $(call content,tools/eqcheck_netlists.yaml)
 	@$(call netlist_equivalence,final,$(SYNTH_DIR)/synth.v,$(FINAL_DIR)/final.v)
 	@grep Verdict $(EQCHECK_DIR)/final/eqcheck.out
 	@touch $@
