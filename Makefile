@@ -40,7 +40,7 @@ check-floorplan-selftest: $(PLACE_DIR)/placed.def
 	python3 scripts/check_floorplan.py --selftest --def $(PLACE_DIR)/placed.def $(FLOORPLAN_CHECK_ARGS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PLACE_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(BUILD)/views_work $(EQUIVALENCE) $(BUILD)/check_floorplan.pass $(BUILD)/stage_times.txt
+	rm -rf $(SYNTH_DIR) $(PLACE_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(BUILD)/views_work $(BUILD)/stamps $(EQUIVALENCE) $(BUILD)/check_floorplan.pass $(BUILD)/stage_times.txt
 
 # Continuous integration: the sign-off command's function checks, the model's tests, the flow
 # through global placement with equivalence, the floorplan check, and the early sign-off run.
