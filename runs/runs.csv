@@ -24,3 +24,7 @@ signoff_03,GDS and whole sign-off from a clean checkout (ECO hold margin 15 ps):
 signoff_04,GDS and whole sign-off with faults and goals from a clean checkout (recorded): SIGNOFF PASS,func_A,31.5,0.0,17.1,0,0,7048 (cells; L 54.4%),runs/signoff_04.rst
 signoff_04,GDS and whole sign-off with faults and goals from a clean checkout (recorded): SIGNOFF PASS,func_B,281.4,0.0,17.1,0,0,7048 (cells; L 54.4%),runs/signoff_04.rst
 signoff_04,GDS and whole sign-off with faults and goals from a clean checkout (recorded): SIGNOFF PASS,shift,568.4,0.0,17.1,0,0,7048 (cells; L 54.4%),runs/signoff_04.rst
+release_1.0,release run at 084238b (--release): SIGNOFF PASS,func_A,31.5,0.0,17.1,0,0,7048 (cells; L 54.4%),runs/release_1.0.rst
+release_1.0,release run at eca4441 (--release; tagged v1.0): SIGNOFF PASS,func_A,31.5,0.0,17.1,0,0,7048 (cells; L 54.4%),runs/release_1.0.rst
+release_1.0,release run at eca4441 (--release; tagged v1.0): SIGNOFF PASS,func_B,281.4,0.0,17.1,0,0,7048 (cells; L 54.4%),runs/release_1.0.rst
+release_1.0,release run at eca4441 (--release; tagged v1.0): SIGNOFF PASS,shift,568.4,0.0,17.1,0,0,7048 (cells; L 54.4%),runs/release_1.0.rst
