@@ -18,7 +18,7 @@ timing exceptions (*Holsworthy-IQC specification*, clocks section, Timing
 exceptions) gives what each remaining one matches.
 
 A fresh clone of bd359a3 ran ``make signoff`` with an empty ``HOME`` in
-20 min 47 s, with helper runs sharing the cores. It ended::
+20 min 47 s, with other runs sharing the cores. It ended::
 
     PASS  slack        72 of 72 items passed, 261 s
     PASS  drc          3 of 3 items passed, 862 s
