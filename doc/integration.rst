@@ -265,17 +265,17 @@ coefficients, and the correctors wait for the next completed update.
 
 A request that returns to the applied rate before the idle point changes
 nothing. The switch pauses clk_dp for two to three cycles of the new clock
-(2.0 to 3.4 ns from A to B, 1.4 to 2.3 ns from B to A), and no clk_dp phase is
-shorter than half a clk_a period. *Holsworthy-IQC ports and registers*,
+(2.0 to 3.4 ns from A to B, 1.4 to 2.3 ns from B to A), and no clk_dp phase at
+the mux's output is shorter than half a clk_a period. *Holsworthy-IQC ports and registers*,
 section Requests that meet, gives the outcome where a rate request meets a run
 or a coefficient update.
 
 If the selected source clock is held, clk_dp stops at the switch.
 STATUS.DP_CLK_RUN falls once no clk_dp activity has been seen for 16 hclk
 cycles, table accesses are answered ERROR and START is refused. The block
-resumes at the selected rate when the clock starts. A source clock must not stop while it drives clk_dp,
-because the mux then cannot leave it, and no reset recovers that until the
-clock runs again. The specification's section Clocks and resets describes
+resumes at the selected rate when the clock starts. A source clock must not
+stop while it drives clk_dp, because the mux then cannot leave it, and no reset
+recovers that until the clock runs again. The specification's section Clocks and resets describes
 held clocks and the clock-running detector.
 
 Scan
