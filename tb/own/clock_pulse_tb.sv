@@ -12,45 +12,14 @@ localparam int STROBE_EDGES = 2600;
 localparam int LOOPBACK_DELAY = 6;
 localparam real APPLY_LIMIT_NS = 20000.0;
 
-// Phase widths of clk_dp, from the release of dp_rst_n; a high phase tells the applied rate
-realtime last_change = -1;
-real min_high = 1.0e9;
-real min_low = 1.0e9;
-int phases = 0;
+`include "clock_phases.svh"
+
 int rate_changes = 0;
-int rate_seen = -1;
 
-always @(`CLK_DP) begin
-    real width;
-
-    if (dp_rst_released > 0) begin
-        if ($isunknown(`CLK_DP)) begin
-            fault("clk_dp is unknown");
-            last_change = -1;
-        end else begin
-            if (last_change >= 0) begin
-                width = $realtime - last_change;
-                phases++;
-                if (width < LIMIT_NS) begin
-                    fault($sformatf("clk_dp %s phase of %0.1f ps", `CLK_DP ? "low" : "high", 1000.0 * width));
-                end
-                if (`CLK_DP == 1'b0) begin
-                    min_high = (width < min_high) ? width : min_high;
-                    if ((width < RATE_SPLIT_NS ? 0 : 1) != rate_seen) begin
-                        if (rate_seen >= 0) begin
-                            rate_changes++;
-                            $display("MEASURE rate_change %0d at %0.3f ns", rate_changes, $realtime);
-                        end
-                        rate_seen = (width < RATE_SPLIT_NS) ? 0 : 1;
-                    end
-                end else begin
-                    min_low = (width < min_low) ? width : min_low;
-                end
-            end
-            last_change = $realtime;
-        end
-    end
-end
+task automatic clock_rate_changed(input int rate);
+    rate_changes++;
+    $display("MEASURE rate_change %0d at %0.3f ns", rate_changes, $realtime);
+endtask
 
 // Loopback: each tone sample returns six clk_dp cycles later
 logic [31:0] loop_data [0:LOOPBACK_DELAY-1];
@@ -117,14 +86,12 @@ initial begin
 
     $display("MEASURE rate_requests %0d", requests);
     $display("MEASURE rate_changes_seen %0d", rate_changes);
-    $display("MEASURE phases %0d", phases);
-    $display("MEASURE min_high_ps %0.1f", 1000.0 * min_high);
-    $display("MEASURE min_low_ps %0.1f", 1000.0 * min_low);
+    report_phases();
     if (rate_changes < MIN_RATE_CHANGES) begin
         fault($sformatf("only %0d rate changes reached clk_dp, at least %0d are needed", rate_changes, MIN_RATE_CHANGES));
     end
-    verdict("clock_pulse", $sformatf("%0.1f", 1000.0 * ((min_high < min_low) ? min_high : min_low)),
-            $sformatf("%0.0f", 1000.0 * LIMIT_NS), ((min_high < min_low) ? min_high : min_low) >= LIMIT_NS);
+    verdict("clock_pulse", $sformatf("%0.1f", 1000.0 * narrowest_phase()),
+            $sformatf("%0.0f", 1000.0 * LIMIT_NS), narrowest_phase() >= LIMIT_NS);
 end
 
 endmodule

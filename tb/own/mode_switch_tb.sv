@@ -123,13 +123,9 @@ function automatic logic [31:0] loopback(input logic [31:0] sample, input logic 
     return {16'(saturate16((w_re * gain) >>> 15)), 16'(saturate16((w_im * gain) >>> 15))};
 endfunction
 
-// clk_dp phases. A high phase tells the rate, and a rate change restarts the run at tone 0.
-realtime last_change = -1;
-real min_high = 1.0e9;
-real min_low = 1.0e9;
-real longest_low = 0.0;
-int phases = 0;
-int rate_seen = -1;
+`include "clock_phases.svh"
+
+// A rate change restarts the run at tone 0.
 int switches_to_b = 0;
 int switches_to_a = 0;
 realtime switch_time = 0;
@@ -137,47 +133,19 @@ int pass_tones = 0;
 int tones_at_switch = 0;
 logic tone_on = 1'b0;
 
-always @(`CLK_DP) begin
-    real width;
-    int rate;
-
-    if (dp_rst_released > 0) begin
-        if ($isunknown(`CLK_DP)) begin
-            fault("clk_dp is unknown");
-            last_change = -1;
-        end else begin
-            if (last_change >= 0) begin
-                width = $realtime - last_change;
-                phases++;
-                if (width < LIMIT_NS) begin
-                    fault($sformatf("clk_dp %s phase of %0.1f ps", `CLK_DP ? "low" : "high", 1000.0 * width));
-                end
-                if (`CLK_DP == 1'b0) begin
-                    min_high = (width < min_high) ? width : min_high;
-                    rate = (width < RATE_SPLIT_NS) ? 0 : 1;
-                    if (rate_seen >= 0 && rate != rate_seen) begin
-                        if (rate == 1) begin
-                            switches_to_b++;
-                        end else begin
-                            switches_to_a++;
-                        end
-                        switch_time = $realtime;
-                        tones_at_switch = pass_tones;
-                        pass_tones = 0;
-                        if (tone_on || rf_lb_en !== 1'b0) begin
-                            fault("clk_dp changed its rate while a tone or the loopback was on");
-                        end
-                    end
-                    rate_seen = rate;
-                end else begin
-                    min_low = (width < min_low) ? width : min_low;
-                    longest_low = (width > longest_low) ? width : longest_low;
-                end
-            end
-            last_change = $realtime;
-        end
+task automatic clock_rate_changed(input int rate);
+    if (rate == 1) begin
+        switches_to_b++;
+    end else begin
+        switches_to_a++;
     end
-end
+    switch_time = $realtime;
+    tones_at_switch = pass_tones;
+    pass_tones = 0;
+    if (tone_on || rf_lb_en !== 1'b0) begin
+        fault("clk_dp changed its rate while a tone or the loopback was on");
+    end
+endtask
 
 // Ports at each clk_dp edge, which still show what the previous edge left on them
 int strobe_edge = -1;
@@ -314,8 +282,7 @@ initial begin
     end
     #(limit_ns);
     fault($sformatf("still running after %0.0f ns", limit_ns));
-    verdict("mode_switch", $sformatf("%0.1f", 1000.0 * ((min_high < min_low) ? min_high : min_low)),
-            $sformatf("%0.0f", 1000.0 * LIMIT_NS), 1'b0);
+    verdict("mode_switch", $sformatf("%0.1f", 1000.0 * narrowest_phase()), $sformatf("%0.0f", 1000.0 * LIMIT_NS), 1'b0);
 end
 
 // Requests
@@ -586,9 +553,7 @@ initial begin
     $display("MEASURE withdrawn_requests %0d", withdrawn);
     $display("MEASURE runs_equal_to_model %0d of %0d", compared, rounds);
     $display("MEASURE tone_samples_checked %0d", checked_samples);
-    $display("MEASURE phases %0d", phases);
-    $display("MEASURE min_high_ps %0.1f", 1000.0 * min_high);
-    $display("MEASURE min_low_ps %0.1f", 1000.0 * min_low);
+    report_phases();
     $display("MEASURE longest_low_ns %0.3f", longest_low);
     if (switches_to_b < rounds / 2 || switches_to_a < rounds / 2) begin
         fault($sformatf("%0d switches to B and %0d to A, %0d each are needed", switches_to_b, switches_to_a, rounds / 2));
@@ -596,8 +561,8 @@ initial begin
     if (rounds >= POINT_KINDS && (landed[LANDED_CAPTURE] == 0 || landed[LANDED_BETWEEN] == 0 || landed[LANDED_WINDOW] == 0)) begin
         fault("a kind of request point was never reached");
     end
-    verdict("mode_switch", $sformatf("%0.1f", 1000.0 * ((min_high < min_low) ? min_high : min_low)),
-            $sformatf("%0.0f", 1000.0 * LIMIT_NS), ((min_high < min_low) ? min_high : min_low) >= LIMIT_NS);
+    verdict("mode_switch", $sformatf("%0.1f", 1000.0 * narrowest_phase()),
+            $sformatf("%0.0f", 1000.0 * LIMIT_NS), narrowest_phase() >= LIMIT_NS);
 end
 
 endmodule
