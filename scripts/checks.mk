@@ -45,14 +45,17 @@ checks:
 	! grep -q "^CHECK [^ ]* FAIL" $(foreach name,$(CHECK_NAMES),$(CHECKS_DIR)/$(name).txt) 2>/dev/null && [ "$$status" != 1 ]
 
 checks-selftest:
-	@rm -f $(foreach name,$(SELFTEST_NAMES),$(CHECKS_DIR)/selftest/$(name).txt)
-	@$(MAKE) --no-print-directory -k -j1 $(addprefix selftest-,$(SELFTEST_NAMES)); \
-	echo "self-tests, each on a damaged input:"; \
-	for name in $(SELFTEST_NAMES); do \
-	  if [ -f $(CHECKS_DIR)/selftest/$$name.txt ]; then head -1 $(CHECKS_DIR)/selftest/$$name.txt; \
-	  else echo "SELFTEST $$name FAIL (no result)"; status=1; fi; \
-	done; \
-	! grep -q "^SELFTEST [^ ]* FAIL" $(foreach name,$(SELFTEST_NAMES),$(CHECKS_DIR)/selftest/$(name).txt) 2>/dev/null && [ "$$status" != 1 ]
+	@$(call run_selftests,$(SELFTEST_NAMES))
+
+# Every self-test named runs, and one that left no result counts as failed: $(call run_selftests,NAMES)
+run_selftests = rm -f $(foreach name,$(1),$(CHECKS_DIR)/selftest/$(name).txt); \
+  $(MAKE) --no-print-directory -k -j1 $(addprefix selftest-,$(1)); \
+  echo "self-tests, each on a damaged input:"; \
+  for name in $(1); do \
+    if [ -f $(CHECKS_DIR)/selftest/$$name.txt ]; then head -1 $(CHECKS_DIR)/selftest/$$name.txt; \
+    else echo "SELFTEST $$name FAIL (no result)"; status=1; fi; \
+  done; \
+  ! grep -q "^SELFTEST [^ ]* FAIL" $(foreach name,$(1),$(CHECKS_DIR)/selftest/$(name).txt) 2>/dev/null && [ "$$status" != 1 ]
 
 run_check = $(PYTHON) scripts/run_check.py --name $(1) --result $(2)
 cell_models = $(CHECKS_DIR)/cells.v

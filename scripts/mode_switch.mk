@@ -8,11 +8,11 @@ MODE_SWITCH_NETLIST ?= $(FINAL_DIR)/final.v
 MODE_SWITCH_ROUNDS ?= 20
 MODE_SWITCH_THREADS ?= 4
 MODE_SWITCH_LIMIT ?= 900
-MODE_SWITCH_SELFTESTS := clock_mux result_at_switch
+MODE_SWITCH_SELFTESTS := mode_switch_clock_mux mode_switch_result_at_switch
 
-.PHONY: mode-switch mode-switch-selftest $(addprefix selftest-mode_switch_,$(MODE_SWITCH_SELFTESTS))
+.PHONY: mode-switch mode-switch-selftest $(addprefix selftest-,$(MODE_SWITCH_SELFTESTS))
 
-mode-switch mode-switch-selftest $(addprefix selftest-mode_switch_,$(MODE_SWITCH_SELFTESTS)): \
+mode-switch mode-switch-selftest $(addprefix selftest-,$(MODE_SWITCH_SELFTESTS)): \
   CHECK_THREADS = $(MODE_SWITCH_THREADS)
 
 mode_switch_run = $(call run_check,mode_switch,$(1)) --timeout $(MODE_SWITCH_LIMIT)
@@ -35,11 +35,4 @@ selftest-mode_switch_result_at_switch: $(cell_models) $(CHECKS_DIR)/selftest/res
 	  -- $(call simulate,mode_switch_tb,$(call rtl_files,$(word 2,$^)) tb/own/mode_switch_tb.sv,+rounds=$(MODE_SWITCH_ROUNDS))
 
 mode-switch-selftest:
-	@rm -f $(foreach name,$(MODE_SWITCH_SELFTESTS),$(CHECKS_DIR)/selftest/mode_switch_$(name).txt)
-	@$(MAKE) --no-print-directory -k -j1 $(addprefix selftest-mode_switch_,$(MODE_SWITCH_SELFTESTS)); \
-	echo "mode-switch self-tests, each on a damaged input:"; \
-	for name in $(MODE_SWITCH_SELFTESTS); do \
-	  if [ -f $(CHECKS_DIR)/selftest/mode_switch_$$name.txt ]; then head -1 $(CHECKS_DIR)/selftest/mode_switch_$$name.txt; \
-	  else echo "SELFTEST mode_switch_$$name FAIL (no result)"; status=1; fi; \
-	done; \
-	! grep -q "^SELFTEST [^ ]* FAIL" $(foreach name,$(MODE_SWITCH_SELFTESTS),$(CHECKS_DIR)/selftest/mode_switch_$(name).txt) 2>/dev/null && [ "$$status" != 1 ]
+	@$(call run_selftests,$(MODE_SWITCH_SELFTESTS))
