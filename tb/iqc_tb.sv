@@ -1847,6 +1847,28 @@ module iqc_tb;
       bus_write(ADDR_CTRL, ctrl_value);
     endtask
 
+    // Requests the rate during a run and waits until it is applied and the tone in flight has
+    // ended; the run then restarts from its first chain and every chain's coefficients clear.
+    task switch_rate_in_run(input int target, input string failure);
+      logic [31:0] status;
+      realtime deadline;
+      request_rate(target);
+      for (int c = 0; c < 4; c++)
+        u_coef.set_state(c, CHAIN_UNKNOWN);
+      deadline = $realtime + 40000;
+      do begin
+        hclk_wait(16);
+        read_status(status);
+      end while (status[ST_RATE_APPLIED] !== target[0] && $realtime < deadline);
+      if (status[ST_RATE_APPLIED] !== target[0])
+        fail($sformatf("%s (STATUS %h)", failure, status));
+      wait (!u_monitor.in_tone);
+      applied_rate = target;
+      u_monitor.active_rate = target;
+      u_monitor.new_run();
+      rate_changed();
+    endtask
+
     task wait_switch_point(input int point);
       int starts;
       case (point)
@@ -1904,8 +1926,6 @@ module iqc_tb;
     endtask
 
     task test_modeswitch();
-      logic [31:0] status;
-      realtime deadline;
       int target;
       int points [5];
       logic [91:0] words [8];
@@ -1937,21 +1957,7 @@ module iqc_tb;
           continue;
         end
         strobe_hold = 1;
-        request_rate(target);
-        for (int c = 0; c < 4; c++)
-          u_coef.set_state(c, CHAIN_UNKNOWN);
-        deadline = $realtime + 40000;
-        do begin
-          hclk_wait(16);
-          read_status(status);
-        end while (status[ST_RATE_APPLIED] != target[0] && $realtime < deadline);
-        if (status[ST_RATE_APPLIED] != target[0])
-          fail($sformatf("rate %0d not applied at an idle point", target));
-        wait (!u_monitor.in_tone);
-        applied_rate = target;
-        u_monitor.active_rate = target;
-        u_monitor.new_run();
-        rate_changed();
+        switch_rate_in_run(target, $sformatf("rate %0d not applied at an idle point", target));
         hclk_wait(4);
         check_reg(ADDR_COEF_VALID, 32'h0, 32'hFFFF_FFFF, "COEF_VALID after a rate switch");
         $display("RATE %0d applied at %t, run restarted", target, $realtime);
@@ -2062,7 +2068,6 @@ module iqc_tb;
     // which must begin again on the mask's first chain.
     task start_before_dp_release();
       logic [31:0] status;
-      realtime deadline;
       int starts;
       load_case("minimal");
       deferral_known = 1;
@@ -2093,21 +2098,7 @@ module iqc_tb;
       // Rate A in the first tone: the run restarts at the mask's first chain
       wait (u_monitor.tone_starts > starts);
       strobe_hold = 1;
-      request_rate(0);
-      for (int c = 0; c < 4; c++)
-        u_coef.set_state(c, CHAIN_UNKNOWN);
-      deadline = $realtime + 40000;
-      do begin
-        hclk_wait(16);
-        read_status(status);
-      end while (status[ST_RATE_APPLIED] !== 1'b0 && $realtime < deadline);
-      if (status[ST_RATE_APPLIED] !== 1'b0)
-        fail($sformatf("STATUS %h: rate A not applied in the run started across the reset", status));
-      wait (!u_monitor.in_tone);
-      applied_rate = 0;
-      u_monitor.active_rate = 0;
-      u_monitor.new_run();
-      rate_changed();
+      switch_rate_in_run(0, "rate A not applied in the run started across the reset");
       strobe_hold = 0;
       wait_done(run_timeout(tone_count, chain_mask));
       stop_strobes();
