@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/Makefile.inc
 include tools/equivalence.mk
+include eco/eco1.mk
 
 .PHONY: synth floorplan place timing equivalence check-floorplan check-floorplan-selftest cts-trial clean ci \
   cts route final gds views views-readback picture signoff

@@ -1,0 +1,19 @@
+# ECO 1 on the released database: the patched copy, its synthesis and the gate-level change
+
+ECO1 := $(BUILD)/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1/*.patch))
+ECO1_INPUTS := $(RTL_FILES) $(wildcard tb/*.sv tb/own/*.sv tb/own/*.svh model/*.py model/iqc_model/*.py model/tests/*.py) \
+  $(wildcard tests/cases/*/* tests/cases/*.hex) design.json
+
+.PHONY: eco1-copy
+
+eco1-copy: $(ECO1_SRC)/design.json
+
+# The copy: sources, bench, model and cases of the release, with the ECO's patches applied in name order
+$(ECO1_SRC)/design.json: $(call content,$(ECO1_PATCHES) $(ECO1_INPUTS) scripts/eco_design.py)
+	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)/tests
+	@cp -r rtl tb model design.json $(ECO1_SRC)/ && cp -r tests/cases $(ECO1_SRC)/tests/
+	@for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
+	@$(PYTHON) scripts/eco_design.py --root $(ECO1_SRC)
+	@echo "patched copy in $(ECO1_SRC): $(notdir $(ECO1_PATCHES))"
