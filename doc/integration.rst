@@ -251,11 +251,16 @@ Software changes the rate as the testbench does:
 1. Write CTRL with RATE set to the new rate (0 for A, 1 for B), START and
    ABORT at 0 and IRQ_EN as it was. The write is answered OKAY at once.
 2. Read STATUS every few hclk cycles until RATE_APPLIED equals RATE. The
-   sequencer applies the request only at an idle point between tones, so during
-   a run this waits until the current tone's captures and results are done. A
-   tone that was already armed runs first at the old rate, so the front end
-   must keep sending strobes until the switch. A run in progress then restarts
-   from its first chain and first tone.
+   sequencer applies the request at an idle point between tones. A tone that
+   is armed but not started is dropped, so the strobes may already be stopped,
+   as they are for a carrier-plan change. A tone that has started completes
+   first, captures and result, without further strobes. With no tone running,
+   RATE_APPLIED follows within 6 hclk cycles of the CTRL write. A run in
+   progress then restarts from its first chain and first tone.
+   If a third capture was deferred to the next strobe, the change waits for
+   that strobe. With the strobes stopped, RATE_APPLIED then stays at the old
+   rate: write CTRL.ABORT, wait for the done interrupt, and start the run
+   again after the switch.
 3. Wait a little longer than the clock-running detector's window of 16 hclk
    cycles and check that STATUS.DP_CLK_RUN is 1. A 0 means that the selected
    source clock is not running (see below).
@@ -264,7 +269,7 @@ COEF_VALID then reads 0, because a rate change clears every chain's
 coefficients, and the correctors wait for the next completed update.
 
 A request that returns to the applied rate before the idle point changes
-nothing. The switch pauses clk_dp for two to three cycles of the new clock
+nothing, and a tone that it dropped is armed again. The switch pauses clk_dp for two to three cycles of the new clock
 (2.0 to 3.4 ns from A to B, 1.4 to 2.3 ns from B to A), and no clk_dp phase at
 the mux's output is shorter than half a clk_a period. *Holsworthy-IQC ports and registers*,
 section Requests that meet, gives the outcome where a rate request meets a run

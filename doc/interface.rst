@@ -733,10 +733,20 @@ Requests that meet
        sets DONE and not ABORTED. Which of the two is seen is free.
    * - Rate request during a run
      - RATE is stored at once and applied at the next idle point between
-       tones. A tone already armed runs first, at the old rate, on the next
-       strobe. If the applied rate changes, the coefficient valid bits clear and
-       the run restarts from its first chain and first tone. A request that
-       returns to the applied rate before that point changes nothing.
+       tones. A tone that is armed and not yet started is dropped, so the
+       change needs no further strobe. A tone that has started, or a deferred
+       third capture, completes first at the old rate. When the applied rate
+       changes, the coefficient valid bits clear and the run restarts from its
+       first chain and first tone.
+   * - Rate request and the strobe of an armed tone
+     - If the strobe starts the tone in the clk_dp cycle in which the
+       synchronized request arrives, the tone runs at the old rate and the
+       change follows its result. If the request arrives one or more cycles
+       earlier, the tone is dropped and the strobe is counted in
+       STROBES_MISSED.
+   * - Rate request withdrawn before it is applied
+     - Nothing changes. A tone that the request dropped is armed again, on the
+       same set, and waits for the next strobe, so no tone of the run is lost.
    * - AHB access while the datapath is in reset or clk_dp is stopped
      - Register accesses are served as usual, START is refused with
        START_ERR, and tone-table, results and PERF accesses are answered ERROR

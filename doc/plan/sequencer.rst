@@ -238,10 +238,42 @@ released, no result is pending, no fit update or solve is outstanding, no
 bridge transfer or prefetch read is in progress and no strobe starts a tone in
 that cycle. The run may be idle, in GAP or CHAIN, or in TONES with the engine
 idle. While a change is pending the engine arms no new tone, so the run drains
-to an idle point. Arming opens the tone's capture set, so a tone that was armed
-before the request still holds its set. It runs at the old rate on the next
-strobe, and the change is applied once its captures have been read. With the
-strobes stopped, the change therefore waits for the next strobe.
+to an idle point.
+
+A tone that is armed for its first capture when the request arrives is
+dropped (``rate_drop``). In the first cycle in which the synchronized request
+differs from the applied rate, with the engine in ARMED and no strobe starting
+the tone, the engine returns to IDLE, the tone's capture set is released, the
+prefetched entry is discarded and ``arm_index`` goes back to the dropped tone.
+Nothing of the tone has started, so no result, sample or LO step is lost. The
+change then needs no further strobe: it is applied at the next idle point, as
+soon as the work of earlier tones is done. The run restarts from its first
+chain and first tone in any case, so the dropped tone is taken again at the
+new rate.
+
+Where the request and the strobe meet, the strobe wins. If the strobe's edge
+starts the tone in the same clk_dp cycle in which the synchronized request
+first differs, the tone runs at the old rate and the change waits for its
+captures and result, as for any running tone. One cycle earlier, the tone is
+dropped and the strobe is counted as missed.
+
+A request that returns to the applied rate before it is applied changes
+nothing, and loses no tone. If it has dropped a tone, the engine prefetches
+the same entry again and arms the same tone on the same set, which then waits
+for the next strobe. A run that keeps its rate takes every tone exactly once.
+
+A deferred third capture is not dropped, because its first two captures have
+been taken and the solver is waiting for it. The change waits for the strobe
+that takes it, so with the strobes stopped software must abort the run.
+
+With no other work in hand, ``rate_applied`` takes the request at most five
+clk_dp cycles of the old rate after CTRL.RATE changes: three for the
+synchronizer, one for the drop and one for the apply. Two more hclk flops
+bring it to STATUS.RATE_APPLIED. A STATUS read whose address phase ends
+*n* hclk edges after the edge that stores CTRL.RATE returns the new rate for
+*n* >= 6 at either rate (5 x 1.3563 ns + 3 x 2.5 ns = 14.3 ns, under six
+periods of hclk). Work in hand adds its own time, at most the running tone's
+guard window and the result latency.
 
 At the idle point ``rate_applied`` takes the request. If a run is active it
 restarts: the remaining mask is set to the whole mask, the fit failures recorded so far are cleared, and the run goes to GAP, so
@@ -255,6 +287,16 @@ keeps it. The settle, guard and fits limit of the applied rate are kept in
 registers that follow a change three edges later. No tone is armed within nine
 edges of a rate change or a run start, so a tone always sees the values of its
 own rate.
+
+Release 1.0
+-----------
+
+Release 1.0 has no ``rate_drop``. A tone armed before the request keeps its
+set, runs at the old rate on the next strobe, and the change is applied once
+its captures have been read. With the strobes stopped and a tone armed, that
+release therefore applies no rate change until a strobe comes or the run is
+aborted. ECO 1 changes only this, in the sequencer's next-state logic, and
+adds no register.
 
 Table bridge
 ============
