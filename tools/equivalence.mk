@@ -18,3 +18,15 @@ $(EQUIVALENCE)/final.pass: $(FINAL_DIR)/final.v $(EQUIVALENCE)/synth.pass $(call
 	@$(call netlist_equivalence,final,$(SYNTH_DIR)/synth.v,$(FINAL_DIR)/final.v)
 	@grep Verdict $(EQCHECK_DIR)/final/eqcheck.out
 	@touch $@
+
+# ECO 1: the synthesized patched RTL with the patched RTL, then the ECO's final netlist with it
+$(EQUIVALENCE)/eco1_synth.pass: RTL_FILES = $(ECO1_RTL)
+$(EQUIVALENCE)/eco1_synth.pass: $(ECO1)/synth/synth.v $(call content,tools/eqcheck.yaml)
+	@$(call equivalence,eco1_synth,$(ECO1)/synth/synth.v,$(ECO1)/synth/stages)
+	@grep Verdict $(EQCHECK_DIR)/eco1_synth/eqcheck.out
+	@touch $@
+
+$(EQUIVALENCE)/eco1_final.pass: $(ECO1)/final/final.v $(EQUIVALENCE)/eco1_synth.pass $(call content,tools/eqcheck_netlists.yaml)
+	@$(call netlist_equivalence,eco1_final,$(ECO1)/synth/synth.v,$(ECO1)/final/final.v)
+	@grep Verdict $(EQCHECK_DIR)/eco1_final/eqcheck.out
+	@touch $@
