@@ -2,8 +2,8 @@
 
 include tools/tools.mk
 include flow/Makefile.inc
-include tools/equivalence.mk
 include eco/eco1.mk
+include tools/equivalence.mk
 
 .PHONY: synth floorplan place timing equivalence check-floorplan check-floorplan-selftest cts-trial clean ci \
   cts route final gds views views-readback picture signoff
@@ -43,13 +43,16 @@ check-floorplan-selftest: $(PLACE_DIR)/placed.def
 clean:
 	rm -rf $(SYNTH_DIR) $(PLACE_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(BUILD)/views_work $(BUILD)/stamps $(EQUIVALENCE) $(BUILD)/check_floorplan.pass $(BUILD)/stage_times.txt
 
-# Continuous integration: the sign-off command's function checks, the model's tests, the flow
-# through global placement with equivalence, the floorplan check, and the early sign-off run.
+# Continuous integration: the sign-off command's function checks, those of ECO 1's patched copy,
+# the model's tests, the flow through global placement with equivalence, the floorplan check, and
+# the early sign-off run.
 # The system interpreter, which has NumPy and gets pytest from the distribution
 PYTHON ?= /usr/bin/python3
 
 ci:
 	signoff run signoff/iqc.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
+	$(MAKE) eco1-copy
+	signoff run signoff/iqc_eco1.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_eco1
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
 	$(MAKE) place equivalence check-floorplan check-floorplan-selftest
 	signoff run signoff/iqc.toml --early $(PLACE_DIR)/placed.def --out $(BUILD)/signoff/early

@@ -17,3 +17,13 @@ $(ECO1_SRC)/design.json: $(call content,$(ECO1_PATCHES) $(ECO1_INPUTS) scripts/e
 	@for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
 	@$(PYTHON) scripts/eco_design.py --root $(ECO1_SRC)
 	@echo "patched copy in $(ECO1_SRC): $(notdir $(ECO1_PATCHES))"
+
+# Synthesis of the patched RTL: the netlist that the ECO's netlist is proved against
+ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+
+.PHONY: eco1-synth
+eco1-synth: $(ECO1)/synth/synth.v
+
+$(ECO1)/synth/synth.v: RTL_FILES = $(ECO1_RTL)
+$(ECO1)/synth/synth.v: $(ECO1_SRC)/design.json $(call content,$(CONSTRAINTS) tools/synth.tcl)
+	@$(call synthesize,$(ECO1)/synth)

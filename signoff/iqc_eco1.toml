@@ -1,0 +1,23 @@
+include = ["signoff/iqc_eco1.limits.toml", "signoff/iqc_design.toml"]
+design = "build/eco1/src/design.json"
+
+# The patched copy's synthesis, and the ECO's layout made from the released database
+[files]
+synth = "build/eco1/synth/synth.v"
+def = "build/eco1/final/final.def"
+gds = "build/eco1/final/iqc_top.gds"
+
+[frozen]
+start = "build/final/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "ECO 1 changes the sequencer's next-state logic on the routed release database"
+
+# Size of the change: bounds derived from the patch in the verification document, section ECO 1
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The rate-switch bound of the specification's section Rate changes
+[[goal]]
+figure = "bench_max_rate_apply_hclk_cycles"
+max = 6
