@@ -254,10 +254,13 @@ Software changes the rate as the testbench does:
    sequencer applies the request at an idle point between tones. A tone that
    is armed but not started is dropped, so the strobes may already be stopped,
    as they are for a carrier-plan change. A tone that has started completes
-   first, captures and result, without further strobes. With no tone running,
-   RATE_APPLIED follows within 6 hclk cycles of the CTRL write. A run in
-   progress then restarts from its first chain and first tone.
-   If a third capture was deferred to the next strobe, the change waits for
+   first without further strobes, unless its third capture is deferred to the
+   next strobe (below). With no tone armed or running, no result pending and
+   no fit update or solve in progress, RATE_APPLIED follows within 7 hclk
+   cycles of the CTRL write. Otherwise that work comes first, a whole chain
+   solve at most (*Holsworthy-IQC specification*, section Rate changes). A
+   run in progress then restarts from its first chain and first tone.
+   If a third capture is deferred to the next strobe, the change waits for
    that strobe. With the strobes stopped, RATE_APPLIED then stays at the old
    rate: write CTRL.ABORT, wait for the done interrupt, and start the run
    again after the switch.

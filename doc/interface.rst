@@ -733,7 +733,8 @@ Requests that meet
        sets DONE and not ABORTED. Which of the two is seen is free.
    * - Rate request during a run
      - RATE is stored at once and applied at the next idle point between
-       tones. A tone that is armed and not yet started is dropped, so the
+       tones, or after the chain's solve. A tone that is armed and not yet
+       started is dropped, so the
        change needs no further strobe. A tone that has started, or a deferred
        third capture, completes first at the old rate. When the applied rate
        changes, the coefficient valid bits clear and the run restarts from its
@@ -742,11 +743,17 @@ Requests that meet
      - If the strobe starts the tone in the clk_dp cycle in which the
        synchronized request arrives, the tone runs at the old rate and the
        change follows its result. If the request arrives one or more cycles
-       earlier, the tone is dropped and the strobe is counted in
-       STROBES_MISSED.
+       earlier, the tone is dropped. A strobe that comes before the restarted
+       run has armed its first tone again (at the earliest 14 clk_dp cycles
+       after the request) is counted in STROBES_MISSED.
    * - Rate request withdrawn before it is applied
      - Nothing changes. A tone that the request dropped is armed again, on the
        same set, and waits for the next strobe, so no tone of the run is lost.
+       This is seen only while earlier work delays the change.
+   * - Rate request withdrawn after it is applied, or with no work in hand
+     - Both changes are applied in turn, and the run restarts at each.
+       RATE_APPLIED may show the intermediate rate briefly or not at all, and
+       whether COEF_VALID clears is free.
    * - AHB access while the datapath is in reset or clk_dp is stopped
      - Register accesses are served as usual, START is refused with
        START_ERR, and tone-table, results and PERF accesses are answered ERROR

@@ -20,4 +20,4 @@ max = 0
 # The rate-switch bound of the specification's section Rate changes
 [[goal]]
 figure = "bench_max_rate_apply_hclk_cycles"
-max = 6
+max = 7

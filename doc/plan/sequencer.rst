@@ -254,26 +254,44 @@ new rate.
 Where the request and the strobe meet, the strobe wins. If the strobe's edge
 starts the tone in the same clk_dp cycle in which the synchronized request
 first differs, the tone runs at the old rate and the change waits for its
-captures and result, as for any running tone. One cycle earlier, the tone is
-dropped and the strobe is counted as missed.
+captures and result, as for any running tone. If the request comes one or
+more cycles earlier, the tone is dropped. A strobe that comes before the
+restarted run has armed its first tone again, at the earliest 14 clk_dp
+cycles after the request, is counted as missed. A later strobe starts that
+tone at the new rate.
 
 A request that returns to the applied rate before it is applied changes
 nothing, and loses no tone. If it has dropped a tone, the engine prefetches
 the same entry again and arms the same tone on the same set, which then waits
 for the next strobe. A run that keeps its rate takes every tone exactly once.
+Software can't tell which side of the idle point a withdrawal lands on. With
+no earlier work in hand the change is applied one or two cycles after it
+arrives, before any second CTRL write can reach the datapath, so a withdrawal
+is then a second request. Both changes are applied in turn, the clock mux
+switches there and back, and the run restarts at each. The fabric side may
+miss an applied rate that lasts only a few clk_dp cycles, so whether the
+coefficient valid bits clear is free.
 
 A deferred third capture is not dropped, because its first two captures have
 been taken and the solver is waiting for it. The change waits for the strobe
-that takes it, so with the strobes stopped software must abort the run.
+that takes it, so with the strobes stopped software must abort the run. This
+also holds for a tone that was already running when the request came and then
+defers its third capture.
 
-With no other work in hand, ``rate_applied`` takes the request at most five
-clk_dp cycles of the old rate after CTRL.RATE changes: three for the
-synchronizer, one for the drop and one for the apply. Two more hclk flops
-bring it to STATUS.RATE_APPLIED. A STATUS read whose address phase ends
-*n* hclk edges after the edge that stores CTRL.RATE returns the new rate for
-*n* >= 6 at either rate (5 x 1.3563 ns + 3 x 2.5 ns = 14.3 ns, under six
-periods of hclk). Work in hand adds its own time, at most the running tone's
-guard window and the result latency.
+With no other work in hand (no tone running, no result pending, no fit
+update or solve), ``rate_applied`` takes the request at most five clk_dp
+cycles of the old rate after CTRL.RATE changes: three for the synchronizer,
+one for the drop and one for the apply. Two more hclk flops bring it to
+STATUS.RATE_APPLIED. Each of the two crossings may add up to 0.9 ns, the
+constraints' bound on a path between hclk and the clk_dp sources. A STATUS
+read whose address phase ends *n* hclk edges after the edge that stores
+CTRL.RATE therefore returns the new rate for *n* >= 7 at either rate
+(5 x 1.3563 + 2 x 0.9 + 3 x 2.5 = 16.1 ns, under seven periods of hclk).
+
+Work in hand adds its own time: the running tone's guard window, its result
+latency (at most 3,600 cycles) and one fit update (992 cycles). A request that
+arrives during a chain's solve (SOLVE) waits for the whole solve, 12,504 cycles
+and the lock handshake, because SOLVE has no idle point.
 
 At the idle point ``rate_applied`` takes the request. If a run is active it
 restarts: the remaining mask is set to the whole mask, the fit failures recorded so far are cleared, and the run goes to GAP, so
