@@ -27,3 +27,15 @@ eco1-synth: $(ECO1)/synth/synth.v
 $(ECO1)/synth/synth.v: RTL_FILES = $(ECO1_RTL)
 $(ECO1)/synth/synth.v: $(ECO1_SRC)/design.json $(call content,$(CONSTRAINTS) tools/synth.tcl)
 	@$(call synthesize,$(ECO1)/synth)
+
+# The project's checks and the mode-switch simulation on the ECO's database, netlist and RTL
+.PHONY: checks-eco1 mode-switch-eco1
+ECO1_CHECKS = FINAL_DIR=$(ECO1)/final CHECKS_DIR=$(ECO1)/checks CHECK_RTL=$(ECO1_SRC)/rtl
+
+checks-eco1: $(ECO1_SRC)/design.json
+	@$(MAKE) --no-print-directory checks $(ECO1_CHECKS)
+
+# Some of its switches come with the strobes stopped, which only the ECO's design follows.
+mode-switch-eco1: $(ECO1_SRC)/design.json
+	@$(MAKE) --no-print-directory mode-switch $(ECO1_CHECKS) MODE_SWITCH_BENCH=$(ECO1_SRC)/tb/own/mode_switch_tb.sv \
+	  MODE_SWITCH_ARGS=+stopped_strobes

@@ -25,6 +25,7 @@ CHECK_DEF ?= $(PLACE_DIR)/placed.def
 CHECK_NETLIST ?= $(PLACE_DIR)/placed.v
 endif
 SCAN_REPORT ?= $(PLACE_DIR)/reports/scan_chains.txt
+CHECK_RTL ?= rtl
 
 CHECK_NAMES := clock_insertion clock_skew slvt_share floorplan_def strobe_to_tone_rtl strobe_to_tone_netlist \
   clock_pulse_rtl clock_pulse_netlist scan_shift reset_x_rtl reset_x_netlist
@@ -88,8 +89,8 @@ check-floorplan_def:
 
 # Strobe to first tone sample, clk_dp pulse width and unknowns after reset, on the RTL
 check-strobe_to_tone_rtl check-clock_pulse_rtl check-reset_x_rtl: check-%_rtl: $(cell_models)
-	@$(call run_check,$*_rtl,$(CHECKS_DIR)/$*_rtl.txt) --input rtl \
-	  -- $(call simulate,$*_tb,$(call rtl_files,rtl) tb/own/$*_tb.sv)
+	@$(call run_check,$*_rtl,$(CHECKS_DIR)/$*_rtl.txt) --input $(CHECK_RTL) \
+	  -- $(call simulate,$*_tb,$(call rtl_files,$(CHECK_RTL)) tb/own/$*_tb.sv)
 
 # The same on the netlist, whose clk_dp is the net on the root cell's output
 check-strobe_to_tone_netlist check-clock_pulse_netlist check-reset_x_netlist: check-%_netlist: $(cell_models)

@@ -5,6 +5,8 @@ include scripts/checks.mk
 endif
 
 MODE_SWITCH_NETLIST ?= $(FINAL_DIR)/final.v
+MODE_SWITCH_BENCH ?= tb/own/mode_switch_tb.sv
+MODE_SWITCH_ARGS ?=
 MODE_SWITCH_ROUNDS ?= 20
 MODE_SWITCH_THREADS ?= 4
 MODE_SWITCH_LIMIT ?= 900
@@ -20,7 +22,7 @@ mode_switch_run = $(call run_check,mode_switch,$(1)) --timeout $(MODE_SWITCH_LIM
 # One rate switch a round, alternately A to B and B to A, each followed by a whole run
 mode-switch: $(cell_models)
 	@$(call mode_switch_run,$(CHECKS_DIR)/mode_switch.txt) --input $(MODE_SWITCH_NETLIST) \
-	  -- sh -c '$(call clk_dp_net,$(MODE_SWITCH_NETLIST)) && exec $(call simulate,mode_switch_tb,$(call netlist_files,$(MODE_SWITCH_NETLIST)) tb/own/mode_switch_tb.sv,+define+CLK_DP=dut.$$net +rounds=$(MODE_SWITCH_ROUNDS))'
+	  -- sh -c '$(call clk_dp_net,$(MODE_SWITCH_NETLIST)) && exec $(call simulate,mode_switch_tb,$(call netlist_files,$(MODE_SWITCH_NETLIST)) $(MODE_SWITCH_BENCH),+define+CLK_DP=dut.$$net +rounds=$(MODE_SWITCH_ROUNDS) $(MODE_SWITCH_ARGS))'
 
 # Self-tests on RTL copies: a clock mux without break-before-make, and normal equations that a
 # rate-switch restart does not clear, so the fit after the switch takes the tones before it too
