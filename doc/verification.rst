@@ -162,10 +162,7 @@ Each run is one ``+test=NAME`` plusarg. The findings are those of
      - Finding
    * - workload
      - case workload (chains 0 and 2, 16 tones each, rate A) with a strobe
-       every 3,450 cycles, just above the design's tone interval (at 3,300
-       every other strobe is missed, from 3,360 up only four or five, during
-       the fit between the chains, measured at one lane and not repeated at
-       two). Each results entry
+       every 3,450 cycles (see Strobe interval below). Each results entry
        is polled from the end of its tone's slot 1 until the new word appears
      - a polled word is the old one or the new one and nothing else, PERF0's
        worst result latency is at or below the ports' bound. Prints the
@@ -317,6 +314,64 @@ Every run that completes a case prints the first three as well, so sign-off
 takes the worst over all runs. PERF1's last slot span must be 1,024 (one lane)
 or 512 (two lanes) in every run, and its last set span two or three of them.
 
+Strobe interval
+---------------
+
+``+strobe_period=N`` gives the workload run another frame period. We ran it
+with seed 1 at two lanes (``+test=workload +seed=1 +strobe_period=N``), and
+with seeds 2, 3 and 5 at 2,834 to 2,838, which gave the same outcomes. With the case's reset SETTLE and
+GUARD and no third capture, a strobe starts the next tone when its edge *s*
+comes at least three edges after the first edge at which the previous tone's
+``tone_valid`` is 0, which first happens 2,835 cycles after the strobe before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - Period (cycles)
+     - Strobes missed
+     - Run cycles
+     - Outcome
+   * - 2,000 to 2,834
+     - 39 to 36
+     - 156,618 to 206,494
+     - pass, every other strobe comes before the next tone is armed
+   * - 2,835 to 2,837
+     - 6
+     - 121,513 to 121,588
+     - BENCH FAIL, 15 results entries of chain 2 and the coefficients of
+       both chains differ from the model in the last bits
+   * - 2,838
+     - 6
+     - 121,624
+     - pass
+   * - 2,900 to 3,310
+     - 5
+     - 123,919 to 139,088
+     - pass, the misses all fall in the fit between the chains
+   * - 3,320 to 4,000
+     - 4
+     - 136,137 to 160,617
+     - pass, as above
+   * - 5,000
+     - 3
+     - 191,618
+     - pass, as above
+
+At 2,835 to 2,837 the strobe comes three to five edges after the previous
+tone stops, while one to three of that tone's loopback samples are still on
+their way back through the six-cycle channel. The design counts them as valid
+samples after the strobe, which is how *Holsworthy-IQC ports and registers*
+(section Datapath ports) defines the count, so its count for the new tone
+runs one to three samples ahead of the tone samples that arrive. The bench's
+expectation assumes that the *v*-th valid sample after a strobe is tone sample
+*v*. The specification does not say whether a front end may return samples of
+the previous tone after a strobe, so this is listed as open rather than as a
+fault of either side. Every other run of the bench waits 16 idle cycles, with
+the channel empty, before a strobe. The committed workload keeps its 3,450
+cycles, which the figures do not force to move. It now lies 615 cycles above
+the tone interval instead of just above it.
+
 Running it
 ==========
 
@@ -425,12 +480,11 @@ each failed its run on the first mismatch:
      - third
      - entry 2 holds tone 1's frequency word (F ``1dc00``, expected
        ``ec000``)
-   * - bit 10 of the result latency counter of set 1 held at 0
+   * - bit 9 of the result latency counter of set 1 held at 0
+       (``latency1 <= (latency1 + 16'd1) & 16'hFDFF`` in ``iqc_sequencer``)
      - third
-     - PERF0 worst result latency 1,318, below tone 1's 1,351 seen at the
-       ports. This was seen at one lane only. At two lanes every result
-       latency is at most 862, so the fault can no longer fail the run, and
-       the PERF0 check has no planted fault that shows at two lanes
+     - PERF0 worst result latency 807, below tone 1's 848 seen at the ports
+       (seeds 1, 2, 3 and 12). The run passes without the fault
    * - a pending rate applied in the run's END and ABORT states too
      - modeswitch
      - rate applied before the done event, 5 STATUS reads with it and BUSY
@@ -592,9 +646,9 @@ which the tone's result is written.
    so PERF0 is the same.
 
 At one lane a slot takes 1,024 read cycles and the latency is 1,373, and the
-third run caught this mutant. For the same reason the planted fault on this
-bit (see Planted faults), which failed the third run at one lane, cannot fail
-with two lanes.
+third run caught this mutant. The planted fault of the PERF0 check therefore
+holds bit 9 instead (see Planted faults), which every two-lane latency above
+511 needs.
 
 Mode-switch simulation
 ======================
@@ -765,6 +819,209 @@ Not covered
   between chains or during a 45-degree capture is not exercised.
 * Rewritten results entries of tones before the switch hold the same words as
   before it, so for those tones only the taps show the run after the switch.
+
+ECO 1
+=====
+
+ECO 1 lets a rate request drop a tone that is armed but has not started, so a
+rate switch needs no further strobe (the specification's section Rate
+changes). The released RTL, bench and model stay as they are. The change and
+its tests are patches in ``eco/eco1/``, which ``make eco1-copy`` applies to a
+copy in ``build/eco1/src``: ``rtl.patch`` to the sequencer, ``model.patch`` to
+the model and its cases, ``bench.patch`` to this testbench and the copy's
+``design.json``, and ``mode_switch.patch`` to the mode-switch bench. Sign-off
+starts every bench run in the project's root, so the patched testbench reads
+the copy's cases from ``build/eco1/src/tests/cases``.
+
+Model and cases
+---------------
+
+The model gains ``rates.py``, the tone engine at the level of events:
+arming, strobes, rate requests, the drop, a withdrawal, a deferred third
+capture and each reset alone, as the sequencer section gives them. The
+generator writes from it ``tests/cases/rate_requests.hex``, one row for each
+kind of request that the run rate_drop makes. A row holds the strobes
+missed, whether the armed tone is dropped, whether a tone runs at the old rate
+first, whether the change waits for a strobe, whether the new rate is applied
+in the end, and whether that is free. Each case also gets
+``results_other.hex``, its results table at the other rate. The patched bench
+therefore compares the results in full at either rate, DEFERRED flags
+included, where the released bench leaves those flags out at the other rate.
+``model/tests/test_rates.py`` holds the engine to the specification's
+statements and checks the bound on RATE_APPLIED that the bench uses: 6 hclk
+edges from rate A and 7 from rate B, with 0.9 ns at each of the two
+crossings. All 101 model tests pass on the copy.
+
+Run rate_drop
+-------------
+
+The twelfth run, ``+test=rate_drop``, plays these steps in order. Every tone
+in it must start on the clock of the applied rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Step
+     - What it does
+     - What it checks
+   * - strobes stopped
+     - case modeswitch. The strobes stop after tone 0, after tone 1, on the
+       restarted run's first tone twice and once in case deferred, and the
+       request comes 1,984 cycles after the last tone ends, once its result
+       and fit update are done
+     - STATUS is read in every hclk cycle after the CTRL write. RATE_APPLIED
+       shows the new rate at most 7 hclk edges after the edge that stores
+       CTRL.RATE, no tone starts, COEF_VALID clears and no strobe is counted.
+       Prints ``FIGURE rate_apply_hclk_cycles``, the worst of the five
+   * - request against the strobe
+     - the strobe's pin edge from 1 before to 6 after the edge that stores
+       CTRL.RATE, each from both rates. CTRL.RATE is stored between 15% and
+       85% of a clk_dp period from any clk_dp edge
+     - the outcome changes once, from the tone running at the old rate to a
+       drop, and the edge where it changes, the request's arrival, lies 1 to
+       3 edges after CTRL.RATE. Each strobe from two edges before to two
+       after the arrival gives the model's row, missed strobes included. A
+       drop applies the rate within the bound, and a tone that ran holds the
+       change until its result. The run then completes at the last rate with
+       results and coefficients equal to the model's
+   * - withdrawn request
+     - case deferred. Tone 0 has ended and tone 1 is armed with tone 0's
+       result pending. A request, a strobe 16 cycles later, then the
+       withdrawal
+     - the strobe is missed, RATE_APPLIED keeps the old rate for 3,000
+       cycles, and the next strobe starts tone 1 at the old rate
+   * - deferred third capture
+     - tone 2, whose third capture is deferred at rate A. First a request
+       once the deferral is armed, later (after a switch back to A) a request
+       between slot 1 and the decision
+     - RATE_APPLIED keeps the old rate for 3,000 cycles with the strobes
+       stopped, the next strobe restarts the tone at 45 degrees on the old
+       clock, and the rate is applied after its result. The run completes at
+       rate B, where tones 2 and 5 take their third capture in the guard
+       window, and equals the model's results at rate B
+   * - resets in a drop
+     - case minimal with tone 0 armed. ``dp_rst_n`` for 32 ns at about 0.5,
+       4, 7.5 and 11 ns after the edge that stores CTRL.RATE, and ``hresetn``
+       for 8 cycles from 0 to 5 hclk edges after it. Then a clean run
+     - after ``dp_rst_n``, STATUS in the first hclk cycle (BUSY 0, ABORTED
+       1), the first table access, the new rate applied and nothing running.
+       After ``hresetn``, CTRL and STATUS as the first transfers, with
+       CTRL.RATE equal to RATE_APPLIED (either rate is allowed), that rate
+       kept and nothing running
+
+Results
+-------
+
+The patched bench on the patched RTL, in Verilator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Runs
+     - Outcome
+   * - the twelve runs with sign-off's seeds,
+       ``signoff run signoff/iqc_eco1.toml --only design,bench``
+     - design 14 of 14, bench 18 of 18 items, the runs 13.7 to 17.9 s
+       together in two such checks, rate_drop 1.8 to 2.2 s,
+       ``bench_max_rate_apply_hclk_cycles`` 5
+   * - the twelve runs with seeds 1 to 3, rate_drop also with 13 to 16
+     - all pass
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - rate_drop, seeds 1, 2, 3 and 12 to 16
+     - Figures
+   * - strobes stopped, hclk edges to the first read of the new rate
+     - 4 after tones 0 and 1 (A to B) every time, 4 or 5 on a restarted
+       run's first tone and in case deferred (both B to A).
+       ``FIGURE rate_apply_hclk_cycles`` 4 (seeds 1, 2, 3, 15, 16) and 5
+       (12, 13, 14), against a bound of 7
+   * - request against the strobe
+     - the request arrives 2 clk_dp edges after the edge that stores
+       CTRL.RATE at both rates and every seed. A strobe at that edge or
+       before runs the tone at the old rate, a later one is missed and the
+       new rate is read 4 (60 times) or 5 (4 times) hclk edges after
+       CTRL.RATE
+   * - resets in a drop
+     - after ``dp_rst_n`` the new rate every time. After ``hresetn`` the old
+       rate at 0 edges (every seed) and at 1 edge (3 of 8 seeds), the new
+       rate from 2 edges on
+
+The released bench (with the workload's ``+strobe_period``) on the patched RTL
+passes all eleven runs with sign-off's seeds and seeds 1 to 3, and each run's
+summary is the same, to the cycle, as on the released RTL. None of their
+requests met an armed tone with these seeds, so no released run changed its
+outcome. The modeswitch run's request after a tone comes 1 to 400 cycles after
+the tone ends, and the next strobe 16 cycles after it. A request that arrives
+before that strobe now drops the armed tone and the strobe is missed, which
+that run accepts because it counts the missed strobes itself. On the released
+RTL the run rate_drop fails at its first step, because no rate is applied
+without a strobe.
+
+Mode-switch simulation of ECO 1
+-------------------------------
+
+With ``+stopped_strobes`` the mode-switch bench holds the strobes at the
+first two of its requests between tones (rounds 3 and 8), so the armed tone
+is dropped and the switch must come without a strobe and with no tone between
+the request and the switch. In round 3 the last tone's result is still due,
+in round 8 the request comes 1,400 edges after the tone, with nothing in hand.
+The run fails with fewer than two such requests. ``make mode-switch-eco1``
+runs it on the ECO's netlist. We ran it only on the patched RTL, in the
+simulator in four states with seed 1 and 20 rounds: it passed (452.1 ps, 20
+of 20 runs equal to the model), round 3 switched 1.64 us after its request and
+round 8 7.2 ns after it. The same bench on the released RTL fails in rounds 3
+and 8 (no switch within 60 us). Without ``+stopped_strobes`` the bench
+behaves as released.
+
+Planted faults of ECO 1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Fault
+     - Run
+     - First error
+   * - ``tests/faults/eco1_drop_keeps_set.patch``: the dropped tone's set is
+       not released (``tone_closed`` without ``rate_drop``)
+     - rate_drop, seed 12
+     - rate B with the strobes stopped after tone 0: RATE_APPLIED not seen
+       within 12 reads, then the run stops at its watchdog. Sign-off's faults
+       check with this entry caught it (34 s). The run passes without it
+   * - ``arm_index`` not taken back on a drop (in a copy of the RTL)
+     - rate_drop
+     - after the withdrawn request tone 2 starts where tone 1 is due, chain
+       1 tone 1 sample 0: ``tone_data`` 445c0000, expected 65900000
+
+Mutants on the patched RTL
+--------------------------
+
+(to be filled in from sign-off's mutant run on ``signoff/iqc_eco1.toml``:
+caught counts and the survivors with their reasons)
+
+Not covered in ECO 1
+--------------------
+
+* The bench cannot see where the synchronized request arrives, and takes it
+  from the edge where the outcome changes. With no wire delay in the RTL it is
+  always 2 edges after CTRL.RATE, so the metastable cases of the synchronizer
+  are not reached.
+* Strobes 5 to 20 cycles after a drop, around the restarted run's first
+  arming (at the earliest 14 cycles after the request), are not sent. The
+  sweep's last strobe comes 4 edges after the arrival.
+* A withdrawal with no work in hand, which the specification treats as a
+  second request with a free COEF_VALID, is not made.
+* A request during the solve between two chains is not made. The modeswitch
+  run makes one during the last chain's solve.
+* The measured apply time is that of the RTL, without the 0.9 ns that each
+  crossing may add in the layout.
+* The ECO's netlist has not been simulated with either bench here.
 
 What the bench does not check
 =============================

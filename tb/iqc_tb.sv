@@ -1040,6 +1040,7 @@ module iqc_tb;
     // Sustained sweep: TDD strobes at a fixed period, every result polled
     task test_workload();
       longint cycles;
+      int period;
       watchdog_ns = 1_000_000;
       power_up(0);
       load_case("workload");
@@ -1047,7 +1048,10 @@ module iqc_tb;
       set_rate(case_rate);
       configure_case();
       start_run(chain_mask);
-      start_strobes(WORKLOAD_STROBE_PERIOD);
+      // +strobe_period moves the frame period for measurements of the tone interval
+      if (!$value$plusargs("strobe_period=%d", period))
+        period = WORKLOAD_STROBE_PERIOD;
+      start_strobes(period);
       port_latency_worst = 0;
       poller_on = 1;
       fork
