@@ -21,3 +21,9 @@ max = 0
 [[goal]]
 figure = "bench_max_rate_apply_hclk_cycles"
 max = 7
+
+# The change's own fault: a dropped tone keeps its capture set, so the rate never applies
+[[fault]]
+name = "eco1_drop_keeps_set"
+patch = "tests/faults/eco1_drop_keeps_set.patch"
+fails = "bench:run/test=rate_drop,seed=12"
