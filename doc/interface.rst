@@ -296,7 +296,11 @@ unit's latencies in their own sections. At the ports it looks like this.
      - The *v*-th valid sample after the strobe is taken as the loopback of
        tone sample *n* = *v*. A slot takes the first 1,024 valid samples from
        the end of its settle time, gaps in ``lb_valid`` only stretch it, and
-       samples outside a slot are ignored.
+       samples outside a slot are ignored. The count starts at the strobe, so
+       the front end must return no sample of an earlier tone after it. The
+       strobe must come at least the loopback delay after the previous tone's
+       ``tone_valid`` falls. The design does not detect a strobe that comes
+       sooner, and the tone's captures then shift by the samples in flight.
 
 AHB-Lite slave
 ==============
