@@ -238,3 +238,16 @@ of a complex difference.
 
 The same file checks the flags of the third and deferred entries, the guard
 margin check, and the tone-table and START rules of ``registers.py``.
+
+ECO 1
+=====
+
+ECO 1's copy of the model (``eco/eco1/model.patch``) adds ``rates.py``, the
+tone engine at the level of events: arming, strobes, rate requests, the drop
+of an armed tone, a withdrawal, a deferred third capture and each reset alone,
+as section Rate changes gives them. The generator then also writes
+``tests/cases/rate_requests.hex``, the expected outcome of each kind of request
+that the testbench makes, and ``results_other.hex`` for each case, its results
+table at the other rate with the DEFERRED flags. ``model/tests/test_rates.py``
+holds the engine to the specification's statements and to the bound on
+RATE_APPLIED.
