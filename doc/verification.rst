@@ -867,13 +867,13 @@ in it must start on the clock of the applied rate.
      - What it checks
    * - strobes stopped
      - case modeswitch. The strobes stop after tone 0, after tone 1, on the
-       restarted run's first tone twice and once in case deferred, and the
+       restarted run's first tone twice and twice in case deferred, and the
        request comes 1,984 cycles after the last tone ends, once its result
        and fit update are done
      - STATUS is read in every hclk cycle after the CTRL write. RATE_APPLIED
        shows the new rate at most 7 hclk edges after the edge that stores
        CTRL.RATE, no tone starts, COEF_VALID clears and no strobe is counted.
-       Prints ``FIGURE rate_apply_hclk_cycles``, the worst of the five
+       Prints ``FIGURE rate_apply_hclk_cycles``, the worst of the six
    * - request against the strobe
      - the strobe's pin edge from 1 before to 6 after the edge that stores
        CTRL.RATE, each from both rates. CTRL.RATE is stored between 15% and
@@ -885,6 +885,30 @@ in it must start on the clock of the applied rate.
        drop applies the rate within the bound, and a tone that ran holds the
        change until its result. The run then completes at the last rate with
        results and coefficients equal to the model's
+   * - strobe after a drop
+     - case modeswitch, a tone armed with nothing in hand. One strobe at 5,
+       9, 12, 13, 14, 15, 16, 17 and 20 clk_dp edges after the request's
+       arrival, each from both rates. The bench counts clk_dp edges by the
+       mux rule of the specification's section on the clk_dp mux: after the
+       arrival, the drop, the apply and one more edge of the old clock, then
+       edges of the new clock once its enable has passed two of its falling
+       edges
+     - RATE_APPLIED within the bound. Every strobe before the first one that
+       starts a tone is missed and counted in STROBES_MISSED, and that first
+       one comes 14 or more edges after the arrival. A strobe that starts a
+       tone starts the first chain's tone 0 on the new rate's clock, at the
+       edge the bench counted
+   * - request in the solve
+     - case modeswitch, strobes held after chain 0's last tone. The request
+       comes at a random point from 4,659 to 8,659 cycles after that tone's
+       last sample, when the result (at most 3,600 cycles) and the fit update
+       (992) are done and the solve (12,504) has not ended
+     - RATE_APPLIED keeps the old rate until ``coef_ready[0]`` rises at the
+       end of the chain's coefficient update, and the request came before
+       that. The new rate is read within the solve, the lock handshake (17
+       hclk and 14 clk_dp cycles) and 7 hclk cycles of the request
+       (11,376 ns from rate A), COEF_VALID clears, and the run restarts and
+       ends at the new rate with the model's results
    * - withdrawn request
      - case deferred. Tone 0 has ended and tone 1 is armed with tone 0's
        result pending. A request, a strobe 16 cycles later, then the
@@ -900,6 +924,24 @@ in it must start on the clock of the applied rate.
        clock, and the rate is applied after its result. The run completes at
        rate B, where tones 2 and 5 take their third capture in the guard
        window, and equals the model's results at rate B
+   * - withdrawal with nothing in hand
+     - case deferred run again at rate B, chain 1 valid from the run before.
+       After tone 0, with tone 1 armed and its result and update done,
+       CTRL.RATE to A and back to B in consecutive transfers, then 16 STATUS
+       reads
+     - every transfer OKAY, RATE_APPLIED at B from 7 hclk edges after the
+       second write and for 640 cycles, COEF_VALID either as before (0x2) or
+       0, no strobe counted, and the next strobe starts tone 0 of the
+       restarted run at rate B
+   * - ABORT of a deferred third capture
+     - the same run, switched to A with the strobes stopped, reaches tone 2.
+       The request comes 16 to 400 cycles after its strobe, in slot 0, and
+       the tone defers its third capture. Then CTRL.ABORT with RATE at the
+       request
+     - RATE_APPLIED keeps A for 2,976 cycles with the strobes stopped. After
+       ABORT the run ends with ABORTED and without DONE, at most one STATUS
+       read shows the new rate with BUSY, the new rate is read within 7
+       reads of BUSY clearing, COEF_VALID is 0 and no run goes on
    * - resets in a drop
      - case minimal with tone 0 armed. ``dp_rst_n`` for 32 ns at about 0.5,
        4, 7.5 and 11 ns after the edge that stores CTRL.RATE, and ``hresetn``
@@ -923,9 +965,9 @@ The patched bench on the patched RTL, in Verilator:
      - Outcome
    * - the twelve runs with sign-off's seeds,
        ``signoff run signoff/iqc_eco1.toml --only design,bench``
-     - design 14 of 14, bench 18 of 18 items, the runs 13.7 to 17.9 s
-       together in two such checks, rate_drop 1.8 to 2.2 s,
-       ``bench_max_rate_apply_hclk_cycles`` 5
+     - design 14 of 14, bench 18 of 18 items, the runs 13.6 and 21.3 s
+       together in two such checks, rate_drop 2.7 and 3.8 s (402 to 419 us
+       simulated), ``bench_max_rate_apply_hclk_cycles`` 5
    * - the twelve runs with seeds 1 to 3, rate_drop also with 13 to 16
      - all pass
 
@@ -946,6 +988,22 @@ The patched bench on the patched RTL, in Verilator:
        before runs the tone at the old rate, a later one is missed and the
        new rate is read 4 (60 times) or 5 (4 times) hclk edges after
        CTRL.RATE
+   * - strobe after a drop
+     - strobes at 5, 9, 12 and 13 edges after the arrival are missed and
+       counted, from 14 edges on they start tone 0 at the new rate, from
+       both rates and with every seed. RATE_APPLIED is read 4 (134 times) or
+       5 (10 times) hclk edges after CTRL.RATE
+   * - request in the solve
+     - requested 4,838 to 8,474 cycles after the last sample, the update
+       completes 5.4 to 8.6 us later and the new rate is read 3 hclk cycles
+       after ``coef_ready[0]`` rises, 5,365 to 8,652 ns after the request
+       against a bound of 11,376 ns
+   * - withdrawal with nothing in hand
+     - the other rate is seen in 1 (seeds 1, 15) or 2 STATUS reads, and
+       COEF_VALID clears from 0x2 to 0 with every seed
+   * - ABORT of a deferred third capture
+     - one read shows the new rate with BUSY still 1, and none shows BUSY 0
+       at the old rate
    * - resets in a drop
      - after ``dp_rst_n`` the new rate every time. After ``hresetn`` the old
        rate at 0 edges (every seed) and at 1 edge (3 of 8 seeds), the new
@@ -993,7 +1051,7 @@ Planted faults of ECO 1
      - rate_drop, seed 12
      - rate B with the strobes stopped after tone 0: RATE_APPLIED not seen
        within 12 reads, then the run stops at its watchdog. Sign-off's faults
-       check with this entry caught it (34 s). The run passes without it
+       check with this entry caught it (42 s). The run passes without it
    * - ``arm_index`` not taken back on a drop (in a copy of the RTL)
      - rate_drop
      - after the withdrawn request tone 2 starts where tone 1 is due, chain
@@ -1012,13 +1070,22 @@ Not covered in ECO 1
   from the edge where the outcome changes. With no wire delay in the RTL it is
   always 2 edges after CTRL.RATE, so the metastable cases of the synchronizer
   are not reached.
-* Strobes 5 to 20 cycles after a drop, around the restarted run's first
-  arming (at the earliest 14 cycles after the request), are not sent. The
-  sweep's last strobe comes 4 edges after the arrival.
-* A withdrawal with no work in hand, which the specification treats as a
-  second request with a free COEF_VALID, is not made.
-* A request during the solve between two chains is not made. The modeswitch
-  run makes one during the last chain's solve.
+* The bench counts clk_dp edges after a drop from the mux rule, not from
+  clk_dp, which it cannot see. A tone's strobe edge is checked against that
+  count, but a missed strobe's is not, so the count of the edges before the
+  first new one rests on the rule alone.
+* The first strobe that starts the restarted run came 14 edges after the
+  arrival with every seed, the specification's earliest. The check has no
+  margin there, so a mux rule in the bench that is one edge off would fail
+  the run or report 13 or 15.
+* A request during the solve after the last chain is made only by the
+  modeswitch run. The time from the end of the update to the new rate (3
+  hclk cycles here) has no bound of its own in the specification, so only
+  the whole time from the request is held to one.
+* With the strobes stopped, ABORT is tried only for a request made in slot
+  0. A request between slot 1 and the decision leaves only through a strobe.
+* The withdrawal with nothing in hand cleared COEF_VALID with every seed, so
+  the outcome in which it keeps its bits is allowed but not seen.
 * The measured apply time is that of the RTL, without the 0.9 ns that each
   crossing may add in the layout.
 * The ECO's netlist has not been simulated with either bench here.

@@ -34,18 +34,19 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
    logic [91:0]  case_coef [32];
    string        case_name;
    int           tone_count;
-@@ -406,6 +408,10 @@
+@@ -406,6 +408,11 @@
    real     port_latency_worst;
    localparam int WORKLOAD_STROBE_PERIOD = 3450;
  
 +  // Rate requests: the model's outcomes and the worst apply time with nothing in hand
 +  logic [11:0] rate_rows [RATE_ROWS];
 +  int          rate_apply_worst;
++  int          rate_arrival [2];
 +
    // What the tone table holds
    logic [27:0] tone_image [64];
  
-@@ -484,6 +490,7 @@
+@@ -484,6 +491,7 @@
        $readmemh({dir, "/params.hex"}, params);
        $readmemh({dir, "/tones.hex"}, case_tones);
        $readmemh({dir, "/results.hex"}, case_results);
@@ -53,7 +54,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
        $readmemh({dir, "/coef.hex"}, case_coef);
        u_loopback.load(dir);
        u_monitor.load(dir);
-@@ -497,6 +504,11 @@
+@@ -497,6 +505,11 @@
                 tone_count, chain_mask, case_rate, expected_fit_fail, params[10], params[11]);
      endtask
  
@@ -65,7 +66,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
      function int last_chain_of(input logic [3:0] mask);
        for (int c = 3; c >= 0; c--)
          if (mask[c])
-@@ -600,7 +612,7 @@
+@@ -600,7 +613,7 @@
        if (!u_monitor.last_needs_restart_check)
          return FINAL_DONE;
        if (deferral_known)
@@ -74,7 +75,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
        return u_monitor.last_third_ruled_out ? FINAL_DONE : FINAL_MAYBE;
      endfunction
  
-@@ -797,16 +809,28 @@
+@@ -797,16 +810,28 @@
        logic [255:0] expected;
        int third;
        int deferred;
@@ -104,7 +105,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
          if (!flags_exact) begin
            entry[RES_DEFERRED] = 1'b0;
            expected[RES_DEFERRED] = 1'b0;
-@@ -821,13 +845,13 @@
+@@ -821,13 +846,13 @@
        end
        if (mismatches > 4)
          fail($sformatf("case %s: %0d results entries differ", case_name, mismatches));
@@ -124,7 +125,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
      endtask
  
      // Coefficient port: every address, against what the bench expects of each chain
-@@ -908,14 +932,14 @@
+@@ -908,14 +933,14 @@
      // One case from configuration to checks
      task run_case(input string name, input int rate = -1, input int period = 0, input int guard_a = -1,
                    input bit on_result = 0);
@@ -142,7 +143,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
        set_rate(rate);
        configure_case();
        start_run(chain_mask);
-@@ -923,7 +947,7 @@
+@@ -923,7 +948,7 @@
        wait_done(run_timeout(tone_count, chain_mask));
        stop_strobes();
        u_monitor.check_idle();
@@ -151,7 +152,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
      endtask
  
      // -------------------------------------------------------------------------
-@@ -1497,7 +1521,7 @@
+@@ -1497,7 +1522,7 @@
  
      task start_traffic(input string name, input int rate);
        load_case(name);
@@ -160,7 +161,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
        set_rate(rate);
        configure_case();
        start_run(chain_mask);
-@@ -1747,7 +1771,7 @@
+@@ -1747,7 +1772,7 @@
        load_case(name);
        chain = last_chain_of(mask);
        results_known = chain == last_chain_of(chain_mask);
@@ -169,7 +170,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
        set_rate(rate);
        configure_case(tone_count, mask);
        chain_mask = mask;
-@@ -2165,6 +2189,501 @@
+@@ -2165,6 +2190,851 @@
        clk_b_held = 0;
      endtask
  
@@ -434,6 +435,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +          if (!seen[r][o])
 +            fail($sformatf("rate %s: no strobe %0d edges from the request's arrival", rate_name(r), o - 2));
 +        $display("MEASURE from rate %s the request arrives %0d clk_dp edges after CTRL.RATE", rate_name(r), arrival[r]);
++        rate_arrival[r] = arrival[r];
 +      end
 +    endtask
 +
@@ -600,6 +602,340 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +      write_config(tone_count, chain_mask);
 +    endtask
 +
++
++    // The clk_dp mux after the arrival edge: the drop, the apply and one more edge
++    // of the old clock pass, the old side stops at its second falling edge after
++    // the apply, and the new side starts after two falling edges of its own. The
++    // bench's ticks follow clk_dp this way, since it cannot see it.
++    task follow_mux(input int old_rate, input int new_rate);
++      if (old_rate == 0) begin
++        repeat (2) @(posedge clk_a);
++        repeat (2) @(negedge clk_a);
++      end else begin
++        repeat (2) @(posedge clk_b);
++        repeat (2) @(negedge clk_b);
++      end
++      u_monitor.active_rate = -1;
++      if (new_rate == 0)
++        repeat (2) @(negedge clk_a);
++      else
++        repeat (2) @(negedge clk_b);
++      u_monitor.active_rate = new_rate;
++    endtask
++
++    // A drop with a tone armed and nothing else in hand, and one strobe whose pin
++    // edge is the d-th clk_dp edge after the request's arrival. It is missed while
++    // the restarted run has not armed its first tone, and later starts that tone
++    // on the new rate's clock.
++    task drop_strobe_trial(input int d, output bit taken);
++      realtime stored;
++      realtime stored_seen;
++      real dp_period;
++      int old_rate;
++      int target;
++      int edges;
++      int index;
++      int starts;
++      int missed_before;
++      longint driven_edge;
++      old_rate = applied_rate;
++      target = 1 - old_rate;
++      starts = u_monitor.tone_starts;
++      missed_before = strobes_missed;
++      taken = 0;
++      wait_request_phase(stored, dp_period);
++      fork
++        request_measured(target, edges, stored_seen);
++        begin
++          do begin
++            @(dp_tick_event);
++            index = $rtoi($ceil(($realtime - DP_SKEW - stored) / dp_period));
++          end while (index < rate_arrival[old_rate]);
++          if (index != rate_arrival[old_rate])
++            fail($sformatf("drop at edge %0d, expected the arrival edge %0d", index, rate_arrival[old_rate]));
++
++          // The run restarts at the drop, so the next tone is the first tone of the first chain
++          applied_rate = target;
++          u_monitor.expected_clock = target;
++          u_monitor.new_run();
++          rate_changed();
++          fork
++            follow_mux(old_rate, target);
++          join_none
++          dp_wait(d - 2);
++          strobe_request = 1;
++          @(dp_tick_event);
++          driven_edge = u_monitor.edges[target];
++          strobes_sent++;
++          -> strobe_sent_event;
++          dp_wait(STROBE_WAIT);
++          taken = u_monitor.tone_starts != starts;
++          if (!taken) begin
++            strobes_missed++;
++            u_monitor.strobe_expired();
++          end
++        end
++      join
++      if (stored_seen - stored > 0.01 || stored - stored_seen > 0.01)
++        fail($sformatf("CTRL.RATE stored at %t, expected %t", stored_seen, stored));
++      if (edges < 0 || edges > RATE_APPLY_HCLK_MAX)
++        fail($sformatf("drop before a strobe %0d edges after it: RATE_APPLIED after %0d hclk edges, bound %0d", d,
++                       edges, RATE_APPLY_HCLK_MAX));
++      if (taken && (u_monitor.tone_clock != target || u_monitor.s_edge != driven_edge + 1))
++        fail($sformatf("strobe %0d edges after a drop: tone on the clock of rate %0d from edge %0d, expected rate %0d and edge %0d",
++                       d, u_monitor.tone_clock, u_monitor.s_edge, target, driven_edge + 1));
++      $display("MEASURE rate %s to %s, strobe %0d clk_dp edges after the drop: %s, RATE_APPLIED after %0d hclk edges",
++               rate_name(old_rate), rate_name(target), d, taken ? "first tone started at the new rate" : "missed", edges);
++      check_strobes_missed("strobe after a drop");
++      if (strobes_missed - missed_before != (taken ? 0 : 1))
++        fail("strobe after a drop counted twice");
++      if (taken) begin
++        wait (!u_monitor.in_tone);
++        dp_wait(2 * FIT_UPDATE_CYCLES);
++      end else begin
++        dp_wait(200);
++      end
++    endtask
++
++    // Strobe offsets from 5 to 20 edges after the drop, each from both rates. Every
++    // strobe before the first one that starts a tone is missed, and that one comes
++    // REARM_MIN or more edges after the arrival.
++    task drop_strobe_sweep();
++      int offsets [9] = '{5, 9, 12, 13, 14, 15, 16, 17, 20};
++      bit taken [2][9];
++      int first_taken;
++      int rate;
++      for (int i = 0; i < 9; i++)
++        for (int turn = 0; turn < 2; turn++) begin
++          rate = applied_rate;
++          drop_strobe_trial(offsets[i], taken[rate][i]);
++        end
++      for (int r = 0; r < 2; r++) begin
++        first_taken = -1;
++        for (int i = 0; i < 9; i++)
++          if (taken[r][i] && first_taken < 0)
++            first_taken = offsets[i];
++          else if (!taken[r][i] && first_taken >= 0)
++            fail($sformatf("rate %s to the other: strobe %0d edges after the drop missed after one at %0d started a tone",
++                           rate_name(r), offsets[i], first_taken));
++        if (first_taken < 0)
++          fail($sformatf("rate %s to the other: no strobe up to 20 edges after the drop started a tone", rate_name(r)));
++        else if (first_taken < REARM_MIN)
++          fail($sformatf("rate %s to the other: a strobe %0d edges after the drop started a tone, at the earliest %0d",
++                         rate_name(r), first_taken, REARM_MIN));
++        $display("MEASURE from rate %s the first strobe that starts the restarted run comes %0d clk_dp edges after the drop",
++                 rate_name(r), first_taken);
++      end
++    endtask
++
++    // A request during the first chain's solve. RATE_APPLIED keeps the old rate
++    // until the chain's coefficient update completes (coef_ready rises), is new
++    // within the bound for a solve in hand, and the run restarts.
++    task solve_trial();
++      logic [31:0] status;
++      int first;
++      int target;
++      int clock;
++      int after_rise;
++      longint request_edge;
++      realtime requested;
++      realtime ready_rise;
++      realtime applied_seen;
++      real bound_ns;
++      bit applied;
++      first = u_monitor.first_chain(chain_mask);
++      target = 1 - applied_rate;
++      strobe_hold = 0;
++      wait (u_monitor.in_tone && u_monitor.chain == first && u_monitor.tone_index == tone_count - 1 &&
++            !u_monitor.restart_pending);
++      strobe_hold = 1;
++      wait (!u_monitor.in_tone);
++      clock = u_monitor.tone_clock;
++
++      // The solve has started once the last result and its update are done
++      request_edge = u_monitor.last_capture_edge + L_CAP + RESULT_LATENCY_MAX + FIT_UPDATE_CYCLES + 64 +
++                     $urandom_range(0, 4000);
++      wait (u_monitor.edges[clock] >= request_edge);
++      if (coef_ready[first] !== 1'b0)
++        fail($sformatf("coef_ready[%0d] high before the chain's solve has ended", first));
++      ready_rise = 0;
++      fork
++        begin
++          @(posedge coef_ready[first]);
++          ready_rise = $realtime;
++        end
++      join_none
++      request_rate(target);
++      requested = $realtime;
++      bound_ns = (SOLVE_CYCLES + LOCK_DP_MAX) * u_monitor.edge_period(clock) +
++                 (LOCK_HCLK_MAX + RATE_APPLY_HCLK_MAX) * hclk_period;
++
++      // Sparse reads during the solve, then one in every hclk cycle
++      applied = 0;
++      while (!applied && ready_rise == 0 && $realtime < requested + bound_ns + 100) begin
++        for (int i = 0; i < 16 && ready_rise == 0; i++)
++          @(posedge hclk);
++        read_status(status);
++        applied = status[ST_RATE_APPLIED] === target[0];
++      end
++      applied_seen = $realtime;
++      while (!applied && $realtime < requested + bound_ns + 100) begin
++        u_master.acquire();
++        u_master.clear_sequence();
++        for (int i = 0; i < 16; i++)
++          u_master.add(ADDR_STATUS, 1'b0, 32'h0);
++        u_master.run_sequence();
++        u_master.release_bus();
++        for (int i = 0; i < 16 && !applied; i++) begin
++          status = u_master.sequence_rdata[i];
++          applied = status[ST_RATE_APPLIED] === target[0];
++          applied_seen = u_master.sequence_accept[i];
++        end
++      end
++      if (!applied)
++        fail($sformatf("request during the solve: rate %s not applied within %0.0f ns", rate_name(target), bound_ns + 100));
++      else if (ready_rise == 0)
++        fail("request during the solve: rate applied before the chain's coefficient update completed");
++      else if (ready_rise < requested + 10 * hclk_period)
++        fail("request meant for the solve came after its coefficient update");
++      else if (applied_seen - requested > bound_ns)
++        fail($sformatf("request during the solve: rate applied %0.0f ns after it, bound %0.0f ns", applied_seen - requested,
++                       bound_ns));
++      after_rise = $rtoi((applied_seen - ready_rise) / hclk_period + 0.5);
++      $display("MEASURE rate %s to %s requested %0d cycles after the chain's last sample: update done %0.0f ns later, new rate read %0d hclk cycles after coef_ready rose, %0.0f ns in all (bound %0.0f)",
++               rate_name(applied_rate), rate_name(target), int'(request_edge - u_monitor.last_capture_edge),
++               ready_rise - requested, after_rise, applied_seen - requested, bound_ns);
++      switched(target);
++      strobe_hold = 0;
++    endtask
++
++    // With nothing in hand a withdrawal in the next transfer is a second request:
++    // both changes are applied, RATE_APPLIED may show the other rate briefly, the
++    // run restarts from its first tone and whether COEF_VALID clears is free
++    task quick_withdrawal_trial();
++      logic [31:0] status;
++      logic [31:0] valid_before;
++      logic [31:0] valid_after;
++      logic [31:0] value;
++      realtime stored;
++      int original;
++      int distance;
++      int seen_other;
++      int missed;
++      original = applied_rate;
++      bus_read(ADDR_COEF_VALID, valid_before);
++      if (valid_before == 0)
++        fail("withdrawal with nothing in hand: no chain valid before it");
++      value = 32'h0;
++      value[CTRL_IRQ_EN] = 1'b1;
++      value[CTRL_RATE] = ~original[0];
++      u_master.acquire();
++      u_master.clear_sequence();
++      u_master.add(ADDR_CTRL, 1'b1, value);
++      value[CTRL_RATE] = original[0];
++      u_master.add(ADDR_CTRL, 1'b1, value);
++      for (int i = 0; i < 16; i++)
++        u_master.add(ADDR_STATUS, 1'b0, 32'h0);
++      u_master.run_sequence();
++      u_master.release_bus();
++      ctrl_value = value;
++      stored = u_master.sequence_accept[2];
++      seen_other = 0;
++      for (int i = 0; i < 18; i++)
++        if (u_master.sequence_resp[i] != OKAY)
++          fail($sformatf("withdrawal: transfer %0d answered %0d", i, u_master.sequence_resp[i]));
++      for (int i = 2; i < 18; i++) begin
++        status = u_master.sequence_rdata[i];
++        distance = $rtoi((u_master.sequence_accept[i] - stored) / hclk_period + 0.5);
++        if (status[ST_RATE_APPLIED] !== original[0]) begin
++          seen_other++;
++          if (distance >= RATE_APPLY_HCLK_MAX)
++            fail($sformatf("withdrawal: RATE_APPLIED at the other rate %0d hclk edges after it", distance));
++        end
++      end
++
++      // The run restarted at each change
++      u_monitor.new_run();
++      hold_rate(original, 640, "withdrawal with nothing in hand");
++      bus_read(ADDR_COEF_VALID, valid_after);
++      if (valid_after !== valid_before && valid_after !== 32'h0)
++        fail($sformatf("withdrawal: COEF_VALID %h, either %h or 0 expected", valid_after, valid_before));
++      if (valid_after == 32'h0)
++        rate_changed();
++      check_strobes_missed("withdrawal with nothing in hand");
++      $display("MEASURE rate %s to %s and back in consecutive transfers with nothing in hand: %0d STATUS reads showed rate %s, COEF_VALID %h then %h",
++               rate_name(original), rate_name(1 - original), seen_other, rate_name(1 - original), valid_before,
++               valid_after);
++    endtask
++
++    // A request after the strobe of a tone that then defers its third capture:
++    // with the strobes stopped the change waits, and ABORT ends the run, after
++    // which the rate is applied at once
++    task deferred_abort_trial();
++      logic [31:0] status;
++      logic [31:0] value;
++      int target;
++      int early;
++      int late;
++      bit finished;
++      target = 1 - applied_rate;
++      while (!(u_monitor.in_tone && !u_monitor.deferred_restart && expected_result(u_monitor.tone_index)[RES_DEFERRED]))
++        @(dp_tick_event);
++      strobe_hold = 1;
++      dp_wait($urandom_range(16, 400));
++      if (!u_monitor.in_tone || u_monitor.slot_done[0])
++        fail("request meant for slot 0 came after it");
++      request_rate(target);
++      wait (!u_monitor.in_tone);
++      if (!u_monitor.last_needs_restart_check || u_monitor.last_third_ruled_out)
++        fail("the tone of a deferred entry did not defer its third capture");
++      hold_rate(applied_rate, 3 * FIT_UPDATE_CYCLES, "deferred third capture, request after the strobe");
++      check_strobes_missed("deferred third capture before ABORT");
++
++      // ABORT keeps CTRL.RATE at the request
++      value = 32'h0;
++      value[CTRL_IRQ_EN] = 1'b1;
++      value[CTRL_RATE] = target[0];
++      value[CTRL_ABORT] = 1'b1;
++      bus_write(ADDR_CTRL, value);
++      early = 0;
++      late = 0;
++      finished = 0;
++      for (int round = 0; round < 8 && !finished; round++) begin
++        u_master.acquire();
++        u_master.clear_sequence();
++        for (int i = 0; i < 32; i++)
++          u_master.add(ADDR_STATUS, 1'b0, 32'h0);
++        u_master.run_sequence();
++        u_master.release_bus();
++        for (int i = 0; i < 32 && !finished; i++) begin
++          status = u_master.sequence_rdata[i];
++          if (status[ST_RATE_APPLIED] === target[0] && status[ST_BUSY])
++            early++;
++          if (status[ST_RATE_APPLIED] !== target[0] && !status[ST_BUSY])
++            late++;
++          finished = status[ST_RATE_APPLIED] === target[0] && !status[ST_BUSY];
++        end
++      end
++      if (!finished)
++        fail($sformatf("ABORT with a deferred third capture: run not ended with rate %s applied (STATUS %h)",
++                       rate_name(target), status));
++      else if (status[ST_ABORTED] !== 1'b1 || status[ST_DONE] !== 1'b0)
++        fail($sformatf("STATUS %h after ABORT with a deferred third capture: ABORTED=1, DONE=0 expected", status));
++      if (early > 1)
++        fail($sformatf("rate %s applied before the abort's done event: %0d reads with it and BUSY", rate_name(target),
++                       early));
++      if (late > RATE_APPLY_HCLK_MAX)
++        fail($sformatf("rate %s applied %0d reads after BUSY cleared, bound %0d", rate_name(target), late,
++                       RATE_APPLY_HCLK_MAX));
++      $display("MEASURE rate %s to %s requested in slot 0 of a tone that deferred its third capture: held, then applied at ABORT (%0d reads early, %0d late)",
++               rate_name(applied_rate), rate_name(target), early, late);
++      u_monitor.abandon();
++      switched(target);
++      clear_status_flags();
++      check_nothing_runs("after ABORT with a deferred third capture");
++    endtask
++
 +    task test_rate_drop();
 +      bit taken;
 +      watchdog_ns = 600_000;
@@ -626,9 +962,11 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +      dp_wait($urandom_range(100, 400));
 +      stopped_trial("on the restarted run's first tone");
 +
-+      // The request against the strobe, then the run completes at the last rate
++      // The request against the strobe, strobes after a drop and a request in the
++      // first chain's solve, then the run completes at the last rate
 +      meet_sweep();
-+      strobe_hold = 0;
++      drop_strobe_sweep();
++      solve_trial();
 +      wait_done(run_timeout(tone_count, chain_mask));
 +      stop_strobes();
 +      u_monitor.check_idle();
@@ -638,6 +976,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +      load_case("deferred");
 +      deferral_known = 1;
 +      set_rate(0);
++      u_monitor.expected_clock = 0;
 +      configure_case();
 +      start_run(chain_mask);
 +      start_strobes(0);
@@ -653,6 +992,18 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 +      stop_strobes();
 +      u_monitor.check_idle();
 +      check_done(1, 1);
++
++      // Again with a chain valid: a withdrawal with nothing in hand, then ABORT
++      // of a deferred third capture that holds a request
++      start_run(chain_mask);
++      start_strobes(0);
++      hold_after_next_tone();
++      quick_withdrawal_trial();
++      hold_after_next_tone();
++      stopped_trial("after the withdrawal");
++      strobe_hold = 0;
++      deferred_abort_trial();
++      stop_strobes();
 +
 +      // Each reset alone between a request and the applied rate
 +      load_case("minimal");
@@ -671,7 +1022,7 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
      task run_test();
        case (test_name)
          "workload": test_workload();
-@@ -2178,6 +2697,7 @@
+@@ -2178,6 +3048,7 @@
          "coef_update": test_coef_update();
          "status": test_status();
          "heldclock": test_heldclock();
@@ -682,13 +1033,20 @@ diff -ruN a/tb/iqc_tb.sv b/tb/iqc_tb.sv
 diff -ruN a/tb/iqc_tb_pkg.sv b/tb/iqc_tb_pkg.sv
 --- a/tb/iqc_tb_pkg.sv
 +++ b/tb/iqc_tb_pkg.sv
-@@ -56,6 +56,28 @@
+@@ -56,6 +56,35 @@
    localparam int SET_READ_MAX = 3072;
    localparam real DP_RESET_MIN_NS = 32.0;
    localparam int HRESET_MIN_CYCLES = 8;
 +  localparam int RATE_APPLY_HCLK_MAX = 7;
 +  localparam int RATE_SYNC_MAX = 3;
 +  localparam int FIT_UPDATE_CYCLES = 992;
++  localparam int SOLVE_CYCLES = 12504;
++  localparam int REARM_MIN = 14;
++
++  // Lock handshake after a solve: the request's crossing and coef_ready low on
++  // hclk, the grant's crossing back and the fit's own cycles on clk_dp
++  localparam int LOCK_HCLK_MAX = 17;
++  localparam int LOCK_DP_MAX = 14;
 +
 +  // Rows of rate_requests.hex, the model's outcomes of rate requests
 +  localparam int ROW_MEET = 0;
