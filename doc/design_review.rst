@@ -198,3 +198,82 @@ a copy of the project and must see the named bench run fail.
        phase.
      - status run; fault ``s4_no_wait_state``
      - passed (status, signoff_04); fault caught by status (signoff_04)
+
+ECO 1
+=====
+
+ECO 1 lets a rate request drop an armed tone that has not started (the
+specification's section Rate changes). Its change was reviewed in the same
+way, against the statement of work and the specification, by working the
+cases of the issue through the patched sequencer cycle by cycle, with a small
+bench of the sequencer alone for the timing of each case. The fabric side,
+the clock mux and the crossing delays were reasoned through and not
+simulated. The review found no fault in the RTL. The six faults below were in
+the documents, and the text was fixed for each. The cases that showed no
+fault included every request offset from two cycles before to two after the
+strobe, a withdrawal before, in and after the drop cycle, a prefetch in
+flight, an abort in the drop cycle, a deferred third capture, each reset alone
+in mid-drop and a stopped clk_dp.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - A request that arrives during a chain's solve waits for the whole
+       solve (12,504 cycles and the lock handshake), beyond the stated bound
+       of the guard window and the result latency.
+     - minor
+     - The bound on work in hand names the fit update and the solve.
+     - rate_drop, request during chain 0's solve
+     - passed (rate_drop)
+   * - E2
+     - The integration notes promised 6 hclk cycles with no tone running,
+       but a pending result or fit update comes first (about 4,600 clk_dp
+       cycles).
+     - minor
+     - The bound holds with no tone armed or running, no result pending and
+       no fit update or solve in progress.
+     - rate_drop, strobes-stopped step (request after the last result and
+       update) and the solve step
+     - passed (rate_drop)
+   * - E3
+     - The derivation of the bound counted edges only. With the constraints'
+       0.9 ns on each of the two crossings, a read 6 edges after the write
+       can return the old rate.
+     - minor
+     - The bound is 7 hclk cycles (16.1 ns with both crossings).
+     - rate_drop's FIGURE rate_apply_hclk_cycles against the goal of 7;
+       sign-off's slack of the crossings' maximum delay
+     - passed (5 cycles; slack in sign-off)
+   * - E4
+     - A withdrawal that comes after the change was applied was left open:
+       the clock switches there and back, the run restarts twice, and
+       COEF_VALID may or may not clear.
+     - minor
+     - A row of Requests that meet gives that outcome and leaves COEF_VALID
+       free.
+     - rate_drop, rate changed and back in consecutive transfers
+     - passed (rate_drop)
+   * - E5
+     - A strobe 14 or more cycles after the request starts the restarted
+       run's first tone, so "counted in STROBES_MISSED" held only until then.
+     - editorial
+     - A strobe is missed only until the restarted run has armed its first
+       tone again.
+     - rate_drop, strobes 5 to 20 edges after a drop
+     - passed (rate_drop)
+   * - E6
+     - A tone that was running when the request came can still defer its
+       third capture, and the change then waits for a strobe.
+     - editorial
+     - The rate-switch procedure says so, with ABORT as the way out while the
+       strobes are stopped.
+     - rate_drop, deferred capture with a strobe and with ABORT
+     - passed (rate_drop)
