@@ -58,6 +58,7 @@ ci:
 	signoff run signoff/iqc.toml --early $(PLACE_DIR)/placed.def --out $(BUILD)/signoff/early
 -include scripts/checks.mk
 -include scripts/mode_switch.mk
+-include scripts/proofs.mk
 
 # Sign-off: every group on the final layout, then the project's own checks and the mode-switch
 # simulation where their make includes are present. These run whatever the verdict, and the target

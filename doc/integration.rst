@@ -442,11 +442,14 @@ Known limitations
   tool that checks overlaps by a macro's size sees the decimation block in the
   notch as an overlap. The obstructions themselves leave the notch open.
 * clk_dp keeps every phase of its source at the mux, but the tree's rising and
-  falling delays differ. At the clock pins the timer reads a low phase of
-  clk_a down to 419.2 ps at SS and 433.2 ps at FF without OCV, against the
-  452.1 ps of a half period (func_A, signoff_03's database), so a chip check of duty cycle sees the tree's
-  distortion. Sign-off's pulse-width items, against the cells' minimum widths,
-  pass in every mode with at least 373 ps to spare (signoff_03).
+  falling delays differ. At the clk_dp sinks the project's clock check
+  (``clock_phase``, *Project checks*, section Clock tree) reads a low phase of
+  clk_a down to 419.1 ps at SS and 433.1 ps at FF without OCV, against the
+  452.1 ps of a half period. These are the func_A figures of ``make checks``
+  on the release 1.0 database. A chip check of duty cycle will therefore see
+  the tree's distortion. In func_B the shortest phase is 642.1 ps, at SS.
+  Sign-off's pulse-width items, against the cells' minimum widths, pass in
+  every mode with at least 373 ps to spare (signoff_03).
 * The SDC views are written at SS. At FF their port delays refer to a register
   a few ps away from the mean arrival that sign-off uses at that corner.
 * Tone frequency words must be nonzero multiples of 1,024 and not half the

@@ -504,9 +504,14 @@ bench,mutants`` caught 29 of 30 (three more proved equivalent by sign-off)
 and 18 of 20 (one more proved equivalent). Three mutants survive. We show
 below that each of them changes no output in any cycle, so no test at the
 ports can catch them, and they are not counted as covered. The key steps for
-24 and 93 were also proved with a model checker, run outside the repository's
-checks. The argument for 97 rests on reasoning and on the latency figure that
-every run reads, and no proof was run for it.
+24 and 93 are also proved with a model checker by ``make proofs``, which runs
+outside CI. Each proof also runs on RTL with a planted fault and must find a
+counterexample there, so every proof is seen to fail once. All eight runs gave
+the expected verdict in run ``proofs_01``. The argument for 97 rests on
+reasoning and on the latency figure that every run reads. No proof was run for
+it, because its step 3 needs the correlator, the solver and the sequencer
+together and an invariant that ties the latency counter to their progress
+over some 860 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -577,9 +582,18 @@ its clock gate opens, in every clk_dp cycle.
 
 Every register outside the macro's read register is therefore the same in
 both designs in every cycle, in func_A, func_B and shift (in the RTL the scan
-outputs are tied low). The mutant costs read power and nothing else. Step 2
-was also proved as a property of ``iqc_fit`` alone with the macro's read data
-left free, with a model checker run outside the repository's checks.
+outputs are tied low). The mutant costs read power and nothing else.
+
+Step 2 is proved for ``iqc_fit`` alone (``tests/proofs/fit_rx_read.sv``). Its
+inputs and both macros' read data are free in every cycle, and the fit may start
+in any state. From the first reset on, each of the three loads must follow a
+cycle with ``mem_read_rx`` = 1. The planted fault drops the RX read of a start
+word, and the checker finds the first such load 967 cycles in, in the second
+update. That run holds the macros' read data at 0, which is one of the free
+model's choices, because with free data the fault was still undecided after
+900 s. Only the start-word load is seen to fail. A fault at TAP_WRITE, which
+follows a whole solve, gave no answer within 900 s, and the value load has no
+planted fault. Steps 1, 3 and 4 rest on reasoning.
 
 Capture busy flag cleared out of reset
 --------------------------------------
@@ -621,10 +635,35 @@ state and in every mode. A START as the first transfer after ``dp_rst_n``,
 from an all-ones or a random start state, meets only the cases of steps 4
 and 5. From the all-ones start of sign-off's mutant runs ``run_abort`` is
 also 1 at the first clk_dp edge, so both designs clear the flag there.
-Steps 2 to 4 were also proved as
-properties of the sequencer and the capture unit together, with every other
-unit's outputs and the memories' read data left free and each reset held for
-at least two edges, with a model checker run outside the repository's checks.
+
+Steps 2 to 4 are proved for the sequencer and the capture unit together
+(``tests/proofs/capture_harness.sv``). Every other unit's outputs, the
+memories' read data and the start state are free. The proof assumes one reset
+low in the first cycle and each reset low for at least two edges whenever it
+falls, as the reset synchronizers give it, and checks from the third cycle on.
+Each step has its own proof and planted fault:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Step
+     - Proved
+     - Planted fault
+   * - 2
+     - no go while ``capture_busy`` is 1 and the capture unit is out of reset
+     - ``armed`` kept at a tone start, so the next strobe sends a second go
+   * - 3
+     - ``capture_busy_q`` is 0 with the tone engine IDLE, or ARMED without a
+       start, at an idle point of the run, and in RUN_ABORT from timer value 3
+     - ``capture_busy`` not cleared by ``run_abort``
+   * - 4
+     - in the capture unit's first cycle out of reset the sequencer is still
+       in reset and sends no go
+     - the sequencer takes the combined reset without its register
+
+Step 1 and the claims of step 5 about the registers that a go loads rest on
+reasoning.
 
 Result latency bit 10
 ---------------------
@@ -678,10 +717,11 @@ pulses narrower than a cell delay, which a real cell may swallow, and
 metastability in the mux's falling-edge synchronizers.
 
 The unequal rise and fall delays matter here, because a phase of clk_a is
-452.1 ps and leaves 0.1 ps for them. The timer's pulse-width report on the
-final database of ``signoff_03`` with its SPEF, without OCV, gives these
-phases of clk_a in func_A (a probe run by hand, which no project script
-repeats):
+452.1 ps and leaves 0.1 ps for them. The phases of clk_a in func_A on the
+final database with its SPEF, without OCV, are these. The row of the sinks
+comes from the clock check ``clock_phase`` of ``make checks`` on the release
+1.0 database. The row of the root's output is a timer probe run by hand on
+``signoff_03``'s database, which no project script repeats.
 
 .. list-table::
    :header-rows: 1
@@ -695,15 +735,15 @@ repeats):
      - 465.7 / 438.5
      - 460.6 / 443.6
      - 458.3 / 445.9
-   * - narrowest of the 7,087 clock pins, high / low (ps)
-     - 442.8 / 419.2
-     - 446.1 / 428.5
-     - 447.9 / 433.2
+   * - narrowest of the 6,646 clk_dp sinks, high / low (ps)
+     - 440.7 / 419.1
+     - 445.3 / 428.5
+     - 447.6 / 433.1
 
 The falling edge is slower than the rising one, so the low phase shrinks. In
 func_B the phases of clk_b (678.15 ps) stay far above 452 ps. Read at the mux,
 the target holds. Read at the pins of the tree, it is missed at every corner
-in func_A, by up to 32.9 ps at SS. Sign-off's own pulse-width items, against
+in func_A, by up to 33.0 ps at SS. Sign-off's own pulse-width items, against
 the cells' minimum widths, pass with at least 373 ps to spare.
 
 A run

@@ -27,9 +27,9 @@ endif
 SCAN_REPORT ?= $(PLACE_DIR)/reports/scan_chains.txt
 CHECK_RTL ?= rtl
 
-CHECK_NAMES := clock_insertion clock_skew slvt_share floorplan_def strobe_to_tone_rtl strobe_to_tone_netlist \
+CHECK_NAMES := clock_insertion clock_skew clock_phase slvt_share floorplan_def strobe_to_tone_rtl strobe_to_tone_netlist \
   clock_pulse_rtl clock_pulse_netlist scan_shift reset_x_rtl reset_x_netlist
-SELFTEST_NAMES := clock_insertion clock_skew slvt_share strobe_to_tone clock_pulse scan_shift reset_x
+SELFTEST_NAMES := clock_insertion clock_skew clock_phase slvt_share strobe_to_tone clock_pulse scan_shift reset_x
 
 .PHONY: checks checks-selftest $(addprefix check-,$(CHECK_NAMES)) $(addprefix selftest-,$(SELFTEST_NAMES)) \
   $(CHECKS_DIR)/clock_tree $(CHECKS_DIR)/selftest/no_tree $(CHECKS_DIR)/selftest/unbalanced
@@ -68,11 +68,14 @@ $(cell_models): scripts/cell_models.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/cell_models.py --kit-dir $(FLOW_HOME)/platforms/asap7/verilog/stdcell --out $@
 
-# Clock tree: insertion delay and skew of clk_dp in both functional modes at SS, TT and FF
+# Clock tree: insertion delay, skew and the high and low phase at the sinks of clk_dp, in both
+# functional modes at SS, TT and FF. The phases have no limit at the sinks, so their check fails
+# only where a mode and corner gives none: a failed run, a sink without an arrival, or edges that
+# cross as they do without a tree.
 $(CHECKS_DIR)/clock_tree:
 	@$(call clock_tree_runs,$(TREE_DB),$(TREE_SPEF),$@)
 
-check-clock_insertion check-clock_skew: check-clock_%: $(CHECKS_DIR)/clock_tree
+check-clock_insertion check-clock_skew check-clock_phase: check-clock_%: $(CHECKS_DIR)/clock_tree
 	@$(call run_check,clock_$*,$(CHECKS_DIR)/clock_$*.txt) --input $(TREE_DB) \
 	  -- tclsh scripts/clock_tree_verdict.tcl $* $(CHECKS_DIR)/clock_tree/*.txt
 
@@ -102,8 +105,8 @@ check-scan_shift: $(cell_models)
 	@$(call run_check,scan_shift,$(CHECKS_DIR)/scan_shift.txt) --input "$(CHECK_NETLIST) $(SCAN_REPORT)" \
 	  -- sh -c '$(call clk_dp_net,$(CHECK_NETLIST)) && exec $(call simulate,scan_shift_tb,$(call netlist_files,$(CHECK_NETLIST)) tb/own/scan_shift_tb.sv,+define+CLK_DP=dut.$$net +chains=$(SCAN_REPORT))'
 
-# Self-tests. Insertion delay gets the placed database, whose clk_dp has no tree yet, and skew
-# a copy of the first tree with its most loaded buffer cut to the smallest size.
+# Self-tests. Insertion delay and the phases get the placed database, whose clk_dp has no tree
+# yet, and skew a copy of the first tree with its most loaded buffer cut to the smallest size.
 $(CHECKS_DIR)/selftest/no_tree:
 	@$(call clock_tree_runs,$(PLACE_DIR)/placed.odb,,$@)
 
@@ -111,6 +114,11 @@ selftest-clock_insertion: $(CHECKS_DIR)/selftest/no_tree
 	@$(call run_check,clock_insertion,$(CHECKS_DIR)/selftest/clock_insertion.txt) --input $(PLACE_DIR)/placed.odb \
 	  --expect-fail "a database without a clock tree" \
 	  -- tclsh scripts/clock_tree_verdict.tcl insertion $</*.txt
+
+selftest-clock_phase: $(CHECKS_DIR)/selftest/no_tree
+	@$(call run_check,clock_phase,$(CHECKS_DIR)/selftest/clock_phase.txt) --input $(PLACE_DIR)/placed.odb \
+	  --expect-fail "a database without a clock tree" \
+	  -- tclsh scripts/clock_tree_verdict.tcl phase $</*.txt
 
 $(CHECKS_DIR)/selftest/unbalanced.odb: $(FIRST_TREE_DB) scripts/unbalance_clock_tree.tcl
 	@mkdir -p $(@D)

@@ -1,4 +1,4 @@
-# clk_dp insertion delay and skew of one mode at one corner
+# clk_dp insertion delay, skew and phases at the sinks, one mode at one corner
 
 set database $::env(CHECK_DB)
 set mode $::env(CHECK_MODE)
@@ -62,10 +62,14 @@ if {[llength $sinks] < 100} { error "clock_tree: only [llength $sinks] sinks fou
 
 # Arrival of the rising edge at each sink, from the clock port
 set source_clock [expr {$mode eq "func_A" ? "clk_a" : "clk_b"}]
+set period [get_property [get_clocks $source_clock] period]
 set latest -1e9
 set late_first 1e9
 set early_last -1e9
 set early_first 1e9
+set shortest_high 1e9
+set shortest_low 1e9
+set unmeasured {}
 foreach pin $sinks {
   set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
   if {$clocks ne [list $source_clock]} {
@@ -83,14 +87,47 @@ foreach pin $sinks {
     set earliest_pin [get_full_name $pin]
   }
   set early_last [expr {max($early_last, $early)}]
+
+  # High and low phase, each from its late opening edge to its early closing edge
+  set edges [dict create]
+  foreach property {arrival_max_rise arrival_min_rise arrival_max_fall arrival_min_fall} {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      lappend unmeasured "[get_full_name $pin] $property $value"
+      continue
+    }
+    dict set edges $property $value
+  }
+  if {[dict size $edges] < 4} { continue }
+  set high [expr {[dict get $edges arrival_min_fall] - [dict get $edges arrival_max_rise]}]
+  set low [expr {$period + [dict get $edges arrival_min_rise] - [dict get $edges arrival_max_fall]}]
+  if {$high < $shortest_high} {
+    set shortest_high $high
+    set high_pin [get_full_name $pin]
+  }
+  if {$low < $shortest_low} {
+    set shortest_low $low
+    set low_pin [get_full_name $pin]
+  }
 }
 set skew [expr {max($latest - $late_first, $early_last - $early_first)}]
 
+# A sink without all four arrivals leaves the phases of this mode and corner unmeasured.
+if {[llength $unmeasured]} {
+  set phases "high_ps none low_ps none unmeasured [llength $unmeasured]"
+} else {
+  set phases [format "high_ps %.1f high_pin %s low_ps %.1f low_pin %s" $shortest_high $high_pin $shortest_low $low_pin]
+}
+
 set out [open $figures w]
-puts $out [format "%s %s insertion_ps %.1f skew_ps %.1f sinks %d tree_cells %d other_loads %d parasitics %s latest %s earliest %s" \
-  $mode $corner $latest $skew [llength $sinks] $tree_cells [llength $others] $parasitics $latest_pin $earliest_pin]
+puts $out [format "%s %s insertion_ps %.1f skew_ps %.1f sinks %d tree_cells %d other_loads %d parasitics %s latest %s earliest %s %s" \
+  $mode $corner $latest $skew [llength $sinks] $tree_cells [llength $others] $parasitics $latest_pin $earliest_pin $phases]
 close $out
 puts [format "clock_tree: %s %s insertion %.1f ps, skew %.1f ps over %d sinks (%s)" $mode $corner $latest $skew [llength $sinks] $parasitics]
+puts [format "clock_tree: %s %s phases at the sinks, period %.1f ps: %s" $mode $corner $period $phases]
+foreach item [lrange $unmeasured 0 9] {
+  puts "clock_tree: no arrival at $item"
+}
 foreach pin [lrange $others 0 9] {
   puts "clock_tree: $pin is a load of clk_dp but no register or macro clock pin"
 }

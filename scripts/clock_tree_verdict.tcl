@@ -1,6 +1,7 @@
-# clk_dp insertion delay or skew, worst over both functional modes and three corners
+# clk_dp insertion delay or skew, worst over both functional modes and three corners, or the
+# shortest phase at the sinks, which has no limit there
 
-set limits [dict create insertion 350.0 skew 80.0]
+set limits [dict create insertion 350.0 skew 80.0 phase none]
 set modes {func_A func_B}
 set corners {SS TT FF}
 
@@ -26,8 +27,44 @@ foreach path $figure_files {
     puts "FAULT cannot read $path"
     continue
   }
-  dict set seen "$mode $corner" [dict create insertion $insertion skew $skew]
+  set phase none
+  if {[regexp { high_ps (-?[0-9.]+) high_pin (\S+) low_ps (-?[0-9.]+) low_pin (\S+)} $text -> high high_pin low low_pin]} {
+    set phase [expr {min($high, $low)}]
+  }
+  dict set seen "$mode $corner" [dict create insertion $insertion skew $skew phase $phase]
   puts "MEASURE $text"
+}
+
+# Phases: every mode and corner must give both, and the figure is the shortest. A phase that is
+# not positive is no phase, because the late opening edge then comes after the early closing one.
+if {$quantity eq "phase"} {
+  set shortest 1e9
+  set status PASS
+  foreach mode $modes {
+    foreach corner $corners {
+      if {![dict exists $seen "$mode $corner"]} {
+        puts "FAULT $mode at $corner was not measured"
+        set status FAIL
+        continue
+      }
+      set figure [dict get $seen "$mode $corner" phase]
+      if {$figure eq "none"} {
+        puts "FAULT $mode at $corner gave no high and low phase at the sinks"
+        set status FAIL
+        continue
+      }
+      set shortest [expr {min($shortest, $figure)}]
+      if {$figure <= 0} {
+        puts "FAULT $mode at $corner: a phase of $figure ps at the sinks, the edges cross"
+        set status FAIL
+      }
+    }
+  }
+  if {$shortest == 1e9} {
+    set shortest unread
+  }
+  puts "VERDICT clock_phase $status $shortest $limit"
+  exit [expr {$status eq "PASS" ? 0 : 1}]
 }
 
 set worst -1.0

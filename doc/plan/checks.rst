@@ -32,6 +32,11 @@ out and a bench that ends without a verdict are all failures.
      - the same
      - 16.3 ps (FF)
      - 18.9 ps (SS)
+   * - ``clock_phase``
+     - none at the sinks, figures only
+     - the same
+     - not run
+     - 419.1 ps low (func_A, SS), from the run given under Clock tree
    * - ``slvt_share``
      - at most 35% of the cells
      - DEF
@@ -99,6 +104,65 @@ and the latest arrival over all sinks, taken on the late and on the early
 analysis, the larger of the two. This is stricter than the skew between pairs of
 registers that share a path. ``scripts/clock_tree_verdict.tcl`` then takes the
 worst of the six runs and fails on a mode and corner that did not run.
+
+The same runs take the high and low phase of clk_dp at every sink from the
+rise and fall arrivals. A high phase runs from the late rising edge to the
+early falling edge, and a low phase from the late falling edge to the early
+rising edge one period later, which is how the timer's pulse-width check pairs
+them. The run prints the shortest high and the shortest low phase with the sink
+of each. Every low phase in the table below is shorter than half a period
+(452.1 ps for clk_a), because the tree's falling edges are slower than its
+rising ones. The specification's 452 ps bound holds at the mux in the
+mode-switch simulation and sets nothing at the sinks, so ``clock_phase``
+judges no limit. It fails when a mode and corner gives no phase: a run that
+failed, a sink without all four arrivals, or a phase that is not positive, as
+on a database without a tree, where the edges of far-apart sinks cross. Its
+figure is the shortest phase of the six runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Mode, corner
+     - Shortest high (ps)
+     - Sink
+     - Shortest low (ps)
+     - Sink
+   * - func_A, SS
+     - 440.7
+     - ``u_coef_store.u_rx.u_macro/wclk``
+     - 419.1
+     - ``u_solver.rho1_re[9]$_SDFFE_PP0P_/CLK``
+   * - func_A, TT
+     - 445.3
+     - ``u_capture.bank_macro[10].u_sram.u_macro/clk``
+     - 428.5
+     - ``u_solver.rho1_re[9]$_SDFFE_PP0P_/CLK``
+   * - func_A, FF
+     - 447.6
+     - ``u_capture.bank_macro[10].u_sram.u_macro/clk``
+     - 433.1
+     - ``u_coef_store.u_rx.u_macro/wclk``
+   * - func_B, SS
+     - 667.8
+     - ``u_coef_store.u_rx.u_macro/wclk``
+     - 642.1
+     - ``u_solver.rho1_re[9]$_SDFFE_PP0P_/CLK``
+   * - func_B, TT
+     - 671.6
+     - ``u_capture.bank_macro[10].u_sram.u_macro/clk``
+     - 652.6
+     - ``u_solver.rho1_re[9]$_SDFFE_PP0P_/CLK``
+   * - func_B, FF
+     - 673.7
+     - ``u_capture.bank_macro[10].u_sram.u_macro/clk``
+     - 657.7
+     - ``u_coef_store.u_rx.u_macro/wclk``
+
+These figures come from ``make checks`` on the release 1.0 database
+(``final.odb`` sha256 13b4c0e0..., the database of ``signoff_03`` and
+``signoff_04``) with its SPEF and without OCV, and rest on the macros'
+typical-only Liberty, so they are estimates.
 
 SLVT share
 ----------
@@ -170,6 +234,9 @@ measures its figure and fails on it.
        (``scripts/unbalance_clock_tree.tcl``), whose insertion delay stays
        within 350 ps
      - 101.0 ps at SS
+   * - ``clock_phase``
+     - the placed database, whose clk_dp has no tree
+     - a phase of -3,777.8 ps (func_A, SS), no phase in any mode and corner
    * - ``slvt_share``
      - the DEF with every RVT cell renamed SLVT
      - 78.7%
