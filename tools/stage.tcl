@@ -13,6 +13,10 @@ switch $stage {
   final { check_run -allow {STA-1122} {placement power_grid routed} }
   corner_timing { check_run -allow {STA-9764} clocked }
   views { check_run -allow {STA-9764 LPN-0006} {} }
+  eco1_edit { check_run -allow {DPL-0037} {placement power_grid} }
+  eco1_route { check_run -allow {STA-1122 DRT-9890} {placement power_grid routed route_violations} }
+  eco1_final { check_run -allow {STA-1122} {placement power_grid routed} }
+  eco1_timing { check_run clocked }
   timing {
     if {[string match cts_* $::env(FLOW_MODE)]} {
       check_run -allow {STA-9761 STA-9764} clocked
