@@ -28,7 +28,7 @@ final: $(FINAL) $(CORNER_TIMING) $(EQUIVALENCE)/final.pass
 
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
-views: $(VIEWS) $(VIEWS_MANIFEST)
+views: $(VIEWS) $(VIEWS_MANIFEST) views-eco1
 
 picture: doc/layout.png doc/layout_routed.png
 
@@ -60,12 +60,14 @@ ci:
 -include scripts/mode_switch.mk
 -include scripts/proofs.mk
 
-# Sign-off: every group on the final layout, then the project's own checks and the mode-switch
-# simulation where their make includes are present. These run whatever the verdict, and the target
-# fails with any of them.
-# SIGNOFF_FLAGS passes options such as --record or --release to the sign-off run.
-signoff: $(SYNTH_DIR)/synth.v $(FINAL_DIR)/final.def $(FINAL_DIR)/$(DESIGN).gds $(CORNER_TIMING)
+# Sign-off of both levels: every group on the release's final layout and on ECO 1's, then the
+# project's own checks and the mode-switch simulation on each database where their make includes
+# are present. These run whatever the verdicts, and the target fails with any of them.
+# SIGNOFF_FLAGS passes options such as --record or --release to the sign-off runs.
+signoff: $(SYNTH_DIR)/synth.v $(FINAL_DIR)/final.def $(FINAL_DIR)/$(DESIGN).gds $(CORNER_TIMING) $(EQUIVALENCE)/final.pass \
+  $(ECO1)/synth/synth.v $(ECO1_OUTPUTS) $(ECO1_CORNER_TIMING) $(EQUIVALENCE)/eco1_final.pass
 	signoff run signoff/iqc.toml $(SIGNOFF_FLAGS); status=$$?; \
-	$(if $(wildcard scripts/checks.mk),$(MAKE) checks || status=1;) \
-	$(if $(wildcard scripts/mode_switch.mk),$(MAKE) mode-switch || status=1;) \
+	signoff run signoff/iqc_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(if $(wildcard scripts/checks.mk),$(MAKE) checks || status=1; $(MAKE) checks-eco1 || status=1;) \
+	$(if $(wildcard scripts/mode_switch.mk),$(MAKE) mode-switch || status=1; $(MAKE) mode-switch-eco1 || status=1;) \
 	exit $$status
