@@ -40,6 +40,9 @@ mode-switch-eco1: $(ECO1_SRC)/design.json
 	@$(MAKE) --no-print-directory mode-switch $(ECO1_CHECKS) MODE_SWITCH_BENCH=$(ECO1_SRC)/tb/own/mode_switch_tb.sv \
 	  MODE_SWITCH_ARGS=+stopped_strobes
 
+# The gate-level change on the released database, its routing and its final database
+include flow/eco1.mk
+
 # Hand-off views of the ECO's database, by the release's rules pointed at the ECO's folders. The
 # ECO's final files are made by its own stages, so this call never remakes them.
 ECO1_OUTPUTS = $(ECO1_FINAL) $(ECO1_FINAL_DIR)/$(DESIGN).gds
@@ -48,6 +51,3 @@ ECO1_VIEWS = FINAL_DIR=$(ECO1)/final VIEWS_DIR=$(ECO1)/views VIEWS_WORK=$(ECO1)/
 .PHONY: views-eco1
 views-eco1: $(ECO1_OUTPUTS)
 	@$(MAKE) --no-print-directory $(ECO1)/views/MANIFEST.json $(ECO1_VIEWS)
-
-# The gate-level change on the released database, its routing and its final database
-include flow/eco1.mk

@@ -4,6 +4,8 @@ source flow/settings.tcl
 source flow/eco1_settings.tcl
 read_libraries
 read_db $eco_start
+
+# The legaliser estimates wire, which without the layers' values would be a guess.
 set_parasitics
 set block [ord::get_db_block]
 set registers [eco_registers]

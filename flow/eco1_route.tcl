@@ -41,8 +41,9 @@ set report [open $build/reports/eco1_route.txt w]
 puts $report "nets_touched [llength $touched]"
 puts $report "wires_taken_up $taken"
 puts $report "nets_without_wire [llength $unrouted] $unrouted"
-set violations [open $build/reports/eco1_route.drc.rpt]
-puts $report "route_violations [regexp -all -line {^\s*violation type} [read $violations]]"
-close $violations
+# The router's report is empty when no violation is left.
+set left [file size $build/reports/eco1_route.drc.rpt]
+puts $report "route_violations [expr {$left ? "left, see eco1_route.drc.rpt" : 0}]"
 close $report
 if {[llength $unrouted]} { error "touched nets left without a wire: $unrouted" }
+if {$left} { error "the route left violations in $build/reports/eco1_route.drc.rpt" }

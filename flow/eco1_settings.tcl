@@ -3,11 +3,11 @@
 # The ECO starts from the released routed database, two folders above its own stage folders.
 set eco_start [file join [file dirname [file dirname $build]] final final.odb]
 set eco_release_reports [file join [file dirname [file dirname $build]] final reports]
+
 # Cells and nets take names of their own, since a netlist reader may refuse a cell and a net of one name.
 set eco_cell_prefix eco1_gate_
 set eco_net_prefix eco1_
 set eco_filler_prefix eco1_fill_
-set eco_modes {func_A func_B shift}
 
 # New cells take the threshold of the sequencer's own logic.
 set eco_threshold R

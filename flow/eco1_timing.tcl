@@ -50,7 +50,7 @@ file mkdir $build/reports
 set name $build/reports/$stage.$mode.$corner
 set summary [open $name.timing.txt w]
 puts $summary "stage $stage mode $mode corner $corner"
-puts $summary [format "%-28s %8s %8s" figure eco release]
+puts $summary [format "%-28s %8s %8s" figure $stage release]
 foreach {figure value before} $figures {
   puts $summary [format "%-28s %8.1f %8s" $figure $value $before]
 }

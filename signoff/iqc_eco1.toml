@@ -8,7 +8,7 @@ def = "build/eco1/final/final.def"
 gds = "build/eco1/final/iqc_top.gds"
 
 [frozen]
-start = "build/final/final.odb"
+start = "build/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "ECO 1 changes the sequencer's next-state logic on the routed release database"
 
