@@ -12,7 +12,18 @@ start = "build/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "ECO 1 changes the sequencer's next-state logic on the routed release database"
 
-# Size of the change: bounds derived from the patch in the verification document, section ECO 1
+# Size of the change. The patch edits the next state of 13 registers and reads 17: at most one
+# gate on each edited D pin, one inverter for each register read through its QN, and ten gates for
+# the rate-drop term and its select, so 40 cells. Their output nets, the 13 old D nets and the 17
+# read nets make 70 nets whose pins change, and the router may move a few neighbours: 80.
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "nets_rerouted"
+max = 80
+
 [[goal]]
 figure = "cells_moved"
 max = 0
