@@ -48,7 +48,7 @@ include flow/eco1.mk
 # Hand-off views of the ECO's database, by the release's rules pointed at the ECO's folders. The
 # ECO's final files are made by its own stages, so this call never remakes them.
 ECO1_OUTPUTS = $(ECO1_FINAL) $(ECO1_FINAL_DIR)/$(DESIGN).gds
-ECO1_VIEWS = FINAL_DIR=$(ECO1)/final VIEWS_DIR=$(ECO1)/views VIEWS_WORK=$(ECO1)/views_work $(addprefix -o ,$(ECO1_OUTPUTS))
+ECO1_VIEWS = FINAL_DIR=$(ECO1)/final VIEWS_DIR=$(ECO1)/views VIEWS_WORK=$(ECO1)/views_work VIEWS_LEVEL=iqc_eco1 $(addprefix -o ,$(ECO1_OUTPUTS))
 
 .PHONY: views-eco1
 views-eco1: $(ECO1_OUTPUTS)

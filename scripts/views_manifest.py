@@ -35,6 +35,7 @@ def git(*args):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--final", required=True, help="folder of the final database")
+    parser.add_argument("--level", default="iqc", help="the level the database belongs to")
     parser.add_argument("--out", required=True)
     parser.add_argument("views", nargs="+")
     args = parser.parse_args()
@@ -64,6 +65,8 @@ def main():
         "commit": git("rev-parse", "HEAD").strip(),
         "tree_clean": not changes,
         "tree_changes": [line[3:] for line in changes],
+        "level": args.level,
+        "database_folder": os.path.normpath(args.final),
         "database": database,
         "views": views,
     }
