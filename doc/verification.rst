@@ -1100,8 +1100,15 @@ Planted faults of ECO 1
 Mutants on the patched RTL
 --------------------------
 
-(to be filled in from sign-off's mutant run on ``signoff/iqc_eco1.toml``:
-caught counts and the survivors with their reasons)
+``signoff run signoff/iqc_eco1.toml --record`` drew the same mutants as the
+release, since the draw follows each expression's text and the patch adds new
+text only in the sequencer, where none was drawn. The patched bench caught 29
+of 30 and 18 of 20. The survivors are the release's 24, 93 and 97, for the
+reasons given in section Mutants. The proofs behind 24 and 93 also pass on the
+patched RTL (``make proofs PROOF_RTL=build/eco1/src/rtl``: eight of eight
+verdicts as expected, 51 s). No mutant fell inside ``rate_drop`` or its
+terms, so the new logic is held only by the rate_drop run and its planted
+faults.
 
 Not covered in ECO 1
 --------------------

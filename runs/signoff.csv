@@ -18,3 +18,23 @@ iqc,setup_slack_ns,0.031507
 iqc,synth_cells,44351
 iqc,timed_endpoints,47308
 iqc,wire_length_um,325635
+iqc_eco1,bench_cycles,140819
+iqc_eco1,bench_rate_apply_hclk_cycles,5
+iqc_eco1,bench_result_latency_cycles,862
+iqc_eco1,bench_result_latency_port_cycles,895
+iqc_eco1,bench_set_read_cycles,1024
+iqc_eco1,bench_strobe_to_tone_cycles,12
+iqc_eco1,bench_strobes_missed,4
+iqc_eco1,cell_area_um2,7050.35
+iqc_eco1,core_area_um2,44341.8
+iqc_eco1,die_area_um2,45269.3
+iqc_eco1,excepted_endpoints,1092
+iqc_eco1,exceptions,35
+iqc_eco1,hold_slack_ns,0.017144
+iqc_eco1,max_delays_ns,0.9
+iqc_eco1,period_ns,0.9042
+iqc_eco1,power_mw,53.0656
+iqc_eco1,setup_slack_ns,0.031507
+iqc_eco1,synth_cells,43892
+iqc_eco1,timed_endpoints,47308
+iqc_eco1,wire_length_um,325783
