@@ -28,4 +28,4 @@ release_1.0,release run at 084238b (--release): SIGNOFF PASS,func_A,31.5,0.0,17.
 release_1.0,release run at eca4441 (--release; tagged v1.0): SIGNOFF PASS,func_A,31.5,0.0,17.1,0,0,7048 (cells; L 54.4%),runs/release_1.0.rst
 release_1.0,release run at eca4441 (--release; tagged v1.0): SIGNOFF PASS,func_B,281.4,0.0,17.1,0,0,7048 (cells; L 54.4%),runs/release_1.0.rst
 release_1.0,release run at eca4441 (--release; tagged v1.0): SIGNOFF PASS,shift,568.4,0.0,17.1,0,0,7048 (cells; L 54.4%),runs/release_1.0.rst
-eco1_01,ECO 1 on the released routed database: 28 cells added; signoff iqc_eco1 --record SIGNOFF PASS,func_A,30.2,0.0,17.7,0,0,7050 (cells; L 54.4%),runs/eco1_01.rst
+eco1_01,ECO 1 on the released routed database: 28 cells added; signoff iqc_eco1 --record SIGNOFF PASS,func_A,31.5,0.0,17.1,0,0,7050 (cells; L 54.4%),runs/eco1_01.rst
