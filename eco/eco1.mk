@@ -30,16 +30,14 @@ $(ECO1)/synth/synth.v: $(ECO1_SRC)/design.json $(call content,$(CONSTRAINTS) too
 
 # The project's checks and the mode-switch simulation on the ECO's database, netlist and RTL
 .PHONY: checks-eco1 mode-switch-eco1
-ECO1_CHECKS = CHECKS_DIR=$(ECO1)/checks CHECK_RTL=$(ECO1_SRC)/rtl CHECK_STAGE=final TREE_DB=$(ECO1)/final/final.odb \
-  TREE_SPEF=$(ECO1)/final/final.spef CHECK_DEF=$(ECO1)/final/final.def CHECK_NETLIST=$(ECO1)/final/final.v
+ECO1_CHECKS = CHECKS_DIR=$(ECO1)/checks CHECK_RTL=$(ECO1_SRC)/rtl CHECK_FINAL=$(ECO1)/final
 
 checks-eco1: $(ECO1_SRC)/design.json
 	@$(MAKE) --no-print-directory checks $(ECO1_CHECKS)
 
 # Some of its switches come with the strobes stopped, which only the ECO's design follows.
 mode-switch-eco1: $(ECO1_SRC)/design.json
-	@$(MAKE) --no-print-directory mode-switch $(ECO1_CHECKS) MODE_SWITCH_NETLIST=$(ECO1)/final/final.v \
-	  MODE_SWITCH_BENCH=$(ECO1_SRC)/tb/own/mode_switch_tb.sv \
+	@$(MAKE) --no-print-directory mode-switch $(ECO1_CHECKS) MODE_SWITCH_BENCH=$(ECO1_SRC)/tb/own/mode_switch_tb.sv \
 	  MODE_SWITCH_ARGS=+stopped_strobes
 
 # The gate-level change on the released database, its routing and its final database

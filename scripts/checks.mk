@@ -4,20 +4,22 @@ include tools/checks.mk
 
 CHECKS_DIR ?= $(BUILD)/checks
 FINAL_DIR ?= $(BUILD)/final
+# The database under check, the release's unless another level's folder is given
+CHECK_FINAL ?= $(FINAL_DIR)
 PYTHON ?= python3
 
 # Inputs: the final database once it exists, else the placed one with the first clock tree
 FIRST_TREE_DB ?= $(firstword $(wildcard $(LAYOUT_DIR)/cts.odb) $(PLACE_DIR)/cts.odb)
-ifneq ($(wildcard $(FINAL_DIR)/final.odb),)
+ifneq ($(wildcard $(CHECK_FINAL)/final.odb),)
 CHECK_STAGE ?= final
 else
 CHECK_STAGE ?= place
 endif
 ifeq ($(CHECK_STAGE),final)
-TREE_DB ?= $(FINAL_DIR)/final.odb
-TREE_SPEF ?= $(wildcard $(FINAL_DIR)/final.spef)
-CHECK_DEF ?= $(FINAL_DIR)/final.def
-CHECK_NETLIST ?= $(FINAL_DIR)/final.v
+TREE_DB ?= $(CHECK_FINAL)/final.odb
+TREE_SPEF ?= $(wildcard $(CHECK_FINAL)/final.spef)
+CHECK_DEF ?= $(CHECK_FINAL)/final.def
+CHECK_NETLIST ?= $(CHECK_FINAL)/final.v
 else
 TREE_DB ?= $(FIRST_TREE_DB)
 TREE_SPEF ?=

@@ -4,7 +4,7 @@ ifeq ($(origin run_check),undefined)
 include scripts/checks.mk
 endif
 
-MODE_SWITCH_NETLIST ?= $(FINAL_DIR)/final.v
+MODE_SWITCH_NETLIST ?= $(CHECK_FINAL)/final.v
 MODE_SWITCH_BENCH ?= tb/own/mode_switch_tb.sv
 MODE_SWITCH_ARGS ?=
 MODE_SWITCH_ROUNDS ?= 20
