@@ -21,16 +21,21 @@ LIBERTY := $(foreach vt,LVT RVT SLVT,\
 timed = start=$$(date +%s); $(2); status=$$?; \
   echo "$(1) $$(( $$(date +%s) - start ))" >> $(BUILD)/stage_times.txt; exit $$status
 
-# Synthesis: $(call synthesize,OUT_DIR)
+# Synthesis: $(call synthesize,OUT_DIR), in STAGE_ROOT where it is set, as for the layout stages
+# below, so that the SDC and the files it sources are that folder's.
+stage_path = $(if $(STAGE_ROOT),$(abspath $(1)),$(1))
 synthesize = mkdir -p $(1) && $(call timed,synth,\
-  $(GATESYN) --run-record $(1)/run.json tools/synth.tcl iqc_top $(1) constraints/flow.sdc $(SYNTH_THREADS) $(RTL_FILES) \
-  > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; false; })
+  ( $(if $(STAGE_ROOT),cd $(STAGE_ROOT) && )$(GATESYN) --run-record $(call stage_path,$(1))/run.json tools/synth.tcl iqc_top \
+    $(call stage_path,$(1)) constraints/flow.sdc $(SYNTH_THREADS) $(call stage_path,$(RTL_FILES)) \
+  > $(abspath $(1))/synth.log 2>&1 ) || { tail -30 $(1)/synth.log; false; })
 
 # Layout stage: $(call layout_stage,SCRIPT,BUILD_DIR[,MODE]), through tools/stage.tcl. With --no-guess
-# a constraint that names nothing stops the run.
+# a constraint that names nothing stops the run. Where STAGE_ROOT names a folder, the stage runs
+# there, so that the flow/ and constraints/ it reads are that folder's, and its paths are absolute.
 layout_stage = mkdir -p $(2) && $(call timed,$(1)$(if $(3),_$(3)),\
-  FLOW_STAGE=$(1) FLOW_BUILD=$(2) FLOW_THREADS=$(PNR_THREADS) FLOW_MODE=$(3) $(LAYPNR) --no-guess -exit tools/stage.tcl \
-  > $(2)/$(1)$(if $(3),_$(3)).log 2>&1 || { tail -30 $(2)/$(1)$(if $(3),_$(3)).log; false; })
+  ( $(if $(STAGE_ROOT),cd $(STAGE_ROOT) && )FLOW_STAGE=$(1) FLOW_BUILD=$(if $(STAGE_ROOT),$(abspath $(2)),$(2)) \
+  FLOW_THREADS=$(PNR_THREADS) FLOW_MODE=$(3) $(LAYPNR) --no-guess -exit tools/stage.tcl \
+  > $(abspath $(2))/$(1)$(if $(3),_$(3)).log 2>&1 ) || { tail -30 $(abspath $(2))/$(1)$(if $(3),_$(3)).log; false; })
 
 # Equivalence of a netlist with the RTL: $(call equivalence,NAME,NETLIST,HINTS)
 # The job runs in the real folder with its inputs one folder below. Scan outputs are taken
