@@ -1,8 +1,12 @@
 # Holsworthy-IQC: RTL to the GDS
 
+# A recipe that fails leaves no target behind to pass for a result on the next call.
+.DELETE_ON_ERROR:
+
 include tools/tools.mk
 include flow/Makefile.inc
 include eco/eco1.mk
+include grade/fast.mk
 include tools/equivalence.mk
 
 .PHONY: synth floorplan place timing equivalence check-floorplan check-floorplan-selftest cts-trial clean ci \

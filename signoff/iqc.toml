@@ -1,4 +1,4 @@
-include = ["signoff/iqc.limits.toml", "signoff/iqc_design.toml"]
+include = ["signoff/iqc.limits.toml", "signoff/iqc_modes.toml", "signoff/iqc_design.toml"]
 design = "design.json"
 
 [files]

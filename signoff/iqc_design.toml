@@ -1,16 +1,4 @@
-# Modes, macros, scan, ports, allowances and crossings of the design, shared by the release and its ECOs
-
-[[mode]]
-name = "func_A"
-sdc = ["constraints/func_A.sdc"]
-
-[[mode]]
-name = "func_B"
-sdc = ["constraints/func_B.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Macros, scan insertion, allowances and crossings of the design, shared by every level
 
 # Macros: the kit's views, with our behavioural models
 [[macro]]
@@ -39,26 +27,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after placement; the RTL holds the scan outputs low"
-
-# Scan ports: the project's own budgets, a fifth of the chain clock's period in the functional
-# modes, where they are held by case analysis, and 2 ns against scan_clk in shift
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func_A"]
-input_ns = [0.0, 0.18]
-output_ns = [0.0, 0.18]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func_B"]
-input_ns = [0.0, 0.27]
-output_ns = [0.0, 0.27]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
 
 # The slave treats SEQ and NONSEQ alike, so the low bit of htrans is not read
 [[allow]]

@@ -1,4 +1,4 @@
-include = ["signoff/iqc_eco1.limits.toml", "signoff/iqc_design.toml"]
+include = ["signoff/iqc_eco1.limits.toml", "signoff/iqc_modes.toml", "signoff/iqc_design.toml"]
 design = "build/eco1/src/design.json"
 
 # The patched copy's synthesis, and the ECO's layout made from the released database

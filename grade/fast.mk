@@ -1,0 +1,129 @@
+# The 1,228.8 MHz grade (level iqc_fast): ECO 1's design with the grade's own RTL patches, clk_a at
+# 813.8 ps, in the release's outline, pins and macro places. Its stages run the release's layout
+# scripts in a folder of the grade's build (FAST_ROOT) whose flow/ and constraints/ link to the
+# release's files, except where the grade has its own: flow/fast/ and constraints/fast/.
+
+FAST := $(BUILD)/fast
+FAST_SRC := $(FAST)/src
+FAST_SYNTH := $(FAST)/synth
+FAST_PLACE := $(FAST)/place
+FAST_LAYOUT := $(FAST)/layout
+FAST_FINAL_DIR := $(FAST)/final
+FAST_ROOT := $(FAST)/run
+FAST_PERIOD_NS := 0.8138
+FAST_PATCHES := $(sort $(wildcard grade/fast/*.patch))
+FAST_SETTINGS := flow/fast/settings.tcl $(SETTINGS)
+FAST_CONSTRAINTS := $(wildcard constraints/fast/*.sdc) constraints/common.sdc constraints/ports.sdc
+FAST_RTL := $(addprefix $(FAST_SRC)/,$(RTL_FILES))
+# A stage's script: the release's, and the grade's own where it has one
+fast_script = $(wildcard flow/$(1).tcl flow/fast/$(1).tcl)
+
+# Only the grade's targets run in its folder; what they need of the release's build does not.
+$(FAST)/%: private STAGE_ROOT = $(abspath $(FAST_ROOT))
+$(FAST_LAYOUT)/% $(FAST_FINAL_DIR)/%: PNR_THREADS = $(LAYOUT_THREADS)
+
+.PHONY: fast-copy fast-synth fast-root fast-place fast-timing fast-final fast-gds fast-layout
+
+# The copy: the release's sources, bench, model and cases with ECO 1's patches, then the grade's,
+# and its design.json at the grade's clk_a, so that the bench runs there
+fast-copy: $(FAST_SRC)/design.json
+
+$(FAST_SRC)/design.json: $(call content,$(ECO1_PATCHES) $(FAST_PATCHES) $(ECO1_INPUTS) scripts/eco_design.py)
+	@rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC)/tests
+	@cp -r rtl tb model design.json $(FAST_SRC)/ && cp -r tests/cases $(FAST_SRC)/tests/
+	@for patch in $(ECO1_PATCHES) $(FAST_PATCHES); do patch -s -p1 -d $(FAST_SRC) < $$patch || exit 1; done
+	@$(PYTHON) scripts/eco_design.py --root $(FAST_SRC) --period clk_a=$(FAST_PERIOD_NS)
+	@echo "grade's copy in $(FAST_SRC): $(notdir $(ECO1_PATCHES) $(FAST_PATCHES))"
+
+# Synthesis of the grade's RTL with the grade's flow constraints
+fast-synth: $(FAST_SYNTH)/synth.v
+
+$(FAST_SYNTH)/synth.v: RTL_FILES = $(FAST_RTL)
+$(FAST_SYNTH)/synth.v: $(FAST_SRC)/design.json $(call content,$(FAST_CONSTRAINTS) tools/synth.tcl) | fast-root
+	@$(call synthesize,$(FAST_SYNTH))
+
+# The grade's folder: links to the release's layout scripts, also under flow/release/ for the
+# grade's scripts that add to them, links to the grade's own scripts, and copies of the constraints, since synthesis reads an SDC only
+# beside its own file. It is made again on every call and changes no result by itself.
+FAST_FLOW_OWN := $(notdir $(wildcard flow/fast/*.tcl))
+fast-root:
+	@rm -rf $(FAST_ROOT) && mkdir -p $(FAST_ROOT)/flow/release $(FAST_ROOT)/constraints $(FAST_ROOT)/tools
+	@for file in flow/*.tcl; do ln -s $(CURDIR)/$$file $(FAST_ROOT)/$$file; ln -s $(CURDIR)/$$file $(FAST_ROOT)/flow/release/; done
+	@for file in $(FAST_FLOW_OWN); do ln -sf $(CURDIR)/flow/fast/$$file $(FAST_ROOT)/flow/$$file; done
+	@cp constraints/*.sdc $(FAST_ROOT)/constraints/ && cp constraints/fast/*.sdc $(FAST_ROOT)/constraints/
+	@ln -s $(CURDIR)/tools/stage.tcl $(CURDIR)/tools/synth.tcl $(FAST_ROOT)/tools/
+
+# The release's floorplan, then the grade's netlist on it, power grid, scan swap, placement, stitch
+$(FAST_PLACE)/release_floorplan.def: $(PLACE_DIR)/floorplan.odb $(call content,flow/fast/release_floorplan.tcl $(FAST_SETTINGS)) | fast-root
+	@$(call layout_stage,release_floorplan,$(FAST_PLACE))
+
+$(FAST_PLACE)/floorplan.odb: $(FAST_SYNTH)/synth.v $(FAST_PLACE)/release_floorplan.def \
+  $(call content,flow/fast/floorplan.tcl $(FAST_SETTINGS) $(FAST_CONSTRAINTS)) | fast-root
+	@$(call layout_stage,floorplan,$(FAST_PLACE))
+
+$(FAST_PLACE)/pdn.odb: $(FAST_PLACE)/floorplan.odb $(call content,$(call fast_script,pdn) $(FAST_SETTINGS)) | fast-root
+	@$(call layout_stage,pdn,$(FAST_PLACE))
+
+$(FAST_PLACE)/swap.odb: $(FAST_PLACE)/pdn.odb $(call content,$(call fast_script,scan_swap) $(FAST_SETTINGS)) | fast-root
+	@$(call layout_stage,scan_swap,$(FAST_PLACE))
+
+$(FAST_PLACE)/place.odb: $(FAST_PLACE)/swap.odb $(call content,$(call fast_script,place) $(FAST_SETTINGS) $(FAST_CONSTRAINTS)) | fast-root
+	@$(call layout_stage,place,$(FAST_PLACE))
+
+$(FAST_PLACE)/placed.odb $(FAST_PLACE)/placed.def $(FAST_PLACE)/placed.v &: $(FAST_PLACE)/place.odb \
+  $(call content,$(call fast_script,scan_stitch) $(FAST_SETTINGS) $(FAST_CONSTRAINTS)) | fast-root
+	@$(call layout_stage,scan_stitch,$(FAST_PLACE))
+
+# Placed timing in each functional mode at SS, the measure of every change before the tree
+$(FAST_PLACE)/reports/%.summary.txt: $(FAST_PLACE)/placed.odb $(call content,$(call fast_script,timing) $(FAST_CONSTRAINTS)) | fast-root
+	@$(call layout_stage,timing,$(FAST_PLACE),$*)
+	@cat $@
+
+fast-place: $(FAST_PLACE)/placed.def fast-timing
+fast-timing: $(FAST_PLACE)/reports/func_A.summary.txt $(FAST_PLACE)/reports/func_B.summary.txt
+
+# Clock trees, repair, routing, the scripted ECO stage and the final database, as the release
+$(FAST_LAYOUT)/cts.odb: $(FAST_PLACE)/placed.odb $(call content,$(call fast_script,cts) $(FAST_SETTINGS) $(FAST_CONSTRAINTS)) | fast-root
+	@$(call layout_stage,cts,$(FAST_LAYOUT))
+
+$(FAST_LAYOUT)/repair.odb: $(FAST_LAYOUT)/cts.odb $(call content,$(call fast_script,repair) $(FAST_SETTINGS) $(FAST_CONSTRAINTS)) | fast-root
+	@$(call layout_stage,repair,$(FAST_LAYOUT))
+
+$(FAST_LAYOUT)/repair_shift.odb: $(FAST_LAYOUT)/repair.odb $(call content,$(call fast_script,repair_shift) $(FAST_SETTINGS) $(FAST_CONSTRAINTS)) | fast-root
+	@$(call layout_stage,repair_shift,$(FAST_LAYOUT))
+
+$(FAST_LAYOUT)/grt.odb: $(FAST_LAYOUT)/repair_shift.odb $(call content,$(call fast_script,global_route) $(FAST_SETTINGS) $(FAST_CONSTRAINTS)) | fast-root
+	@$(call layout_stage,global_route,$(FAST_LAYOUT))
+
+$(FAST_LAYOUT)/fill.odb: $(FAST_LAYOUT)/grt.odb $(call content,$(call fast_script,fill) $(FAST_SETTINGS)) | fast-root
+	@$(call layout_stage,fill,$(FAST_LAYOUT))
+
+$(FAST_LAYOUT)/route.odb $(FAST_LAYOUT)/route.spef &: $(FAST_LAYOUT)/fill.odb $(call content,$(call fast_script,route) $(FAST_SETTINGS)) | fast-root
+	@$(call layout_stage,route,$(FAST_LAYOUT))
+
+$(FAST_LAYOUT)/eco_flow.odb $(FAST_LAYOUT)/eco_flow.spef &: $(FAST_LAYOUT)/route.odb $(FAST_LAYOUT)/route.spef \
+  $(call content,$(call fast_script,eco) $(FAST_SETTINGS) $(FAST_CONSTRAINTS)) | fast-root
+	@$(call layout_stage,eco,$(FAST_LAYOUT),flow)
+
+$(FAST_LAYOUT)/eco_shift.odb $(FAST_LAYOUT)/eco_shift.spef &: $(FAST_LAYOUT)/eco_flow.odb $(FAST_LAYOUT)/eco_flow.spef \
+  $(call content,$(call fast_script,eco) $(FAST_SETTINGS) $(FAST_CONSTRAINTS)) | fast-root
+	@$(call layout_stage,eco,$(FAST_LAYOUT),shift)
+
+FAST_FINAL := $(addprefix $(FAST_FINAL_DIR)/,final.odb final.def final.v final.spef)
+$(FAST_FINAL) &: $(FAST_LAYOUT)/eco_shift.odb $(call content,$(call fast_script,final) $(FAST_SETTINGS) $(FAST_CONSTRAINTS)) | fast-root
+	@$(call layout_stage,final,$(FAST_FINAL_DIR))
+
+FAST_CORNER_TIMING := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FAST_FINAL_DIR)/reports/$(mode).$(corner).summary.txt))
+$(FAST_FINAL_DIR)/reports/%.summary.txt: $(FAST_FINAL) $(call content,$(call fast_script,corner_timing) $(FAST_CONSTRAINTS)) | fast-root
+	@$(call layout_stage,corner_timing,$(FAST_FINAL_DIR),$*)
+	@cat $@
+
+$(FAST_FINAL_DIR)/$(DESIGN).gds: $(FAST_FINAL_DIR)/final.def $(call content,flow/gds.py)
+	@$(call timed,fast_gds,$(PYTHON_EXE) flow/gds.py --def $< --tech $(KIT)/KLayout/asap7.lyt \
+	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,--lef $(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach macro,$(MACROS),--lef $(KIT)/lef/$(macro).lef) $(foreach vt,L R SL,--gds $(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --empty 'fake.*' --top $(DESIGN) --out $@ > $(FAST_FINAL_DIR)/gds.log 2>&1 || { tail -5 $(FAST_FINAL_DIR)/gds.log; false; })
+
+fast-final: $(FAST_FINAL) $(FAST_CORNER_TIMING)
+fast-gds: $(FAST_FINAL_DIR)/$(DESIGN).gds
+fast-layout: fast-final fast-gds
