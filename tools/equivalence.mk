@@ -30,3 +30,20 @@ $(EQUIVALENCE)/eco1_final.pass: $(ECO1)/final/final.v $(EQUIVALENCE)/eco1_synth.
 	@$(call netlist_equivalence,eco1_final,$(ECO1)/synth/synth.v,$(ECO1)/final/final.v)
 	@grep Verdict $(EQCHECK_DIR)/eco1_final/eqcheck.out
 	@touch $@
+
+# The 1,228.8 MHz grade: its synthesis with its RTL, then its final netlist with that synthesis
+$(EQUIVALENCE)/fast_synth.pass: RTL_FILES = $(FAST_RTL)
+$(EQUIVALENCE)/fast_synth.pass: $(FAST_SYNTH)/synth.v $(call content,tools/eqcheck.yaml)
+	@$(call equivalence,fast_synth,$(FAST_SYNTH)/synth.v,$(FAST_SYNTH)/stages)
+	@grep Verdict $(EQCHECK_DIR)/fast_synth/eqcheck.out
+	@touch $@
+
+$(EQUIVALENCE)/fast_placed.pass: $(FAST_PLACE)/placed.v $(EQUIVALENCE)/fast_synth.pass $(call content,tools/eqcheck_netlists.yaml)
+	@$(call netlist_equivalence,fast_placed,$(FAST_SYNTH)/synth.v,$(FAST_PLACE)/placed.v)
+	@grep Verdict $(EQCHECK_DIR)/fast_placed/eqcheck.out
+	@touch $@
+
+$(EQUIVALENCE)/fast_final.pass: $(FAST_FINAL_DIR)/final.v $(EQUIVALENCE)/fast_synth.pass $(call content,tools/eqcheck_netlists.yaml)
+	@$(call netlist_equivalence,fast_final,$(FAST_SYNTH)/synth.v,$(FAST_FINAL_DIR)/final.v)
+	@grep Verdict $(EQCHECK_DIR)/fast_final/eqcheck.out
+	@touch $@

@@ -14,6 +14,7 @@ switch $stage {
   corner_timing { check_run -allow {STA-9764} clocked }
   views { check_run -allow {STA-9764 LPN-0006} {} }
   eco1_edit { check_run -allow {DPL-0037} {placement power_grid} }
+  eco1_edit_try { check_run -allow {DPL-0037 ORD-9661} {placement power_grid} }
   eco1_route { check_run -allow {STA-1122 DRT-9890} {placement power_grid routed route_violations} }
   eco1_final { check_run -allow {STA-1122} {placement power_grid routed} }
   eco1_timing { check_run clocked }
