@@ -124,7 +124,20 @@ Not checked
 
 * The edit stage has no timing of its own: with estimated wires on a routed
   design the timer stops, so timing starts at the route stage.
-* The edit stage's own stops (a register without its QN or D net, a new net
-  without one driver and a load) were not tried on a bad input. The route
-  stage's were.
+* The edit stage's own stops were tried with ``make eco1-stops``, which runs
+  the released edit script on three damaged copies of the release database,
+  made by the scripts in ``tests/eco1_stops/``, and passes only where the stage
+  fails with that fault's own message (about 8 s at 4 threads). With the QN
+  pin of ``rate_applied`` left open it stopped with ``register
+  u_sequencer.rate_applied has no QN net``, and with the D pin of
+  ``next_valid`` left open with ``register u_sequencer.next_valid has no D
+  net``. The script wires every new net to one output and at least one input
+  by construction, so the net check can only be reached through the library.
+  The third copy marks the output pin of the XOR gate as a ground pin, and the
+  reader refuses that library when the database is read, unless the stage
+  lets that one message pass. The try therefore runs the released script under
+  a stage name of its own, ``eco1_edit_try``, which does, and it stopped with
+  ``net eco1_rate_pending has 0 drivers and 2 loads``. A register missing from the database, or a database
+  that already holds ECO 1's cells, also stops the stage, but on a Tcl error
+  and not on one of these messages. The route stage's stops were tried before.
 * The four rerouted neighbours were not timed apart from the whole design.
