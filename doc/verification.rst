@@ -1076,6 +1076,13 @@ round 8 7.2 ns after it. The same bench on the released RTL fails in rounds 3
 and 8 (no switch within 60 us). Without ``+stopped_strobes`` the bench
 behaves as released.
 
+The 1,228.8 MHz grade carries ECO 1, so ``make mode-switch-fast`` runs the
+grade's copy of this bench with ``+stopped_strobes`` on the grade's netlist,
+with clk_a at 813.8 ps and a pulse limit of 406.9 ps, half the grade's clk_a
+period. Its verdict line prints that limit rounded to whole picoseconds (407),
+because the line lies in the context of ``mode_switch.patch``. The line
+``MEASURE pulse_limit_ps`` gives the limit that the bench applied.
+
 Planted faults of ECO 1
 -----------------------
 

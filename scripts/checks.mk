@@ -29,6 +29,14 @@ endif
 SCAN_REPORT ?= $(PLACE_DIR)/reports/scan_chains.txt
 CHECK_RTL ?= rtl
 
+# A level's own clk_a period and clk_dp pulse limit for the benches, and its constraints for the
+# clock tree. Left empty, the benches keep the release's 904.2 ps and 452 ps.
+CHECK_CLK_A_PERIOD_NS ?=
+CHECK_PULSE_LIMIT_NS ?=
+CHECK_SDC_DIR ?= constraints
+bench_defines = $(if $(CHECK_CLK_A_PERIOD_NS),+define+CLK_A_PERIOD_NS=$(CHECK_CLK_A_PERIOD_NS)) \
+  $(if $(CHECK_PULSE_LIMIT_NS),+define+PULSE_LIMIT_NS=$(CHECK_PULSE_LIMIT_NS))
+
 CHECK_NAMES := clock_insertion clock_skew clock_phase slvt_share floorplan_def strobe_to_tone_rtl strobe_to_tone_netlist \
   clock_pulse_rtl clock_pulse_netlist scan_shift reset_x_rtl reset_x_netlist
 SELFTEST_NAMES := clock_insertion clock_skew clock_phase slvt_share strobe_to_tone clock_pulse scan_shift reset_x
@@ -75,7 +83,7 @@ $(cell_models): scripts/cell_models.py
 # only where a mode and corner gives none: a failed run, a sink without an arrival, or edges that
 # cross as they do without a tree.
 $(CHECKS_DIR)/clock_tree:
-	@$(call clock_tree_runs,$(TREE_DB),$(TREE_SPEF),$@)
+	@export CHECK_SDC_DIR=$(CHECK_SDC_DIR); $(call clock_tree_runs,$(TREE_DB),$(TREE_SPEF),$@)
 
 check-clock_insertion check-clock_skew check-clock_phase: check-clock_%: $(CHECKS_DIR)/clock_tree
 	@$(call run_check,clock_$*,$(CHECKS_DIR)/clock_$*.txt) --input $(TREE_DB) \
@@ -95,17 +103,17 @@ check-floorplan_def:
 # Strobe to first tone sample, clk_dp pulse width and unknowns after reset, on the RTL
 check-strobe_to_tone_rtl check-clock_pulse_rtl check-reset_x_rtl: check-%_rtl: $(cell_models)
 	@$(call run_check,$*_rtl,$(CHECKS_DIR)/$*_rtl.txt) --input $(CHECK_RTL) \
-	  -- $(call simulate,$*_tb,$(call rtl_files,$(CHECK_RTL)) tb/own/$*_tb.sv)
+	  -- $(call simulate,$*_tb,$(call rtl_files,$(CHECK_RTL)) tb/own/$*_tb.sv,$(bench_defines))
 
 # The same on the netlist, whose clk_dp is the net on the root cell's output
 check-strobe_to_tone_netlist check-clock_pulse_netlist check-reset_x_netlist: check-%_netlist: $(cell_models)
 	@$(call run_check,$*_netlist,$(CHECKS_DIR)/$*_netlist.txt) --input $(CHECK_NETLIST) \
-	  -- sh -c '$(call clk_dp_net,$(CHECK_NETLIST)) && exec $(call simulate,$*_tb,$(call netlist_files,$(CHECK_NETLIST)) tb/own/$*_tb.sv,+define+CLK_DP=dut.$$net)'
+	  -- sh -c '$(call clk_dp_net,$(CHECK_NETLIST)) && exec $(call simulate,$*_tb,$(call netlist_files,$(CHECK_NETLIST)) tb/own/$*_tb.sv,+define+CLK_DP=dut.$$net $(bench_defines))'
 
 # Scan shift through the 16 chains of the stitched netlist
 check-scan_shift: $(cell_models)
 	@$(call run_check,scan_shift,$(CHECKS_DIR)/scan_shift.txt) --input "$(CHECK_NETLIST) $(SCAN_REPORT)" \
-	  -- sh -c '$(call clk_dp_net,$(CHECK_NETLIST)) && exec $(call simulate,scan_shift_tb,$(call netlist_files,$(CHECK_NETLIST)) tb/own/scan_shift_tb.sv,+define+CLK_DP=dut.$$net +chains=$(SCAN_REPORT))'
+	  -- sh -c '$(call clk_dp_net,$(CHECK_NETLIST)) && exec $(call simulate,scan_shift_tb,$(call netlist_files,$(CHECK_NETLIST)) tb/own/scan_shift_tb.sv,+define+CLK_DP=dut.$$net +chains=$(SCAN_REPORT) $(bench_defines))'
 
 # Self-tests. Insertion delay and the phases get the placed database, whose clk_dp has no tree
 # yet, and skew a copy of the first tree with its most loaded buffer cut to the smallest size.
@@ -152,17 +160,17 @@ $(CHECKS_DIR)/selftest/%/rtl: tests/cases/checks/%.patch $(RTL_FILES)
 selftest-strobe_to_tone: $(cell_models) $(CHECKS_DIR)/selftest/l_tone_moved/rtl
 	@$(call run_check,strobe_to_tone,$(CHECKS_DIR)/selftest/strobe_to_tone.txt) --input $(word 2,$^) \
 	  --expect-fail "a tone generator with one more stage" \
-	  -- $(call simulate,strobe_to_tone_tb,$(call rtl_files,$(word 2,$^)) tb/own/strobe_to_tone_tb.sv)
+	  -- $(call simulate,strobe_to_tone_tb,$(call rtl_files,$(word 2,$^)) tb/own/strobe_to_tone_tb.sv,$(bench_defines))
 
 selftest-clock_pulse: $(cell_models) $(CHECKS_DIR)/selftest/mux_without_break_before_make/rtl
 	@$(call run_check,clock_pulse,$(CHECKS_DIR)/selftest/clock_pulse.txt) --input $(word 2,$^) \
 	  --expect-fail "a clock mux whose sides do not wait for each other" \
-	  -- $(call simulate,clock_pulse_tb,$(call rtl_files,$(word 2,$^)) tb/own/clock_pulse_tb.sv)
+	  -- $(call simulate,clock_pulse_tb,$(call rtl_files,$(word 2,$^)) tb/own/clock_pulse_tb.sv,$(bench_defines))
 
 selftest-reset_x: $(cell_models) $(CHECKS_DIR)/selftest/rf_chain_without_reset/rtl
 	@$(call run_check,reset_x,$(CHECKS_DIR)/selftest/reset_x.txt) --input $(word 2,$^) \
 	  --expect-fail "rf_chain's next value left out of the reset" \
-	  -- $(call simulate,reset_x_tb,$(call rtl_files,$(word 2,$^)) tb/own/reset_x_tb.sv)
+	  -- $(call simulate,reset_x_tb,$(call rtl_files,$(word 2,$^)) tb/own/reset_x_tb.sv,$(bench_defines))
 
 # A netlist whose chain 7 is cut from scan_in[7]
 $(CHECKS_DIR)/selftest/scan_cut.v: $(CHECK_NETLIST)
@@ -173,4 +181,4 @@ $(CHECKS_DIR)/selftest/scan_cut.v: $(CHECK_NETLIST)
 selftest-scan_shift: $(cell_models) $(CHECKS_DIR)/selftest/scan_cut.v
 	@$(call run_check,scan_shift,$(CHECKS_DIR)/selftest/scan_shift.txt) --input $(word 2,$^) \
 	  --expect-fail "chain 7 cut from its input" \
-	  -- sh -c '$(call clk_dp_net,$(word 2,$^)) && exec $(call simulate,scan_shift_tb,$(call netlist_files,$(word 2,$^)) tb/own/scan_shift_tb.sv,+define+CLK_DP=dut.$$net +chains=$(SCAN_REPORT))'
+	  -- sh -c '$(call clk_dp_net,$(word 2,$^)) && exec $(call simulate,scan_shift_tb,$(call netlist_files,$(word 2,$^)) tb/own/scan_shift_tb.sv,+define+CLK_DP=dut.$$net +chains=$(SCAN_REPORT) $(bench_defines))'

@@ -10,7 +10,9 @@ if {$corner ni {SS TT FF}} { error "clock_tree: no corner $corner" }
 
 read_libraries
 read_db $database
-read_sdc constraints/$mode.sdc
+# The level's constraints folder, the release's unless the check names another
+set sdc_dir [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "constraints"}]
+read_sdc $sdc_dir/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # The tree is measured without OCV, which timing adds on top of the tree's own skew.

@@ -13,6 +13,17 @@ line ``CHECK name PASS|FAIL figure limit``, writes that line with its figures to
 run. A missing input, a run that crashes or times
 out and a bench that ends without a verdict are all failures.
 
+A level with a clock of its own sets three make variables. ``CHECK_SDC_DIR``
+names the folder of its mode constraints, which the clock tree runs read in
+place of ``constraints/``. ``CHECK_CLK_A_PERIOD_NS`` and
+``CHECK_PULSE_LIMIT_NS`` reach the benches as defines and replace the
+release's clk_a period of 904.2 ps and pulse limit of 452 ps, which stay the
+defaults. ``make checks-fast`` and ``make mode-switch-fast`` check the
+1,228.8 MHz grade this way, with clk_a at 813.8 ps, a limit of 406.9 ps (half
+that period) and the grade's constraints, in ``build/fast/checks``. They check
+only the grade's final database, and fail when it is missing rather than take
+the release's placement.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 20 24 18 18
@@ -199,8 +210,11 @@ cycles), and wait for STATUS.DP_RESET to clear before the tone table is written.
   CTRL.RATE at random points, each request held until STATUS.RATE_APPLIED shows
   it, with register and tone-table reads between. It measures every high and low
   phase of clk_dp after ``dp_rst_n`` is released, and fails on fewer than four
-  rate changes. clk_a and clk_b are exactly 3:2, so the bench stretches one clk_b
-  low phase in 16 by a random amount to sweep their phase relation.
+  rate changes. Each phase is rounded to the simulator's 100 fs step before it
+  meets the limit, because the grade's limit equals its clk_a half period and
+  the difference of two float times can fall just below it. clk_a and clk_b
+  are exactly 3:2, so the bench stretches one clk_b low phase in 16 by a random
+  amount to sweep their phase relation.
 * ``scan_shift_tb`` holds clk_a, clk_b and hclk low, sets ``test_mode`` and
   ``scan_en``, and shifts a random pattern through all 16 chains for the longest
   chain plus 96 cycles. Chain lengths come from

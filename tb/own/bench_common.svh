@@ -5,7 +5,15 @@
 `define CLK_DP dut.u_clocks.clk_dp
 `endif
 
-localparam real CLK_A_HALF = 0.4521;
+// clk_a period and the clk_dp pulse limit, the release's unless the run defines a grade's
+`ifndef CLK_A_PERIOD_NS
+`define CLK_A_PERIOD_NS 0.9042
+`endif
+`ifndef PULSE_LIMIT_NS
+`define PULSE_LIMIT_NS 0.452
+`endif
+
+localparam real CLK_A_HALF = `CLK_A_PERIOD_NS / 2.0;
 localparam real CLK_B_HALF = 0.67815;
 localparam real HCLK_HALF = 1.25;
 localparam real SCAN_CLK_HALF = 5.0;

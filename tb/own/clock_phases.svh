@@ -19,7 +19,7 @@ always @(`CLK_DP) begin
             if (last_change >= 0) begin
                 width = $realtime - last_change;
                 phases++;
-                if (width < LIMIT_NS) begin
+                if (whole_steps(width) < LIMIT_NS) begin
                     fault($sformatf("clk_dp %s phase of %0.1f ps", `CLK_DP ? "low" : "high", 1000.0 * width));
                 end
                 if (`CLK_DP == 1'b0) begin
@@ -39,12 +39,20 @@ always @(`CLK_DP) begin
     end
 end
 
+// A phase is rounded to whole 100 fs steps, the benches' time precision, before it meets the
+// limit. A grade's limit can equal its clk_a half period exactly, and the difference of two float
+// times may fall a hair below it.
+function automatic real whole_steps(input real width);
+    return $floor(width * 1.0e4 + 0.5) / 1.0e4;
+endfunction
+
 function automatic real narrowest_phase();
-    return (min_high < min_low) ? min_high : min_low;
+    return whole_steps((min_high < min_low) ? min_high : min_low);
 endfunction
 
 task automatic report_phases();
     $display("MEASURE phases %0d", phases);
     $display("MEASURE min_high_ps %0.1f", 1000.0 * min_high);
     $display("MEASURE min_low_ps %0.1f", 1000.0 * min_low);
+    $display("MEASURE pulse_limit_ps %0.5g", 1000.0 * LIMIT_NS);
 endtask

@@ -5,7 +5,7 @@ module clock_pulse_tb;
 
 `include "bench_common.svh"
 
-localparam real LIMIT_NS = 0.452;
+localparam real LIMIT_NS = `PULSE_LIMIT_NS;
 localparam real RATE_SPLIT_NS = 0.565;
 localparam int MIN_RATE_CHANGES = 4;
 localparam int STROBE_EDGES = 2600;
@@ -91,7 +91,7 @@ initial begin
         fault($sformatf("only %0d rate changes reached clk_dp, at least %0d are needed", rate_changes, MIN_RATE_CHANGES));
     end
     verdict("clock_pulse", $sformatf("%0.1f", 1000.0 * narrowest_phase()),
-            $sformatf("%0.0f", 1000.0 * LIMIT_NS), narrowest_phase() >= LIMIT_NS);
+            $sformatf("%0.5g", 1000.0 * LIMIT_NS), narrowest_phase() >= LIMIT_NS);
 end
 
 endmodule

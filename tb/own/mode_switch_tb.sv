@@ -5,7 +5,7 @@ module mode_switch_tb;
 
 `include "bench_common.svh"
 
-localparam real LIMIT_NS = 0.452;
+localparam real LIMIT_NS = `PULSE_LIMIT_NS;
 localparam real RATE_SPLIT_NS = 0.565;
 localparam int L_TONE = 12;
 localparam int LOOPBACK_DELAY = 6;

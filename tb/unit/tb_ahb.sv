@@ -6,7 +6,14 @@ module tb_ahb;
 reg hclk = 0;
 reg clk_dp = 0;
 always #1250 hclk = ~hclk;
-always #452 clk_dp = ~clk_dp;
+// clk_dp at rate A: the release's clk_a, or a grade's from +clk_a_period_ps, to the nearest ps
+real period_a = 904.2;
+integer dp_half;
+initial begin
+    void'($value$plusargs("clk_a_period_ps=%f", period_a));
+    dp_half = $rtoi(period_a / 2.0 + 0.5);
+    forever #(dp_half) clk_dp = ~clk_dp;
+end
 
 reg         hrst_n = 0;
 reg         dp_reset_h_n = 0;

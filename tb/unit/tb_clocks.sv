@@ -3,7 +3,11 @@
 // Run from the repository root: verilator --binary --timing -Wno-fatal -f tb/unit/clocks.f --top-module tb_clocks --Mdir build/tb_clocks && build/tb_clocks/Vtb_clocks
 module tb_clocks;
 
-real half_a = 452.1;
+// clk_a period and clk_dp pulse limit: the release's, or a grade's from +clk_a_period_ps and
+// +pulse_limit_ps
+real period_a = 904.2;
+real pulse_limit = 452.0;
+real half_a;
 real half_b = 678.15;
 real half_h = 1250.0;
 real half_s = 5000.0;
@@ -24,6 +28,9 @@ iqc_clocks dut (.clk_a(clk_a), .clk_b(clk_b), .hclk(hclk), .scan_clk(scan_clk),
 
 // source clocks, random phase, each can be held
 initial begin
+    void'($value$plusargs("clk_a_period_ps=%f", period_a));
+    void'($value$plusargs("pulse_limit_ps=%f", pulse_limit));
+    half_a = period_a / 2.0;
     #($urandom % 900);
     forever begin
         #(half_a);
@@ -65,7 +72,7 @@ always @(clk_dp) begin
         if (known && monitor_on) begin
             if (clk_dp == 1'b0 && ($realtime - last_edge) < min_high) min_high = $realtime - last_edge;
             if (clk_dp == 1'b1 && ($realtime - last_edge) < min_low) min_low = $realtime - last_edge;
-            if (($realtime - last_edge) < 452.0) begin
+            if (whole_fs($realtime - last_edge) < pulse_limit) begin
                 $display("ERROR clk_dp phase %0.1f ps ending at %t", $realtime - last_edge, $realtime);
                 errors = errors + 1;
             end
@@ -75,6 +82,12 @@ always @(clk_dp) begin
         last_edge = $realtime;
     end
 end
+
+// A phase is rounded to whole fs, the bench's precision, before it meets the limit, which a
+// grade's clk_a half period can equal exactly while a float difference of two times falls below it.
+function automatic real whole_fs(input real width);
+    return $floor(width * 1000.0 + 0.5) / 1000.0;
+endfunction
 
 // period of the last clk_dp cycle
 realtime last_rise = 0;
@@ -92,7 +105,7 @@ task automatic expect_rate(input integer b, input string what);
             $display("ERROR %s: clk_dp period %0.1f, expected clk_b", what, period);
             errors = errors + 1;
         end
-        if (!b && (period < 904.0 || period > 904.4)) begin
+        if (!b && (period < period_a - 0.2 || period > period_a + 0.2)) begin
             $display("ERROR %s: clk_dp period %0.1f, expected clk_a", what, period);
             errors = errors + 1;
         end

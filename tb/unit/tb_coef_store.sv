@@ -3,9 +3,13 @@
 // Run from the repository root: verilator --binary --timing -Wno-fatal -f tb/unit/coef_store.f --top-module tb_coef_store --Mdir build/tb_coef_store && build/tb_coef_store/Vtb_coef_store
 module tb_coef_store;
 
-real half_dp = 452.1;
+// clk_dp at rate A: the release's clk_a, or a grade's from +clk_a_period_ps
+real period_a = 904.2;
+real half_dp;
 reg clk = 0, hclk = 0;
 initial begin
+    void'($value$plusargs("clk_a_period_ps=%f", period_a));
+    half_dp = period_a / 2.0;
     #($urandom % 1000);
     forever #(half_dp) clk = ~clk;
 end

@@ -7,8 +7,17 @@ module tb_control_resets;
 reg hclk = 0;
 reg clk_dp = 0;
 always #1250 hclk = ~hclk;
-integer dp_half = 452;
-always #(dp_half) clk_dp = ~clk_dp;
+// clk_dp from rate A, the release's clk_a or a grade's from +clk_a_period_ps to the nearest ps,
+// slowed down in the reset sweeps
+real period_a = 904.2;
+integer fastest_half;
+integer dp_half;
+initial begin
+    void'($value$plusargs("clk_a_period_ps=%f", period_a));
+    fastest_half = $rtoi(period_a / 2.0 + 0.5);
+    dp_half = fastest_half;
+    forever #(dp_half) clk_dp = ~clk_dp;
+end
 
 reg hresetn = 0;
 reg dp_rst_n = 0;
@@ -151,7 +160,7 @@ initial begin
 
     // hresetn alone at each cycle after a START
     for (k = 0; k < 14; k = k + 1) begin
-        dp_half = 452 + 37 * k;
+        dp_half = fastest_half + 37 * k;
         setup_config;
         starts_before = dp_starts;
         wr(12'h000, 32'h1, resp, waits);
@@ -178,7 +187,7 @@ initial begin
 
     // dp_rst_n alone at each cycle after a START
     for (k = 0; k < 14; k = k + 1) begin
-        dp_half = 452 + 41 * k;
+        dp_half = fastest_half + 41 * k;
         setup_config;
         wr(12'h000, 32'h1, resp, waits);
         repeat (k) @(posedge hclk);
@@ -199,7 +208,7 @@ initial begin
 
     // dp_rst_n alone at each cycle of a bridge read
     for (k = 0; k < 16; k = k + 1) begin
-        dp_half = 452 + 29 * k;
+        dp_half = fastest_half + 29 * k;
         fork
             begin
                 rd(12'h410, data, resp, waits);
@@ -221,7 +230,7 @@ initial begin
 
     // dp_rst_n alone at each cycle of a bridge write
     for (k = 0; k < 16; k = k + 1) begin
-        dp_half = 452 + 31 * k;
+        dp_half = fastest_half + 31 * k;
         fork
             begin
                 wr(12'h418, {8'(k + 100), 20'(k * 1024 + 1024)}, resp, waits);
