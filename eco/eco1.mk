@@ -43,11 +43,5 @@ mode-switch-eco1: $(ECO1_SRC)/design.json
 # The gate-level change on the released database, its routing and its final database
 include flow/eco1.mk
 
-# Hand-off views of the ECO's database, by the release's rules pointed at the ECO's folders. The
-# ECO's final files are made by its own stages, so this call never remakes them.
+# The ECO's final files, which its views and sign-off read
 ECO1_OUTPUTS = $(ECO1_FINAL) $(ECO1_FINAL_DIR)/$(DESIGN).gds
-ECO1_VIEWS = FINAL_DIR=$(ECO1)/final VIEWS_DIR=$(ECO1)/views VIEWS_WORK=$(ECO1)/views_work VIEWS_LEVEL=iqc_eco1 $(addprefix -o ,$(ECO1_OUTPUTS))
-
-.PHONY: views-eco1
-views-eco1: $(ECO1_OUTPUTS)
-	@$(MAKE) --no-print-directory $(ECO1)/views/MANIFEST.json $(ECO1_VIEWS)

@@ -1,0 +1,78 @@
+# Hand-off views and their read-back, for the release, ECO 1 and the 1,228.8 MHz grade
+
+READBACK_CORNERS := SS FF
+# The SDC views are written at SS, so at FF their port delays refer to a register a few ps off the mean.
+READBACK_TOLERANCE_PS := 5
+
+view_files = $(addprefix $(1)/$(DESIGN),.lef .v .gds $(foreach mode,$(MODES),_$(mode).sdc) \
+  $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),_$(mode)_$(corner).lib)) $(foreach corner,$(CORNERS),_$(corner).spef))
+
+# Target names: views and views-readback for the release, views-eco1 and views-readback-eco1 for
+# iqc_eco1, and so on
+views_suffix = $(subst _,-,$(patsubst iqc%,%,$(1)))
+
+# One level's views: $(call views_level,LEVEL,FINAL_DIR,VIEWS_DIR,WORK_DIR,CONSTRAINTS[,STAGE_ROOT,ROOT_TARGET])
+# The views are the LEF abstract, each mode's SDC and its Liberty at each corner, the netlist, the
+# GDS, and the parasitics under each corner's name, since one extraction serves them all. Each
+# Liberty view is written in a session of its own corner. The sessions log to WORK_DIR and read the
+# final database where FLOW_FINAL points. With STAGE_ROOT they run in that folder, which ROOT_TARGET
+# makes, and read its flow/ and constraints/.
+define views_level
+$(3)/%: PNR_THREADS = $$(LAYOUT_THREADS)
+$(3)/% $(4)/%: export FLOW_VIEWS = $(if $(6),$(abspath $(3)),$(3))
+$(3)/% $(4)/%: export FLOW_FINAL = $(if $(6),$(abspath $(2)),$(2))
+$(if $(6),$(3)/% $(4)/%: private STAGE_ROOT = $(6))
+
+$(3)/$(DESIGN).lef: $(2)/final.odb $(call content,flow/views.tcl flow/views_abstract.tcl) $(if $(7),| $(7))
+	@$$(call layout_stage,views,$(4),abstract)
+
+$(3)/$(DESIGN)_%.sdc: $(addprefix $(2)/,final.odb final.def final.v final.spef) $(call content,flow/views.tcl $(5)) $(if $(7),| $(7))
+	@$$(call layout_stage,views,$(4),sdc.$$*.$(firstword $(CORNERS)))
+
+$(3)/$(DESIGN)_%.lib: $(addprefix $(2)/,final.odb final.def final.v final.spef) $(call content,flow/views.tcl $(5)) $(if $(7),| $(7))
+	@$$(call layout_stage,views,$(4),liberty.$$(subst _$$(lastword $$(subst _, ,$$*)),,$$*).$$(lastword $$(subst _, ,$$*)))
+
+$(3)/$(DESIGN).v: $(2)/final.odb $(call content,flow/views.tcl) $(if $(7),| $(7))
+	@$$(call layout_stage,views,$(4),netlist)
+
+$(3)/$(DESIGN)_%.spef: $(2)/final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(3)/$(DESIGN).gds: $(2)/$(DESIGN).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+# Manifest: each view's checksum, the checksums of the database files it came from, and the checkout
+$(3)/MANIFEST.json: $(call view_files,$(3)) $(addprefix $(2)/,final.odb final.def final.v final.spef) $(call content,scripts/views_manifest.py)
+	python3 scripts/views_manifest.py --final $(2) --level $(1) --out $$@ $(call view_files,$(3))
+
+# Read-back of the views as the chip reads them: the abstract with each Liberty view as a macro in an
+# empty top, and the netlist with its parasitics and each mode's SDC in the timer at SS and FF. The
+# comparison with the final reports goes to the views folder and fails beyond the tolerance.
+$(4)/macro.%.txt: $(call view_files,$(3)) $(call content,flow/views_readback.tcl) $(if $(7),| $(7))
+	@$$(call layout_stage,views,$(4),macro.$$*)
+
+$(4)/timing.%.summary.txt: $(call view_files,$(3)) $(call content,flow/views_readback.tcl) $(if $(7),| $(7))
+	@$$(call layout_stage,views,$(4),timing.$$*)
+
+.PHONY: views$(call views_suffix,$(1)) views-readback$(call views_suffix,$(1))
+views$(call views_suffix,$(1)): $(3)/MANIFEST.json
+
+views-readback$(call views_suffix,$(1)): $(3)/MANIFEST.json \
+  $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(4)/macro.$(mode).$(corner).txt)) \
+  $(foreach mode,$(MODES),$(foreach corner,$(READBACK_CORNERS),$(4)/timing.$(mode).$(corner).summary.txt)) \
+  $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(2)/reports/$(mode).$(corner).summary.txt)) $(call content,scripts/views_readback.py)
+	python3 scripts/views_readback.py --final $(2)/reports --readback $(4) --manifest $(3)/MANIFEST.json \
+	  --modes $(MODES) --corners $(READBACK_CORNERS) --macro-corners $(CORNERS) --tolerance $(READBACK_TOLERANCE_PS) --out $(3)/readback.txt
+endef
+
+# The release and ECO 1 read their own final databases with the release's scripts and constraints.
+VIEWS_WORK := $(BUILD)/views_work
+$(eval $(call views_level,iqc,$(FINAL_DIR),$(VIEWS_DIR),$(VIEWS_WORK),$(CONSTRAINTS)))
+$(eval $(call views_level,iqc_eco1,$(BUILD)/eco1/final,$(BUILD)/eco1/views,$(BUILD)/eco1/views_work,$(CONSTRAINTS)))
+
+# The grade's sessions run in its own folder, where the release's constraints are overlaid by the
+# grade's. Its make include is read after this one, so the folder is named here.
+$(eval $(call views_level,iqc_fast,$(BUILD)/fast/final,$(BUILD)/fast/views,$(BUILD)/fast/views_work,\
+  $(CONSTRAINTS) $(wildcard constraints/fast/*.sdc),$(abspath $(BUILD)/fast/run),fast-root))
