@@ -32,7 +32,7 @@ final: $(FINAL) $(CORNER_TIMING) $(EQUIVALENCE)/final.pass
 
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
-views: $(VIEWS) $(VIEWS_MANIFEST) views-eco1
+views: $(VIEWS_DIR)/MANIFEST.json views-eco1 views-fast
 
 picture: doc/layout.png doc/layout_routed.png
 
@@ -47,9 +47,9 @@ check-floorplan-selftest: $(PLACE_DIR)/placed.def
 clean:
 	rm -rf $(SYNTH_DIR) $(PLACE_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(BUILD)/views_work $(BUILD)/stamps $(EQUIVALENCE) $(BUILD)/check_floorplan.pass $(BUILD)/stage_times.txt
 
-# Continuous integration: the sign-off command's function checks, those of ECO 1's patched copy,
-# the model's tests, the flow through global placement with equivalence, the floorplan check, and
-# the early sign-off run.
+# Continuous integration: the sign-off command's function checks, those of ECO 1's patched copy
+# and of the grade's copy, the model's tests, the flow through global placement with equivalence,
+# the floorplan check, and the early sign-off run, for the release and for the grade.
 # The system interpreter, which has NumPy and gets pytest from the distribution
 PYTHON ?= /usr/bin/python3
 
@@ -57,21 +57,31 @@ ci:
 	signoff run signoff/iqc.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 	$(MAKE) eco1-copy
 	signoff run signoff/iqc_eco1.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_eco1
+	$(MAKE) fast-copy
+	signoff run signoff/iqc_fast.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_fast
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
 	$(MAKE) place equivalence check-floorplan check-floorplan-selftest
 	signoff run signoff/iqc.toml --early $(PLACE_DIR)/placed.def --out $(BUILD)/signoff/early
+	$(MAKE) fast-place $(EQUIVALENCE)/fast_placed.pass
+	signoff run signoff/iqc_fast.toml --early $(FAST_PLACE)/placed.def --out $(BUILD)/signoff/early_fast
 -include scripts/checks.mk
 -include scripts/mode_switch.mk
 -include scripts/proofs.mk
+-include scripts/fast_checks.mk
+-include scripts/eco1_stops.mk
 
-# Sign-off of both levels: every group on the release's final layout and on ECO 1's, then the
-# project's own checks and the mode-switch simulation on each database where their make includes
-# are present. These run whatever the verdicts, and the target fails with any of them.
+# Sign-off of the three levels: every group on the release's final layout, ECO 1's and the
+# grade's, then the project's own checks and the mode-switch simulation on each database where
+# their make includes are present. These run whatever the verdicts, and the target fails with any of them.
 # SIGNOFF_FLAGS passes options such as --record or --release to the sign-off runs.
 signoff: $(SYNTH_DIR)/synth.v $(FINAL_DIR)/final.def $(FINAL_DIR)/$(DESIGN).gds $(CORNER_TIMING) $(EQUIVALENCE)/final.pass \
-  $(ECO1)/synth/synth.v $(ECO1_OUTPUTS) $(ECO1_CORNER_TIMING) $(EQUIVALENCE)/eco1_final.pass
+  $(ECO1)/synth/synth.v $(ECO1_OUTPUTS) $(ECO1_CORNER_TIMING) $(EQUIVALENCE)/eco1_final.pass \
+  $(FAST_SYNTH)/synth.v $(FAST_FINAL) $(FAST_FINAL_DIR)/$(DESIGN).gds $(FAST_CORNER_TIMING) $(EQUIVALENCE)/fast_final.pass
 	signoff run signoff/iqc.toml $(SIGNOFF_FLAGS); status=$$?; \
 	signoff run signoff/iqc_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/iqc_fast.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(wildcard scripts/checks.mk),$(MAKE) checks || status=1; $(MAKE) checks-eco1 || status=1;) \
+	$(if $(wildcard scripts/fast_checks.mk),$(MAKE) checks-fast || status=1;) \
 	$(if $(wildcard scripts/mode_switch.mk),$(MAKE) mode-switch || status=1; $(MAKE) mode-switch-eco1 || status=1;) \
+	$(if $(wildcard scripts/fast_checks.mk),$(MAKE) mode-switch-fast || status=1;) \
 	exit $$status

@@ -32,14 +32,17 @@ $(FAST_SRC)/design.json: $(call content,$(ECO1_PATCHES) $(FAST_PATCHES) $(ECO1_I
 	@rm -rf $(FAST_SRC) && mkdir -p $(FAST_SRC)/tests
 	@cp -r rtl tb model design.json $(FAST_SRC)/ && cp -r tests/cases $(FAST_SRC)/tests/
 	@for patch in $(ECO1_PATCHES) $(FAST_PATCHES); do patch -s -p1 -d $(FAST_SRC) < $$patch || exit 1; done
-	@$(PYTHON) scripts/eco_design.py --root $(FAST_SRC) --period clk_a=$(FAST_PERIOD_NS)
+	@$(PYTHON) scripts/eco_design.py --root $(FAST_SRC) --period clk_a=$(FAST_PERIOD_NS) --sdc constraints/fast/func_A.sdc
 	@echo "grade's copy in $(FAST_SRC): $(notdir $(ECO1_PATCHES) $(FAST_PATCHES))"
 
 # Synthesis of the grade's RTL with the grade's flow constraints
 fast-synth: $(FAST_SYNTH)/synth.v
 
 $(FAST_SYNTH)/synth.v: RTL_FILES = $(FAST_RTL)
-$(FAST_SYNTH)/synth.v: $(FAST_SRC)/design.json $(call content,$(FAST_CONSTRAINTS) tools/synth.tcl) | fast-root
+# The copy's RTL files enter through their checksums, so that a new copy with the same RTL (after a
+# change to the bench or model alone) redoes no synthesis.
+$(FAST_RTL): $(FAST_SRC)/design.json ;
+$(FAST_SYNTH)/synth.v: $(call content,$(FAST_RTL) $(FAST_CONSTRAINTS) tools/synth.tcl) | fast-root
 	@$(call synthesize,$(FAST_SYNTH))
 
 # The grade's folder: links to the release's layout scripts, also under flow/release/ for the

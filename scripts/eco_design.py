@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--root", required=True, help="the copy, relative to the project's root")
     parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
                         help="a clock's period and target in ns, for a copy at another clock")
+    parser.add_argument("--sdc", action="append", default=[], help="the flow's SDC files, where the copy has its own")
     args = parser.parse_args()
 
     name = os.path.join(args.root, "design.json")
@@ -36,6 +37,8 @@ def main():
         if len(clocks) != 1 or not value:
             raise SystemExit(f"eco_design: no clock {port!r} to set, or no period in {entry!r}")
         clocks[0]["period_ns"] = clocks[0]["target_ns"] = float(value)
+    if args.sdc:
+        design["flow"]["sdc"] = args.sdc
 
     with open(name, "w") as handle:
         json.dump(design, handle, indent=2)

@@ -75,3 +75,10 @@ max = 862
 [[goal]]
 figure = "bench_max_rate_apply_hclk_cycles"
 max = 7
+
+# The grade review's fault that the bench can catch: a strobe during the gap after a rate change
+# that is neither started nor counted
+[[fault]]
+name = "g2_gap_strobe_not_counted"
+patch = "tests/faults/g2_gap_strobe_not_counted.patch"
+fails = "bench:run/test=rate_drop,seed=12"

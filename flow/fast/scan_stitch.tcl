@@ -2,8 +2,9 @@
 
 source flow/release/scan_stitch.tcl
 
+# The port buffers stay, so that every port meets a buffer before its logic.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $place_setup_margin
+repair_timing -setup -setup_margin $place_setup_margin -skip_buffer_removal
 detailed_placement
 check_placement
 
