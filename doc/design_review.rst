@@ -205,7 +205,7 @@ ECO 1
 ECO 1 lets a rate request drop an armed tone that has not started (the
 specification's section Rate changes). Its change was reviewed in the same
 way, against the statement of work and the specification, by working the
-cases of the issue through the patched sequencer cycle by cycle, with a small
+cases of the change through the patched sequencer cycle by cycle, with a small
 bench of the sequencer alone for the timing of each case. The fabric side,
 the clock mux and the crossing delays were reasoned through and not
 simulated. The review found no fault in the RTL. The six faults below were in
@@ -277,3 +277,111 @@ in mid-drop and a stopped clk_dp.
        strobes are stopped.
      - rate_drop, deferred capture with a strobe and with ABORT
      - passed (rate_drop)
+
+1,228.8 MHz grade
+=================
+
+The grade runs clk_a at 813.8 ps in the release's outline and pins, with ECO 1's
+RTL and no RTL change of its own (the specification's section The 1,228.8 MHz
+grade). Its change was reviewed against the statement of work and the
+specification by working the cases through the constraints, the clock mux and
+the testbench at the grade's clock. The bench was run on private copies at
+813.8 ps over seeds 1 to 40 with the grade's RTL, and the clock mux was
+simulated through 341 rate switches. Timing was read from the grade's first
+sign-off reports. No fault was found in the crossings at the 810 ps bound
+(the qualified words keep about 0.8 ns of margin, and the RATE_APPLIED bound
+of 7 hclk cycles holds with 15.9 ns), in the port budgets and their SDC, in
+the grade's pins, outline and macro places, or in the clock mux, whose
+shortest clk_dp phase was 406.9 ps. The cases that name a retimed register
+(a pivot at the threshold, a solve aborted in a new cycle, a reset in a
+retimed register's load cycle) have nothing to work on, since no register
+moved. The faults below were in the testbench at the grade's clock, in the
+strobe's timing at a switch, in one layout step, in the make targets and in
+the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The bench starts clk_b at an offset that keeps its edges off clk_a's
+       only while the two periods share a 226 ps grid. At 813.8 ps the
+       simulated periods (814 and 1,356 ps) share a 2 ps grid, so with an odd
+       offset their rising edges meet every 551.892 ns. The port checker then
+       counts an output change at that instant as clk_a's, and the tone
+       monitor starts a tone there on clk_a, after which the bench drives the
+       strobe and the loopback on the wrong clock. heldclock seed 11 fails
+       with 10 reports, each 10 ps after a shared edge (96 output changes met
+       one), and seed 14 fails with a strobe-to-tone count of 21 and wrong
+       results and coefficients. The failing run leaves coverage and mutants
+       unmeasured and fails gate simulation. A planted fault that makes
+       DP_CLK_RUN fall one hclk cycle early fails only heldclock, which
+       fails without it, so the pending row also hides such a fault.
+     - serious
+     - None in the design, which changes every datapath output on a clk_b
+       edge. The fix is in the bench, which this grade may not change: it
+       must place clk_b so that no rising edge meets a clk_a edge at the
+       grade's periods (an even offset in ps at 814 and 1,356 ps). Until
+       then the heldclock run and the checks that need it stand in
+       ``tb/pending``.
+     - heldclock seed 11; seeds 1 to 20 of heldclock, modeswitch,
+       samefreq_band100, resets and coef_update (10 of 20 fail each, all
+       pass with the attribution taken from the mux enables)
+     - open
+   * - G2
+     - A 4-cycle strobe at rate A that rises just after the last clk_a edge of
+       an A-to-B switch is never sampled. clk_dp has no rising edge for up to
+       0.5 x 0.8138 + 2.5 x 1.3563 = 3.80 ns, and the strobe is high for
+       3.26 ns, so it neither starts a tone nor counts in STROBES_MISSED,
+       against the row "Rate request and the strobe of an armed tone" of
+       *Holsworthy-IQC ports and registers*. rate_drop fails in 19 of seeds 1
+       to 40 at 813.8 ps (STROBES_MISSED 6, the bench saw 7) and in none at
+       904.2 ps, where the bench's clock phases can't reach the gap. The gap
+       is 3.84 ns there, so the release has the same hazard.
+     - serious
+     - The ports document now gives a minimum strobe high time of 5 clk_a or
+       3 clk_b cycles, above the longest clk_dp gap at a switch, and says
+       that a shorter strobe in the gap is lost uncounted. The locked bench
+       still drives 4-cycle strobes, which the sign-off seeds pass.
+     - rate_drop seed 12, which catches the planted fault
+       ``g2_gap_strobe_not_counted`` (a strobe in the gap after a restart not
+       counted); with 5-cycle strobes the seven failing seeds that were rerun
+       pass
+     - fixed in the text; bench open
+   * - G3
+     - The grade's setup repair after the scan stitch removed 838 buffers,
+       among them the port buffer of ``hwdata[11]``, whose OR5 gate then sat
+       on the port net. Sign-off's electrical check failed on it
+       (port_buffers: 1 port meets logic with no buffer).
+     - serious
+     - The placement repair keeps every buffer (``-skip_buffer_removal``).
+     - sign-off's electrical check on the grade's final database
+     - fixed
+   * - G4
+     - At the first grade commit the grade was in neither the CI target nor
+       the whole sign-off target, and had no project checks. The pulse-width
+       and mode-switch benches ran clk_a at 904.2 ps with a 452 ps limit, so
+       the grade's mode-switch simulation did not exist.
+     - moderate
+     - The grade's lock, design and bench runs and its early run joined CI,
+       its sign-off, checks and mode-switch simulation joined ``make
+       signoff``, and the benches take the grade's period and pulse limit.
+     - ``make checks-fast`` and ``make mode-switch-fast`` (406.9 ps over 20
+       switches)
+     - fixed
+   * - G5
+     - The documents gave the release's clock only: 904.2 ps and 1,105.92 MHz,
+       the 452 ps pulse limit (406.9 ps at the grade), the 0.9 ns crossing
+       bound, the Rate changes derivation, the port and scan budgets and what
+       they leave inside, the setup budget and the macro power budgets.
+     - moderate
+     - The specification's section The 1,228.8 MHz grade restates each figure
+       for the grade, and the integration notes have a section for it.
+     - reading of the documents
+     - fixed

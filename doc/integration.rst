@@ -18,11 +18,13 @@ sign-off runs rebuilt the same database, byte for byte.
 Views
 =====
 
-``make views`` writes the hand-off views into ``build/views`` from the final
-database in ``build/final``, and ``make views-readback`` reads them back. Both
-take ``FINAL_DIR`` to use a final database from another build, and keep their
-logs and working files in ``build/views_work``. Every view comes from the one
-database that passes sign-off.
+``make views`` writes the hand-off views of each level from its final
+database: the release's into ``build/views`` from ``build/final``, ECO 1's
+into ``build/eco1/views`` and the 1,228.8 MHz grade's into ``build/fast/views``.
+``make views-readback``, ``views-readback-eco1`` and ``views-readback-fast``
+read them back. Each level keeps its logs and working files in its own
+``views_work`` folder. Every view comes from the one database of its level
+that sign-off judged.
 
 .. list-table::
    :header-rows: 1
@@ -431,6 +433,35 @@ Modes and case analysis
 
 The mux's enables are internal, so the chip's timing uses the block's own
 constraints or its Liberty view for each mode.
+
+The 1,228.8 MHz grade
+=====================
+
+The grade (sign-off level ``iqc_fast``) runs clk_a at 813.8 ps and drops into
+the release's place in the chip. Its LEF has the release's outline, pins,
+layers and pin order, which its sign-off holds against the release's final
+DEF, and every port behaves as in the release, cycle for cycle. What changes
+for the chip:
+
+* ``make views-fast`` writes its views into ``build/fast/views``, from the
+  database in ``build/fast/final``, with a manifest that names the level
+  ``iqc_fast``. Its Liberty and SDC views time clk_a at 813.8 ps, with the
+  crossing bounds at 810 ps and the func_A datapath budgets at the same shares
+  of the period (loopback 367 ps, strobe 326 ps, tone 407 ps, RF control
+  448 ps, scan chains 163 ps). The func_B, fabric and shift budgets are the
+  release's.
+* The clock mux keeps every clk_dp phase at half a clk_a period or more,
+  406.9 ps at the grade. The grade's mode-switch simulation checks that limit
+  (``make mode-switch-fast``).
+* The macros' power budgets scale with the clock, 2.23 mW for each capture
+  bank and 1.12 mW for each other macro.
+* ``make views-readback-fast`` read the views back on the database of commit
+  998cc3f and passed, with setup at FF 3.7 ps higher in func_A and func_B than
+  the final reports and every other figure equal.
+
+The gate count, cell mix and tree differ from the release's, so the grade's
+views replace the release's for a chip built at 1,228.8 MHz and are not
+mixed with them.
 
 Known limitations
 =================

@@ -277,7 +277,12 @@ unit's latencies in their own sections. At the ports it looks like this.
    * - ``tdd_strobe``
      - Its pin flop going from 0 to 1 starts the armed tone. A strobe while
        no tone is armed is ignored, and counted in STROBES_MISSED during a
-       run. The level is otherwise not used.
+       run. The level is otherwise not used. The strobe must stay high for at
+       least 5 clk_a or 3 clk_b cycles. A rate switch from A to B leaves up to
+       half a clk_a period and two and a half clk_b periods between two clk_dp
+       edges (3.84 ns, or 3.80 ns with the 1,228.8 MHz clk_a), and a shorter
+       strobe that falls between them is never sampled. It then neither starts
+       a tone nor counts in STROBES_MISSED.
    * - ``tone_data``, ``tone_valid``
      - Sample *n* of the tone is on the pins L_TONE + *n* edges after the
        strobe edge, with ``tone_valid`` = 1 and no gaps until the tone stops.

@@ -674,6 +674,140 @@ must be signed off at its smaller share, for example 2% with 1% for the grid
 above it.
 
 =====================
+The 1,228.8 MHz grade
+=====================
+
+A faster grade of the chip runs clk_a at 813.8 ps (1,228.8 MHz). clk_b, hclk
+and scan_clk keep their periods. The grade takes the release's place in the
+chip: the outline, macro places, pins and pin order are the release's, and
+every port behaves as in the release, cycle for cycle. Its RTL is the
+release's with ECO 1 applied, and its sign-off level is ``iqc_fast``.
+
+Budgets at 813.8 ps
+===================
+
+The register-to-register budget of *Setup at the slow corner* becomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - ps
+     - func_A
+   * - Period
+     - 813.8
+   * - Setup uncertainty
+     - -27
+   * - Clock OCV, 5% of the 240 ps tree on launch and capture
+     - -24
+   * - Clock-to-output and setup of an RVT flop at SS
+     - -130
+   * - Left for the data path
+     - 633
+   * - Logic and wire after 5% data OCV (divide by 1.05)
+     - 603
+
+With the full 80 ps skew limit against it, a path keeps 527 ps. The datapath
+port budgets keep their shares of the period, and the scan ports keep a fifth.
+func_B is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - Interface, func_A
+     - Share
+     - External (ps)
+     - Left inside (ps)
+   * - Loopback input
+     - 45%
+     - 367
+     - 420
+   * - TDD strobe input
+     - 40%
+     - 326
+     - 461
+   * - Tone output
+     - 50%
+     - 407
+     - 380
+   * - RF control output
+     - 55%
+     - 448
+     - 339
+   * - Scan chains 2 to 15, in and out
+     - 20%
+     - 163
+     - 624
+
+Every bound between asynchronous clocks is one clk_a period, 810 ps in place
+of 900 ps, with the same exceptions and reasons as the release. The
+RATE_APPLIED bound of *Rate changes* still holds: 5 x 1.3563 + 2 x 0.81 +
+3 x 2.5 = 15.9 ns is under seven hclk periods. The macro power budgets scale
+with the clock, 2.23 mW for each capture bank and 1.12 mW for each other
+macro, 33.5 mW in all.
+
+The shortest clk_dp phase is clk_a's own high phase, so the mode-switch
+limit is half the grade's period, 406.9 ps. A switch from A to B leaves up to
+half a clk_a period and two and a half clk_b periods, 3.80 ns, between two
+rising edges of clk_dp.
+
+What changed
+============
+
+No RTL changed. With the release's flow at 813.8 ps the placed database
+missed setup in func_A at SS by 78.7 ps on 87 endpoints (runs fast_place_01).
+The worst were the fit's multiplier (``mul_y`` to ``product``, -78.7 ps), the
+tone generator's CORDIC (``y_stage``, -60.1 ps), the correlator lanes' CORDICs
+(-33.1 ps) and the solver (``s_re``, -22.5 ps). The grade adds one step to
+the flow: setup repair of the placement after the scan stitch, with a 10 ps
+margin and the port buffers kept. That placed the design at -6.9 ps, inside
+the 5% of the period that we accept before the tree (fast_place_02), and the
+routed database meets setup with +22.4 ps at SS (fast_layout_02). The
+release's first paths, the fit's pivot compare and the tone CORDIC, close by
+sizing and threshold choice, so no path called for a pipeline change and the
+microarchitecture is the release's.
+
+Port-visible latencies
+======================
+
+The RTL is the release's with ECO 1, so each latency is the release's, in
+clk_dp cycles. The bench figures are from the grade's sign-off run at
+813.8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Latency
+     - Release
+     - Grade
+   * - Strobe to first tone sample, both rates
+     - 12
+     - 12 (bench)
+   * - Capture set read by the correlator
+     - 1,024 to 1,536
+     - 1,024 to 1,536 (bench)
+   * - Result latency, last sample to results entry (PERF0)
+     - 862
+     - 862 (bench)
+   * - Fit update
+     - 992
+     - 992 (same RTL)
+   * - Solve of one chain
+     - 12,504
+     - 12,504 (same RTL)
+   * - CTRL.RATE to STATUS.RATE_APPLIED with no work in hand
+     - at most 7 hclk cycles
+     - at most 7 hclk cycles (bench 5)
+
+The bench also reports the result latency as seen by polling the results
+table over AHB, 895 cycles in ECO 1's sign-off run and 888 in the grade's.
+That figure counts the poll's hclk cycles in clk_dp periods, so it follows
+the ratio of the two clocks and is not a latency of the design.
+
+
+=====================
 Verification approach
 =====================
 

@@ -38,3 +38,23 @@ iqc_eco1,setup_slack_ns,0.031507
 iqc_eco1,synth_cells,43892
 iqc_eco1,timed_endpoints,47308
 iqc_eco1,wire_length_um,325783
+iqc_fast,bench_cycles,140820
+iqc_fast,bench_rate_apply_hclk_cycles,5
+iqc_fast,bench_result_latency_cycles,862
+iqc_fast,bench_result_latency_port_cycles,888
+iqc_fast,bench_set_read_cycles,1024
+iqc_fast,bench_strobe_to_tone_cycles,12
+iqc_fast,bench_strobes_missed,4
+iqc_fast,cell_area_um2,7308.98
+iqc_fast,core_area_um2,44341.8
+iqc_fast,die_area_um2,45269.3
+iqc_fast,excepted_endpoints,1092
+iqc_fast,exceptions,35
+iqc_fast,hold_slack_ns,0.016981
+iqc_fast,max_delays_ns,0.81
+iqc_fast,period_ns,0.8138
+iqc_fast,power_mw,59.0747
+iqc_fast,setup_slack_ns,0.029254
+iqc_fast,synth_cells,46147
+iqc_fast,timed_endpoints,47308
+iqc_fast,wire_length_um,328572
