@@ -34,7 +34,7 @@ gds: $(FINAL_DIR)/$(DESIGN).gds
 
 views: $(VIEWS_DIR)/MANIFEST.json views-eco1 views-fast
 
-picture: doc/layout.png doc/layout_routed.png
+picture: doc/layout.png doc/layout_routed.png doc/layout_fast.png
 
 doc/layout.png doc/layout_routed.png: doc/%: $(FINAL_DIR)/%
 	cp $< $@

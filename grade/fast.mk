@@ -130,3 +130,12 @@ $(FAST_FINAL_DIR)/$(DESIGN).gds: $(FAST_FINAL_DIR)/final.def $(call content,flow
 fast-final: $(FAST_FINAL) $(FAST_CORNER_TIMING)
 fast-gds: $(FAST_FINAL_DIR)/$(DESIGN).gds
 fast-layout: fast-final fast-gds
+
+# Picture of the grade's placement, drawn as the release's
+$(FAST_FINAL_DIR)/layout.png: $(FAST_FINAL_DIR)/final.def $(call content,flow/picture.py)
+	@$(call timed,fast_picture,$(PYTHON_EXE) flow/picture.py --def $< \
+	  $(foreach vt,L R SL,--lef $(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS),--lef $(KIT)/lef/$(macro).lef) \
+	  --out $@ > $(FAST_FINAL_DIR)/picture.log 2>&1 || { tail -5 $(FAST_FINAL_DIR)/picture.log; false; })
+
+doc/layout_fast.png: $(FAST_FINAL_DIR)/layout.png
+	cp $< $@

@@ -29,3 +29,11 @@ release_1.0,release run at eca4441 (--release; tagged v1.0): SIGNOFF PASS,func_A
 release_1.0,release run at eca4441 (--release; tagged v1.0): SIGNOFF PASS,func_B,281.4,0.0,17.1,0,0,7048 (cells; L 54.4%),runs/release_1.0.rst
 release_1.0,release run at eca4441 (--release; tagged v1.0): SIGNOFF PASS,shift,568.4,0.0,17.1,0,0,7048 (cells; L 54.4%),runs/release_1.0.rst
 eco1_01,ECO 1 on the released routed database: 28 cells added; signoff iqc_eco1 --record SIGNOFF PASS,func_A,31.5,0.0,17.1,0,0,7050 (cells; L 54.4%),runs/eco1_01.rst
+fast_place_01,grade: legal placement with the release's flow at 813.8 ps,func_A,-78.7,-1836.0,10.3,not routed,not routed,46165 (synthesized cells),runs/fast_place_01.rst
+fast_place_01,grade: legal placement with the release's flow at 813.8 ps,func_B,308.8,0.0,10.3,not routed,not routed,46165 (synthesized cells),runs/fast_place_01.rst
+fast_place_02,grade: placement with setup repair and the port buffers kept,func_A,-4.3,-20.7,10.6,not routed,not routed,46147 (synthesized cells),runs/fast_place_02.rst
+fast_place_02,grade: placement with setup repair and the port buffers kept,func_B,312.8,0.0,10.6,not routed,not routed,46147 (synthesized cells),runs/fast_place_02.rst
+fast_layout_01,grade: GDS and whole sign-off: SIGNOFF FAIL (port buffer; heldclock),func_A,22.0,0.0,17.7,0,0,,runs/fast_layout_01.rst
+fast_layout_02,grade: GDS and whole sign-off (recorded): SIGNOFF OPEN (heldclock pending),func_A,22.4,0.0,17.6,0,0,52360 (placed cells; L 55.1%),runs/fast_layout_02.rst
+fast_layout_02,grade: GDS and whole sign-off (recorded): SIGNOFF OPEN (heldclock pending),func_B,204.2,0.0,17.6,0,0,52360 (placed cells; L 55.1%),runs/fast_layout_02.rst
+fast_layout_02,grade: GDS and whole sign-off (recorded): SIGNOFF OPEN (heldclock pending),shift,449.7,0.0,17.6,0,0,52360 (placed cells; L 55.1%),runs/fast_layout_02.rst
