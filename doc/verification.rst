@@ -1144,6 +1144,43 @@ Not covered in ECO 1
   crossing may add in the layout.
 * The ECO's netlist has not been simulated with either bench here.
 
+The 1,228.8 MHz grade
+=====================
+
+The grade's copy runs the locked bench, with ECO 1's patches, at clk_a
+813.8 ps (``+period_ns=0.8138`` from the copy's ``design.json``). In the
+grade's sign-off run (``runs/fast_layout_02.rst``) 11 of its 12 runs passed,
+with the release's figures: strobe to first tone 12, set read 1,024 to 1,536,
+result latency 862 and RATE_APPLIED in 5 hclk cycles. The planted fault
+``g2_gap_strobe_not_counted`` failed rate_drop seed 12.
+
+heldclock seed 11 fails. The bench's half periods round to 407 and 678 ps, so
+rising edges of clk_a and clk_b fall on the same picosecond every 552 ns when
+clk_b's offset is odd. The port checker counts an output change at such an
+edge as clk_a's, and at rate B the tone monitor then reports "a datapath
+output changed on the other clock during a tone". A copy of the bench that
+prints each shared edge showed all 10 reports 10 ps after one, and no change
+off a clk_b edge. The grade's review found the same cause in seeds 1 to 20 of
+heldclock, modeswitch, samefreq_band100, resets and coef_update (half of each
+fail), and a second effect: a tone that starts on a shared edge is taken as a
+clk_a tone, after which the bench drives the strobe and the loopback on the
+wrong clock. With the attribution taken from the mux enables, all those seeds
+passed. The testbench may not change for the grade, so the run stands in
+``tb/pending``. Coverage and mutants, which need every run to pass, were not
+measured on the grade, and gate simulation fails on the same run.
+
+Not covered in the grade
+------------------------
+
+* Coverage and mutants at 813.8 ps, for the reason above. The grade's RTL is
+  ECO 1's, whose mutants were measured at 904.2 ps (29 of 30, 18 of 20).
+* A fault that only heldclock catches, such as DP_CLK_RUN falling one hclk
+  cycle early (planted in a copy by the review), is hidden while that run
+  fails.
+* Rate_drop seeds whose clock phases put a 4-cycle strobe in the pause of an
+  A-to-B switch fail at 813.8 ps (19 of seeds 1 to 40 in the review). The
+  ports document now asks for 5 clk_a cycles, and the bench still drives 4.
+
 What the bench does not check
 =============================
 
