@@ -764,8 +764,10 @@ the flow: setup repair of the placement after the scan stitch, with a 10 ps
 margin and the port buffers kept. That placed the design at -6.9 ps, inside
 the 5% of the period that we accept before the tree (fast_place_02), and the
 routed database meets setup with +22.4 ps at SS (fast_layout_02). The
-release's first paths, the fit's pivot compare and the tone CORDIC, close by
-sizing and threshold choice, so no path called for a pipeline change and the
+release's first paths close by sizing and threshold choice: in the routed
+grade at SS the pivot compare into ``u_fit.state`` and ``u_fit.empty`` has
++98.6 ps, the tone CORDIC +28.7 ps, the correlator's CORDICs +23.8 ps and the
+fit's multiplier +41.7 ps. No path called for a pipeline change, and the
 microarchitecture is the release's.
 
 Port-visible latencies
