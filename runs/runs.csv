@@ -37,3 +37,6 @@ fast_layout_01,grade: GDS and whole sign-off: SIGNOFF FAIL (port buffer; heldclo
 fast_layout_02,grade: GDS and whole sign-off (recorded): SIGNOFF OPEN (heldclock pending),func_A,22.4,0.0,17.6,0,0,52360 (placed cells; L 55.1%),runs/fast_layout_02.rst
 fast_layout_02,grade: GDS and whole sign-off (recorded): SIGNOFF OPEN (heldclock pending),func_B,204.2,0.0,17.6,0,0,52360 (placed cells; L 55.1%),runs/fast_layout_02.rst
 fast_layout_02,grade: GDS and whole sign-off (recorded): SIGNOFF OPEN (heldclock pending),shift,449.7,0.0,17.6,0,0,52360 (placed cells; L 55.1%),runs/fast_layout_02.rst
+release_1.2,release run at 759f6bd (--release; tagged v1.2): iqc SIGNOFF PASS,func_A,31.5,0.0,17.1,0,0,49498 (placed cells; L 54.4%),runs/release_1.2.rst
+release_1.2,release run at 759f6bd (--release; tagged v1.2): iqc_eco1 SIGNOFF PASS,func_A,31.5,0.0,17.1,0,0,49526 (placed cells; L 54.4%),runs/release_1.2.rst
+release_1.2,release run at 759f6bd (--release; tagged v1.2): iqc_fast SIGNOFF FAIL (heldclock),func_A,29.3,0.0,17.0,0,0,52360 (placed cells; L 55.1%),runs/release_1.2.rst
