@@ -48,10 +48,7 @@ $(ECO1_FINAL_DIR)/reports/final.%.timing.txt: $(ECO1_FINAL) $(FINAL_DIR)/reports
 
 # GDS: the final DEF with the kit's cells, as the release makes it
 $(ECO1_FINAL_DIR)/$(DESIGN).gds: $(ECO1_FINAL_DIR)/final.def $(call content,flow/gds.py)
-	@$(call timed,eco1_gds,$(PYTHON_EXE) flow/gds.py --def $< --tech $(KIT)/KLayout/asap7.lyt \
-	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,--lef $(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	  $(foreach macro,$(MACROS),--lef $(KIT)/lef/$(macro).lef) $(foreach vt,L R SL,--gds $(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  --empty 'fake.*' --top $(DESIGN) --out $@ > $(ECO1_FINAL_DIR)/gds.log 2>&1 || { tail -5 $(ECO1_FINAL_DIR)/gds.log; false; })
+	@$(call timed,eco1_gds,$(call gds_merge,$(ECO1_FINAL_DIR)))
 
 eco1-edit: $(ECO1_LAYOUT)/eco1_edit.v
 

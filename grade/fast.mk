@@ -46,15 +46,19 @@ $(FAST_SYNTH)/synth.v: $(call content,$(FAST_RTL) $(FAST_CONSTRAINTS) tools/synt
 	@$(call synthesize,$(FAST_SYNTH))
 
 # The grade's folder: links to the release's layout scripts, also under flow/release/ for the
-# grade's scripts that add to them, links to the grade's own scripts, and copies of the constraints, since synthesis reads an SDC only
-# beside its own file. It is made again on every call and changes no result by itself.
+# grade's scripts that add to them, links to the grade's own scripts, and copies of the constraints,
+# since synthesis reads an SDC only beside its own file. It is brought up to date on every call,
+# in place, so that a stage running there meanwhile keeps its files, and changes no result by itself.
 FAST_FLOW_OWN := $(notdir $(wildcard flow/fast/*.tcl))
 fast-root:
-	@rm -rf $(FAST_ROOT) && mkdir -p $(FAST_ROOT)/flow/release $(FAST_ROOT)/constraints $(FAST_ROOT)/tools
-	@for file in flow/*.tcl; do ln -s $(CURDIR)/$$file $(FAST_ROOT)/$$file; ln -s $(CURDIR)/$$file $(FAST_ROOT)/flow/release/; done
+	@mkdir -p $(FAST_ROOT)/flow/release $(FAST_ROOT)/constraints $(FAST_ROOT)/tools
+	@for file in flow/*.tcl; do ln -sf $(CURDIR)/$$file $(FAST_ROOT)/$$file; ln -sf $(CURDIR)/$$file $(FAST_ROOT)/flow/release/; done
 	@for file in $(FAST_FLOW_OWN); do ln -sf $(CURDIR)/flow/fast/$$file $(FAST_ROOT)/flow/$$file; done
-	@cp constraints/*.sdc $(FAST_ROOT)/constraints/ && cp constraints/fast/*.sdc $(FAST_ROOT)/constraints/
-	@ln -s $(CURDIR)/tools/stage.tcl $(CURDIR)/tools/synth.tcl $(FAST_ROOT)/tools/
+	@for name in $(sort $(notdir $(wildcard constraints/*.sdc constraints/fast/*.sdc))); do \
+	  file=constraints/$$name; [ -f constraints/fast/$$name ] && file=constraints/fast/$$name; \
+	  cmp -s $$file $(FAST_ROOT)/constraints/$$name || cp $$file $(FAST_ROOT)/constraints/; done
+	@ln -sf $(CURDIR)/tools/stage.tcl $(CURDIR)/tools/synth.tcl $(FAST_ROOT)/tools/
+	@find $(FAST_ROOT) -xtype l -delete
 
 # The release's floorplan, then the grade's netlist on it, power grid, scan swap, placement, stitch
 $(FAST_PLACE)/release_floorplan.def: $(PLACE_DIR)/floorplan.odb $(call content,flow/fast/release_floorplan.tcl $(FAST_SETTINGS)) | fast-root
@@ -122,10 +126,7 @@ $(FAST_FINAL_DIR)/reports/%.summary.txt: $(FAST_FINAL) $(call content,$(call fas
 	@cat $@
 
 $(FAST_FINAL_DIR)/$(DESIGN).gds: $(FAST_FINAL_DIR)/final.def $(call content,flow/gds.py)
-	@$(call timed,fast_gds,$(PYTHON_EXE) flow/gds.py --def $< --tech $(KIT)/KLayout/asap7.lyt \
-	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,--lef $(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-	  $(foreach macro,$(MACROS),--lef $(KIT)/lef/$(macro).lef) $(foreach vt,L R SL,--gds $(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  --empty 'fake.*' --top $(DESIGN) --out $@ > $(FAST_FINAL_DIR)/gds.log 2>&1 || { tail -5 $(FAST_FINAL_DIR)/gds.log; false; })
+	@$(call timed,fast_gds,$(call gds_merge,$(FAST_FINAL_DIR)))
 
 fast-final: $(FAST_FINAL) $(FAST_CORNER_TIMING)
 fast-gds: $(FAST_FINAL_DIR)/$(DESIGN).gds
@@ -133,9 +134,7 @@ fast-layout: fast-final fast-gds
 
 # Picture of the grade's placement, drawn as the release's
 $(FAST_FINAL_DIR)/layout.png: $(FAST_FINAL_DIR)/final.def $(call content,flow/picture.py)
-	@$(call timed,fast_picture,$(PYTHON_EXE) flow/picture.py --def $< \
-	  $(foreach vt,L R SL,--lef $(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS),--lef $(KIT)/lef/$(macro).lef) \
-	  --out $@ > $(FAST_FINAL_DIR)/picture.log 2>&1 || { tail -5 $(FAST_FINAL_DIR)/picture.log; false; })
+	@$(call timed,fast_picture,$(call layout_picture,$(FAST_FINAL_DIR)))
 
 doc/layout_fast.png: $(FAST_FINAL_DIR)/layout.png
 	cp $< $@
