@@ -2,48 +2,41 @@
 # since eqcheck refuses paths through a link, and build/ may be one.
 EQCHECK_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equivalence/work
 
+# A proof's recipe: $(call prove,FUNCTION,NAME,...), where FUNCTION is equivalence or
+# netlist_equivalence and takes NAME and the rest. The verdict line must be in the job's output
+# before the pass file is written.
+define prove
+$(call $(1),$(2),$(3),$(4))
+grep Verdict $(EQCHECK_DIR)/$(2)/eqcheck.out
+touch $@
+endef
+
 # The synthesized netlist with the RTL, then the placed, stitched netlist with the synthesized one
 $(EQUIVALENCE)/synth.pass: $(SYNTH_DIR)/synth.v $(call content,tools/eqcheck.yaml)
-	@$(call equivalence,synth,$(SYNTH_DIR)/synth.v,$(SYNTH_DIR)/stages)
-	@grep Verdict $(EQCHECK_DIR)/synth/eqcheck.out
-	@touch $@
+	@$(call prove,equivalence,synth,$(SYNTH_DIR)/synth.v,$(SYNTH_DIR)/stages)
 
 $(EQUIVALENCE)/placed.pass: $(PLACE_DIR)/placed.v $(EQUIVALENCE)/synth.pass $(call content,tools/eqcheck_netlists.yaml)
-	@$(call netlist_equivalence,placed,$(SYNTH_DIR)/synth.v,$(PLACE_DIR)/placed.v)
-	@grep Verdict $(EQCHECK_DIR)/placed/eqcheck.out
-	@touch $@
+	@$(call prove,netlist_equivalence,placed,$(SYNTH_DIR)/synth.v,$(PLACE_DIR)/placed.v)
 
 # The final netlist with the synthesized one, register by register
 $(EQUIVALENCE)/final.pass: $(FINAL_DIR)/final.v $(EQUIVALENCE)/synth.pass $(call content,tools/eqcheck_netlists.yaml)
-	@$(call netlist_equivalence,final,$(SYNTH_DIR)/synth.v,$(FINAL_DIR)/final.v)
-	@grep Verdict $(EQCHECK_DIR)/final/eqcheck.out
-	@touch $@
+	@$(call prove,netlist_equivalence,final,$(SYNTH_DIR)/synth.v,$(FINAL_DIR)/final.v)
 
 # ECO 1: the synthesized patched RTL with the patched RTL, then the ECO's final netlist with it
 $(EQUIVALENCE)/eco1_synth.pass: RTL_FILES = $(ECO1_RTL)
 $(EQUIVALENCE)/eco1_synth.pass: $(ECO1)/synth/synth.v $(call content,tools/eqcheck.yaml)
-	@$(call equivalence,eco1_synth,$(ECO1)/synth/synth.v,$(ECO1)/synth/stages)
-	@grep Verdict $(EQCHECK_DIR)/eco1_synth/eqcheck.out
-	@touch $@
+	@$(call prove,equivalence,eco1_synth,$(ECO1)/synth/synth.v,$(ECO1)/synth/stages)
 
 $(EQUIVALENCE)/eco1_final.pass: $(ECO1)/final/final.v $(EQUIVALENCE)/eco1_synth.pass $(call content,tools/eqcheck_netlists.yaml)
-	@$(call netlist_equivalence,eco1_final,$(ECO1)/synth/synth.v,$(ECO1)/final/final.v)
-	@grep Verdict $(EQCHECK_DIR)/eco1_final/eqcheck.out
-	@touch $@
+	@$(call prove,netlist_equivalence,eco1_final,$(ECO1)/synth/synth.v,$(ECO1)/final/final.v)
 
 # The 1,228.8 MHz grade: its synthesis with its RTL, then its final netlist with that synthesis
 $(EQUIVALENCE)/fast_synth.pass: RTL_FILES = $(FAST_RTL)
 $(EQUIVALENCE)/fast_synth.pass: $(FAST_SYNTH)/synth.v $(call content,tools/eqcheck.yaml)
-	@$(call equivalence,fast_synth,$(FAST_SYNTH)/synth.v,$(FAST_SYNTH)/stages)
-	@grep Verdict $(EQCHECK_DIR)/fast_synth/eqcheck.out
-	@touch $@
+	@$(call prove,equivalence,fast_synth,$(FAST_SYNTH)/synth.v,$(FAST_SYNTH)/stages)
 
 $(EQUIVALENCE)/fast_placed.pass: $(FAST_PLACE)/placed.v $(EQUIVALENCE)/fast_synth.pass $(call content,tools/eqcheck_netlists.yaml)
-	@$(call netlist_equivalence,fast_placed,$(FAST_SYNTH)/synth.v,$(FAST_PLACE)/placed.v)
-	@grep Verdict $(EQCHECK_DIR)/fast_placed/eqcheck.out
-	@touch $@
+	@$(call prove,netlist_equivalence,fast_placed,$(FAST_SYNTH)/synth.v,$(FAST_PLACE)/placed.v)
 
 $(EQUIVALENCE)/fast_final.pass: $(FAST_FINAL_DIR)/final.v $(EQUIVALENCE)/fast_synth.pass $(call content,tools/eqcheck_netlists.yaml)
-	@$(call netlist_equivalence,fast_final,$(FAST_SYNTH)/synth.v,$(FAST_FINAL_DIR)/final.v)
-	@grep Verdict $(EQCHECK_DIR)/fast_final/eqcheck.out
-	@touch $@
+	@$(call prove,netlist_equivalence,fast_final,$(FAST_SYNTH)/synth.v,$(FAST_FINAL_DIR)/final.v)
