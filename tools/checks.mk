@@ -20,3 +20,11 @@ clock_tree_runs = rm -rf $(3) && mkdir -p $(3) && \
 # A bench in four states from X, with the cell models' timing off: $(call simulate,TOP,FILES,OPTIONS)
 simulate = $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify \
   +incdir+tb/own $(3) $(2) --top $(1) --seed $(CHECK_SEED)
+
+# Top-level bench, built once for many runs: $(call bench_build,TOP,OBJ_DIR,FILES)
+BENCH_BUILD_JOBS ?= 4
+bench_build = $(POPPY) verilate --binary --timing -j $(BENCH_BUILD_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+  --timescale 1ns/1ps --top-module $(1) -Mdir $(2) -o $(1) $(3)
+
+# The simulator's own error lines in a run's output: $error, $fatal and its run-time errors
+BENCH_TOOL_ERRORS := ^(\[[0-9]+\] )?%(Error|Fatal)
