@@ -69,6 +69,7 @@ ci:
 -include scripts/proofs.mk
 -include scripts/fast_checks.mk
 -include scripts/eco1_stops.mk
+-include scripts/bench_checks.mk
 
 # Sign-off of the three levels: every group on the release's final layout, ECO 1's and the
 # grade's, then the project's own checks and the mode-switch simulation on each database where

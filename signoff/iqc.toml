@@ -54,3 +54,10 @@ fails = "bench:run/test=status,seed=8"
 name = "r8_read_stall"
 patch = "tests/faults/r8_read_stall.patch"
 fails = "bench:run/test=workload,seed=1"
+
+# Grade review G2 on the release: a strobe in the gap after a restart, neither started nor
+# counted, caught by the sweep of strobes across the clk_dp pause of a switch
+[[fault]]
+name = "g2_gap_strobe_not_counted"
+patch = "tests/faults/g2_gap_strobe_not_counted_release.patch"
+fails = "bench:run/test=modeswitch,seed=4"

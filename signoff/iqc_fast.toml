@@ -82,3 +82,9 @@ max = 7
 name = "g2_gap_strobe_not_counted"
 patch = "tests/faults/g2_gap_strobe_not_counted.patch"
 fails = "bench:run/test=rate_drop,seed=12"
+
+# The same fault, caught by the sweep of strobes across the clk_dp pause of a switch
+[[fault]]
+name = "g2_gap_strobe_not_counted_pause_sweep"
+patch = "tests/faults/g2_gap_strobe_not_counted.patch"
+fails = "bench:run/test=modeswitch,seed=4"

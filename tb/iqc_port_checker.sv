@@ -21,6 +21,8 @@ module iqc_port_checker (
   // Not judged: the RTL ties it low, the stitched netlist drives it from each chain's last flop.
   input  logic [15:0] scan_out,
   input  logic        allow_unknown_rdata,
+  // Clock of the bench's clk_dp ticks, 0 for clk_a and 1 for clk_b
+  input  int          active_rate,
   input  logic        enable,
   output int          changes_on_a,
   output int          changes_on_b
@@ -59,12 +61,19 @@ module iqc_port_checker (
 
   // Datapath outputs: clk_dp runs from clk_a or clk_b, so each change sits on
   // a rising edge of one of them. A short clk_dp pulse shows up as a change
-  // off those edges.
+  // off those edges. Where both clocks rise in the same picosecond the ports
+  // cannot tell them apart, so the change is counted for the clock that the
+  // bench runs clk_dp on.
   always @(tone_data or tone_valid or rf_chain or rf_lo_phase or rf_lb_en) begin
     if (enable) begin
       if ($isunknown({tone_data, tone_valid, rf_chain, rf_lo_phase, rf_lb_en}))
         report("datapath output unknown");
-      if ($realtime == edge_a)
+      if ($realtime == edge_a && $realtime == edge_b) begin
+        if (active_rate == 1)
+          changes_on_b++;
+        else
+          changes_on_a++;
+      end else if ($realtime == edge_a)
         changes_on_a++;
       else if ($realtime == edge_b)
         changes_on_b++;

@@ -15,6 +15,7 @@ module iqc_tb;
   localparam int STROBE_WAIT = L_TONE + 4;
   localparam int REPORT_LIMIT = 20;
   localparam real CLOCK_STOP_SLACK = 0.002;
+  localparam real ARMED_RELEASE_NS = 5000.0;
 
   // Clocks
   logic clk_a;
@@ -189,6 +190,7 @@ module iqc_tb;
     .coef_ready(coef_ready),
     .scan_out(scan_out),
     .allow_unknown_rdata(u_master.allow_unknown_rdata),
+    .active_rate(u_monitor.active_rate),
     .enable(checks_on),
     .changes_on_a(changes_on_a),
     .changes_on_b(changes_on_b)
@@ -196,7 +198,12 @@ module iqc_tb;
 
   // ---------------------------------------------------------------------------
   // Clocks. clk_b and hclk start at an offset so that no clk_b edge meets a
-  // clk_a edge or a bench drive point (clk_a and clk_b edges share a 226 ps grid).
+  // clk_a edge or a bench drive point while clk_a and clk_b edges share a
+  // 226 ps grid, as they do at 904.2 ps. At 813.8 ps their rising edges share
+  // only a 2 ps grid, so with an odd offset they meet every 551.892 ns. The
+  // offsets are kept because the clock mux must meet coincident edges too, and
+  // at such an edge the port checker and the tone monitor take the clock that
+  // the bench runs clk_dp on.
 
   bit clocks_set = 1'b0;
 
@@ -287,6 +294,8 @@ module iqc_tb;
   task automatic finish_test();
     int total;
     total = total_errors();
+    $display("STROBES driven by the ticks %0d, shortest %0.3f ns (minimum %0.3f)", strobes_driven, strobe_shortest,
+             strobe_min_ns());
     $display("SUMMARY test=%s seed=%0d time=%0t errors=%0d (bench %0d, ahb %0d, tone %0d, coef %0d, ports %0d) transfers=%0d",
              test_name, seed, $realtime, total, errors, u_ahb_checker.errors, u_monitor.errors,
              u_coef.errors, u_ports.errors, u_ahb_checker.transfers);
@@ -338,13 +347,70 @@ module iqc_tb;
       tdd_strobe <= 1'b1;
       strobe_high_ticks = STROBE_WIDTH;
       u_monitor.strobe_driven();
-    end else if (strobe_high_ticks > 0) begin
+    end else if (strobe_high_ticks > 1) begin
       strobe_high_ticks--;
-      if (strobe_high_ticks == 0)
-        tdd_strobe <= 1'b0;
+    end else if (strobe_high_ticks == 1 && $realtime - strobe_rise >= strobe_min_ns() - 0.001) begin
+      strobe_high_ticks = 0;
+      tdd_strobe <= 1'b0;
+      strobes_driven++;
     end
     -> dp_tick_event;
   endtask
+
+  // Rising edges of clk_a (0) and clk_b (1) and the simulated periods, which
+  // are whole picoseconds (814 ps for a period of 813.8 ps)
+  realtime rise_time [2] = '{0, 0};
+  real     rise_period [2] = '{0, 0};
+
+  always @(posedge clk_a)
+    note_rise(0);
+
+  always @(posedge clk_b)
+    note_rise(1);
+
+  task automatic note_rise(input int clock);
+    real nominal;
+    nominal = clock == 0 ? clk_a_period : clk_b_period;
+    if (rise_time[clock] > 0 && $realtime - rise_time[clock] < 1.5 * nominal)
+      rise_period[clock] = $realtime - rise_time[clock];
+    rise_time[clock] = $realtime;
+  endtask
+
+  // Strobe length. The ports allow 5 clk_a or 3 clk_b cycles. The bench holds
+  // each strobe for the longer of the two, also when a rate switch falls
+  // inside it, so no strobe can hide in the clk_dp pause of a switch. The
+  // pause sweep drives the shortest strobe the ports allow and a shorter one,
+  // and marks both. Its strobes follow gap_strobe_drive 1 ps later, from a
+  // process of this module, as the resets do.
+  realtime strobe_rise = 0;
+  int      strobes_driven = 0;
+  real     strobe_shortest = 0;
+  bit      sweep_strobe = 1'b0;
+  logic    gap_strobe_drive = 1'b0;
+
+  always @(gap_strobe_drive) begin
+    #(0.001);
+    tdd_strobe = gap_strobe_drive;
+  end
+
+  function automatic real strobe_min_ns();
+    real on_a;
+    real on_b;
+    on_a = 5 * (rise_period[0] > 0 ? rise_period[0] : clk_a_period);
+    on_b = 3 * (rise_period[1] > 0 ? rise_period[1] : clk_b_period);
+    return on_a > on_b ? on_a : on_b;
+  endfunction
+
+  always @(tdd_strobe) begin
+    if (tdd_strobe === 1'b1) begin
+      strobe_rise = $realtime;
+    end else if (tdd_strobe === 1'b0 && strobe_rise > 0 && !sweep_strobe) begin
+      if (strobe_shortest == 0 || $realtime - strobe_rise < strobe_shortest)
+        strobe_shortest = $realtime - strobe_rise;
+      if ($realtime - strobe_rise < strobe_min_ns() - 0.001)
+        fail($sformatf("strobe high for %0.3f ns, the minimum is %0.3f ns", $realtime - strobe_rise, strobe_min_ns()));
+    end
+  end
 
   task automatic dp_wait(input int ticks);
     repeat (ticks)
@@ -1856,13 +1922,27 @@ module iqc_tb;
     task switch_rate_in_run(input int target, input string failure);
       logic [31:0] status;
       realtime deadline;
+      realtime requested;
+      realtime quiet_since;
       request_rate(target);
       for (int c = 0; c < 4; c++)
         u_coef.set_state(c, CHAIN_UNKNOWN);
+      requested = $realtime;
       deadline = $realtime + 40000;
       do begin
         hclk_wait(16);
         read_status(status);
+
+        // Release 1.0 keeps a tone that was armed before the request until
+        // its strobe (specification, section Rate changes), so the strobes go
+        // on once the tone in flight and its result and fit update are done
+        quiet_since = u_monitor.stop_time > requested ? u_monitor.stop_time : requested;
+        if (strobe_hold && !u_monitor.in_tone && status[ST_RATE_APPLIED] !== target[0]
+            && $realtime - quiet_since > ARMED_RELEASE_NS) begin
+          strobe_hold = 0;
+          $display("RATE request %t not applied %0.0f ns after the run went quiet: strobes resumed for an armed tone",
+                   requested, $realtime - quiet_since);
+        end
       end while (status[ST_RATE_APPLIED] !== target[0] && $realtime < deadline);
       if (status[ST_RATE_APPLIED] !== target[0])
         fail($sformatf("%s (STATUS %h)", failure, status));
@@ -1927,6 +2007,305 @@ module iqc_tb;
         fail($sformatf("STATUS %h when the run ended with the rate request pending: DONE expected", status));
       if (early > 1)
         fail($sformatf("rate %0d applied before the done event: %0d STATUS reads with it and BUSY", rate, early));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Strobes across the clk_dp pause of a rate switch. Each trial starts a run
+    // and requests the other rate two transfers later, before the run arms a
+    // tone, so the switch comes a fixed number of old-clock edges after the
+    // request is stored, and the restarted run arms its first tone no sooner
+    // than 14 cycles after the request, well after the strobe. A strobe that
+    // is sampled at all must then be counted in STROBES_MISSED. Trials
+    // alternate between A to B and B to A, and each ends with an abort.
+
+    localparam int GAP_COUNTED = 0;
+    localparam int GAP_STARTED = 1;
+    localparam int GAP_LOST = 2;
+    localparam real GAP_STEP_NS = 0.045;
+    localparam real GAP_EDGE_MARGIN_NS = 0.003;
+    localparam int GAP_SEARCH_EDGES = 240;
+    localparam int GAP_LONGEST_STEPS = 5;
+
+    // Old-clock edges from the request's first edge to the last edge before
+    // the pause, and what the sweep met
+    int  gap_last_edge [2];
+    int  gap_lost_minimum [2];
+    int  gap_lost_short [2];
+    real gap_pause_met [2];
+    int  gap_trials;
+
+    function realtime next_rise(input int clock, input realtime moment);
+      realtime rise;
+      rise = rise_time[clock];
+      while (rise <= moment)
+        rise += rise_period[clock];
+      return rise;
+    endfunction
+
+    // A falling edge at the same instant as the old side's enable still sees it high
+    function realtime next_fall(input int clock, input realtime moment);
+      realtime fall;
+      fall = rise_time[clock] + 0.5 * rise_period[clock];
+      while (fall <= moment + 0.0005)
+        fall += rise_period[clock];
+      return fall;
+    endfunction
+
+    // The pause after the last old-clock edge, from the mux of the
+    // specification's section Clocks: the old side's enable falls half an old
+    // period later, the new side's passes two falling edges of its clock after
+    // that, and its first rising edge follows half a period later
+    function real predicted_pause(input int from, input realtime last);
+      int target;
+      target = 1 - from;
+      return next_fall(target, last + 0.5 * rise_period[from]) + 1.5 * rise_period[target] - last;
+    endfunction
+
+    function real edge_phase(input int clock, input realtime moment);
+      real phase;
+      phase = (moment - rise_time[clock]) / rise_period[clock];
+      return phase - $floor(phase);
+    endfunction
+
+    // A strobe edge exactly on a clock edge would race the pin flop
+    function realtime off_edges(input realtime moment);
+      for (int pass = 0; pass < 4; pass++)
+        for (int clock = 0; clock < 2; clock++)
+          if (next_rise(clock, moment - GAP_EDGE_MARGIN_NS) - moment < GAP_EDGE_MARGIN_NS)
+            moment += 2 * GAP_EDGE_MARGIN_NS;
+      return moment;
+    endfunction
+
+    task gap_strobe(input realtime rise, input real length_ns);
+      #(rise - $realtime);
+      sweep_strobe = 1'b1;
+      gap_strobe_drive = 1'b1;
+      u_monitor.strobe_driven();
+      #(length_ns);
+      gap_strobe_drive = 1'b0;
+      #(0.002);
+      sweep_strobe = 1'b0;
+    endtask
+
+    // One trial: START at the applied rate, the request for the other two
+    // transfers later, and a strobe offset_ns after the first old-clock edge
+    // past the request's store edge. Both writes are stored away from every
+    // edge of the old clock, so each synchronizer takes a fixed number of
+    // edges. With longest set, the trial waits for the hclk edge, among the
+    // next GAP_SEARCH_EDGES, that gives the longest pause.
+    task gap_trial(input real offset_ns, input real length_ns, input bit longest, output int outcome,
+                   output real pause_ns);
+      int from;
+      int target;
+      int wait_edges;
+      realtime now;
+      realtime start_store;
+      realtime rate_store;
+      realtime first_edge;
+      realtime rise;
+      realtime fall;
+      real pause;
+      int starts;
+      logic [31:0] status;
+      logic [31:0] missed;
+      logic [31:0] start_word;
+      logic [31:0] rate_word;
+
+      from = applied_rate;
+      target = 1 - from;
+      start_word = 32'h0;
+      start_word[CTRL_IRQ_EN] = 1'b1;
+      start_word[CTRL_RATE] = from[0];
+      start_word[CTRL_START] = 1'b1;
+      rate_word = 32'h0;
+      rate_word[CTRL_IRQ_EN] = 1'b1;
+      rate_word[CTRL_RATE] = target[0];
+      u_monitor.new_run();
+      starts = u_monitor.tone_starts;
+
+      // The hclk edge after which the sequence starts
+      u_master.acquire();
+      @(posedge hclk);
+      now = $realtime;
+      wait_edges = -1;
+      pause_ns = 0;
+      for (int k = 0; k < GAP_SEARCH_EDGES && (longest || wait_edges < 0); k++) begin
+        start_store = now + (k + 3) * hclk_period;
+        rate_store = now + (k + 6) * hclk_period;
+        if (edge_phase(from, start_store) < 0.15 || edge_phase(from, start_store) > 0.85
+            || edge_phase(from, rate_store) < 0.15 || edge_phase(from, rate_store) > 0.85)
+          continue;
+        pause = gap_last_edge[from] < 0 ? 0 :
+                predicted_pause(from, next_rise(from, rate_store) + gap_last_edge[from] * rise_period[from]);
+        if (wait_edges < 0 || pause > pause_ns) begin
+          wait_edges = k;
+          pause_ns = pause;
+        end
+      end
+      if (wait_edges < 0) begin
+        fail("pause sweep: no hclk edge away from the old clock's edges");
+        wait_edges = 0;
+      end
+      repeat (wait_edges)
+        @(posedge hclk);
+      start_store = $realtime + 3 * hclk_period;
+      rate_store = $realtime + 6 * hclk_period;
+      first_edge = next_rise(from, rate_store);
+      rise = off_edges(first_edge + offset_ns);
+      fall = off_edges(rise + length_ns);
+      fork
+        gap_strobe(rise, fall - rise);
+      join_none
+      u_master.clear_sequence();
+      u_master.add(ADDR_CTRL, 1'b1, start_word);
+      u_master.add(ADDR_STATUS, 1'b0, 32'h0);
+      u_master.add(ADDR_CTRL, 1'b1, rate_word);
+      u_master.add(ADDR_STATUS, 1'b0, 32'h0);
+      u_master.run_sequence();
+      u_master.release_bus();
+      for (int i = 0; i < 4; i++)
+        if (u_master.sequence_resp[i] != OKAY)
+          fail($sformatf("pause sweep: transfer %0d answered %0d", i, u_master.sequence_resp[i]));
+      if (u_master.sequence_rdata[1][ST_BUSY] !== 1'b1)
+        fail($sformatf("pause sweep: STATUS %h after START", u_master.sequence_rdata[1]));
+      if (u_master.sequence_accept[1] - start_store > 0.001 || start_store - u_master.sequence_accept[1] > 0.001
+          || u_master.sequence_accept[3] - rate_store > 0.001 || rate_store - u_master.sequence_accept[3] > 0.001)
+        fail($sformatf("pause sweep: writes stored at %t and %t, expected %t and %t", u_master.sequence_accept[1],
+                       u_master.sequence_accept[3], start_store, rate_store));
+
+      // Well past the strobe and the restart, then the abort
+      #(fall + 40 * rise_period[target] - $realtime);
+      ctrl_value = rate_word;
+      abort_run();
+      read_status(status);
+      bus_read(ADDR_STROBES_MISSED, missed);
+      if (status[ST_RATE_APPLIED] !== target[0])
+        fail($sformatf("pause sweep: rate %0d not applied after the trial (STATUS %h)", target, status));
+      applied_rate = target;
+      u_monitor.active_rate = target;
+      rate_changed();
+      gap_trials++;
+
+      if (u_monitor.tone_starts == starts && missed == 1)
+        outcome = GAP_COUNTED;
+      else if (u_monitor.tone_starts == starts && missed == 0)
+        outcome = GAP_LOST;
+      else begin
+        fail($sformatf("pause sweep: %0d tones started and STROBES_MISSED %0d after one strobe %0.3f ns after the first old-clock edge past the request, before the restarted run may arm a tone",
+                       u_monitor.tone_starts - starts, missed, rise - first_edge));
+        outcome = GAP_STARTED;
+      end
+    endtask
+
+    // The last old-clock edge before the pause, in edges after the request's
+    // first edge: a probe shorter than the pause that spans edge j + 1 is lost
+    // from the first edge that clk_dp no longer passes
+    task gap_find_pause();
+      int next_probe [2];
+      int outcome;
+      int from;
+      real pause;
+      next_probe[0] = 2;
+      next_probe[1] = 2;
+      gap_last_edge[0] = -1;
+      gap_last_edge[1] = -1;
+      while ((gap_last_edge[0] < 0 || gap_last_edge[1] < 0) && next_probe[applied_rate] < 40) begin
+        from = applied_rate;
+        gap_trial((next_probe[from] + 0.3) * rise_period[from], 0.9 * rise_period[from], 1'b0, outcome, pause);
+        if (outcome == GAP_LOST && gap_last_edge[from] < 0)
+          gap_last_edge[from] = next_probe[from];
+        if (gap_last_edge[from] < 0)
+          next_probe[from]++;
+      end
+      for (int clock = 0; clock < 2; clock++)
+        if (gap_last_edge[clock] < 0)
+          fail($sformatf("pause sweep: no clk_dp pause found after a request at rate %0d", clock));
+    endtask
+
+    // One trial of the sweep and what it met
+    task gap_sweep_trial(input real after_last_ns, input int length, input real minimum_ns, input real short_ns,
+                         input bit longest);
+      int from;
+      int outcome;
+      real pause;
+      real length_ns;
+      from = applied_rate;
+      gap_trial(gap_last_edge[from] * rise_period[from] + after_last_ns, length == 0 ? minimum_ns : short_ns,
+                longest, outcome, pause);
+      if (after_last_ns > 0 && after_last_ns < 0.2 && pause > gap_pause_met[from])
+        gap_pause_met[from] = pause;
+
+      // The predicted pause must agree with what a strobe shorter than it met,
+      // away from its ends where the strobe's edges are moved off clock edges
+      length_ns = length == 0 ? minimum_ns : short_ns;
+      if (after_last_ns > 0.02 && (after_last_ns + length_ns < pause - 0.02 || after_last_ns + length_ns > pause + 0.02)
+          && (outcome == GAP_LOST) != (after_last_ns + length_ns < pause))
+        fail($sformatf("pause sweep: a %0.3f ns strobe %0.3f ns after the last edge of rate %0d was %s, the predicted pause is %0.3f ns",
+                       length_ns, after_last_ns, from, outcome == GAP_LOST ? "lost" : "counted", pause));
+      if (outcome != GAP_LOST)
+        return;
+      if (length == 0) begin
+        gap_lost_minimum[from]++;
+        fail($sformatf("pause sweep: a %0.3f ns strobe %0.3f ns after the last clk_dp edge of rate %0d before the switch (pause %0.3f ns) was not counted",
+                       minimum_ns, after_last_ns, from, pause));
+      end else begin
+        gap_lost_short[from]++;
+      end
+    endtask
+
+    task test_strobe_gap();
+      int steps;
+      real minimum_ns;
+      real short_ns;
+      real pause_max [2];
+      real after_last;
+      load_case("minimal");
+      configure_case();
+      gap_trials = 0;
+      gap_find_pause();
+      $display("MEASURE pause sweep: last clk_dp edge before the pause %0d clk_a edges (A to B) and %0d clk_b edges (B to A) after the request's first edge",
+               gap_last_edge[0], gap_last_edge[1]);
+
+      // The shortest strobe the ports allow, and one a clk_a cycle shorter
+      minimum_ns = 5 * rise_period[0] < 3 * rise_period[1] ? 5 * rise_period[0] : 3 * rise_period[1];
+      short_ns = minimum_ns - rise_period[0];
+      pause_max[0] = 0.5 * rise_period[0] + 2.5 * rise_period[1];
+      pause_max[1] = 0.5 * rise_period[1] + 2.5 * rise_period[0];
+      steps = $rtoi((0.5 * rise_period[1] + pause_max[0] + 0.1) / GAP_STEP_NS) + 1;
+      for (int clock = 0; clock < 2; clock++) begin
+        gap_lost_minimum[clock] = 0;
+        gap_lost_short[clock] = 0;
+        gap_pause_met[clock] = 0;
+      end
+
+      // From half an old-clock period before the last edge to past the
+      // longest pause, at whatever phase the new clock has
+      for (int step = 0; step < steps; step++)
+        for (int length = 0; length < 2; length++)
+          for (int direction = 0; direction < 2; direction++) begin
+            after_last = -0.5 * rise_period[applied_rate] + step * GAP_STEP_NS + 0.013;
+            gap_sweep_trial(after_last, length, minimum_ns, short_ns, 1'b0);
+          end
+
+      // Just after the last edge, with the new clock's phase that gives the
+      // longest pause the bench's clocks reach
+      for (int step = 0; step < GAP_LONGEST_STEPS; step++)
+        for (int length = 0; length < 2; length++)
+          for (int direction = 0; direction < 2; direction++)
+            gap_sweep_trial(step * GAP_STEP_NS + 0.013, length, minimum_ns, short_ns, 1'b1);
+
+      $display("MEASURE pause sweep: %0d trials, %0d phases %0.3f ns apart each way and %0d at the longest pause, %0.3f ns strobes lost %0d times A to B and %0d B to A",
+               gap_trials, steps, GAP_STEP_NS, GAP_LONGEST_STEPS, minimum_ns, gap_lost_minimum[0], gap_lost_minimum[1]);
+      $display("MEASURE pause sweep: longest pause met %0.3f ns A to B (bound %0.3f) and %0.3f ns B to A (bound %0.3f)",
+               gap_pause_met[0], pause_max[0], gap_pause_met[1], pause_max[1]);
+      $display("MEASURE pause sweep: %0.3f ns strobes lost in %0d phases of A to B and %0d of B to A",
+               short_ns, gap_lost_short[0], gap_lost_short[1]);
+      $display("FIGURE short_strobe_lost_phases %0d", gap_lost_short[0] + gap_lost_short[1]);
+
+      // A sweep that never met a pause longer than the shorter strobe has not
+      // reached the pause at all. B to A pauses are all shorter than it.
+      if (gap_lost_short[0] == 0)
+        fail($sformatf("pause sweep: no %0.3f ns strobe lost A to B, so no trial met the pause", short_ns));
     endtask
 
     task test_modeswitch();
@@ -1995,6 +2374,15 @@ module iqc_tb;
       u_monitor.check_idle();
       check_done(1, 1, 1, 1);
       print_figures();
+
+      // Then strobes across the pause of each switch
+      test_strobe_gap();
+    endtask
+
+    task test_strobe_gap_alone();
+      watchdog_ns = 400_000;
+      power_up(0);
+      test_strobe_gap();
     endtask
 
     // -------------------------------------------------------------------------
@@ -2173,6 +2561,7 @@ module iqc_tb;
         "tones64": test_tones64();
         "samefreq_band100": test_samefreq_band100();
         "modeswitch": test_modeswitch();
+        "strobe_gap": test_strobe_gap_alone();
         "resets": test_resets();
         "handshake_resets": test_handshake_resets();
         "coef_update": test_coef_update();

@@ -232,7 +232,10 @@ module iqc_tone_monitor
     int clock;
     logic [19:0] frequency;
 
-    if (on_edge(0))
+    // A shared clk_a and clk_b edge starts the tone on the bench's clk_dp clock
+    if (on_edge(0) && on_edge(1))
+      clock = active_rate;
+    else if (on_edge(0))
       clock = 0;
     else if (on_edge(1))
       clock = 1;
