@@ -70,6 +70,7 @@ ci:
 -include scripts/fast_checks.mk
 -include scripts/eco1_stops.mk
 -include scripts/bench_checks.mk
+-include scripts/seed_regression.mk
 
 # Sign-off of the three levels: every group on the release's final layout, ECO 1's and the
 # grade's, then the project's own checks and the mode-switch simulation on each database where
