@@ -53,6 +53,9 @@ clean:
 # The system interpreter, which has NumPy and gets pytest from the distribution
 PYTHON ?= /usr/bin/python3
 
+# With CI_STEPS set, as .ci/run sets it, each step below runs through .ci/step, which records its
+# verdict and lets make go on with the next step.
+ci: SHELL = $(if $(CI_STEPS),.ci/step,/bin/sh)
 ci:
 	signoff run signoff/iqc.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
 	$(MAKE) eco1-copy

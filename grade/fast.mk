@@ -15,12 +15,11 @@ FAST_PATCHES := $(sort $(wildcard grade/fast/*.patch))
 FAST_SETTINGS := flow/fast/settings.tcl $(SETTINGS)
 FAST_CONSTRAINTS := $(wildcard constraints/fast/*.sdc) constraints/common.sdc constraints/ports.sdc
 FAST_RTL := $(addprefix $(FAST_SRC)/,$(RTL_FILES))
-# A stage's script: the release's, and the grade's own where it has one
+# A stage's scripts: the release's, and the grade's own where it has one
 fast_script = $(wildcard flow/$(1).tcl flow/fast/$(1).tcl)
 
 # Only the grade's targets run in its folder; what they need of the release's build does not.
 $(FAST)/%: private STAGE_ROOT = $(abspath $(FAST_ROOT))
-$(FAST_LAYOUT)/% $(FAST_FINAL_DIR)/%: PNR_THREADS = $(LAYOUT_THREADS)
 
 .PHONY: fast-copy fast-synth fast-root fast-place fast-timing fast-final fast-gds fast-layout
 
@@ -42,8 +41,6 @@ $(FAST_SYNTH)/synth.v: RTL_FILES = $(FAST_RTL)
 # The copy's RTL files enter through their checksums, so that a new copy with the same RTL (after a
 # change to the bench or model alone) redoes no synthesis.
 $(FAST_RTL): $(FAST_SRC)/design.json ;
-$(FAST_SYNTH)/synth.v: $(call content,$(FAST_RTL) $(FAST_CONSTRAINTS) tools/synth.tcl) | fast-root
-	@$(call synthesize,$(FAST_SYNTH))
 
 # The grade's folder: links to the release's layout scripts, also under flow/release/ for the
 # grade's scripts that add to them, links to the grade's own scripts, and copies of the constraints,
@@ -60,71 +57,20 @@ fast-root:
 	@ln -sf $(CURDIR)/tools/stage.tcl $(CURDIR)/tools/synth.tcl $(FAST_ROOT)/tools/
 	@find $(FAST_ROOT) -xtype l -delete
 
-# The release's floorplan, then the grade's netlist on it, power grid, scan swap, placement, stitch
+# The release's floorplan as a DEF, on which the grade's floorplan places its netlist
 $(FAST_PLACE)/release_floorplan.def: $(PLACE_DIR)/floorplan.odb $(call content,flow/fast/release_floorplan.tcl $(FAST_SETTINGS)) | fast-root
 	@$(call layout_stage,release_floorplan,$(FAST_PLACE))
 
-$(FAST_PLACE)/floorplan.odb: $(FAST_SYNTH)/synth.v $(FAST_PLACE)/release_floorplan.def \
-  $(call content,flow/fast/floorplan.tcl $(FAST_SETTINGS) $(FAST_CONSTRAINTS)) | fast-root
-	@$(call layout_stage,floorplan,$(FAST_PLACE))
-
-$(FAST_PLACE)/pdn.odb: $(FAST_PLACE)/floorplan.odb $(call content,$(call fast_script,pdn) $(FAST_SETTINGS)) | fast-root
-	@$(call layout_stage,pdn,$(FAST_PLACE))
-
-$(FAST_PLACE)/swap.odb: $(FAST_PLACE)/pdn.odb $(call content,$(call fast_script,scan_swap) $(FAST_SETTINGS)) | fast-root
-	@$(call layout_stage,scan_swap,$(FAST_PLACE))
-
-$(FAST_PLACE)/place.odb: $(FAST_PLACE)/swap.odb $(call content,$(call fast_script,place) $(FAST_SETTINGS) $(FAST_CONSTRAINTS)) | fast-root
-	@$(call layout_stage,place,$(FAST_PLACE))
-
-$(FAST_PLACE)/placed.odb $(FAST_PLACE)/placed.def $(FAST_PLACE)/placed.v &: $(FAST_PLACE)/place.odb \
-  $(call content,$(call fast_script,scan_stitch) $(FAST_SETTINGS) $(FAST_CONSTRAINTS)) | fast-root
-	@$(call layout_stage,scan_stitch,$(FAST_PLACE))
+# Synthesis to the final timing, in the grade's folder with the release's stage rules
+$(eval $(call stage_rules,$(FAST),$(FAST_RTL),$(FAST_SETTINGS),$(FAST_CONSTRAINTS),fast_script,$(FAST_PLACE)/release_floorplan.def,fast-root))
+FAST_FINAL := $(addprefix $(FAST_FINAL_DIR)/,final.odb final.def final.v final.spef)
+FAST_CORNER_TIMING := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FAST_FINAL_DIR)/reports/$(mode).$(corner).summary.txt))
 
 # Placed timing in each functional mode at SS, the measure of every change before the tree
-$(FAST_PLACE)/reports/%.summary.txt: $(FAST_PLACE)/placed.odb $(call content,$(call fast_script,timing) $(FAST_CONSTRAINTS)) | fast-root
-	@$(call layout_stage,timing,$(FAST_PLACE),$*)
-	@cat $@
-
 fast-place: $(FAST_PLACE)/placed.def fast-timing
 fast-timing: $(FAST_PLACE)/reports/func_A.summary.txt $(FAST_PLACE)/reports/func_B.summary.txt
 
-# Clock trees, repair, routing, the scripted ECO stage and the final database, as the release
-$(FAST_LAYOUT)/cts.odb: $(FAST_PLACE)/placed.odb $(call content,$(call fast_script,cts) $(FAST_SETTINGS) $(FAST_CONSTRAINTS)) | fast-root
-	@$(call layout_stage,cts,$(FAST_LAYOUT))
-
-$(FAST_LAYOUT)/repair.odb: $(FAST_LAYOUT)/cts.odb $(call content,$(call fast_script,repair) $(FAST_SETTINGS) $(FAST_CONSTRAINTS)) | fast-root
-	@$(call layout_stage,repair,$(FAST_LAYOUT))
-
-$(FAST_LAYOUT)/repair_shift.odb: $(FAST_LAYOUT)/repair.odb $(call content,$(call fast_script,repair_shift) $(FAST_SETTINGS) $(FAST_CONSTRAINTS)) | fast-root
-	@$(call layout_stage,repair_shift,$(FAST_LAYOUT))
-
-$(FAST_LAYOUT)/grt.odb: $(FAST_LAYOUT)/repair_shift.odb $(call content,$(call fast_script,global_route) $(FAST_SETTINGS) $(FAST_CONSTRAINTS)) | fast-root
-	@$(call layout_stage,global_route,$(FAST_LAYOUT))
-
-$(FAST_LAYOUT)/fill.odb: $(FAST_LAYOUT)/grt.odb $(call content,$(call fast_script,fill) $(FAST_SETTINGS)) | fast-root
-	@$(call layout_stage,fill,$(FAST_LAYOUT))
-
-$(FAST_LAYOUT)/route.odb $(FAST_LAYOUT)/route.spef &: $(FAST_LAYOUT)/fill.odb $(call content,$(call fast_script,route) $(FAST_SETTINGS)) | fast-root
-	@$(call layout_stage,route,$(FAST_LAYOUT))
-
-$(FAST_LAYOUT)/eco_flow.odb $(FAST_LAYOUT)/eco_flow.spef &: $(FAST_LAYOUT)/route.odb $(FAST_LAYOUT)/route.spef \
-  $(call content,$(call fast_script,eco) $(FAST_SETTINGS) $(FAST_CONSTRAINTS)) | fast-root
-	@$(call layout_stage,eco,$(FAST_LAYOUT),flow)
-
-$(FAST_LAYOUT)/eco_shift.odb $(FAST_LAYOUT)/eco_shift.spef &: $(FAST_LAYOUT)/eco_flow.odb $(FAST_LAYOUT)/eco_flow.spef \
-  $(call content,$(call fast_script,eco) $(FAST_SETTINGS) $(FAST_CONSTRAINTS)) | fast-root
-	@$(call layout_stage,eco,$(FAST_LAYOUT),shift)
-
-FAST_FINAL := $(addprefix $(FAST_FINAL_DIR)/,final.odb final.def final.v final.spef)
-$(FAST_FINAL) &: $(FAST_LAYOUT)/eco_shift.odb $(call content,$(call fast_script,final) $(FAST_SETTINGS) $(FAST_CONSTRAINTS)) | fast-root
-	@$(call layout_stage,final,$(FAST_FINAL_DIR))
-
-FAST_CORNER_TIMING := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FAST_FINAL_DIR)/reports/$(mode).$(corner).summary.txt))
-$(FAST_FINAL_DIR)/reports/%.summary.txt: $(FAST_FINAL) $(call content,$(call fast_script,corner_timing) $(FAST_CONSTRAINTS)) | fast-root
-	@$(call layout_stage,corner_timing,$(FAST_FINAL_DIR),$*)
-	@cat $@
-
+# GDS, as the release's
 $(FAST_FINAL_DIR)/$(DESIGN).gds: $(FAST_FINAL_DIR)/final.def $(call content,flow/gds.py)
 	@$(call timed,fast_gds,$(call gds_merge,$(FAST_FINAL_DIR)))
 
