@@ -314,46 +314,44 @@ the documents.
        only while the two periods share a 226 ps grid. At 813.8 ps the
        simulated periods (814 and 1,356 ps) share a 2 ps grid, so with an odd
        offset their rising edges meet every 551.892 ns. The port checker then
-       counts an output change at that instant as clk_a's, and the tone
-       monitor starts a tone there on clk_a, after which the bench drives the
-       strobe and the loopback on the wrong clock. heldclock seed 11 fails
+       counted an output change at that instant as clk_a's, and the tone
+       monitor started a tone there on clk_a, after which the bench drove the
+       strobe and the loopback on the wrong clock. heldclock seed 11 failed
        with 10 reports, each 10 ps after a shared edge (96 output changes met
-       one), and seed 14 fails with a strobe-to-tone count of 21 and wrong
-       results and coefficients. The failing run leaves coverage and mutants
-       unmeasured and fails gate simulation. A planted fault that makes
-       DP_CLK_RUN fall one hclk cycle early fails only heldclock, which
-       fails without it, so the pending row also hides such a fault.
+       one), and seeds 24 and 26 failed with a strobe-to-tone count of 21 and
+       wrong results. The failing run left coverage and mutants unmeasured,
+       failed gate simulation, and hid a planted fault that makes DP_CLK_RUN
+       fall one hclk cycle early
      - serious
      - None in the design, which changes every datapath output on a clk_b
-       edge. The fix is in the bench, which this grade may not change: it
-       must place clk_b so that no rising edge meets a clk_a edge at the
-       grade's periods (an even offset in ps at 814 and 1,356 ps). Until
-       then the heldclock run and the checks that need it stand in
-       ``tb/pending``.
-     - heldclock seed 11; seeds 1 to 20 of heldclock, modeswitch,
-       samefreq_band100, resets and coef_update (10 of 20 fail each, all
-       pass with the attribution taken from the mux enables)
-     - open
+       edge. The bench keeps its clock offsets, since the clock mux must meet
+       coincident edges, and at a shared edge the port checker and the tone
+       monitor now take the clock that the bench runs clk_dp on
+     - heldclock seed 11 at 813.8 ps; ``make bench-selftest`` and
+       ``bench-selftest-v12``; the seed regression (*Holsworthy-IQC
+       verification*, section Testbench change for release 1.3)
+     - fixed
    * - G2
      - A 4-cycle strobe at rate A that rises just after the last clk_a edge of
        an A-to-B switch is never sampled. clk_dp has no rising edge for up to
-       0.5 x 0.8138 + 2.5 x 1.3563 = 3.80 ns, and the strobe is high for
-       3.26 ns, so it neither starts a tone nor counts in STROBES_MISSED,
+       0.5 x 0.8138 + 2.5 x 1.3563 = 3.80 ns, and the strobe was high for
+       3.26 ns, so it neither started a tone nor counted in STROBES_MISSED,
        against the row "Rate request and the strobe of an armed tone" of
-       *Holsworthy-IQC ports and registers*. rate_drop fails in 19 of seeds 1
+       *Holsworthy-IQC ports and registers*. rate_drop failed in 19 of seeds 1
        to 40 at 813.8 ps (STROBES_MISSED 6, the bench saw 7) and in none at
        904.2 ps, where the bench's clock phases can't reach the gap. The gap
-       is 3.84 ns there, so the release has the same hazard.
+       is 3.84 ns there, so the release has the same hazard
      - serious
-     - The ports document now gives a minimum strobe high time of 5 clk_a or
+     - The ports document gives a minimum strobe high time of 5 clk_a or
        3 clk_b cycles, above the longest clk_dp gap at a switch, and says
-       that a shorter strobe in the gap is lost uncounted. The locked bench
-       still drives 4-cycle strobes, which the sign-off seeds pass.
-     - rate_drop seed 12, which catches the planted fault
-       ``g2_gap_strobe_not_counted`` (a strobe in the gap after a restart not
-       counted); with 5-cycle strobes the seven failing seeds that were rerun
-       pass
-     - fixed in the text; bench open
+       that a shorter strobe in the gap is lost uncounted. The bench holds
+       every strobe for the longer of the two, checks each strobe's high
+       time, and sweeps strobes of the shorter length across the pause of
+       A-to-B and B-to-A switches
+     - modeswitch seed 4 (the pause sweep), which catches the planted fault
+       ``g2_gap_strobe_not_counted`` at the release and the grade, as
+       rate_drop seed 12 does at the grade; the seed regression
+     - fixed
    * - G3
      - The grade's setup repair after the scan stitch removed 838 buffers,
        among them the port buffer of ``hwdata[11]``, whose OR5 gate then sat

@@ -105,7 +105,8 @@ Checks in every run
    * - Outputs
      - every datapath output changes only on a rising edge of clk_a or clk_b,
        during a tone only on the tone's own clock, and every fabric output
-       only on a rising edge of hclk. No output is unknown after reset.
+       only on a rising edge of hclk. A change where clk_a and clk_b rise
+       together counts for the clock that the bench runs clk_dp on. No output is unknown after reset.
        ``scan_out`` is not judged, since the stitched netlist drives it from
        each chain's last flop
    * - Tone
@@ -139,10 +140,11 @@ Checks in every run
        coefficient addresses against ``coef.hex``, COEF_VALID and
        ``coef_ready``, and DONE cleared with ``irq`` falling a cycle later
 
-Strobes follow the end of each tone after 16 idle cycles and are repeated
-every 256 cycles while missed, except in the workload, where they come at a
-fixed period, and in the third run, where each waits for the result of the
-tone before it (see Runs). They stop once the last tone of the run is
+Each strobe stays high for at least the longer of 5 clk_a and 3 clk_b cycles,
+and a strobe that falls sooner fails the run. Strobes follow the end of each
+tone after 16 idle cycles and are repeated every 256 cycles while missed,
+except in the workload, where they come at a fixed period, and in the third
+run, where each waits for the result of the tone before it (see Runs). They stop once the last tone of the run is
 complete, so every strobe falls inside the run and STROBES_MISSED must equal
 the bench's own count. A watchdog ends every run with BENCH FAIL.
 
@@ -196,7 +198,9 @@ Each run is one ``+test=NAME`` plusarg. The findings are those of
        points: inside the strobe-to-tone window, inside a capture, after a
        tone before its result. One returns to the applied rate before the
        next idle point. Strobes wait until a requested rate is applied. A
-       sixth request comes during the last chain's fit solve
+       sixth request comes during the last chain's fit solve. A request
+       that an armed tone holds (release 1.0) gets the strobes back after
+       5 us. Then the pause sweep (see Testbench change for release 1.3)
      - every applied switch restarts the run at the first chain and tone,
        COEF_VALID clears, the withdrawn request changes nothing, output edges
        stay on the tone's own clock, and the final results and coefficients
@@ -1154,32 +1158,209 @@ with the release's figures: strobe to first tone 12, set read 1,024 to 1,536,
 result latency 862 and RATE_APPLIED in 5 hclk cycles. The planted fault
 ``g2_gap_strobe_not_counted`` failed rate_drop seed 12.
 
-heldclock seed 11 fails. The bench's half periods round to 407 and 678 ps, so
-rising edges of clk_a and clk_b fall on the same picosecond every 552 ns when
-clk_b's offset is odd. The port checker counts an output change at such an
-edge as clk_a's, and at rate B the tone monitor then reports "a datapath
-output changed on the other clock during a tone". A copy of the bench that
-prints each shared edge showed all 10 reports 10 ps after one, and no change
-off a clk_b edge. The grade's review found the same cause in seeds 1 to 20 of
-heldclock, modeswitch, samefreq_band100, resets and coef_update (half of each
-fail), and a second effect: a tone that starts on a shared edge is taken as a
-clk_a tone, after which the bench drives the strobe and the loopback on the
-wrong clock. With the attribution taken from the mux enables, all those seeds
-passed. The testbench may not change for the grade, so the run stands in
-``tb/pending``. Coverage and mutants, which need every run to pass, were not
-measured on the grade, and gate simulation fails on the same run.
+At release 1.2 heldclock seed 11 failed there, from a fault of the bench
+itself, and a 4-cycle strobe could be lost in the pause of a rate switch.
+Both are fixed in the bench of release 1.3 (next section), and the grade's 12
+runs pass.
 
 Not covered in the grade
 ------------------------
 
-* Coverage and mutants at 813.8 ps, for the reason above. The grade's RTL is
-  ECO 1's, whose mutants were measured at 904.2 ps (29 of 30, 18 of 20).
-* A fault that only heldclock catches, such as DP_CLK_RUN falling one hclk
-  cycle early (planted in a copy by the review), is hidden while that run
-  fails.
-* Rate_drop seeds whose clock phases put a 4-cycle strobe in the pause of an
-  A-to-B switch fail at 813.8 ps (19 of seeds 1 to 40 in the review). The
-  ports document now asks for 5 clk_a cycles, and the bench still drives 4.
+* The tone monitor's choice of clock for a tone that starts on a shared
+  clk_a and clk_b edge is not reached by the sign-off seeds. Only the seed
+  regression reaches it (heldclock seeds 24 and 26, samefreq_band100 seeds 85
+  and 88, coef_update seed 54 at 813.8 ps fail on release 1.2's bench and pass
+  now).
+
+Testbench change for release 1.3
+================================
+
+Release 1.2 left two faults of the bench open at 813.8 ps (*Holsworthy-IQC
+design review*, section 1,228.8 MHz grade, G1 and G2), and the seed regression
+below found a third at 904.2 ps. The change is in the three files
+``tb/iqc_tb.sv`` (393 lines added, 4 removed), ``tb/iqc_port_checker.sv`` (11
+added, 2 removed) and ``tb/iqc_tone_monitor.sv`` (4 added, 1 removed), counted
+against release 1.2 at commit 759f6bd. ECO 1's patch still applies to them
+with line offsets only. No run or seed of ``design.json`` changed, and every
+check of release 1.2 keeps its condition and bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Check or stimulus
+     - Change
+     - Why
+   * - Output clock (port checker)
+     - A datapath output change at an instant where clk_a and clk_b both rise
+       is counted for the clock that the bench runs clk_dp on (the tone
+       monitor's ``active_rate``). At any other edge it is counted by the edge,
+       as before.
+     - G1. At 813.8 ps the simulated periods (814 and 1,356 ps) share a 2 ps
+       grid, so with an odd clk_b offset the rising edges meet every
+       551.892 ns, and a clk_b change there was counted for clk_a. The offsets
+       stay, because the clock mux must meet coincident edges too.
+   * - Tone start (tone monitor)
+     - A tone whose first sample comes at a shared edge is taken on the bench's
+       clk_dp clock instead of on clk_a.
+     - G1. The bench then drove the strobe and the loopback on the wrong
+       clock and checked wrong latencies.
+   * - Strobe length
+     - Every strobe that the clk_dp ticks drive stays high for at least 4
+       ticks and at least the longer of 5 clk_a and 3 clk_b cycles in time, so
+       a rate switch inside it adds ticks. A new check fails any strobe that
+       falls sooner, and each run prints how many strobes it drove and the
+       shortest.
+     - G2. The ports document asks for 5 clk_a or 3 clk_b cycles, above the
+       longest clk_dp pause of a switch (3.80 ns at 813.8 ps, 3.84 ns at
+       904.2 ps). The bench drove 4 ticks (3.26 ns at 813.8 ps).
+   * - Pause sweep (modeswitch run, and ``+test=strobe_gap`` alone)
+     - New, see below.
+     - G2. A directed case with a strobe of exactly the minimum length at
+       every phase across the pause.
+   * - Rate switch with the strobes held (modeswitch run)
+     - When a requested rate is still not applied 5 us after the last tone
+       and the request, the strobes resume.
+     - Release 1.0 keeps a tone that was armed before the request until its
+       strobe (*Holsworthy-IQC specification*, section Rate changes). At the
+       release the bench held the strobes until its 40 us time-out, and
+       modeswitch seed 8 failed. ECO 1 drops the armed tone, so there the
+       strobes never had to resume in seeds 1 to 40.
+
+The pause sweep runs after the modeswitch run's own steps. Each trial starts a
+run at one rate and requests the other two transfers later, before the run
+arms a tone, with both writes stored at an hclk edge that lies 15% to 85% of a
+period away from the old clock's edges. The switch then comes a fixed number of
+old-clock edges after the request, and the restarted run cannot arm a tone for
+14 cycles. A probe strobe of 0.9 old-clock periods, placed over one edge after
+the other, finds the last edge that clk_dp passes before the pause (the third
+after the request's first edge, A to B and B to A, at both periods). The sweep
+then places a strobe of the shortest length the ports allow (3 clk_b cycles,
+4.068 ns) and one a clk_a cycle shorter at 45 ps steps from half an old period
+before that edge to past the longest pause, alternating A to B and B to A.
+Five further steps just after the edge wait for the new clock's phase that
+gives the longest pause. Each trial ends with an abort and a read of
+STROBES_MISSED.
+
+* A sweep strobe must be counted in STROBES_MISSED. One that starts a tone,
+  or is neither counted nor starts a tone, fails the run.
+* The bench predicts each trial's pause from the mux of the specification's
+  section Clocks (the old side's enable falls half an old period after its last
+  edge, and the new side's passes two of its own falling edges). A strobe
+  whose outcome disagrees with that prediction fails the run.
+* The shorter strobe must be lost A to B at least once, or the sweep has not
+  met the pause. Its count is printed as the figure ``short_strobe_lost_phases``
+  and is not a pass condition. From B to A every pause (2.71 ns at most at
+  813.8 ps) is shorter than that strobe, so it is never lost there.
+
+In the grade's modeswitch run (seed 4, 813.8 ps) the sweep made 432 trials,
+102 phases each way and 5 at the longest pause. The longest pause met just
+after the last edge was 3.795 ns A to B against the bound of 3.797 ns, and
+2.713 ns B to A. No 4.068 ns strobe was lost, and the 3.254 ns strobe was lost
+in 7 phases A to B. At 904.2 ps the bench's fixed clock offsets let A-to-B
+pauses reach only 3.568 ns of the 3.842 ns bound, and the 3.164 ns strobe was
+lost in 5 phases. Seeds 1 to 30 of the sweep alone pass at both periods.
+
+Each changed check was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bad input
+     - Seen
+   * - a change at a shared edge while clk_dp runs on the other clock, in a
+       tone on the first, and a change at an unshared edge of the other clock
+     - reported by ``make bench-selftest``. Release 1.2's checker misses the
+       first (``make bench-selftest-v12``)
+   * - the strobe driver cut back to 4 ticks
+     - "strobe high for 3.256 ns, the minimum is 4.070 ns" on every strobe of
+       the workload run at 813.8 ps
+   * - the planted fault ``g2_gap_strobe_not_counted`` (a strobe in the 8 GAP
+       cycles after a restart not counted), at the release and at the grade
+     - modeswitch seed 4 fails on 20 sweep strobes "not counted". Sign-off's
+       faults check names this run for both
+   * - a restart that skips the GAP cycles (a copy made by the review)
+     - before the review's fix the sweep accepted the tones that started, now
+       each one fails the run
+
+Seed regression
+---------------
+
+``make seed-regression`` runs every bench run over seeds 1 to 40 at clk_a
+904.2 and 813.8 ps on the grade's RTL (ECO 1's design and bench), and seeds 1
+to 10 at 904.2 ps on the release's, 8 at a time. With ``BENCH_REV`` it takes the
+three bench files from another revision. It counts a run with no verdict, a
+missing log, a time-out and a simulator error as failures, and its self-test
+(``make seed-regression-selftest``) shows the first two. The tables are
+``runs/seed_regression_v1.2.csv`` and ``runs/seed_regression_1.3.csv``, and the
+record is ``runs/bench_01.rst``.
+
+Review of the change
+--------------------
+
+The change was read, line by line against release 1.2, by a reviewer who did
+not write it, looking for a check weakened, removed, narrowed or made
+unreachable and for a stimulus that no longer reaches a case it used to. No
+check was found weakened or removed, and at 904.2 ps the old and the new bench
+print the same strobe and measure lines in every run. The findings and what
+followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Severity
+     - Finding
+     - Fix
+   * - moderate
+     - The sweep accepted a sweep strobe that started a tone, which the ports
+       document rules out before the restarted run has armed one.
+     - Such a trial now fails.
+   * - moderate
+     - The sweep left the new clock's phase to chance, so its longest pause
+       just after the last edge was 3.395 ns of 3.797 ns.
+     - Trials that wait for the phase of the longest pause, and the pause
+       predicted and checked in every trial.
+   * - minor
+     - The shorter strobe's count was printed and never checked, and the
+       summary said the minimum strobes were never lost even when some were.
+     - A sweep that never loses the shorter strobe A to B fails, and the lost
+       counts are printed.
+   * - minor
+     - The calibration takes the first lost probe. With the planted G2 fault
+       it found the pause an edge early.
+     - Left as it is, since the run fails on that fault anyway. The check
+       against the predicted pause now catches a calibration that is off.
+   * - minor
+     - A count of strobes ending on the other clock could only read 0.
+     - Dropped. The time rule covers a strobe that spans a switch, and the
+       review found such strobes in rate_drop seeds 1 to 40, all at full length.
+   * - minor
+     - At a shared edge the attribution trusts the bench's clk_dp clock,
+       which is stale between a switch and the bench's reading of
+       RATE_APPLIED. The self-test's shared-edge case cannot arise in the
+       full bench, where a tone start sets that clock.
+     - Left open (below). Over 240 runs at 813.8 ps the review found no output
+       change at a shared edge while the bench's clock differed from the mux.
+   * - minor
+     - The documents still described release 1.2's bench.
+     - Rewritten here, in the design review and in the README.
+
+Not covered by the change
+-------------------------
+
+* At a shared clk_a and clk_b edge the bench cannot see which clock drives
+  clk_dp, so a design that changed an output there on the wrong clock would be
+  caught only at the next unshared edge. Where the bench's clock is stale,
+  just after a switch, a tone starting on a shared edge would be taken on the
+  old clock.
+* The pause sweep reaches the longest pause of the specification at 813.8 ps
+  only. At 904.2 ps the bench's clock offsets give clk_a and clk_b a fixed
+  phase pattern, and the longest A-to-B pause met is 3.568 ns of 3.842 ns.
+* The sweep's trials need the request to arrive before the run arms a tone.
+  A design that armed its first tone within the first few cycles of a run
+  would end the probe search without a pause, which fails the run.
 
 What the bench does not check
 =============================

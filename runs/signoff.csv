@@ -3,6 +3,7 @@ iqc,bench_cycles,140819
 iqc,bench_result_latency_cycles,862
 iqc,bench_result_latency_port_cycles,895
 iqc,bench_set_read_cycles,1024
+iqc,bench_short_strobe_lost_phases,14
 iqc,bench_strobe_to_tone_cycles,12
 iqc,bench_strobes_missed,4
 iqc,cell_area_um2,7047.87
@@ -23,6 +24,7 @@ iqc_eco1,bench_rate_apply_hclk_cycles,5
 iqc_eco1,bench_result_latency_cycles,862
 iqc_eco1,bench_result_latency_port_cycles,895
 iqc_eco1,bench_set_read_cycles,1024
+iqc_eco1,bench_short_strobe_lost_phases,14
 iqc_eco1,bench_strobe_to_tone_cycles,12
 iqc_eco1,bench_strobes_missed,4
 iqc_eco1,cell_area_um2,7050.35
@@ -43,6 +45,7 @@ iqc_fast,bench_rate_apply_hclk_cycles,5
 iqc_fast,bench_result_latency_cycles,862
 iqc_fast,bench_result_latency_port_cycles,888
 iqc_fast,bench_set_read_cycles,1024
+iqc_fast,bench_short_strobe_lost_phases,10
 iqc_fast,bench_strobe_to_tone_cycles,12
 iqc_fast,bench_strobes_missed,4
 iqc_fast,cell_area_um2,7308.98
