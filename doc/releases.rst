@@ -341,10 +341,11 @@ the pictures, and the testbench. They belong to release 1.3.
 Release 1.3
 ===========
 
-Release 1.3 is tagged ``v1.3``, and its run is ``release_1.3``. It signs off
-the 1,228.8 MHz grade, which release 1.2 left one step short, and changes
-nothing in the design: the RTL, constraints, floorplan and layout scripts are
-those of release 1.2.
+Release 1.3 is commit e60e42d, tagged ``v1.3``, and its run is
+``release_1.3``. It signs off the 1,228.8 MHz grade, which release 1.2 left
+one step short, and changes nothing in the design: the RTL, constraints,
+floorplan and layout scripts are those of release 1.2, and the three final
+databases equal those of releases 1.0, 1.1 and 1.2 byte for byte.
 
 The change is in the testbench (*Holsworthy-IQC verification*, section
 Testbench change for release 1.3, and ``bench_01``). At an instant where clk_a
@@ -358,6 +359,21 @@ of every run at both clk_a periods on the grade's RTL and seeds 1 to 10 on the
 release's. The make rules build the release and the grade from one stage
 template and the equivalence proofs from one function, and ``.ci/run`` counts
 the steps it ran.
+
+A fresh clone with an empty ``HOME`` ran ``make signoff
+SIGNOFF_FLAGS=--release`` in 62 min 5 s and ``make views views-readback
+views-readback-eco1 views-readback-fast picture`` in 5 min 37 s, and ended::
+
+   SIGNOFF PASS iqc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS iqc_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS iqc_fast: 31 passed; not applicable: antenna, rebuilt, levels
+
+``tb/pending`` is empty, so all three levels are signed off. The project's
+checks and the mode-switch simulations passed on all three databases, every
+view read back within 5 ps, and the three ``final.odb`` files have the sha256
+sums of release 1.2 (13b4c0e0..., f3f4859b... and 67129763...). The grade's
+mutants and coverage, unmeasured at 1.2, are 29 of 30 and 18 of 20, and
+97.56% of lines and 95.81% of branches (``release_1.3``).
 
 For chip integration nothing changes from release 1.2: pins, timing views,
 latencies and the ports document's rules are the same, and the grade's views

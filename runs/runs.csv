@@ -40,3 +40,7 @@ fast_layout_02,grade: GDS and whole sign-off (recorded): SIGNOFF OPEN (heldclock
 release_1.2,release run at 759f6bd (--release; tagged v1.2): iqc SIGNOFF PASS,func_A,31.5,0.0,17.1,0,0,49498 (placed cells; L 54.4%),runs/release_1.2.rst
 release_1.2,release run at 759f6bd (--release; tagged v1.2): iqc_eco1 SIGNOFF PASS,func_A,31.5,0.0,17.1,0,0,49526 (placed cells; L 54.4%),runs/release_1.2.rst
 release_1.2,release run at 759f6bd (--release; tagged v1.2): iqc_fast SIGNOFF FAIL (heldclock),func_A,29.3,0.0,17.0,0,0,52360 (placed cells; L 55.1%),runs/release_1.2.rst
+release_1.3,release run at e60e42d (--release; tagged v1.3): iqc SIGNOFF PASS,func_A,31.5,0.0,17.1,0,0,49498 (placed cells; L 54.4%),runs/release_1.3.rst
+release_1.3,release run at e60e42d (--release; tagged v1.3): iqc_eco1 SIGNOFF PASS,func_A,31.5,0.0,17.1,0,0,49526 (placed cells; L 54.4%),runs/release_1.3.rst
+release_1.3,release run at e60e42d (--release; tagged v1.3): iqc_fast SIGNOFF PASS,func_A,29.3,0.0,17.0,0,0,52360 (placed cells; L 55.1%),runs/release_1.3.rst
+bench_01,testbench change: seed regression 398 of 530 with release 1.2's bench and 1070 of 1070 with release 1.3's (no layout),all,not a layout run,,,,,,runs/bench_01.rst
