@@ -1293,8 +1293,10 @@ to 10 at 904.2 ps on the release's, 8 at a time. With ``BENCH_REV`` it takes the
 three bench files from another revision. It counts a run with no verdict, a
 missing log, a time-out and a simulator error as failures, and its self-test
 (``make seed-regression-selftest``) shows the first two. The tables are
-``runs/seed_regression_v1.2.csv`` and ``runs/seed_regression_1.3.csv``, and the
-record is ``runs/bench_01.rst``.
+``runs/seed_regression_v1.2.csv`` (the runs that G1 and G2 touch),
+``runs/seed_regression_v1.2_all.csv`` (every run, at the commit before the
+change) and ``runs/seed_regression_1.3.csv``, and the record is
+``runs/bench_01.rst``.
 
 Review of the change
 --------------------
