@@ -20,12 +20,12 @@ $(ECO1_LAYOUT)/eco1_route.odb $(ECO1_LAYOUT)/eco1_route.spef &: $(ECO1_LAYOUT)/e
 	@$(call layout_stage,eco1_route,$(ECO1_LAYOUT))
 
 # Final database, DEF, netlist and parasitics
-ECO1_FINAL := $(addprefix $(ECO1_FINAL_DIR)/,final.odb final.def final.v final.spef)
+ECO1_FINAL := $(call final_files,$(ECO1_FINAL_DIR))
 $(ECO1_FINAL) &: $(ECO1_LAYOUT)/eco1_route.odb $(call content,flow/eco1_final.tcl $(ECO1_SETTINGS) constraints/flow.sdc)
 	@$(call layout_stage,eco1_final,$(ECO1_FINAL_DIR))
 
 # Each sign-off mode at each corner on the final parasitics, as the release reports them
-ECO1_CORNER_TIMING := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(ECO1_FINAL_DIR)/reports/$(mode).$(corner).summary.txt))
+ECO1_CORNER_TIMING := $(call corner_reports,$(ECO1_FINAL_DIR))
 $(ECO1_FINAL_DIR)/reports/%.summary.txt: $(ECO1_FINAL) $(call content,flow/corner_timing.tcl $(CONSTRAINTS))
 	@$(call layout_stage,corner_timing,$(ECO1_FINAL_DIR),$*)
 

@@ -26,10 +26,10 @@ $(if $(6),$(3)/% $(4)/%: private STAGE_ROOT = $(6))
 $(3)/$(DESIGN).lef: $(2)/final.odb $(call content,flow/views.tcl flow/views_abstract.tcl) $(if $(7),| $(7))
 	@$$(call layout_stage,views,$(4),abstract)
 
-$(3)/$(DESIGN)_%.sdc: $(addprefix $(2)/,final.odb final.def final.v final.spef) $(call content,flow/views.tcl $(5)) $(if $(7),| $(7))
+$(3)/$(DESIGN)_%.sdc: $(call final_files,$(2)) $(call content,flow/views.tcl $(5)) $(if $(7),| $(7))
 	@$$(call layout_stage,views,$(4),sdc.$$*.$(firstword $(CORNERS)))
 
-$(3)/$(DESIGN)_%.lib: $(addprefix $(2)/,final.odb final.def final.v final.spef) $(call content,flow/views.tcl $(5)) $(if $(7),| $(7))
+$(3)/$(DESIGN)_%.lib: $(call final_files,$(2)) $(call content,flow/views.tcl $(5)) $(if $(7),| $(7))
 	@$$(call layout_stage,views,$(4),liberty.$$(subst _$$(lastword $$(subst _, ,$$*)),,$$*).$$(lastword $$(subst _, ,$$*)))
 
 $(3)/$(DESIGN).v: $(2)/final.odb $(call content,flow/views.tcl) $(if $(7),| $(7))
@@ -44,7 +44,7 @@ $(3)/$(DESIGN).gds: $(2)/$(DESIGN).gds
 	cp $$< $$@
 
 # Manifest: each view's checksum, the checksums of the database files it came from, and the checkout
-$(3)/MANIFEST.json: $(call view_files,$(3)) $(addprefix $(2)/,final.odb final.def final.v final.spef) $(call content,scripts/views_manifest.py)
+$(3)/MANIFEST.json: $(call view_files,$(3)) $(call final_files,$(2)) $(call content,scripts/views_manifest.py)
 	python3 scripts/views_manifest.py --final $(2) --level $(1) --out $$@ $(call view_files,$(3))
 
 # Read-back of the views as the chip reads them: the abstract with each Liberty view as a macro in an
@@ -62,7 +62,7 @@ views$(call views_suffix,$(1)): $(3)/MANIFEST.json
 views-readback$(call views_suffix,$(1)): $(3)/MANIFEST.json \
   $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(4)/macro.$(mode).$(corner).txt)) \
   $(foreach mode,$(MODES),$(foreach corner,$(READBACK_CORNERS),$(4)/timing.$(mode).$(corner).summary.txt)) \
-  $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(2)/reports/$(mode).$(corner).summary.txt)) $(call content,scripts/views_readback.py)
+  $(call corner_reports,$(2)) $(call content,scripts/views_readback.py)
 	python3 scripts/views_readback.py --final $(2)/reports --readback $(4) --manifest $(3)/MANIFEST.json \
 	  --modes $(MODES) --corners $(READBACK_CORNERS) --macro-corners $(CORNERS) --tolerance $(READBACK_TOLERANCE_PS) --out $(3)/readback.txt
 endef

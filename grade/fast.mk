@@ -63,8 +63,8 @@ $(FAST_PLACE)/release_floorplan.def: $(PLACE_DIR)/floorplan.odb $(call content,f
 
 # Synthesis to the final timing, in the grade's folder with the release's stage rules
 $(eval $(call stage_rules,$(FAST),$(FAST_RTL),$(FAST_SETTINGS),$(FAST_CONSTRAINTS),fast_script,$(FAST_PLACE)/release_floorplan.def,fast-root))
-FAST_FINAL := $(addprefix $(FAST_FINAL_DIR)/,final.odb final.def final.v final.spef)
-FAST_CORNER_TIMING := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FAST_FINAL_DIR)/reports/$(mode).$(corner).summary.txt))
+FAST_FINAL := $(call final_files,$(FAST_FINAL_DIR))
+FAST_CORNER_TIMING := $(call corner_reports,$(FAST_FINAL_DIR))
 
 # Placed timing in each functional mode at SS, the measure of every change before the tree
 fast-place: $(FAST_PLACE)/placed.def fast-timing
