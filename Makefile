@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/Makefile.inc
 include eco/eco1.mk
 include grade/fast.mk
+include lowpower/lp.mk
 include tools/equivalence.mk
 
 .PHONY: synth floorplan place timing equivalence check-floorplan check-floorplan-selftest cts-trial clean ci \
