@@ -40,3 +40,20 @@ $(EQUIVALENCE)/fast_placed.pass: $(FAST_PLACE)/placed.v $(EQUIVALENCE)/fast_synt
 
 $(EQUIVALENCE)/fast_final.pass: $(FAST_FINAL_DIR)/final.v $(EQUIVALENCE)/fast_synth.pass $(call content,tools/eqcheck_netlists.yaml)
 	@$(call prove,netlist_equivalence,fast_final,$(FAST_SYNTH)/synth.v,$(FAST_FINAL_DIR)/final.v)
+
+# The low-power build: its synthesis with its RTL, its placed and final netlists with that synthesis
+$(EQUIVALENCE)/lp_synth.pass: RTL_FILES = $(LP_RTL)
+$(EQUIVALENCE)/lp_synth.pass: $(LP_SYNTH)/synth.v $(call content,tools/eqcheck.yaml)
+	@$(call prove,equivalence,lp_synth,$(LP_SYNTH)/synth.v,$(LP_SYNTH)/stages)
+
+$(EQUIVALENCE)/lp_placed.pass: $(LP_PLACE)/placed.v $(EQUIVALENCE)/lp_synth.pass $(call content,tools/eqcheck_netlists.yaml)
+	@$(call prove,netlist_equivalence,lp_placed,$(LP_SYNTH)/synth.v,$(LP_PLACE)/placed.v)
+
+$(EQUIVALENCE)/lp_final.pass: $(LP_FINAL_DIR)/final.v $(EQUIVALENCE)/lp_synth.pass $(call content,tools/eqcheck_netlists.yaml)
+	@$(call prove,netlist_equivalence,lp_final,$(LP_SYNTH)/synth.v,$(LP_FINAL_DIR)/final.v)
+
+# Its synthesis against ECO 1's RTL, with each clock gate taken as its
+# registers' enable: with the proof above, the level's RTL does what ECO 1's does
+$(EQUIVALENCE)/lp_eco1.pass: RTL_FILES = $(ECO1_RTL)
+$(EQUIVALENCE)/lp_eco1.pass: $(LP_SYNTH)/synth.v $(EQUIVALENCE)/lp_synth.pass $(call content,tools/eqcheck_gates.yaml)
+	@$(call prove,gate_equivalence,lp_eco1,$(LP_SYNTH)/synth.v)

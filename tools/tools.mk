@@ -51,6 +51,18 @@ equivalence = rm -rf $(EQCHECK_DIR)/$(1) && mkdir -p $(EQCHECK_DIR)/$(1)/in && $
   ( cd $(EQCHECK_DIR)/$(1) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 ) || \
   { tail -5 $(EQCHECK_DIR)/$(1)/eqcheck.out; false; })
 
+# Equivalence of a netlist with another level's RTL, with the library's
+# clock gates taken as enables: $(call gate_equivalence,NAME,NETLIST), RTL_FILES naming that RTL
+gate_equivalence = rm -rf $(EQCHECK_DIR)/$(1) && mkdir -p $(EQCHECK_DIR)/$(1)/in && $(call timed,eqcheck_$(1),\
+  $(GATESYN) ref --top iqc_top $(addprefix --lib ,$(LIBERTY)) --remove-port scan_out \
+    --findings $(EQCHECK_DIR)/$(1)/in/ref.findings -o $(EQCHECK_DIR)/$(1)/in/ref.v $(RTL_FILES) \
+    > $(EQCHECK_DIR)/$(1)/ref.log 2>&1 && \
+  python3 tools/drop_output.py $(2) iqc_top scan_out $(EQCHECK_DIR)/$(1)/in/net.v && \
+  sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(LIBERTY)))|' \
+    -e 's|@WALL@|$(EQCHECK_WALL)|' -e 's|@THREADS@|$(EQCHECK_THREADS)|' tools/eqcheck_gates.yaml > $(EQCHECK_DIR)/$(1)/job.yaml && \
+  ( cd $(EQCHECK_DIR)/$(1) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 ) || \
+  { tail -5 $(EQCHECK_DIR)/$(1)/eqcheck.out; false; })
+
 # Equivalence of two netlists, register by register: $(call netlist_equivalence,NAME,GOLDEN,NETLIST)
 # The placed netlist is proved so against the synthesized one, which is proved against the RTL.
 netlist_equivalence = rm -rf $(EQCHECK_DIR)/$(1) && mkdir -p $(EQCHECK_DIR)/$(1)/in && $(call timed,eqcheck_$(1),\
