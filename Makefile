@@ -33,9 +33,9 @@ final: $(FINAL) $(CORNER_TIMING) $(EQUIVALENCE)/final.pass
 
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
-views: $(VIEWS_DIR)/MANIFEST.json views-eco1 views-fast
+views: $(VIEWS_DIR)/MANIFEST.json views-eco1 views-fast views-lp
 
-picture: doc/layout.png doc/layout_routed.png doc/layout_fast.png
+picture: doc/layout.png doc/layout_routed.png doc/layout_fast.png doc/layout_lp.png
 
 doc/layout.png doc/layout_routed.png: doc/%: $(FINAL_DIR)/%
 	cp $< $@
@@ -63,31 +63,42 @@ ci:
 	signoff run signoff/iqc_eco1.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_eco1
 	$(MAKE) fast-copy
 	signoff run signoff/iqc_fast.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_fast
+	$(MAKE) lp-copy
+	signoff run signoff/iqc_lp.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_lp
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
 	$(MAKE) place equivalence check-floorplan check-floorplan-selftest
 	signoff run signoff/iqc.toml --early $(PLACE_DIR)/placed.def --out $(BUILD)/signoff/early
 	$(MAKE) fast-place $(EQUIVALENCE)/fast_placed.pass
 	signoff run signoff/iqc_fast.toml --early $(FAST_PLACE)/placed.def --out $(BUILD)/signoff/early_fast
+	$(MAKE) lp-place $(EQUIVALENCE)/lp_placed.pass
+	signoff run signoff/iqc_lp.toml --early $(LP_PLACE)/placed.def --out $(BUILD)/signoff/early_lp
 -include scripts/checks.mk
 -include scripts/mode_switch.mk
 -include scripts/proofs.mk
 -include scripts/fast_checks.mk
+-include scripts/lp_checks.mk
 -include scripts/eco1_stops.mk
 -include scripts/bench_checks.mk
 -include scripts/seed_regression.mk
 
-# Sign-off of the three levels: every group on the release's final layout, ECO 1's and the
-# grade's, then the project's own checks and the mode-switch simulation on each database where
-# their make includes are present. These run whatever the verdicts, and the target fails with any of them.
+# Sign-off of the four levels: every group on the final layouts of the release, ECO 1, the grade
+# and the low-power build, then the project's own checks and the mode-switch simulation on each
+# database where their make includes are present. These run whatever the verdicts, and the target
+# fails with any of them.
 # SIGNOFF_FLAGS passes options such as --record or --release to the sign-off runs.
 signoff: $(SYNTH_DIR)/synth.v $(FINAL_DIR)/final.def $(FINAL_DIR)/$(DESIGN).gds $(CORNER_TIMING) $(EQUIVALENCE)/final.pass \
   $(ECO1)/synth/synth.v $(ECO1_OUTPUTS) $(ECO1_CORNER_TIMING) $(EQUIVALENCE)/eco1_final.pass \
-  $(FAST_SYNTH)/synth.v $(FAST_FINAL) $(FAST_FINAL_DIR)/$(DESIGN).gds $(FAST_CORNER_TIMING) $(EQUIVALENCE)/fast_final.pass
+  $(FAST_SYNTH)/synth.v $(FAST_FINAL) $(FAST_FINAL_DIR)/$(DESIGN).gds $(FAST_CORNER_TIMING) $(EQUIVALENCE)/fast_final.pass \
+  $(LP_SYNTH)/synth.v $(LP_FINAL) $(LP_FINAL_DIR)/$(DESIGN).gds $(LP_CORNER_TIMING) $(EQUIVALENCE)/lp_final.pass \
+  $(EQUIVALENCE)/lp_eco1.pass
 	signoff run signoff/iqc.toml $(SIGNOFF_FLAGS); status=$$?; \
 	signoff run signoff/iqc_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/iqc_fast.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/iqc_lp.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(wildcard scripts/checks.mk),$(MAKE) checks || status=1; $(MAKE) checks-eco1 || status=1;) \
 	$(if $(wildcard scripts/fast_checks.mk),$(MAKE) checks-fast || status=1;) \
+	$(if $(wildcard scripts/lp_checks.mk),$(MAKE) checks-lp || status=1;) \
 	$(if $(wildcard scripts/mode_switch.mk),$(MAKE) mode-switch || status=1; $(MAKE) mode-switch-eco1 || status=1;) \
 	$(if $(wildcard scripts/fast_checks.mk),$(MAKE) mode-switch-fast || status=1;) \
+	$(if $(wildcard scripts/lp_checks.mk),$(MAKE) mode-switch-lp || status=1;) \
 	exit $$status

@@ -1,4 +1,4 @@
-# Hand-off views and their read-back, for the release, ECO 1 and the 1,228.8 MHz grade
+# Hand-off views and their read-back, for the release, ECO 1, the 1,228.8 MHz grade and the low-power build
 
 READBACK_CORNERS := SS FF
 # The SDC views are written at SS, so at FF their port delays refer to a register a few ps off the mean.
@@ -76,3 +76,7 @@ $(eval $(call views_level,iqc_eco1,$(BUILD)/eco1/final,$(BUILD)/eco1/views,$(BUI
 # grade's. Its make include is read after this one, so the folder is named here.
 $(eval $(call views_level,iqc_fast,$(BUILD)/fast/final,$(BUILD)/fast/views,$(BUILD)/fast/views_work,\
   $(CONSTRAINTS) $(wildcard constraints/fast/*.sdc),$(abspath $(BUILD)/fast/run),fast-root))
+
+# The low-power build's sessions run in its own folder, with the release's constraints.
+$(eval $(call views_level,iqc_lp,$(BUILD)/lp/final,$(BUILD)/lp/views,$(BUILD)/lp/views_work,\
+  $(CONSTRAINTS) $(wildcard constraints/lp/*.sdc),$(abspath $(BUILD)/lp/run),lp-root))
