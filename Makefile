@@ -75,6 +75,7 @@ ci:
 -include scripts/eco1_stops.mk
 -include scripts/bench_checks.mk
 -include scripts/seed_regression.mk
+-include scripts/lp_power.mk
 
 # Sign-off of the three levels: every group on the release's final layout, ECO 1's and the
 # grade's, then the project's own checks and the mode-switch simulation on each database where
