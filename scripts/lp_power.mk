@@ -47,3 +47,29 @@ lp-gate-share-selftest: lp-gate-share
 	grep -q "FAIL: no gate line" $(GATE_SHARE_SELFTEST)/unbound.txt || status=1; \
 	echo "SELFTEST gate_share $$([ $$status = 0 ] && echo PASS || echo FAIL) (a log cut inside a gate line, counters bound to no gate)"; \
 	exit $$status
+
+# Power by component and by unit of a sign-off run's power check, as reStructuredText tables
+POWER_RUN ?= $(BUILD)/signoff/iqc_lp
+POWER_TABLES := $(BUILD)/power
+.PHONY: power-by-unit power-by-unit-selftest
+
+power-by-unit:
+	@$(PYTHON) scripts/power_by_unit.py $(POWER_RUN) --out $(POWER_TABLES)/$(notdir $(POWER_RUN)).rst
+
+# Three damaged copies of the run's table, each of which must fail: no table, no total_w column,
+# and a row cut short
+POWER_SELFTEST := $(POWER_TABLES)/selftest
+power-by-unit-selftest:
+	@rm -rf $(POWER_SELFTEST) && mkdir -p $(POWER_SELFTEST)/missing/power $(POWER_SELFTEST)/column/power $(POWER_SELFTEST)/row/power
+	@table=$(POWER_RUN)/power/instances.tsv; test -s $$table || { echo "power-by-unit-selftest: no table $$table to damage"; exit 1; }; \
+	cut -f1-5 $$table > $(POWER_SELFTEST)/column/power/instances.tsv; \
+	head -1000 $$table > $(POWER_SELFTEST)/row/power/instances.tsv; \
+	sed -n 1001p $$table | cut -f1-3 >> $(POWER_SELFTEST)/row/power/instances.tsv
+	@status=0; \
+	for damage in missing column row; do \
+	  if $(PYTHON) scripts/power_by_unit.py $(POWER_SELFTEST)/$$damage > /dev/null 2> $(POWER_SELFTEST)/$$damage.txt; then status=1; fi; \
+	  echo "$$damage: $$(cat $(POWER_SELFTEST)/$$damage.txt)"; \
+	  grep -q "^POWER BY UNIT FAIL" $(POWER_SELFTEST)/$$damage.txt || status=1; \
+	done; \
+	echo "SELFTEST power_by_unit $$([ $$status = 0 ] && echo PASS || echo FAIL) (no table, no total_w column, a row cut short)"; \
+	exit $$status
