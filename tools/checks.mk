@@ -21,6 +21,10 @@ clock_tree_runs = rm -rf $(3) && mkdir -p $(3) && \
 simulate = $(POPPY) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify \
   +incdir+tb/own $(3) $(2) --top $(1) --seed $(CHECK_SEED)
 
+# The same from a random start state of the cells' flip-flops and latches, as at power-up, in place
+# of X: $(call simulate_random_start,TOP,FILES,OPTIONS)
+simulate_random_start = $(call simulate,$(1),$(2),-initreg random:$(CHECK_SEED) $(3))
+
 # Top-level bench, built once for many runs: $(call bench_build,TOP,OBJ_DIR,FILES)
 BENCH_BUILD_JOBS ?= 4
 bench_build = $(POPPY) verilate --binary --timing -j $(BENCH_BUILD_JOBS) -Wno-fatal -Wno-lint -Wno-style \
