@@ -81,6 +81,7 @@ ci:
 -include scripts/bench_checks.mk
 -include scripts/seed_regression.mk
 -include scripts/lp_power.mk
+-include scripts/idle_power.mk
 
 # Sign-off of the four levels: every group on the final layouts of the release, ECO 1, the grade
 # and the low-power build, then the project's own checks and the mode-switch simulation on each
