@@ -15,7 +15,7 @@ localparam logic [31:0] STATUS_IDLE = 32'h0000_0010;
 localparam logic [31:0] STATUS_ARMED = 32'h0000_1011;
 localparam int TONES = 8;
 localparam int ARM_WAIT = 500;
-localparam real SETTLE_NS = 500000.0;
+localparam real SETTLE_NS = 60000.0;
 
 real settle_ns;
 real window_ns;
@@ -72,8 +72,9 @@ initial begin
     int expected_edges;
     realtime window_start;
 
-    // The sequencer's tone cycle counter runs from reset until it saturates at 524,287 clk_dp
-    // cycles (474 us at clk_a), and the latency counters for 65,535, so the window opens after that.
+    // The 16-bit counters that run on after reset (the sequencer's latency counters, and the capture
+    // unit's settle count from a random start) stop within 65,535 clk_dp cycles, 59.3 us at clk_a.
+    // The sequencer's tone cycle counter runs on until 474 us, which +settle_ns=500000 also waits for.
     if (!$value$plusargs("settle_ns=%f", settle_ns)) begin
         settle_ns = SETTLE_NS;
     end
