@@ -85,9 +85,12 @@ $(cell_models): scripts/cell_models.py
 $(CHECKS_DIR)/clock_tree:
 	@export CHECK_SDC_DIR=$(CHECK_SDC_DIR); $(call clock_tree_runs,$(TREE_DB),$(TREE_SPEF),$@)
 
+# A level may hold the phase to a floor, CHECK_PHASE_FLOOR_PS.
+CHECK_PHASE_FLOOR_PS ?=
+
 check-clock_insertion check-clock_skew check-clock_phase: check-clock_%: $(CHECKS_DIR)/clock_tree
 	@$(call run_check,clock_$*,$(CHECKS_DIR)/clock_$*.txt) --input $(TREE_DB) \
-	  -- tclsh scripts/clock_tree_verdict.tcl $* $(CHECKS_DIR)/clock_tree/*.txt
+	  -- env CHECK_PHASE_FLOOR_PS=$(CHECK_PHASE_FLOOR_PS) tclsh scripts/clock_tree_verdict.tcl $* $(CHECKS_DIR)/clock_tree/*.txt
 
 # SLVT share of the logic cells
 check-slvt_share:

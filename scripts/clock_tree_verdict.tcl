@@ -1,5 +1,5 @@
 # clk_dp insertion delay or skew, worst over both functional modes and three corners, or the
-# shortest phase at the sinks, which has no limit there
+# shortest phase at the sinks, which has no limit there unless CHECK_PHASE_FLOOR_PS gives one
 
 set limits [dict create insertion 350.0 skew 80.0 phase none]
 set modes {func_A func_B}
@@ -13,6 +13,9 @@ if {![dict exists $limits $quantity]} {
   exit 1
 }
 set limit [dict get $limits $quantity]
+if {$quantity eq "phase" && [info exists ::env(CHECK_PHASE_FLOOR_PS)] && $::env(CHECK_PHASE_FLOOR_PS) ne ""} {
+  set limit $::env(CHECK_PHASE_FLOOR_PS)
+}
 
 # One line a mode and corner from scripts/clock_tree.tcl
 set seen [dict create]
@@ -62,6 +65,9 @@ if {$quantity eq "phase"} {
   }
   if {$shortest == 1e9} {
     set shortest unread
+  } elseif {$limit ne "none" && $shortest < $limit} {
+    puts "FAULT the shortest phase at the sinks, $shortest ps, is below the floor of $limit ps"
+    set status FAIL
   }
   puts "VERDICT clock_phase $status $shortest $limit"
   exit [expr {$status eq "PASS" ? 0 : 1}]
