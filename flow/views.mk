@@ -11,12 +11,13 @@ view_files = $(addprefix $(1)/$(DESIGN),.lef .v .gds $(foreach mode,$(MODES),_$(
 # iqc_eco1, and so on
 views_suffix = $(subst _,-,$(patsubst iqc%,%,$(1)))
 
-# One level's views: $(call views_level,LEVEL,FINAL_DIR,VIEWS_DIR,WORK_DIR,CONSTRAINTS[,STAGE_ROOT,ROOT_TARGET])
+# One level's views: $(call views_level,LEVEL,FINAL_DIR,VIEWS_DIR,WORK_DIR,CONSTRAINTS[,STAGE_ROOT,ROOT_TARGET,POWER_REPORT])
 # The views are the LEF abstract, each mode's SDC and its Liberty at each corner, the netlist, the
 # GDS, and the parasitics under each corner's name, since one extraction serves them all. Each
 # Liberty view is written in a session of its own corner. The sessions log to WORK_DIR and read the
 # final database where FLOW_FINAL points. With STAGE_ROOT they run in that folder, which ROOT_TARGET
-# makes, and read its flow/ and constraints/.
+# makes, and read its flow/ and constraints/. With POWER_REPORT, a sign-off report, each Liberty view
+# also carries the workload power of that report.
 define views_level
 $(3)/%: PNR_THREADS = $$(LAYOUT_THREADS)
 $(3)/% $(4)/%: export FLOW_VIEWS = $(if $(6),$(abspath $(3)),$(3))
@@ -29,8 +30,10 @@ $(3)/$(DESIGN).lef: $(2)/final.odb $(call content,flow/views.tcl flow/views_abst
 $(3)/$(DESIGN)_%.sdc: $(call final_files,$(2)) $(call content,flow/views.tcl $(5)) $(if $(7),| $(7))
 	@$$(call layout_stage,views,$(4),sdc.$$*.$(firstword $(CORNERS)))
 
-$(3)/$(DESIGN)_%.lib: $(call final_files,$(2)) $(call content,flow/views.tcl $(5)) $(if $(7),| $(7))
+$(3)/$(DESIGN)_%.lib: $(call final_files,$(2)) $(call content,flow/views.tcl $(5)) $(if $(8),$(8) $(call content,scripts/liberty_power.py)) \
+  $(if $(7),| $(7))
 	@$$(call layout_stage,views,$(4),liberty.$$(subst _$$(lastword $$(subst _, ,$$*)),,$$*).$$(lastword $$(subst _, ,$$*)))
+	$(if $(8),@$$(PYTHON) scripts/liberty_power.py --report $(8) $$(call liberty_power_pin,$$*) $$@)
 
 $(3)/$(DESIGN).v: $(2)/final.odb $(call content,flow/views.tcl) $(if $(7),| $(7))
 	@$$(call layout_stage,views,$(4),netlist)
@@ -77,6 +80,9 @@ $(eval $(call views_level,iqc_eco1,$(BUILD)/eco1/final,$(BUILD)/eco1/views,$(BUI
 $(eval $(call views_level,iqc_fast,$(BUILD)/fast/final,$(BUILD)/fast/views,$(BUILD)/fast/views_work,\
   $(CONSTRAINTS) $(wildcard constraints/fast/*.sdc),$(abspath $(BUILD)/fast/run),fast-root))
 
-# The low-power build's sessions run in its own folder, with the release's constraints.
+# The low-power build's sessions run in its own folder, with the release's constraints. Its Liberty
+# views carry the workload power of its sign-off run: the energy of a clk_dp cycle on each rise of
+# that mode's clock (clk_b's from the run at clk_a), and leakage alone in shift.
+liberty_power_pin = $(if $(filter func_A_%,$(1)),--clock clk_a,$(if $(filter func_B_%,$(1)),--clock clk_b,--clock scan_clk --leakage-only))
 $(eval $(call views_level,iqc_lp,$(BUILD)/lp/final,$(BUILD)/lp/views,$(BUILD)/lp/views_work,\
-  $(CONSTRAINTS) $(wildcard constraints/lp/*.sdc),$(abspath $(BUILD)/lp/run),lp-root))
+  $(CONSTRAINTS) $(wildcard constraints/lp/*.sdc),$(abspath $(BUILD)/lp/run),lp-root,$(BUILD)/signoff/iqc_lp/report.json))
