@@ -12,6 +12,18 @@ set_thread_count $threads
 # buffers skip ports under case analysis, so its port gets a clock buffer here.
 insert_buffer -net scan_clk -buffer_cell $clock_port_buffer -buffer_name scan_clk_port -net_name scan_clk_port
 
+# Clock gates at the drive the tree needs. The wrapper's ICGx1 costs about 8 ps of clk_a's low
+# phase on its own, and its slow branches have the builder delay every other branch to match.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $clock_gate_small_cells} {
+    $inst swapMaster $gate_master
+    incr resized
+  }
+}
+puts "cts: $resized clock gates resized to $clock_gate_cell"
+
 # Trunk nets reach no register, so the clock layer range puts them on M5 to M7.
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 set_wire_rc -clock -layer M5

@@ -15,3 +15,9 @@ set place_setup_margin 10
 # with more load. A BUFx6f at the root, in place of the release's BUFx12f, loads it less, so that
 # the phase at the sinks is no shorter than the release's 419.1 ps with the gates in the tree.
 set clock_root_buffer BUFx6f_ASAP7_75t_SL
+
+# The clock gates are resized from the wrapper's ICGx1 before the tree is built, and the tree leaves
+# out the release's BUFx4, whose stages narrow the low phase the most.
+set clock_gate_small_cells {ICGx1_ASAP7_75t_SL}
+set clock_gate_cell ICGx4_ASAP7_75t_SL
+set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
