@@ -6,7 +6,7 @@ EQCHECK_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equivalence/wo
 # netlist_equivalence and takes NAME and the rest. The verdict line must be in the job's output
 # before the pass file is written.
 define prove
-$(call $(1),$(2),$(3),$(4))
+$(call $(1),$(2),$(3),$(4),$(5),$(6))
 grep Verdict $(EQCHECK_DIR)/$(2)/eqcheck.out
 touch $@
 endef
@@ -52,8 +52,8 @@ $(EQUIVALENCE)/lp_placed.pass: $(LP_PLACE)/placed.v $(EQUIVALENCE)/lp_synth.pass
 $(EQUIVALENCE)/lp_final.pass: $(LP_FINAL_DIR)/final.v $(EQUIVALENCE)/lp_synth.pass $(call content,tools/eqcheck_netlists.yaml)
 	@$(call prove,netlist_equivalence,lp_final,$(LP_SYNTH)/synth.v,$(LP_FINAL_DIR)/final.v)
 
-# Its synthesis against ECO 1's RTL, with each clock gate taken as its
-# registers' enable: with the proof above, the level's RTL does what ECO 1's does
-$(EQUIVALENCE)/lp_eco1.pass: RTL_FILES = $(ECO1_RTL)
-$(EQUIVALENCE)/lp_eco1.pass: $(LP_SYNTH)/synth.v $(EQUIVALENCE)/lp_synth.pass $(call content,tools/eqcheck_gates.yaml)
-	@$(call prove,gate_equivalence,lp_eco1,$(LP_SYNTH)/synth.v)
+# Each unit whose gates hold their registers, against ECO 1's with the level's scan_en ports
+$(EQUIVALENCE)/lp_unit_%.pass: $(LP_GOLDEN)/rtl/iqc_top.v $(LP_SRC)/design.json $(call content,tools/eqcheck_unit.yaml $(LP_UNIT_WRAPPERS))
+	@$(call prove,unit_equivalence,lp_unit_$*,$(lp_unit_top),$(lp_unit_clocks),$(call lp_unit_files,$(LP_GOLDEN)/rtl),$(call lp_unit_files,$(LP_SRC)/rtl))
+
+lp-unit-proofs: $(foreach unit,$(LP_PROVED_UNITS),$(EQUIVALENCE)/lp_unit_$(unit).pass)

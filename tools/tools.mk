@@ -51,15 +51,17 @@ equivalence = rm -rf $(EQCHECK_DIR)/$(1) && mkdir -p $(EQCHECK_DIR)/$(1)/in && $
   ( cd $(EQCHECK_DIR)/$(1) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 ) || \
   { tail -5 $(EQCHECK_DIR)/$(1)/eqcheck.out; false; })
 
-# Equivalence of a netlist with another level's RTL, with the library's
-# clock gates taken as enables: $(call gate_equivalence,NAME,NETLIST), RTL_FILES naming that RTL
-gate_equivalence = rm -rf $(EQCHECK_DIR)/$(1) && mkdir -p $(EQCHECK_DIR)/$(1)/in && $(call timed,eqcheck_$(1),\
-  $(GATESYN) ref --top iqc_top $(addprefix --lib ,$(LIBERTY)) --remove-port scan_out \
-    --findings $(EQCHECK_DIR)/$(1)/in/ref.findings -o $(EQCHECK_DIR)/$(1)/in/ref.v $(RTL_FILES) \
-    > $(EQCHECK_DIR)/$(1)/ref.log 2>&1 && \
-  python3 tools/drop_output.py $(2) iqc_top scan_out $(EQCHECK_DIR)/$(1)/in/net.v && \
-  sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(LIBERTY)))|' \
-    -e 's|@WALL@|$(EQCHECK_WALL)|' -e 's|@THREADS@|$(EQCHECK_THREADS)|' tools/eqcheck_gates.yaml > $(EQCHECK_DIR)/$(1)/job.yaml && \
+# One unit of a level against the same unit of another, with the library's clock gates taken as
+# enables: $(call unit_equivalence,NAME,TOP,CLOCKS,GOLDEN_FILES,FILES). The golden is read as RTL and
+# the other side is synthesized for area.
+unit_equivalence = rm -rf $(EQCHECK_DIR)/$(1) && mkdir -p $(EQCHECK_DIR)/$(1)/in && $(call timed,eqcheck_$(1),\
+  $(GATESYN) ref --top $(2) $(addprefix --lib ,$(LIBERTY)) --findings $(EQCHECK_DIR)/$(1)/in/ref.findings \
+    -o $(EQCHECK_DIR)/$(1)/in/ref.v $(4) > $(EQCHECK_DIR)/$(1)/ref.log 2>&1 && \
+  $(GATESYN) --top $(2) $(addprefix --lib ,$(LIBERTY)) --threads $(SYNTH_THREADS) --same-polarity \
+    -o $(EQCHECK_DIR)/$(1)/in/net.v $(5) > $(EQCHECK_DIR)/$(1)/synth.log 2>&1 && \
+  sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(LIBERTY)))|' -e 's|@TOP@|$(2)|' \
+    -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(patsubst %,'%',$(3)))|" \
+    -e 's|@WALL@|$(EQCHECK_WALL)|' -e 's|@THREADS@|$(EQCHECK_THREADS)|' tools/eqcheck_unit.yaml > $(EQCHECK_DIR)/$(1)/job.yaml && \
   ( cd $(EQCHECK_DIR)/$(1) && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1 ) || \
   { tail -5 $(EQCHECK_DIR)/$(1)/eqcheck.out; false; })
 
