@@ -92,7 +92,7 @@ signoff: $(SYNTH_DIR)/synth.v $(FINAL_DIR)/final.def $(FINAL_DIR)/$(DESIGN).gds 
   $(ECO1)/synth/synth.v $(ECO1_OUTPUTS) $(ECO1_CORNER_TIMING) $(EQUIVALENCE)/eco1_final.pass \
   $(FAST_SYNTH)/synth.v $(FAST_FINAL) $(FAST_FINAL_DIR)/$(DESIGN).gds $(FAST_CORNER_TIMING) $(EQUIVALENCE)/fast_final.pass \
   $(LP_SYNTH)/synth.v $(LP_FINAL) $(LP_FINAL_DIR)/$(DESIGN).gds $(LP_CORNER_TIMING) $(EQUIVALENCE)/lp_final.pass \
-  $(EQUIVALENCE)/lp_eco1.pass
+  lp-unit-proofs
 	signoff run signoff/iqc.toml $(SIGNOFF_FLAGS); status=$$?; \
 	signoff run signoff/iqc_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/iqc_fast.toml $(SIGNOFF_FLAGS) || status=1; \

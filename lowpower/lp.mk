@@ -80,3 +80,24 @@ $(LP_FINAL_DIR)/layout.png: $(LP_FINAL_DIR)/final.def $(call content,flow/pictur
 
 doc/layout_lp.png: $(LP_FINAL_DIR)/layout.png
 	cp $< $@
+
+# Unit proofs against ECO 1, for each unit whose gates hold their registers. ECO 1's side takes
+# 00_scan_enable.patch, whose ports read nothing. The tone generator's gate is not hold-equivalent
+# (its scaling registers hold while ECO 1's follow tone_amp), so the bench stands for it.
+.PHONY: lp-unit-proofs
+LP_GOLDEN := $(LP)/golden
+LP_PROVED_UNITS := solver fit sequencer coef_store
+LP_UNIT_WRAPPERS := tests/equivalence/iqc_correlator_two_lanes.v
+lp_unit_modules.correlator := iqc_correlator iqc_cordic iqc_clock_gate
+lp_unit_modules.capture := iqc_capture iqc_sram_capture iqc_clock_gate
+lp_unit_modules.solver := iqc_solver iqc_divider iqc_clock_gate
+lp_unit_modules.fit := iqc_fit iqc_divider iqc_cordic_serial iqc_sram_normal iqc_clock_gate
+lp_unit_modules.sequencer := iqc_sequencer iqc_sram_results iqc_sram_tones iqc_sync iqc_clock_gate
+lp_unit_modules.coef_store := iqc_coef_store iqc_sram_coef iqc_sync iqc_clock_gate
+lp_unit_top = $(if $(filter correlator,$*),iqc_correlator_two_lanes,iqc_$*)
+lp_unit_clocks = clk $(if $(filter coef_store,$*),hclk)
+lp_unit_files = $(patsubst %,$(1)/%.v,$(lp_unit_modules.$*)) $(if $(filter correlator,$*),$(abspath $(LP_UNIT_WRAPPERS)))
+
+$(LP_GOLDEN)/rtl/iqc_top.v: $(ECO1_SRC)/design.json $(call content,lowpower/00_scan_enable.patch)
+	@rm -rf $(LP_GOLDEN) && mkdir -p $(LP_GOLDEN) && cp -r $(ECO1_SRC)/rtl $(LP_GOLDEN)/
+	@patch -s -p1 -d $(LP_GOLDEN) < lowpower/00_scan_enable.patch
