@@ -12,8 +12,8 @@ set place_setup_margin 10
 
 # Clock tree
 # The clock mux's output cell (AO222x2) loses about 17 ps of clk_a's low phase at its output, more
-# with more load. A BUFx6f at the root, in place of the release's BUFx12f, loads it less, so that
-# the phase at the sinks is no shorter than the release's 419.1 ps with the gates in the tree.
+# with more load. A BUFx6f at the root, in place of the release's BUFx12f, loads it less and keeps
+# the phase at the sinks near the release's 419.1 ps with the gates in the tree.
 set clock_root_buffer BUFx6f_ASAP7_75t_SL
 
 # The clock gates are resized from the wrapper's ICGx1 before the tree is built, and the tree leaves
