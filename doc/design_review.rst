@@ -383,3 +383,67 @@ the documents.
        for the grade, and the integration notes have a section for it.
      - reading of the documents
      - fixed
+
+Low-power build
+===============
+
+The low-power build (level ``iqc_lp``) clocks register groups of the
+correlator, the capture unit and the tone generator through ``iqc_clock_gate``
+only while they work, and gives ``scan_en`` to the units that had none, for
+the gates' test enable. Its change was reviewed against the statement of work
+and the specification by working each gate through the patched RTL: for every
+register behind a gate, whether it loads or changes in a cycle in which the
+gate is closed, where its enable comes from and when it changes, and which
+other unit reads the register.
+
+Three kinds of simulation backed the reading. The locked bench passed on the
+level's copy (18 of 18 items). A lockstep bench ran the level's ``iqc_top``
+beside ECO 1's on the stimulus of every bench test over seeds 1 to 12 (144
+runs) and compared every port and every wire between units 3 ps after each
+falling edge of clk_dp and hclk, with no difference. Random lockstep benches
+of the tone generator alone and of the capture unit with the correlator, each
+against ECO 1's unit, drove starts, stops, goes with settles of 0 to 5, aborts
+and resets of 1 to 6 cycles at random points, for 400,000 and 2,000,000 cycles
+a seed over eight seeds each, with no difference. Each lockstep bench was seen
+to fail on a planted change of an enable. The project's RTL checks
+(unknowns after reset, strobe to tone, clk_dp pulse width) passed on the
+level's copy. Not simulated were the netlist, the scan shift through the
+level's chains and the timing of the enables against the gates' early clocks,
+because the review had no stitched netlist or placed database of the level.
+
+The review found no fault in the RTL of these patches. The cases that showed
+no fault were a capture go with a settle of 0, whose go cycle takes the first
+sample, a descriptor offered while the correlator's gates are closed, the
+first cycle after each reset ends with a tone start, a go and a descriptor,
+an abort in each stage of a slot and of a tone, each reset alone mid-slot and
+mid-tone at lengths of 1 to 6 cycles, back-to-back tones and a stop one edge
+after the start. The registers that do not hold while their gate is closed
+(the correlator's CORDIC, product and sum stages, the tone generator's CORDIC
+and scaling registers) are never read without a valid bit, and each valid bit
+is cleared before its gate closes: the correlator's gates stay open ten edges
+after the return to IDLE, which is the last edge that clears ``sum_valid``
+after an abort, and the tone generator's gate closes one edge after
+``tone_valid`` falls. Every gate's enable is a decode of flops, and ``~rst_n``
+holds each gate with a reset behind it open during reset. The fault below is
+in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - The unit sections do not list the new ``scan_en`` input of the tone
+       generator, the correlator and the solver, and the capture unit's row
+       still gives it as the test enable of the six bank-pair gates only,
+       while it now also opens the slot, queue and channel gates.
+     - minor
+     - Add ``scan_en`` to the three interface tables and name every gate of
+       the capture unit in its row.
+     - reading of the documents
+     - open
