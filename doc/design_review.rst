@@ -398,13 +398,14 @@ other unit reads the register.
 
 Three kinds of simulation backed the reading. The locked bench passed on the
 level's copy (18 of 18 items). A lockstep bench ran the level's ``iqc_top``
-beside ECO 1's on the stimulus of every bench test over seeds 1 to 12 (144
+beside ECO 1's on the stimulus of every bench test over seeds 1 to 20 (240
 runs) and compared every port and every wire between units 3 ps after each
 falling edge of clk_dp and hclk, with no difference. Random lockstep benches
 of the tone generator alone and of the capture unit with the correlator, each
 against ECO 1's unit, drove starts, stops, goes with settles of 0 to 5, aborts
 and resets of 1 to 6 cycles at random points, for 400,000 and 2,000,000 cycles
-a seed over eight seeds each, with no difference. Each lockstep bench was seen
+a seed over eight seeds each, with no difference. About half of the resets
+was followed by a start or a go in its first cycle. Each lockstep bench was seen
 to fail on a planted change of an enable. The project's RTL checks
 (unknowns after reset, strobe to tone, clk_dp pulse width) passed on the
 level's copy. Not simulated were the netlist, the scan shift through the
@@ -422,8 +423,8 @@ after the start. The registers that do not hold while their gate is closed
 and scaling registers) are never read without a valid bit, and each valid bit
 is cleared before its gate closes: the correlator's gates stay open ten edges
 after the return to IDLE, which is the last edge that clears ``sum_valid``
-after an abort, and the tone generator's gate closes one edge after
-``tone_valid`` falls. Every gate's enable is a decode of flops, and ``~rst_n``
+after an abort, and the last edge that the tone generator's gate passes is
+the one that clears ``tone_valid``. Every gate's enable is a decode of flops, and ``~rst_n``
 holds each gate with a reset behind it open during reset. The fault below is
 in the documents.
 
