@@ -405,12 +405,19 @@ of the tone generator alone and of the capture unit with the correlator, each
 against ECO 1's unit, drove starts, stops, goes with settles of 0 to 5, aborts
 and resets of 1 to 6 cycles at random points, for 400,000 and 2,000,000 cycles
 a seed over eight seeds each, with no difference. About half of the resets
-was followed by a start or a go in its first cycle. Each lockstep bench was seen
-to fail on a planted change of an enable. The project's RTL checks
-(unknowns after reset, strobe to tone, clk_dp pulse width) passed on the
-level's copy. Not simulated were the netlist, the scan shift through the
-level's chains and the timing of the enables against the gates' early clocks,
-because the review had no stitched netlist or placed database of the level.
+were followed by a start or a go in their first cycle. Each lockstep bench was
+seen to fail on a planted change of an enable. An RTL simulation of shift
+(``test_mode`` and ``scan_en`` high, the functional enables left as they
+came up) saw each of the level's 22 gates pass all 200 scan_clk edges. The
+project's RTL checks (unknowns after reset, strobe to tone, clk_dp pulse
+width) passed on the level's copy. Not simulated were the netlist, the scan
+shift through the level's stitched chains and the timing of the enables
+against the gates' early clocks, because the review had no stitched netlist
+or placed database of the level. The enables with the longest way to their
+gate are ``capture_go``, which the capture unit's slot gate takes from the
+sequencer's strobe flops, ``corr_req_valid``, which the correlator's slot gate
+takes from the capture unit's queue, and the combined run reset, which now
+reaches nine gates as well as the units' flops.
 
 The review found no fault in the RTL of these patches. The cases that showed
 no fault were a capture go with a settle of 0, whose go cycle takes the first
