@@ -417,7 +417,7 @@ or placed database of the level. The enables with the longest way to their
 gate are ``capture_go``, which the capture unit's slot gate takes from the
 sequencer's strobe flops, ``corr_req_valid``, which the correlator's slot gate
 takes from the capture unit's queue, and the combined run reset, which now
-reaches nine gates as well as the units' flops.
+reaches seven gates as well as the units' flops.
 
 The review found no fault in the RTL of these patches. The cases that showed
 no fault were a capture go with a settle of 0, whose go cycle takes the first
