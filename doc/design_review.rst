@@ -387,53 +387,81 @@ the documents.
 Low-power build
 ===============
 
-The low-power build (level ``iqc_lp``) clocks register groups of the
-correlator, the capture unit and the tone generator through ``iqc_clock_gate``
-only while they work, and gives ``scan_en`` to the units that had none, for
-the gates' test enable. Its change was reviewed against the statement of work
-and the specification by working each gate through the patched RTL: for every
+The low-power build (level ``iqc_lp``) clocks register groups of every
+datapath unit through ``iqc_clock_gate`` only while they work, gives
+``scan_en`` to the units that had none, and adds a gate on the coefficient
+port's output flops. Together with the release's 12 macro gates the level has
+36. Its change was reviewed against the statement of work and the
+specification by working each gate through the patched RTL: for every
 register behind a gate, whether it loads or changes in a cycle in which the
 gate is closed, where its enable comes from and when it changes, and which
-other unit reads the register.
+other unit reads the register. Every patch of the level was read, from the
+scan enable to the coefficient store.
 
-Three kinds of simulation backed the reading. The locked bench passed on the
-level's copy (18 of 18 items). A lockstep bench ran the level's ``iqc_top``
-beside ECO 1's on the stimulus of every bench test over seeds 1 to 20 (240
-runs) and compared every port and every wire between units 3 ps after each
-falling edge of clk_dp and hclk, with no difference. Random lockstep benches
-of the tone generator alone and of the capture unit with the correlator, each
-against ECO 1's unit, drove starts, stops, goes with settles of 0 to 5, aborts
-and resets of 1 to 6 cycles at random points, for 400,000 and 2,000,000 cycles
-a seed over eight seeds each, with no difference. About half of the resets
-were followed by a start or a go in their first cycle. Each lockstep bench was
-seen to fail on a planted change of an enable. An RTL simulation of shift
-(``test_mode`` and ``scan_en`` high, the functional enables left as they
-came up) saw each of the level's 22 gates pass all 200 scan_clk edges. The
-project's RTL checks (unknowns after reset, strobe to tone, clk_dp pulse
-width) passed on the level's copy. Not simulated were the netlist, the scan
-shift through the level's stitched chains and the timing of the enables
-against the gates' early clocks, because the review had no stitched netlist
-or placed database of the level. The enables with the longest way to their
-gate are ``capture_go``, which the capture unit's slot gate takes from the
-sequencer's strobe flops, ``corr_req_valid``, which the correlator's slot gate
-takes from the capture unit's queue, and the combined run reset, which now
-reaches seven gates as well as the units' flops.
+Four kinds of simulation backed the reading. The locked bench passed on the
+level's copy (18 of 18 items, strobe to tone 12 cycles). A lockstep bench ran
+the level's ``iqc_top`` beside ECO 1's on the stimulus of every bench test
+over seeds 1 to 20 (240 runs) and compared every port and every wire between
+units 3 ps after each falling edge of clk_dp and hclk. It found no difference,
+with the first four patches alone and with all eight. Random lockstep benches
+held single units against ECO 1's: the tone generator (400,000 cycles a
+seed), the capture unit with the correlator, the solver (2,000,000 cycles a
+seed each) and the fit with the coefficient store (3,000,000 cycles a seed,
+with coefficient reads and separate datapath and fabric resets). They drove
+starts, goes with settles of 0 to 5, slot sums, updates and solves, aborts and
+resets of 1 to 12 cycles at random points, with a request in the first cycle
+after about half of the resets, over eight seeds each, and found no
+difference. Each lockstep bench was seen to fail on a planted change of an
+enable. An RTL simulation of shift (``test_mode`` and ``scan_en`` high, the
+functional enables left as they came up) saw each of the 36 gates pass all 200
+scan_clk edges. The project's RTL checks (unknowns after reset, strobe to
+tone, clk_dp pulse width of 452.1 ps) passed on the level's copy.
 
-The review found no fault in the RTL of these patches. The cases that showed
-no fault were a capture go with a settle of 0, whose go cycle takes the first
-sample, a descriptor offered while the correlator's gates are closed, the
-first cycle after each reset ends with a tone start, a go and a descriptor,
-an abort in each stage of a slot and of a tone, each reset alone mid-slot and
-mid-tone at lengths of 1 to 6 cycles, back-to-back tones and a stop one edge
-after the start. The registers that do not hold while their gate is closed
-(the correlator's CORDIC, product and sum stages, the tone generator's CORDIC
-and scaling registers) are never read without a valid bit, and each valid bit
-is cleared before its gate closes: the correlator's gates stay open ten edges
-after the return to IDLE, which is the last edge that clears ``sum_valid``
-after an abort, and the last edge that the tone generator's gate passes is
-the one that clears ``tone_valid``. Every gate's enable is a decode of flops, and ``~rst_n``
-holds each gate with a reset behind it open during reset. The fault below is
-in the documents.
+Not simulated were the netlist, the scan shift through the level's stitched
+chains and the timing of the enables against the gates' early clocks, because
+the review had no stitched netlist or placed database of the level. Enables
+that come from another unit have the longest way to their gate and should be
+read first in the level's clock-gating checks: ``capture_go``, which the
+capture unit's slot gate takes from the sequencer's strobe flops,
+``corr_req_valid`` from the capture unit's queue into the correlator's slot
+gate, ``capture_done``, ``decision_valid`` and ``result_valid`` into the
+sequencer's context gate, the combined run reset into the gates of the
+correlator, capture unit and tone generator, and the ``hresetn`` port into
+the coefficient port's output gate, which also takes a 92-bit OR of the
+output words.
+
+The review found no fault in the RTL. The cases that showed no fault were:
+
+* the first cycle after each reset ends, with a tone start, a go with a settle
+  of 0 (whose go cycle takes the first sample), slot sums, a fit request or a
+  table access in it
+* each reset alone in mid-slot, mid-tone, mid-solve and during a coefficient
+  update, at lengths down to one cycle, and both resets as the bench gives
+  them
+* an abort in each state of the capture unit, the correlator, the solver and
+  the fit, including an abort while the solver or the fit waits for its
+  divider, which then runs on to its done with its own gate open
+* the first cycle after a rate switch's clk_dp pause, in the bench's
+  modeswitch, rate_drop and heldclock runs, where every gate's enable comes
+  from flops that do not change during the pause
+* a tone-table write and a results or performance read over the bridge while
+  the run is idle, which opens the sequencer's bridge gate on the request
+  event
+* a descriptor offered, and a decision or result taken, while the receiving
+  unit's gates are closed
+* an enable that changes while the clock is high, which the kit's gate holds
+  off until the clock is low, in RTL with the kit's latch model
+
+The registers that do not hold while their gate is closed are never read
+without a valid bit or a load, and each valid bit or carry is cleared before
+its gate closes. The correlator's lane gates stay open ten edges after the
+return to IDLE, which is the last edge that clears ``sum_valid`` after an
+abort. The last edge that the tone generator's gate passes is the one that
+clears ``tone_valid``. The fit's multiplier gate stays open while a product,
+the carry into the accumulator's high half or a nonzero high operand is in
+flight. The pulses (``decision_valid``, ``result_valid``, ``coef_we``,
+``done`` of the divider and the CORDIC) each keep their own gate open for the
+edge that clears them. The faults below are in the documents.
 
 .. list-table::
    :header-rows: 1
@@ -446,12 +474,25 @@ in the documents.
      - Covered by
      - Status
    * - L1
-     - The unit sections do not list the new ``scan_en`` input of the tone
-       generator, the correlator and the solver, and the capture unit's row
-       still gives it as the test enable of the six bank-pair gates only,
-       while it now also opens the slot, queue and channel gates.
+     - The unit sections' interface tables do not list the new ``scan_en``
+       input of the tone generator, the correlator and the solver. The
+       capture unit's row still gives it as the test enable of the six
+       bank-pair gates and the fit's as that of its two macro gates, while it
+       now also opens the slot, queue and channel gates and the fit's
+       engine, multiplier, operand, request, divider and CORDIC gates. The
+       coefficient store's section names two gates and not the output gate.
      - minor
-     - Add ``scan_en`` to the three interface tables and name every gate of
-       the capture unit in its row.
+     - Add ``scan_en`` to the three interface tables, and name every gate of
+       the capture unit, the fit and the coefficient store in their sections.
+     - reading of the documents
+     - open
+   * - L2
+     - The specification has no section on the level's clock gates. Their
+       register groups, enables and the cycles in which each opens, which a
+       test of a gate needs, are given only in the RTL's comments.
+     - minor
+     - Add the section: a table of the groups with their flip-flop counts,
+       each gate's enable and when it opens, and the share of the workload's
+       cycles in which it is open.
      - reading of the documents
      - open
