@@ -398,7 +398,7 @@ gate is closed, where its enable comes from and when it changes, and which
 other unit reads the register. Every patch of the level was read, from the
 scan enable to the coefficient store.
 
-Four kinds of simulation backed the reading. The locked bench passed on the
+Simulation backed the reading. The locked bench passed on the
 level's copy (18 of 18 items, strobe to tone 12 cycles). A lockstep bench ran
 the level's ``iqc_top`` beside ECO 1's on the stimulus of every bench test
 over seeds 1 to 20 (240 runs) and compared every port and every wire between
@@ -438,9 +438,10 @@ The review found no fault in the RTL. The cases that showed no fault were:
 * each reset alone in mid-slot, mid-tone, mid-solve and during a coefficient
   update, at lengths down to one cycle, and both resets as the bench gives
   them
-* an abort in each state of the capture unit, the correlator, the solver and
-  the fit, including an abort while the solver or the fit waits for its
-  divider, which then runs on to its done with its own gate open
+* aborts at random points of the capture unit's, the correlator's, the
+  solver's and the fit's work, among them aborts while the solver or the fit
+  waits for its divider, which then runs on to its done with its own gate
+  open
 * the first cycle after a rate switch's clk_dp pause, in the bench's
   modeswitch, rate_drop and heldclock runs, where every gate's enable comes
   from flops that do not change during the pause
