@@ -483,10 +483,11 @@ edge that clears them. The faults below are in the documents.
        engine, multiplier, operand, request, divider and CORDIC gates. The
        coefficient store's section names two gates and not the output gate.
      - minor
-     - Add ``scan_en`` to the three interface tables, and name every gate of
-       the capture unit, the fit and the coefficient store in their sections.
+     - The specification's section The low-power build names every gate
+       of the level and the ``scan_en`` input of the three units. The unit
+       sections keep describing the release, which has neither.
      - reading of the documents
-     - open
+     - fixed
    * - L2
      - The specification has no section on the level's clock gates. Their
        register groups, enables and the cycles in which each opens, which a
@@ -496,4 +497,4 @@ edge that clears them. The faults below are in the documents.
        each gate's enable and when it opens, and the share of the workload's
        cycles in which it is open.
      - reading of the documents
-     - open
+     - fixed (specification, section The low-power build)

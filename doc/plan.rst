@@ -810,6 +810,312 @@ the ratio of the two clocks and is not a latency of the design.
 
 
 =====================
+The low-power build
+=====================
+
+The low-power build (sign-off level ``iqc_lp``) gives back part of the
+workload power at the release's clocks. It drops into the release's place in
+the chip: outline, macro places, pins and pin order are the release's, and
+every port behaves as in release 1.1, cycle for cycle, so the strobe still
+meets the first tone sample 12 clk_dp cycles later. Its RTL is the release's
+with ECO 1 applied and the level's own patches in ``lowpower/``, which make
+applies to a copy.
+
+A datapath flip-flop in ASAP7 takes 1.3 to 1.5 uW at 1,105.92 MHz whether its
+data moves or not, so the flip-flops' power and the clock tree's follow the
+clock. Most register groups work for a small part of each tone. We stop their
+clock while they are idle with clock gates, each an ``iqc_clock_gate`` (the
+kit's integrated clock-gating cell) at the root of its group. A gate's enable
+is a register output or shallow logic of register outputs that the RTL
+already has, or the unit's idle state, so the gate opens in every cycle in
+which a register of its group may load. Every enable includes its unit's
+reset, so a gate is open while the reset is asserted and in the first cycle
+after it ends.
+
+Clock gates
+===========
+
+Each gate's ``test_enable`` is ``scan_en``, so every gate is open in shift and
+the scan chains reach every flip-flop. In this level the tone generator, the
+correlator and the solver take ``scan_en`` as an input, which the unit
+sections, written for the release, do not list. The share is the part of the workload
+run's clk_dp cycles in which the gate is open (``make lp-gate-share``, run
+lp_signoff_01), over the whole run of 144,214 cycles. The flip-flops are the
+register bits behind each gate in the level's synthesis. 6,235 of the 7,080
+flip-flops are behind the 24 new gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 8 28 8
+
+   * - Gate
+     - Register group
+     - Flip-flops
+     - Open when (and in reset)
+     - Share
+   * - ``u_tone_gen.u_gate_wave``
+     - NCO, CORDIC, scaling and tone pins
+     - 539
+     - a tone running, to its last sample at the pins
+     - 62.9%
+   * - ``u_capture.u_gate_slot``
+     - slot control, descriptors, pack stage and busy
+     - 172
+     - a go, a capture in progress or its done
+     - 48.4%
+   * - ``u_fit.u_gate_engine``
+     - sequence and job control, memory ports, divider operands
+     - 206
+     - any job or sequence state but idle, a request, a memory access
+     - 39.4%
+   * - ``u_correlator.u_gate_slot``
+     - slot setup, tick, read port, read span and slot release
+     - 181
+     - as the lanes, or a request pending
+     - 24.3%
+   * - ``u_correlator.lanes[0].u_gate_lane``
+     - NCO, CORDIC, products and accumulators of lane 0
+     - 975
+     - from a slot request's accept to ten cycles after the return to IDLE
+     - 24.2%
+   * - ``u_correlator.lanes[1].u_gate_lane``
+     - the same of lane 1
+     - 975
+     - as lane 0
+     - 24.2%
+   * - ``u_capture.channel_gate[0].u_gate_channel``
+     - bank channel 0: write data, address, read data
+     - 136
+     - the channel's own write or read
+     - 20.1%
+   * - ``u_fit.u_gate_multiplier``
+     - multiplier inputs, product and accumulator
+     - 176
+     - a pass, or a product or carry in flight
+     - 18.5%
+   * - ``u_solver.u_gate_tone``
+     - state, decision and result flags
+     - 57
+     - the datapath enable, a new tone, an abort, or a flag to clear
+     - 13.3%
+   * - ``u_solver.u_gate_datapath``
+     - steps, slot terms, power, numerator, multiplier
+     - 332
+     - the solver busy, a correlation in, or a divide started
+     - 13.2%
+   * - ``u_fit.u_gate_operand``
+     - job operands and results
+     - 256
+     - a job's read, drain or write, a divide or CORDIC result
+     - 12.6%
+   * - ``u_capture.channel_gate[1].u_gate_channel``
+     - bank channel 1
+     - 136
+     - as channel 0
+     - 11.4%
+   * - ``u_capture.channel_gate[2].u_gate_channel``
+     - bank channel 2
+     - 136
+     - as channel 0
+     - 11.4%
+   * - ``u_fit.u_divider.u_gate_divider``
+     - the fit's divider
+     - 139
+     - as the solver's divider
+     - 8.1%
+   * - ``u_solver.u_divider.u_gate_divider``
+     - the solver's divider
+     - 161
+     - a start, a divide in progress, or its done
+     - 6.1%
+   * - ``u_sequencer.u_gate_bridge``
+     - bridge and performance registers
+     - 125
+     - a bus request, a read done or a latency sample
+     - 3.6%
+   * - ``u_fit.u_cordic.u_gate_cordic``
+     - serial CORDIC
+     - 68
+     - a start, an iteration in progress, or its done
+     - 3.3%
+   * - ``u_fit.u_gate_request``
+     - beta, phase, floor, pivot, lock and coefficient write port
+     - 426
+     - an update or solve request, or the states that load them
+     - 0.3%
+   * - ``u_solver.u_gate_result``
+     - power, correlations, kappa, solution
+     - 361
+     - a divide done, or the combine states
+     - 0.3%
+   * - ``u_sequencer.u_gate_context``
+     - tone and solver context
+     - 245
+     - a tone start, a result, a decision, a capture done or a prefetch
+     - 0.2%
+   * - ``u_capture.u_gate_queue``
+     - descriptor queue
+     - 101
+     - a slot's last write, or a descriptor queued
+     - 0.2%
+   * - ``u_correlator.two_lanes.u_gate_sums``
+     - lane sums read by the solver
+     - 112
+     - the last RUN cycle, from a flag set a cycle ahead
+     - 0.1%
+   * - ``u_sequencer.u_gate_config``
+     - run configuration
+     - 127
+     - a start while idle
+     - 0.08%
+   * - ``u_coef_store.u_gate_output``
+     - coefficient port output flops (hclk)
+     - 93
+     - a read issued, or an output word not zero
+     - 0.1% of hclk
+
+The gates are hold-equivalent, with two exceptions in the tone generator.
+While its gate is closed, its registers keep the value that ECO 1's would keep,
+so the register sequence is ECO 1's. In the tone generator the 32 scaling
+registers follow ``tone_amp`` in ECO 1 but hold here, and they are read only
+together with their valid flag, which loads on the same edges. Its CORDIC
+stages stop before they settle if a reset shorter than ten cycles cuts a tone,
+and each stage is loaded again before its valid bit is set.
+
+The correlator's lanes stay open for ten cycles after the slot returns to
+IDLE, so that the CORDIC, products and sums settle on the last phase and read
+word. Its lane sums, which the solver reads, load only in the last RUN cycle,
+and their gate opens on a flag set one cycle before it. The release's 12 gates
+on the macros' clocks are unchanged. The capture banks of the third capture
+are not clocked in the workload, which has no third capture.
+
+Clock tree
+==========
+
+The tree is built with the gates in it. Three settings differ from the
+release's, for clk_a's low phase at the sinks. The clock mux's AO222 output
+cell narrows the low phase by about 16 ps, more with more load, so the tree
+starts with a BUFx6f in place of the release's BUFx12f, and the builder makes
+no copy of the muxes at the roots. The wrapper's ICGx1 narrows the phase by
+about 8 ps and is slow, so the gates are resized to ICGx4 before the tree is
+built. The tree leaves out BUFx4, whose stages narrow the phase most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - clk_dp tree, func_A and func_B
+     - Release
+     - Low-power build
+   * - Clock buffers
+     - 335
+     - 443
+   * - Clock gates (macros, registers)
+     - 12 (12, 0)
+     - 36 (12, 24)
+   * - Skew / insertion, limit 80 / 350 ps
+     - 18.9 / 229.8 ps
+     - 20.5 / 249.1 ps
+   * - Shortest low phase at the sinks, SS, func_A
+     - 419.1 ps
+     - 418.8 ps
+   * - Clock-tree power in the workload
+     - 4.17 mW
+     - 1.92 mW
+
+The gated branches cost 108 buffers more than the release's tree, and the
+tree's power still falls by more than half, because the buffers below a gate
+are clocked only while it is open. The shortest low phase is 0.3 ps under the
+release's. The worst sinks are ungated sequencer registers at the end of the
+deepest branches, which the builder pads to the insertion of the gated ones
+(record lp_tree_01).
+
+Power
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Workload power at TT (mW)
+     - Release
+     - Low-power build
+     - Change
+   * - Clock tree
+     - 4.17
+     - 1.92
+     - -2.25
+   * - Flip-flops
+     - 9.76
+     - 3.63
+     - -6.13
+   * - Combinational
+     - 3.92
+     - 3.87
+     - -0.05
+   * - Macros (30.0 of fixed budgets)
+     - 35.22
+     - 35.22
+     - 0
+   * - Total, limit 48.0
+     - 53.07
+     - 44.64
+     - -8.43
+
+The flip-flops' power by unit falls from 3.39 to 1.30 mW in the correlator,
+1.64 to 0.24 mW in the fit, 1.15 to 0.09 mW in the solver, 1.17 to 0.54 mW in
+the sequencer, 1.05 to 0.38 mW in the capture unit and 1.10 to 0.87 mW in the
+tone generator, whose gate is open while a tone lasts. The release's figures
+are from its power check on release 1.3's database, the level's from its
+sign-off run (lp_signoff_01).
+
+With the block configured and idle (clocks running, no run, no strobes), an
+estimate from the layout tool's power report on a short netlist simulation of
+our own (``make idle-power``, ``idle-power-lp``) gives 15.76 mW for the
+release and 4.37 mW for the low-power build, without the macros' fixed
+budgets, which apply while they are accessed (record lp_signoff_01).
+
+Port-visible latencies
+======================
+
+Every latency is the release's with ECO 1, in clk_dp cycles, as the bench
+measures them in the level's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Latency
+     - Release
+     - Low-power build
+   * - Strobe to first tone sample
+     - 12
+     - 12 (bench)
+   * - Capture set read by the correlator
+     - 1,024 to 1,536
+     - 1,024 to 1,536 (bench)
+   * - Result latency, last sample to results entry (PERF0)
+     - 862
+     - 862 (bench)
+   * - CTRL.RATE to STATUS.RATE_APPLIED with no work in hand
+     - at most 7 hclk cycles
+     - at most 7 hclk cycles (bench 5)
+
+Equivalence
+===========
+
+The level's synthesis is proved equal to its RTL, and its placed and final
+netlists to that synthesis. Against ECO 1, with each clock gate taken as its
+registers' enable, the solver, fit, sequencer and coefficient store are each
+proved equal to ECO 1's unit (``make lp-unit-proofs``). The tone generator's
+gate is not hold-equivalent, and its proof stays undecided. The correlator's
+proof finds a difference at its lane sums from a power-up before the first
+reset, and the capture unit's proof is undecided. A proof of the whole design
+against ECO 1 was undecided too. For these three units the testbench and the
+review's lockstep simulations stand for the function.
+
+
+=====================
 Verification approach
 =====================
 
