@@ -463,6 +463,37 @@ The gate count, cell mix and tree differ from the release's, so the grade's
 views replace the release's for a chip built at 1,228.8 MHz and are not
 mixed with them.
 
+The low-power build
+===================
+
+The low-power build (sign-off level ``iqc_lp``) runs at the release's clocks
+with clock gates on register groups while they are idle, and drops into the
+release's place in the chip. Its LEF has the release's outline, pins, layers
+and pin order, which its sign-off holds against the release's final DEF, and
+every port behaves as in release 1.1, cycle for cycle. What changes for the
+chip:
+
+* ``make views-lp`` writes its views into ``build/lp/views`` from the
+  database in ``build/lp/final``, with a manifest that names the level
+  ``iqc_lp``. Its SDC views and budgets are the release's.
+* Its Liberty views carry its power from its sign-off run: leakage as
+  ``cell_leakage_power`` and the workload's energy of a clk_dp cycle as the
+  internal power of each rising edge of clk_a (func_A) or clk_b (func_B).
+  The figures are at TT whatever the view's corner, the clk_b figure is the
+  clk_a one, and the shift views carry leakage alone. Workload power is
+  44.6 mW against the release's 53.1 mW, fixed macro budgets included, and
+  an idle block with clocks running takes about 4.4 mW against 15.8 mW,
+  without the budgets.
+* The clock tree holds 36 gates and 443 buffers. Insertion at SS is 249.1 ps
+  and skew 20.5 ps, and clk_a's shortest low phase at the sinks is 418.8 ps,
+  0.3 ps under the release's.
+* Every gate is open while ``scan_en`` is high, so scan shift and its
+  16 chains are as in the release, stitched over the level's own placement.
+* ``make views-readback-lp`` reads its views back as for the release.
+
+The level's views replace the release's for a chip built for low power, and
+are not mixed with them.
+
 Known limitations
 =================
 

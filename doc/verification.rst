@@ -1364,6 +1364,52 @@ Not covered by the change
   A design that armed its first tone within the first few cycles of a run
   would end the probe search without a pause, which fails the run.
 
+The low-power build
+===================
+
+The level's copy runs the locked bench of release 1.3 with ECO 1's patches, at
+the release's clocks, and the bench is unchanged. In the level's recorded
+sign-off run (``runs/lp_signoff_01.rst``) all 12 runs passed with the
+release's figures: strobe to first tone 12, set read 1,024 to 1,536, result
+latency 862 and RATE_APPLIED in 5 hclk cycles, and ``tb/pending`` stayed
+empty. Coverage of the level's RTL is 97.55% of lines and 95.16% of branches,
+and mutants were killed 29 of 30 (19 of 20 in control). The survivors are
+mutant 27, the reset value of the fit's ``mul_x`` with one bit inverted,
+which no product reads before ``mul_x`` loads again, and control mutant 97,
+bit 10 of a result latency counter, which survives in the release too. The
+bench is locked in this level, so neither gets a new test here.
+
+Some else-branches in the fit's and the sequencer's gated always blocks can no
+longer be reached, because the gate opens only when their condition holds
+(``iqc_fit.v`` lines 1123 to 1223, ``iqc_sequencer.v`` line 562). They stay,
+so that each block is right whatever its gate does, and count as uncovered.
+
+The review of the level (*Holsworthy-IQC design review*, section Low-power
+build) found no fault in the RTL, so the level has no planted fault of its
+own. Its lockstep benches, which ran the level beside ECO 1 on the bench's
+stimulus over seeds 1 to 20 and single units under random resets and aborts,
+are not committed and do not run in make. The project's scan shift check
+passed through the 16 chains of the level's stitched netlist, with every gate
+open under ``scan_en``. ``make lp-gate-share`` measures the share of the
+workload's cycles in which each gate is open, from counters bound into the
+gate wrapper beside the locked bench, and fails on a cut log or on counters
+that bind to nothing (``make lp-gate-share-selftest``).
+
+Not covered in the low-power build
+----------------------------------
+
+* The bench sees the gates only at the ports. A gate that opens for more
+  cycles than it must, or a drain that is shorter but still long enough
+  (the correlator's lanes need about 3 of their 10 cycles), passes.
+* The correlator's unit proof against ECO 1 finds a difference at the lane
+  sums, and the capture unit's and tone generator's proofs stay undecided.
+  For these three units the bench and the review's lockstep simulations stand
+  for the function (*Holsworthy-IQC specification*, section The low-power
+  build).
+* Enables that come from another unit (``capture_go``, ``corr_req_valid``,
+  ``result_valid``) are timed by sign-off's clock-gating checks, which pass,
+  and were not simulated with delays.
+
 What the bench does not check
 =============================
 

@@ -44,3 +44,8 @@ release_1.3,release run at e60e42d (--release; tagged v1.3): iqc SIGNOFF PASS,fu
 release_1.3,release run at e60e42d (--release; tagged v1.3): iqc_eco1 SIGNOFF PASS,func_A,31.5,0.0,17.1,0,0,49526 (placed cells; L 54.4%),runs/release_1.3.rst
 release_1.3,release run at e60e42d (--release; tagged v1.3): iqc_fast SIGNOFF PASS,func_A,29.3,0.0,17.0,0,0,52360 (placed cells; L 55.1%),runs/release_1.3.rst
 bench_01,testbench change: seed regression 398 of 530 with release 1.2's bench and 1070 of 1070 with release 1.3's (no layout),all,not a layout run,,,,,,runs/bench_01.rst
+lp_01,low-power build: first gates (b99fb47) to the final database; power 48.90 mW,func_A,18.1,0.0,17.5,0,0,,runs/lp_01.rst
+lp_tree_01,low-power build: clock-tree trials to the final database; shortest low phase 418.8 ps at 8d90582,func_A,25.4,0.0,17.0,0,0,51213 (placed cells; L 54.7%),runs/lp_tree_01.rst
+lp_signoff_01,low-power build: GDS and whole sign-off (recorded): SIGNOFF PASS; power 44.64 mW,func_A,32.0,0.0,16.8,0,0,51213 (placed cells; L 54.7%),runs/lp_signoff_01.rst
+lp_signoff_01,low-power build: GDS and whole sign-off (recorded): SIGNOFF PASS; power 44.64 mW,func_B,265.6,0.0,16.8,0,0,51213 (placed cells; L 54.7%),runs/lp_signoff_01.rst
+lp_signoff_01,low-power build: GDS and whole sign-off (recorded): SIGNOFF PASS; power 44.64 mW,shift,512.8,0.0,16.8,0,0,51213 (placed cells; L 54.7%),runs/lp_signoff_01.rst
