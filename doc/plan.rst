@@ -1109,8 +1109,13 @@ netlists to that synthesis. Against ECO 1, with each clock gate taken as its
 registers' enable, the solver, fit, sequencer and coefficient store are each
 proved equal to ECO 1's unit (``make lp-unit-proofs``). The tone generator's
 gate is not hold-equivalent, and its proof stays undecided. The correlator's
-proof finds a difference at its lane sums from a power-up before the first
-reset, and the capture unit's proof is undecided. A proof of the whole design
+proof finds a difference at its lane sums, because the proof drives
+``rd_data_valid`` freely: a read response while the correlator is idle loads
+ECO 1's read-data register and not the level's, whose gate is closed, and a
+later slot whose first response is missing then reads the stale word. The
+capture unit gives a response exactly two cycles after each read and clears
+both on the run reset, so this cannot happen in the block. The capture unit's
+proof is undecided. A proof of the whole design
 against ECO 1 was undecided too. For these three units the testbench and the
 review's lockstep simulations stand for the function.
 

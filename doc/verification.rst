@@ -1402,7 +1402,10 @@ Not covered in the low-power build
   cycles than it must, or a drain that is shorter but still long enough
   (the correlator's lanes need about 3 of their 10 cycles), passes.
 * The correlator's unit proof against ECO 1 finds a difference at the lane
-  sums, and the capture unit's and tone generator's proofs stay undecided.
+  sums, from read responses that the capture unit never gives (a response
+  with no read outstanding, then a missing one). A proof with the read
+  channel modelled in the wrapper was undecided in 900 s, and is not in make.
+  The capture unit's and tone generator's proofs stay undecided.
   For these three units the bench and the review's lockstep simulations stand
   for the function (*Holsworthy-IQC specification*, section The low-power
   build).

@@ -67,7 +67,15 @@ budgets, over a 5 us window with every pin annotated.
 The unit proofs against ECO 1 (``make lp-unit-proofs``) gave EQUIVALENT for
 the solver, fit, sequencer and coefficient store. The correlator's proof gave
 NOT-EQUIVALENT at ``corr_i_im[0]``, from any power-up and also with 12 cycles
-of reset, with the lane sums as suspects. The capture unit's was undecided
+of reset, with the lane sums as suspects. Replayed in simulation, the
+difference needs a read response while the correlator is idle, which loads
+ECO 1's read-data register but not the level's, and a later slot whose first
+response is missing. The capture unit answers each read exactly two cycles
+later and clears both on the run reset, so the block cannot do this. With the
+read channel modelled that way in the wrapper, the proof was undecided after
+900 s. A side-by-side simulation of both correlators with the capture unit's
+responses, 12 million cycles over eight seeds with aborts and short resets,
+showed no difference. The capture unit's was undecided
 (no difference found after a reset), and the tone generator's was undecided
 in both modes within its 10-minute budget. A proof of the whole design against
 ECO 1, with every gate in, was undecided as well.
