@@ -3,9 +3,9 @@ Releases
 ========
 
 Holsworthy-IQC is handed to chip integration as a flat hard block with its top
-``iqc_top``, at up to three sign-off levels: the release (``iqc``), ECO 1 on
-the release's routed database (``iqc_eco1``) and the 1,228.8 MHz grade
-(``iqc_fast``). A release is one commit. A fresh clone of it, with an empty
+``iqc_top``, at up to four sign-off levels: the release (``iqc``), ECO 1 on
+the release's routed database (``iqc_eco1``), the 1,228.8 MHz grade
+(``iqc_fast``) and the low-power build (``iqc_lp``). A release is one commit. A fresh clone of it, with an empty
 ``HOME`` on 15 cores, rebuilds every level from the RTL to the GDS with
 ``make signoff SIGNOFF_FLAGS=--release``, and then writes the views and the
 pictures. With ``--release`` a pending item fails its check. A level is signed
@@ -337,6 +337,36 @@ grade, G1).
 
 Commits after the tag changed documents, the make rules of the GDS merge and
 the pictures, and the testbench. They belong to release 1.3.
+
+Release 1.4
+===========
+
+Release 1.4 is commit 9db92f4, tagged ``v1.4``, and its run is
+``release_1.4``. It adds the low-power build (``iqc_lp``): ECO 1's design with
+24 clock gates on register groups while their units are idle, in the
+release's outline, pins and macro places, at 44.64 mW of workload power
+against the release's 53.07 mW. The release's, ECO 1's and the grade's
+databases are unchanged.
+
+A fresh clone with an empty ``HOME`` ran ``make signoff
+SIGNOFF_FLAGS=--release`` in 86 min 5 s and ended::
+
+   SIGNOFF PASS iqc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS iqc_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS iqc_fast: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS iqc_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``tb/pending`` is empty, so all four levels are signed off. The project's
+checks passed on the three earlier databases and on the low-power build but
+for its clock phase (418.8 ps against the release's 419.1 ps), and the
+mode-switch simulation passed on all four. The low-power build's views read
+back within 5 ps but for its shift setup at FF (6.7 ps), and its picture was
+not made (``release_1.4``).
+
+For chip integration, the release, ECO 1 and the grade are unchanged. The
+low-power build has the release's pins and timing budgets, its own views in
+``build/lp/views`` whose Liberty carries its power, and the integration
+notes' section The low-power build.
 
 Release 1.3
 ===========

@@ -49,3 +49,4 @@ lp_tree_01,low-power build: clock-tree trials to the final database; shortest lo
 lp_signoff_01,low-power build: GDS and whole sign-off (recorded): SIGNOFF PASS; power 44.64 mW,func_A,32.0,0.0,16.8,0,0,51213 (placed cells; L 54.7%),runs/lp_signoff_01.rst
 lp_signoff_01,low-power build: GDS and whole sign-off (recorded): SIGNOFF PASS; power 44.64 mW,func_B,265.6,0.0,16.8,0,0,51213 (placed cells; L 54.7%),runs/lp_signoff_01.rst
 lp_signoff_01,low-power build: GDS and whole sign-off (recorded): SIGNOFF PASS; power 44.64 mW,shift,512.8,0.0,16.8,0,0,51213 (placed cells; L 54.7%),runs/lp_signoff_01.rst
+release_1.4,release run at 9db92f4 (--release; tagged v1.4): iqc_lp SIGNOFF PASS; clock_phase and lp views read-back missed,func_A,32.0,0.0,16.8,0,0,51213 (placed cells; L 54.7%),runs/release_1.4.rst
