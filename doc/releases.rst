@@ -5,10 +5,10 @@ Releases
 Holsworthy-IQC is handed to chip integration as a flat hard block with its top
 ``iqc_top``, at up to four sign-off levels: the release (``iqc``), ECO 1 on
 the release's routed database (``iqc_eco1``), the 1,228.8 MHz grade
-(``iqc_fast``) and the low-power build (``iqc_lp``). A release is one commit. A fresh clone of it, with an empty
-``HOME`` on 15 cores, rebuilds every level from the RTL to the GDS with
-``make signoff SIGNOFF_FLAGS=--release``, and then writes the views and the
-pictures. With ``--release`` a pending item fails its check. A level is signed
+(``iqc_fast``) and the low-power build (``iqc_lp``). A release is one commit.
+A fresh clone of it, with an empty ``HOME`` on 15 cores, rebuilds every level
+from the RTL to the GDS with ``make signoff SIGNOFF_FLAGS=--release``, and
+then writes the views and the pictures. With ``--release`` a pending item fails its check. A level is signed
 off only where its sign-off ends SIGNOFF PASS.
 
 Each release below names the run behind it. The record of every run named
