@@ -306,6 +306,32 @@ unit's latencies in their own sections. At the ports it looks like this.
        strobe must come at least the loopback delay after the previous tone's
        ``tone_valid`` falls. The design does not detect a strobe that comes
        sooner, and the tone's captures then shift by the samples in flight.
+       With ECO 2 the design holds off such a strobe itself (see Loopback
+       bound below).
+
+Loopback bound
+--------------
+
+Let *tv* be the first clk_dp edge at which ``tone_valid`` is 0 after a tone,
+so that the tone's last sample is on the pins from edge *tv* - 1. The front
+end returns every valid loopback sample of that tone into the ``lb_valid`` pin
+flop by edge *tv* + D at the latest, stalls included, with
+
+    D = 14 clk_dp edges.
+
+This covers a channel of six cycles and stalls that hold a sample back by up
+to eight cycles more. The front end may return the samples sooner and with
+gaps. A sample at the pin flop at edge *tv* + D is never counted for a strobe
+at edge *tv* + D or later.
+
+Level ``iqc_lp_eco2`` (the low-power build with ECO 2) arms no tone before the
+edge that D gives, for the next tone and for a deferred third capture alike.
+A strobe that comes earlier finds no tone armed, so it is ignored and counted
+in STROBES_MISSED, and a later strobe starts the tone. The arming edges are
+derived in the specification's section ECO 2: strobe hold-off. An accepted
+strobe still gives its first tone sample L_TONE = 12 edges later. The
+release, ECO 1, the grade and the low-power build without ECO 2 have no
+hold-off, so there the strobe itself must keep the rule in the row above.
 
 AHB-Lite slave
 ==============
@@ -780,6 +806,9 @@ Requests that meet
      - The bit is set.
    * - Strobe while the sequencer is not armed
      - Ignored, and counted in STROBES_MISSED during a run.
+   * - Strobe within the hold-off after a tone stops (``iqc_lp_eco2``)
+     - The same: no tone is armed yet, so the strobe is ignored and counted in
+       STROBES_MISSED.
 
 Performance figures
 ===================
