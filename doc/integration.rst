@@ -494,6 +494,23 @@ chip:
 The level's views replace the release's for a chip built for low power, and
 are not mixed with them.
 
+ECO 2 on the low-power build
+============================
+
+ECO 2 (sign-off level ``iqc_lp_eco2``) is a metal-only change of the
+low-power build's routed database. Outline, pins, pin order and every port's
+timing stay the low-power build's. It asks one thing of the front end: every
+valid loopback sample of a tone must be back at ``lb_valid`` by the 14th
+clk_dp edge after the first edge at which ``tone_valid`` is 0, stalls
+included (D = 14, *Holsworthy-IQC ports and registers*, section Loopback
+bound). The block then holds off the next tone and a deferred third capture
+until no sample of the stopped tone can still arrive. A strobe in the
+hold-off is ignored and counted in STROBES_MISSED, so the TDD frame loses a
+strobe rather than a result. With the workload's tones this moves the
+shortest frame period that starts a tone on every strobe from 2,835 to 2,847
+clk_dp cycles. A front end with a longer return needs a larger D, and so a
+longer hold-off, which the change cannot give without a new RTL patch.
+
 Known limitations
 =================
 

@@ -1120,6 +1120,164 @@ against ECO 1 was undecided too. For these three units the testbench and the
 review's lockstep simulations stand for the function.
 
 
+==========================
+ECO 2: strobe hold-off
+==========================
+
+ECO 2 is the first metal-only change on the low-power build's routed
+database (sign-off level ``iqc_lp_eco2``). In the low-power build a strobe
+that comes a few edges after a tone stops starts the next tone while samples
+of the stopped tone are still in the loopback channel. The capture unit counts
+them as the new tone's first samples, so every capture of that tone is
+shifted by the samples in flight and its result is wrong in the last bits.
+With the bench's six-cycle channel this happened at frame periods of 2,835 to
+2,837 cycles (*Holsworthy-IQC verification*, section Strobe interval).
+
+ECO 2 holds both arming transitions until the front end can return no more
+samples of the stopped tone. Nothing else changes: no port, register or
+field, strobe to first tone sample stays L_TONE = 12, and a strobe that comes
+while no tone is armed is ignored and counted in STROBES_MISSED, as before.
+Its RTL, model and bench changes are the patches in ``eco/eco2/``, which make
+applies to a copy of the low-power build's sources (``make eco2-copy``).
+
+The arming edge
+===============
+
+Edges are counted from *tv*, the first edge at which ``tone_valid`` is 0
+after a tone. *Holsworthy-IQC ports and registers* (section Loopback bound)
+has the front end return every valid sample of the tone into the ``lb_valid``
+pin flop by edge *tv* + D, with D = 14. A strobe whose pin edge is *s* starts
+an armed tone at *s*, and the capture unit clears its sample count at *s* + 1,
+which drops the sample that the pin flop took at *s*. Only samples whose pin
+edge is after *s* are counted. A strobe at *s* >= *tv* + D therefore counts
+no sample of the stopped tone, and the first edge at which a tone may be
+armed is
+
+    *tv* + D = *tv* + 14.
+
+The sequencer arms a deferred third capture when it leaves TONE_DEFER_STOP,
+and the next tone one edge after it leaves TONE_STOP, from TONE_IDLE. Both
+states wait for ``tone_busy``, its input flop of ``tone_running``, to be 0.
+The tone generator takes ``tone_stop`` ten edges before *tv* and holds
+``tone_running`` for its drain count, so the count sets both arming edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Event
+     - Low-power build (drain 10)
+     - ECO 2 (drain 22)
+   * - ``tone_stop`` taken by the tone generator
+     - *tv* - 10
+     - *tv* - 10
+   * - ``tone_running`` is 0 from
+     - *tv*
+     - *tv* + 12
+   * - ``tone_busy`` is 0 from
+     - *tv* + 1
+     - *tv* + 13
+   * - TONE_DEFER_STOP to TONE_DEFER_ARMED
+     - *tv* + 2
+     - *tv* + 14
+   * - TONE_STOP to TONE_IDLE
+     - *tv* + 2
+     - *tv* + 14
+   * - TONE_IDLE to TONE_ARMED (next tone)
+     - *tv* + 3
+     - *tv* + 15
+
+A drain of *N* edges arms the deferred capture at *tv* + *N* - 8 and the next
+tone at *tv* + *N* - 7. The deferred capture is the earlier of the two, so
+*N* - 8 >= 14 gives *N* = 22. A strobe at *tv* + 13 after a deferral, or at
+*tv* + 14 after any other stop, finds no tone armed. The next tone may also be
+armed later for its own reasons (its entry not yet prefetched, its set not yet
+read, two results pending), exactly as before.
+
+With the workload case the tone interval, the shortest frame period at which
+every strobe starts a tone, grows by these 12 edges from 2,835 to 2,847
+cycles. The workload's 3,450 cycles are not affected.
+
+The drain count
+===============
+
+The drain count was 4 bits with a load of 10, and 22 needs a fifth bit. The
+change has to be made from spare cells in metal alone, so we keep the low four
+bits and their load and let the new bit ``drain[4]`` reload them once: the
+stop loads ``drain[4]`` = 1 and the low bits with 10, the low bits count down
+to 0, and on the next edge ``drain[4]`` clears and reloads them with 11, which
+count down again. ``tone_running`` is 1 while any of the five bits is set,
+that is for 10 + 1 + 11 = 22 edges. A reload of 11 (1011) touches only the
+low bits whose reload value is 1, and the low bits keep their load of 10, so
+bit 2 is not changed at all.
+
+With *stop* = ``tone_stop`` & (``starting`` | ``running``), *nz* = the OR of
+``drain[3:0]`` and *reload* = ``drain[4]`` & !*nz*, the new next-state
+functions are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Register or output
+     - Next state (low-power build's function where unchanged)
+   * - ``drain[0]``, ``drain[1]``, ``drain[3]``
+     - the low-power build's function, OR (``rst_n`` & *reload*)
+   * - ``drain[2]``
+     - unchanged
+   * - ``drain[4]`` (new)
+     - ``rst_n`` & (*stop* | (``drain[4]`` & *nz*))
+   * - ``tone_running``
+     - ``starting`` | ``running`` | *nz* | ``drain[4]``
+
+The low-power build's function of low bit *i* is ``rst_n`` & (*stop* ? L\ :sub:`i`
+: *nz* & (``drain[3:0]`` - 1)\ :sub:`i`), with L = 1010. These equations are
+those of the patched RTL for every value of the inputs, since the reload goes
+ahead of the stop in the RTL. The two never meet, because ``drain[4]`` keeps
+``tone_running`` at 1, so no tone can start while it is set. The wave clock
+gate's enable is ``tone_running``, so the gate stays open for the 12 extra
+edges of each tone, 12 of the workload's 3,450 cycles a tone.
+
+The new bit is the one new flip-flop. In the metal-only change it is a spare
+flip-flop on an ungated clk_dp leaf, because a leaf behind the wave gate or
+the sequencer's context gate would stop with the tone and hold the count. It
+is not on a scan chain, so scan does not test it.
+
+Rates, aborts and resets
+========================
+
+``tone_running`` also holds the rate change, an abort and the end of a run.
+
+* A rate request that meets a tone's end waits for that tone's result in any
+  case. The solver raises ``result_valid`` 163 cycles after ``decision_valid``
+  (section Solver), and a tone without a third capture stops on the decision,
+  so ``tone_busy`` is 0 again about 25 edges after the decision, long before
+  the result. A third capture's result comes later still. The 12 extra edges
+  therefore never decide when a change is applied. With no work in hand no
+  tone runs, so CTRL.RATE still reaches STATUS.RATE_APPLIED within seven hclk
+  cycles (section Rate changes), and the bench still measures 5.
+* ABORT stops a running tone and waits for ``tone_busy``, so an aborted run
+  can reach DONE up to 12 cycles later than before.
+* A reset clears the drain count in one edge, as before.
+
+Verification
+============
+
+The model (``model/iqc_model/holdoff.py``) holds D and the arming edges, and
+writes them to ``tests/cases/strobe_holdoff.hex`` for the bench. Its case
+``holdoff`` has the third case's tones with GUARD_A and GUARD_B at 3,200, so
+tones 2 and 5 defer their third capture at either rate. The bench's test
+``strobe_interval`` runs that case at rate A and at rate B with every
+loopback sample held back by the bench's full stall lag, so that the last
+sample of each tone returns at exactly *tv* + D. After each stop it places
+the strobe at the arming edge or one edge before it, in turn, and checks
+which strobes start a tone, the strobe edge of each tone, STROBES_MISSED and
+the results and coefficients against the model. ``make strobe-interval-eco2``
+runs it with seeds 1 to 5 together with the workload at frame periods of
+2,830 to 2,845 cycles. The bench already has the twelve runs that sign-off
+allows, so ``strobe_interval`` is not one of its runs.
+
+
 =====================
 Verification approach
 =====================
