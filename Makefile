@@ -8,6 +8,7 @@ include flow/Makefile.inc
 include eco/eco1.mk
 include grade/fast.mk
 include lowpower/lp.mk
+include eco/eco2.mk
 include tools/equivalence.mk
 
 .PHONY: synth floorplan place timing equivalence check-floorplan check-floorplan-selftest cts-trial clean ci \
@@ -77,6 +78,7 @@ ci:
 -include scripts/proofs.mk
 -include scripts/fast_checks.mk
 -include scripts/lp_checks.mk
+-include scripts/eco2_checks.mk
 -include scripts/eco1_stops.mk
 -include scripts/bench_checks.mk
 -include scripts/seed_regression.mk
