@@ -1,0 +1,55 @@
+# The project's checks, the mode-switch simulation and the strobe-interval runs of ECO 2 on the
+# low-power build
+
+ifeq ($(origin run_check),undefined)
+include scripts/checks.mk
+endif
+
+# The ECO is made in metal on the level's database, so the level's chain report and phase floor
+# hold for it. Only its own final database is checked.
+ECO2_FINAL_DIR := $(ECO2)/final
+ECO2_CHECKS = CHECKS_DIR=$(ECO2)/checks CHECK_RTL=$(ECO2_SRC)/rtl CHECK_FINAL=$(ECO2_FINAL_DIR) CHECK_STAGE=final \
+  SCAN_REPORT=$(LP_PLACE)/reports/scan_chains.txt CHECK_PHASE_FLOOR_PS=$(LP_PHASE_FLOOR_PS)
+
+.PHONY: checks-eco2 mode-switch-eco2 strobe-interval-eco2 strobe-interval-eco2-selftest
+
+checks-eco2: $(ECO2_SRC)/design.json
+	@$(MAKE) --no-print-directory checks $(ECO2_CHECKS)
+
+# The level carries ECO 1, so some of its switches come with the strobes stopped.
+mode-switch-eco2: $(ECO2_SRC)/design.json
+	@$(MAKE) --no-print-directory mode-switch $(ECO2_CHECKS) MODE_SWITCH_BENCH=$(ECO2_SRC)/tb/own/mode_switch_tb.sv \
+	  MODE_SWITCH_ARGS=+stopped_strobes
+
+# Strobe interval on the copy's RTL: the run strobe_interval and the workload at frame periods
+# from 2,830 to 2,845 cycles, both at seeds 1 to 5. The run strobe_interval is not one of the
+# sign-off bench's runs, which has its limit of twelve already.
+STROBE_DIR := $(ECO2)/checks/strobe_interval
+STROBE_MODELS := tb/unit/kit_cells.v $(sort $(wildcard models/*.v))
+STROBE_JOBS ?= 6
+STROBE_ARGS = --seeds 1-5 --periods 2830-2845 --interval --jobs $(STROBE_JOBS)
+strobe_bench_files = $(STROBE_MODELS) $$($(PYTHON) scripts/seed_regression.py files $(ECO2_SRC)/design.json)
+
+$(STROBE_DIR)/obj/iqc_tb: $(ECO2_SRC)/design.json $(ECO2_RTL) $(call content,$(STROBE_MODELS) tools/checks.mk)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(call bench_build,iqc_tb,$(@D),$(strobe_bench_files)) > $(STROBE_DIR)/build.log 2>&1 || { tail -20 $(STROBE_DIR)/build.log; false; }
+
+strobe-interval-eco2: $(STROBE_DIR)/obj/iqc_tb
+	@$(call run_check,strobe_interval,$(STROBE_DIR)/strobe_interval.txt) --input $(ECO2_SRC)/design.json --timeout 3600 \
+	  -- $(PYTHON) scripts/strobe_interval.py --bench $< --out $(STROBE_DIR)/runs $(STROBE_ARGS)
+
+# The same bench on the level's RTL without the hold-off must fail: a strobe three edges after a
+# tone stops takes that tone's last loopback samples as the next one's.
+STROBE_SELFTEST := $(STROBE_DIR)/selftest
+
+$(STROBE_SELFTEST)/obj/iqc_tb: $(ECO2_SRC)/design.json $(LP_SRC)/design.json $(call content,$(STROBE_MODELS) tools/checks.mk)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(call bench_build,iqc_tb,$(@D),$(STROBE_MODELS) \
+	  $$($(PYTHON) scripts/seed_regression.py files $(ECO2_SRC)/design.json | sed 's#$(ECO2_SRC)/rtl/#$(LP_SRC)/rtl/#g')) \
+	  > $(STROBE_SELFTEST)/build.log 2>&1 || { tail -20 $(STROBE_SELFTEST)/build.log; false; }
+
+strobe-interval-eco2-selftest: $(STROBE_SELFTEST)/obj/iqc_tb
+	@$(call run_check,strobe_interval,$(STROBE_SELFTEST)/strobe_interval.txt) --input $(LP_SRC)/rtl --timeout 1800 \
+	  --expect-fail "the level's RTL without the hold-off" \
+	  -- $(PYTHON) scripts/strobe_interval.py --bench $< --out $(STROBE_SELFTEST)/runs --seeds 1 --periods 2835-2837 \
+	  --interval --jobs $(STROBE_JOBS)
