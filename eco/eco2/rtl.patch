@@ -6,12 +6,12 @@ ECO 2: the tone generator holds tone_running 22 edges after a stop, so that neit
  // An accepted tone_start loads the phase with 0 one edge later, and the phase then steps by
  // F << 12 every cycle until tone_stop. Each phase runs through the CORDIC and is scaled by A,
  // so the first sample reaches the pins 11 edges after the tone gen takes tone_start.
-+// After a stop, tone_running is held for the loopback hold-off, 22 edges, so that no tone
-+// is armed while samples of this one can still come back.
++// After a stop, tone_running is held for 22 edges, so that no tone is armed while samples
++// of this one can still come back through the loopback.
  // Without a tone, everything but the start and stop control sits behind one clock gate.
  module iqc_tone_gen (
      input  wire        clk,
-@@ -19,7 +21,7 @@
+@@ -19,30 +21,50 @@
      // Start and stop
      reg       starting;
      reg       running;
@@ -19,31 +19,48 @@ ECO 2: the tone generator holds tone_running 22 edges after a stop, so that neit
 +    reg [4:0] drain;
  
      wire accept_start = tone_start & ~tone_running;
++    wire stopping = tone_stop & (starting | running);
  
-@@ -27,22 +29,26 @@
+     always @(posedge clk) begin
          if (!rst_n) begin
              starting <= 1'b0;
              running <= 1'b0;
 -            drain <= 4'd0;
-+            drain <= 5'd0;
-         end else if (tone_stop & (starting | running)) begin
+-        end else if (tone_stop & (starting | running)) begin
++        end else if (stopping) begin
              starting <= 1'b0;
              running <= 1'b0;
 -            // The CORDIC, the scaling and the pin flops still hold samples for 10 cycles
 -            drain <= 4'd10;
-+            // The CORDIC, the scaling and the pin flops still hold samples for 10 cycles, and
-+            // drain[4] then reloads the low bits with 11 for the loopback hold-off, 22 edges in
-+            // all. The low bits keep their load of 10, so that a metal-only change stays small.
-+            drain <= {1'b1, 4'd10};
          end else begin
              starting <= accept_start;
              running <= running | starting;
 -            if (drain != 4'd0) begin
 -                drain <= drain - 4'd1;
-+            if (drain[3:0] != 4'd0) begin
++        end
++    end
++
++    // Drain and loopback hold-off
++    // The CORDIC, the scaling and the pin flops still hold samples for 10 cycles after a stop,
++    // and drain[4] then reloads the low bits with 11 for the loopback hold-off, 22 edges in all.
++    // The reload goes ahead of the stop, which never meets it, so that in a metal-only change
++    // each low bit keeps its logic and at most gains one OR term.
++    always @(posedge clk) begin
++        if (!rst_n) begin
++            drain <= 5'd0;
++        end else begin
++            if (drain[4] && (drain[3:0] == 4'd0)) begin
++                drain[3:0] <= 4'd11;
++            end else if (stopping) begin
++                drain[3:0] <= 4'd10;
++            end else if (drain[3:0] != 4'd0) begin
 +                drain[3:0] <= drain[3:0] - 4'd1;
-+            end else if (drain[4]) begin
-+                drain <= {1'b0, 4'd11};
++            end
++
++            if (stopping) begin
++                drain[4] <= 1'b1;
++            end else if (drain[3:0] == 4'd0) begin
++                drain[4] <= 1'b0;
              end
          end
      end
