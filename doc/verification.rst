@@ -1413,6 +1413,123 @@ Not covered in the low-power build
   ``result_valid``) are timed by sign-off's clock-gating checks, which pass,
   and were not simulated with delays.
 
+ECO 2 on the low-power build
+============================
+
+ECO 2 holds both arming transitions after a tone stops until the loopback
+bound D = 14 has passed (*Holsworthy-IQC ports and registers*, section
+Loopback bound, and the specification's section ECO 2: strobe hold-off). The
+patches in ``eco/eco2/`` go on top of the low-power build's, and ``make
+eco2-copy`` applies them to a copy in ``build/eco2/src``. The copy's
+testbench reads its cases from ``build/eco2/src/tests/cases``. Every run of
+the locked bench is unchanged and passes on the copy
+(``signoff run signoff/iqc_lp_eco2.toml --only lock,design,bench``, 12 runs,
+with the low-power build's figures: strobe to tone 12, set read 1,024 to
+1,536, result latency 862, rate apply 5 hclk edges, workload 140,819 cycles
+with 4 strobes missed).
+
+Model and cases
+---------------
+
+The model gains ``holdoff.py``: D from the bench's six-cycle channel and its
+stall lag of eight, the arming edges that the drain of 22 edges gives
+(*tv* + 14 for a deferred third capture, *tv* + 15 for the next tone), and
+the stopped tone's samples that a strobe would count. The generator writes
+the bound and the two edges to ``tests/cases/strobe_holdoff.hex``, and a new
+case ``holdoff``: the third case's tones and channel with GUARD_A and GUARD_B
+at 3,200, so that tones 2 and 5 defer their third capture at either rate.
+The 111 model tests pass on the copy.
+
+Test strobe_interval
+--------------------
+
+The test runs case ``holdoff`` at rate A and then at rate B, with the loopback
+model's stalls on at 100% and a lag of 8, so that every sample comes back
+exactly 14 cycles after it leaves and the last one of each tone reaches the
+pin flop at *tv* + D. After each stop but the run's last, the bench places the
+strobe's pin edge at the stop's arming edge, or one edge before it, in turn
+for each kind of stop, and follows a missed strobe with another 64 edges
+later. It checks that a strobe before the arming edge starts nothing and one
+at it starts the tone that the stop left armed, with its strobe edge where
+it was placed, and at the end of each run STROBES_MISSED against its own
+count and the results and coefficients against the model. It fails if the
+latest loopback sample after *tv* was not at *tv* + D, so that the run
+cannot pass with the channel short of the bound. It prints
+``FIGURE loopback_return_edges`` and ``FIGURE holdoff_arm_edges``, the
+earliest edge after *tv* at which a strobe started a tone.
+
+Sign-off allows twelve bench runs and the locked bench has twelve, so the
+test is not one of them. ``signoff/iqc_lp_eco2.toml`` names it as an extra
+bench, for coverage and mutants, and ``make strobe-interval-eco2`` runs it
+with seeds 1 to 5 and the workload at frame periods of 2,830 to 2,845 cycles
+with the same seeds (``scripts/strobe_interval.py``, 6 jobs, 57 s).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Runs
+     - Outcome
+     - Figures
+   * - strobe_interval, seeds 1 to 5
+     - 5 of 5 pass
+     - per rate 15 strobes, 5 missed, STROBES_MISSED 5. Each rate has 2
+       trials after a deferral (*tv* + 13 missed, *tv* + 14 started) and 7
+       after a normal stop (*tv* + 14 missed, *tv* + 15 started).
+       loopback_return_edges 14, holdoff_arm_edges 14
+   * - workload, periods 2,830 to 2,838, seeds 1 to 5
+     - 45 of 45 pass
+     - 36 strobes missed, 206,227 to 206,765 cycles
+   * - workload, periods 2,839 to 2,845, seeds 1 to 5
+     - 35 of 35 pass
+     - 35 strobes missed, 206,830 to 207,232 cycles
+
+Every other strobe of the sweep is missed, because the tone interval of the
+workload case is now 2,847 cycles. Single runs at seed 1 gave 35 strobes
+missed at 2,846 cycles and 5 at 2,847 and 2,848 (121,958 and 121,994 cycles),
+and the committed 3,450 cycles still give 4 missed in 140,819 cycles.
+
+Planted faults of ECO 2
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Fault
+     - Run
+     - First error
+   * - ``tests/faults/eco2_holdoff_short.patch``: the low bits reloaded with
+       10, so the hold-off is one edge short
+     - strobe_interval, seed 13 (``make strobe-interval-eco2`` in sign-off's
+       faults check)
+     - rate A: strobe at *tv* + 14 started a tone, the next tone is armed at
+       *tv* + 15. The faults check caught it in 10 s, and the run passes
+       without it
+   * - the low-power build's RTL under the ECO's bench, no hold-off
+       (``make strobe-interval-eco2-selftest``)
+     - strobe_interval seed 1, workload at 2,835 to 2,837 seed 1
+     - strobe_interval: the strobe at *tv* + 14 started a tone. Workload:
+       results entry 15 word 6 0021ffb9, expected 0021ffba, as the
+       Strobe interval section found
+
+The mode-switch bench needs no change for ECO 2: its copy from ECO 1 passed
+on the ECO's RTL with ``+stopped_strobes``, 20 rounds, every entry and tap
+equal to the model. The ECO's final netlist does not exist yet, so
+``make mode-switch-eco2`` and ``make checks-eco2`` have not run.
+
+Not covered in ECO 2
+--------------------
+
+* The bench's loopback model can hold a sample back by at most its stall lag
+  of 8, so a front end that breaks D is not tried. The design does not
+  detect it, as before.
+* A short hold-off is caught by the outcome of the strobe one edge before
+  the arming edge, before any stale sample reaches a result. That stale
+  samples spoil the results is shown only by the self-test's workload runs
+  on the low-power build's RTL.
+* Coverage and mutants have not been run on the ECO's copy.
+
 What the bench does not check
 =============================
 
