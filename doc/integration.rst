@@ -507,8 +507,8 @@ bound). The block then holds off the next tone and a deferred third capture
 until no sample of the stopped tone can still arrive. A strobe in the
 hold-off is ignored and counted in STROBES_MISSED, so the TDD frame loses a
 strobe rather than a result. With the workload's tones this moves the
-shortest frame period that starts a tone on every strobe from 2,835 to 2,847
-clk_dp cycles. A front end with a longer return needs a larger D, and so a
+shortest frame period at which each strobe after a tone starts the chain's
+next tone from 2,835 to 2,847 clk_dp cycles. A front end with a longer return needs a larger D, and so a
 longer hold-off, which the change cannot give without a new RTL patch.
 
 Known limitations

@@ -1194,9 +1194,9 @@ tone at *tv* + *N* - 7. The deferred capture is the earlier of the two, so
 armed later for its own reasons (its entry not yet prefetched, its set not yet
 read, two results pending), exactly as before.
 
-With the workload case the tone interval, the shortest frame period at which
-every strobe starts a tone, grows by these 12 edges from 2,835 to 2,847
-cycles. The workload's 3,450 cycles are not affected.
+With the workload case the shortest frame period at which each strobe after
+a tone starts the chain's next tone grows by these 12 edges, from 2,835 to
+2,847 cycles. The workload's 3,450 cycles are not affected.
 
 The drain count
 ===============

@@ -1484,8 +1484,8 @@ with the same seeds (``scripts/strobe_interval.py``, 6 jobs, 57 s).
      - 35 of 35 pass
      - 35 strobes missed, 206,830 to 207,232 cycles
 
-Every other strobe of the sweep is missed, because the tone interval of the
-workload case is now 2,847 cycles. Single runs at seed 1 gave 35 strobes
+Every other strobe of the sweep is missed, because a strobe after a tone now
+starts the next one only from 2,847 cycles after the strobe before. Single runs at seed 1 gave 35 strobes
 missed at 2,846 cycles and 5 at 2,847 and 2,848 (121,958 and 121,994 cycles),
 and the committed 3,450 cycles still give 4 missed in 140,819 cycles.
 
