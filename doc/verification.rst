@@ -1528,7 +1528,12 @@ Not covered in ECO 2
   the arming edge, before any stale sample reaches a result. That stale
   samples spoil the results is shown only by the self-test's workload runs
   on the low-power build's RTL.
-* Coverage and mutants have not been run on the ECO's copy.
+* ``signoff run signoff/iqc_lp_eco2.toml --only coverage,mutants`` passed
+  (lines 97.6%, branches 95.2%, mutants 29 of 30 and 18 of 20), with
+  strobe_interval among the runs. Its survivors 27 and 91 are in the fit and
+  97 in the sequencer's PERF latency register, and no mutant was drawn in the
+  drain count, so the new logic is held only by strobe_interval, the sweep
+  and the planted fault.
 
 What the bench does not check
 =============================
