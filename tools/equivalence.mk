@@ -57,3 +57,12 @@ $(EQUIVALENCE)/lp_unit_%.pass: $(LP_GOLDEN)/rtl/iqc_top.v $(LP_SRC)/design.json 
 	@$(call prove,unit_equivalence,lp_unit_$*,$(lp_unit_top),$(lp_unit_clocks),$(call lp_unit_files,$(LP_GOLDEN)/rtl),$(call lp_unit_files,$(LP_SRC)/rtl))
 
 lp-unit-proofs: $(foreach unit,$(LP_PROVED_UNITS),$(EQUIVALENCE)/lp_unit_$(unit).pass)
+
+# ECO 2 on the low-power build: its synthesis with its patched RTL, its final netlist with that
+# synthesis
+$(EQUIVALENCE)/eco2_synth.pass: RTL_FILES = $(ECO2_RTL)
+$(EQUIVALENCE)/eco2_synth.pass: $(ECO2)/synth/synth.v $(call content,tools/eqcheck.yaml)
+	@$(call prove,equivalence,eco2_synth,$(ECO2)/synth/synth.v,$(ECO2)/synth/stages)
+
+$(EQUIVALENCE)/eco2_final.pass: $(ECO2)/final/final.v $(EQUIVALENCE)/eco2_synth.pass $(call content,tools/eqcheck_netlists.yaml)
+	@$(call prove,netlist_equivalence,eco2_final,$(ECO2)/synth/synth.v,$(ECO2)/final/final.v)
