@@ -34,7 +34,7 @@ final: $(FINAL) $(CORNER_TIMING) $(EQUIVALENCE)/final.pass
 
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
-views: $(VIEWS_DIR)/MANIFEST.json views-eco1 views-fast views-lp
+views: $(VIEWS_DIR)/MANIFEST.json views-eco1 views-fast views-lp views-eco2
 
 picture: doc/layout.png doc/layout_routed.png doc/layout_fast.png doc/layout_lp.png
 
@@ -49,9 +49,10 @@ check-floorplan-selftest: $(PLACE_DIR)/placed.def
 clean:
 	rm -rf $(SYNTH_DIR) $(PLACE_DIR) $(LAYOUT_DIR) $(FINAL_DIR) $(VIEWS_DIR) $(BUILD)/views_work $(BUILD)/stamps $(EQUIVALENCE) $(BUILD)/check_floorplan.pass $(BUILD)/stage_times.txt
 
-# Continuous integration: the sign-off command's function checks, those of ECO 1's patched copy
-# and of the grade's copy, the model's tests, the flow through global placement with equivalence,
-# the floorplan check, and the early sign-off run, for the release and for the grade.
+# Continuous integration: the sign-off command's function checks, those of the patched copies of
+# ECO 1, the grade, the low-power build and ECO 2, the model's tests, the flow through global
+# placement with equivalence, the floorplan check, and the early sign-off run, for the release,
+# the grade and the low-power build.
 # The system interpreter, which has NumPy and gets pytest from the distribution
 PYTHON ?= /usr/bin/python3
 
@@ -66,6 +67,8 @@ ci:
 	signoff run signoff/iqc_fast.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_fast
 	$(MAKE) lp-copy
 	signoff run signoff/iqc_lp.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_lp
+	$(MAKE) eco2-copy
+	signoff run signoff/iqc_lp_eco2.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_eco2
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
 	$(MAKE) place equivalence check-floorplan check-floorplan-selftest
 	signoff run signoff/iqc.toml --early $(PLACE_DIR)/placed.def --out $(BUILD)/signoff/early
@@ -85,8 +88,8 @@ ci:
 -include scripts/lp_power.mk
 -include scripts/idle_power.mk
 
-# Sign-off of the four levels: every group on the final layouts of the release, ECO 1, the grade
-# and the low-power build, then the project's own checks and the mode-switch simulation on each
+# Sign-off of the five levels: every group on the final layouts of the release, ECO 1, the grade,
+# the low-power build and ECO 2 on it, then the project's own checks and the mode-switch simulation on each
 # database where their make includes are present. These run whatever the verdicts, and the target
 # fails with any of them.
 # SIGNOFF_FLAGS passes options such as --record or --release to the sign-off runs.
@@ -94,15 +97,19 @@ signoff: $(SYNTH_DIR)/synth.v $(FINAL_DIR)/final.def $(FINAL_DIR)/$(DESIGN).gds 
   $(ECO1)/synth/synth.v $(ECO1_OUTPUTS) $(ECO1_CORNER_TIMING) $(EQUIVALENCE)/eco1_final.pass \
   $(FAST_SYNTH)/synth.v $(FAST_FINAL) $(FAST_FINAL_DIR)/$(DESIGN).gds $(FAST_CORNER_TIMING) $(EQUIVALENCE)/fast_final.pass \
   $(LP_SYNTH)/synth.v $(LP_FINAL) $(LP_FINAL_DIR)/$(DESIGN).gds $(LP_CORNER_TIMING) $(EQUIVALENCE)/lp_final.pass \
+  $(ECO2)/synth/synth.v $(ECO2_OUTPUTS) $(ECO2_CORNER_TIMING) $(EQUIVALENCE)/eco2_final.pass \
   lp-unit-proofs
 	signoff run signoff/iqc.toml $(SIGNOFF_FLAGS); status=$$?; \
 	signoff run signoff/iqc_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/iqc_fast.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/iqc_lp.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/iqc_lp_eco2.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(wildcard scripts/checks.mk),$(MAKE) checks || status=1; $(MAKE) checks-eco1 || status=1;) \
 	$(if $(wildcard scripts/fast_checks.mk),$(MAKE) checks-fast || status=1;) \
 	$(if $(wildcard scripts/lp_checks.mk),$(MAKE) checks-lp || status=1;) \
 	$(if $(wildcard scripts/mode_switch.mk),$(MAKE) mode-switch || status=1; $(MAKE) mode-switch-eco1 || status=1;) \
 	$(if $(wildcard scripts/fast_checks.mk),$(MAKE) mode-switch-fast || status=1;) \
 	$(if $(wildcard scripts/lp_checks.mk),$(MAKE) mode-switch-lp || status=1;) \
+	$(if $(wildcard scripts/eco2_checks.mk),$(MAKE) checks-eco2 || status=1; $(MAKE) mode-switch-eco2 || status=1; \
+	  $(MAKE) strobe-interval-eco2 || status=1;) \
 	exit $$status

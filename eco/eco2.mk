@@ -27,3 +27,6 @@ $(ECO2)/synth/synth.v: RTL_FILES = $(ECO2_RTL)
 $(ECO2_RTL): $(ECO2_SRC)/design.json ;
 $(ECO2)/synth/synth.v: $(ECO2_SRC)/design.json $(call content,$(LP_CONSTRAINTS) tools/synth.tcl)
 	@$(call synthesize,$(ECO2)/synth)
+
+# The metal-only change on the low-power build's routed database
+include flow/eco2.mk

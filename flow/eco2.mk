@@ -34,9 +34,6 @@ $(ECO2_FINAL_DIR)/reports/%.summary.txt: $(ECO2_FINAL) $(call content,flow/corne
 $(ECO2_FINAL_DIR)/$(DESIGN).gds: $(ECO2_FINAL_DIR)/final.def $(call content,flow/gds.py)
 	@$(call timed,eco2_gds,$(call gds_merge,$(ECO2_FINAL_DIR)))
 
-$(ECO2_FINAL_DIR)/layout.png: $(ECO2_FINAL_DIR)/final.def $(call content,flow/picture.py)
-	@$(call timed,eco2_picture,$(call layout_picture,$(ECO2_FINAL_DIR)))
-
 eco2-edit: $(ECO2_LAYOUT)/eco2_edit.v
 
 eco2-layout: $(ECO2_FINAL) $(ECO2_CORNER_TIMING)

@@ -7,6 +7,31 @@ synth = "build/eco2/synth/synth.v"
 def = "build/eco2/final/final.def"
 gds = "build/eco2/final/iqc_top.gds"
 
+# A change in metal alone: every cell, place and fill of the level's routed database stays, and
+# its clock tree with it but for the one spare flop that the change clocks as the drain count's
+# fifth bit
+[frozen]
+start = "build/lp/final/final.def"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+except = ["spare_c*_dff_*"]
+reason = "ECO 2 takes spare cells of the low-power build's routed database in metal alone; the spare flop it uses joins an ungated clk_dp leaf as drain[4], off the scan chains"
+
+# Size of the change: 15 spare cells drive 15 new nets, and they read or move pins of 14
+# standing nets (seven register outputs, three D nets, the reset, tone_running in either polarity
+# and the clock leaf). Each cluster whose spares are taken loses pins from its tie net, five
+# clusters at most, so 34 nets change pins, and the router may move a few neighbours: 45.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 45
+
 # Port-visible latencies equal to the low-power build's, in clk_dp cycles
 [[goal]]
 figure = "bench_min_strobe_to_tone_cycles"
