@@ -51,9 +51,12 @@ that sign-off judged.
    * - ``iqc_top_CORNER.spef``
      - Extracted parasitics. The kit has one set of RC rules, so the three
        files hold the same extraction.
-   * - ``iqc_top_MODE.sdc``
-     - The block's constraints of each mode, written after the clock tree.
-       The port delays refer to the register named by ``-reference_pin``.
+   * - ``iqc_top_MODE_CORNER.sdc``
+     - The block's constraints of each mode at SS, TT and FF, written after
+       the clock tree in a session that holds only that corner's libraries.
+       The port delays refer to the register named by ``-reference_pin``,
+       the one whose clock arrival lies nearest the mean at that corner, so
+       the chip must time each corner with its own file.
    * - ``MANIFEST.json``
      - The sha256 of each view and of the ``final.odb``, ``final.def`` and
        ``final.spef`` that it came from, with the commit of the checkout that
@@ -64,17 +67,19 @@ Liberty view go into the place-and-route tool with the block placed as a macro
 in an empty top, whose ports carry every pin. The read-back checks that the LEF
 and Liberty pins match (302 signal pins), that the block places, and reports
 the arcs of ``lb_valid``, ``tone_valid``, ``hsel`` and ``hreadyout``. The
-netlist, the SPEF and each mode's SDC then go into the timer at SS and FF. The
-worst setup and hold slack and the clock latency at the registers are compared
-with the final database's own reports, and the target fails if a figure is
-missing or differs by more than 5 ps. The comparison is written to
-``build/views/readback.txt``.
+netlist, the SPEF and each mode's SDC of the corner then go into the timer at
+SS and FF. The worst setup and hold slack and the clock latency at the
+registers are compared with the final database's own reports, and the target
+fails if a figure is missing or differs by more than 5 ps. The comparison is
+written to ``build/views/readback.txt``.
 
 On the ``signoff_03`` database every figure agreed exactly except setup at FF,
 which was 4.9 ps lower in func_B and 1.2 ps higher in shift. Those worst paths
-are port paths, and the SDC views are written at SS. Their port delays refer to
-the register whose SS latency lies nearest the mean, while the final run picks
-that register again at each corner.
+are port paths, and the SDC views were then written at SS alone. Their port
+delays referred to the register whose SS latency lay nearest the mean, while
+the final run picks that register again at each corner. Each corner now has
+its own SDC view, and on the low-power build every figure agreed exactly
+(lp_views_01).
 
 Clocks
 ======
@@ -512,8 +517,10 @@ Known limitations
   the tree's distortion. In func_B the shortest phase is 642.1 ps, at SS.
   Sign-off's pulse-width items, against the cells' minimum widths, pass in
   every mode with at least 373 ps to spare (signoff_03).
-* The SDC views are written at SS. At FF their port delays refer to a register
-  a few ps away from the mean arrival that sign-off uses at that corner.
+* The register that the port delays refer to is chosen when the constraints
+  are read, before the parasitics, in the views as in the final reports. Its
+  extracted clock arrival can therefore lie a few ps from the mean. In the
+  low-power build's shift mode at SS it lies 4.7 ps late.
 * Tone frequency words must be nonzero multiples of 1,024 and not half the
   sample rate. Other words are refused.
 * A run takes 8 to 64 tones a chain. A fit whose pivot falls below PIVOT_FLOOR

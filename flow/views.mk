@@ -1,10 +1,9 @@
 # Hand-off views and their read-back, for the release, ECO 1, the 1,228.8 MHz grade and the low-power build
 
 READBACK_CORNERS := SS FF
-# The SDC views are written at SS, so at FF their port delays refer to a register a few ps off the mean.
 READBACK_TOLERANCE_PS := 5
 
-view_files = $(addprefix $(1)/$(DESIGN),.lef .v .gds $(foreach mode,$(MODES),_$(mode).sdc) \
+view_files = $(addprefix $(1)/$(DESIGN),.lef .v .gds $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),_$(mode)_$(corner).sdc)) \
   $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),_$(mode)_$(corner).lib)) $(foreach corner,$(CORNERS),_$(corner).spef))
 
 # Target names: views and views-readback for the release, views-eco1 and views-readback-eco1 for
@@ -12,10 +11,10 @@ view_files = $(addprefix $(1)/$(DESIGN),.lef .v .gds $(foreach mode,$(MODES),_$(
 views_suffix = $(subst _,-,$(patsubst iqc%,%,$(1)))
 
 # One level's views: $(call views_level,LEVEL,FINAL_DIR,VIEWS_DIR,WORK_DIR,CONSTRAINTS[,STAGE_ROOT,ROOT_TARGET,POWER_REPORT])
-# The views are the LEF abstract, each mode's SDC and its Liberty at each corner, the netlist, the
+# The views are the LEF abstract, each mode's SDC and Liberty at each corner, the netlist, the
 # GDS, and the parasitics under each corner's name, since one extraction serves them all. Each
-# Liberty view is written in a session of its own corner. The sessions log to WORK_DIR and read the
-# final database where FLOW_FINAL points. With STAGE_ROOT they run in that folder, which ROOT_TARGET
+# SDC and Liberty view is written in a session of its own corner. The sessions log to WORK_DIR
+# and read the final database where FLOW_FINAL points. With STAGE_ROOT they run in that folder, which ROOT_TARGET
 # makes, and read its flow/ and constraints/. With POWER_REPORT, a sign-off report, each Liberty view
 # also carries the workload power of that report.
 define views_level
@@ -27,8 +26,11 @@ $(if $(6),$(3)/% $(4)/%: private STAGE_ROOT = $(6))
 $(3)/$(DESIGN).lef: $(2)/final.odb $(call content,flow/views.tcl flow/views_abstract.tcl) $(if $(7),| $(7))
 	@$$(call layout_stage,views,$(4),abstract)
 
+# The port delays refer to the register nearest the mean clock arrival, which the constraints
+# choose again in every session. Only a session of the corner itself chooses the register that
+# the final report of that corner uses, so each corner has its own SDC view.
 $(3)/$(DESIGN)_%.sdc: $(call final_files,$(2)) $(call content,flow/views.tcl $(5)) $(if $(7),| $(7))
-	@$$(call layout_stage,views,$(4),sdc.$$*.$(firstword $(CORNERS)))
+	@$$(call layout_stage,views,$(4),sdc.$$(subst _$$(lastword $$(subst _, ,$$*)),,$$*).$$(lastword $$(subst _, ,$$*)))
 
 $(3)/$(DESIGN)_%.lib: $(call final_files,$(2)) $(call content,flow/views.tcl $(5)) $(if $(8),$(8) $(call content,scripts/liberty_power.py)) \
   $(if $(7),| $(7))

@@ -1,4 +1,4 @@
-# Hand-off views of the final database: the LEF abstract, the netlist, a mode's SDC, or a mode's Liberty at one corner
+# Hand-off views of the final database: the LEF abstract, the netlist, or a mode's SDC or Liberty at one corner
 
 source flow/settings.tcl
 # The final database and the views folder come from make, since they may lie in different builds.
@@ -42,7 +42,7 @@ if {$kind eq "sdc"} {
   read_sdc constraints/$mode.sdc
   set_parasitics
   read_spef $final/final.spef
-  write_sdc $views/${design}_$mode.sdc
+  write_sdc $views/${design}_${mode}_$corner.sdc
   return
 }
 

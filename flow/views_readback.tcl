@@ -26,7 +26,7 @@ proc worst_slack {min_max args} {
 if {$kind eq "timing"} {
   read_verilog $views/$design.v
   link_design $design
-  read_sdc $views/${design}_$mode.sdc
+  read_sdc $views/${design}_${mode}_$corner.sdc
   read_spef $views/${design}_$corner.spef
 
   report_checks -path_delay max -group_path_count 5 -digits 1 > $name.setup.txt
@@ -103,7 +103,7 @@ if {!$inside} { error "views_readback: u_block is not placed inside the die" }
 
 # The mode's clocks, as its SDC view creates them, asynchronous to each other, and every other port
 # against each of them with no delay outside the block
-set sdc [open $views/${design}_$mode.sdc]
+set sdc [open $views/${design}_${mode}_$corner.sdc]
 foreach line [split [read $sdc] \n] {
   if {[string match "create_clock *" $line]} { eval $line }
 }

@@ -9,13 +9,11 @@ import sys
 from clock_latency import read_latency
 
 NOTES = """\
-Timer: the netlist view, the SPEF view of the corner and the mode's SDC view, read into a
-session of that corner's libraries. Final: the same corner's report of the final database
-with the mode's own constraints. Latency is the rising edge at the register clock pins,
-derates included. The SDC views are written at SS, so their port delays refer to the
-register whose SS latency lies nearest the mean. The final run chooses that register
-again at each corner, so at FF the port paths can move by the latency difference between
-the two registers, a few ps.
+Timer: the netlist view and the corner's SPEF and SDC views, read into a session of that
+corner's libraries. Final: the same corner's report of the final database with the mode's
+own constraints. Latency is the rising edge at the register clock pins, derates included.
+Each SDC view is written in a session of its own corner, so its port delays refer to the
+register that the final report of that corner takes as the mean clock arrival.
 
 Macro: the abstract and the mode's Liberty view of the corner, with the block placed in
 an empty top whose ports carry every pin. M4 blocked is the share of the bounding box
