@@ -34,7 +34,7 @@ final: $(FINAL) $(CORNER_TIMING) $(EQUIVALENCE)/final.pass
 
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
-views: $(VIEWS_DIR)/MANIFEST.json views-eco1 views-fast views-lp views-eco2
+views: $(VIEWS_DIR)/MANIFEST.json views-eco1 views-fast views-lp views-lp-eco2
 
 picture: doc/layout.png doc/layout_routed.png doc/layout_fast.png doc/layout_lp.png
 

@@ -88,3 +88,8 @@ $(eval $(call views_level,iqc_fast,$(BUILD)/fast/final,$(BUILD)/fast/views,$(BUI
 liberty_power_pin = $(if $(filter func_A_%,$(1)),--clock clk_a,$(if $(filter func_B_%,$(1)),--clock clk_b,--clock scan_clk --leakage-only))
 $(eval $(call views_level,iqc_lp,$(BUILD)/lp/final,$(BUILD)/lp/views,$(BUILD)/lp/views_work,\
   $(CONSTRAINTS) $(wildcard constraints/lp/*.sdc),$(abspath $(BUILD)/lp/run),lp-root,$(BUILD)/signoff/iqc_lp/report.json))
+
+# ECO 2 is made on the low-power build's database and runs in its folder, and its Liberty views
+# carry the power of its own sign-off run.
+$(eval $(call views_level,iqc_lp_eco2,$(BUILD)/eco2/final,$(BUILD)/eco2/views,$(BUILD)/eco2/views_work,\
+  $(CONSTRAINTS) $(wildcard constraints/lp/*.sdc),$(abspath $(BUILD)/lp/run),lp-root,$(BUILD)/signoff/iqc_lp_eco2/report.json))
