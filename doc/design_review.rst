@@ -498,3 +498,283 @@ edge that clears them. The faults below are in the documents.
        cycles in which it is open.
      - reading of the documents
      - fixed (specification, section The low-power build)
+
+ECO 2: strobe hold-off
+======================
+
+ECO 2 holds both arming transitions of the low-power build until the front end
+can return no more samples of a stopped tone (the specification's section ECO
+2: strobe hold-off). Its change was reviewed against the statement of work and
+the specification by working each case through the patched tone generator and
+sequencer edge by edge, by checking the metal-only edit's logic table against
+the patched RTL, and by simulating the ECO's copy (``make eco2-copy``).
+
+These runs were made on the copy. The sign-off bench (``signoff run
+signoff/iqc_lp_eco2.toml --only lock,design,bench``) passed its 12 runs with
+strobe to tone 12, result latency 862 and rate apply 5 hclk cycles.
+``make strobe-interval-eco2`` passed 85 of 85 runs, with the last loopback
+sample at *tv* + 14 and the first strobe taken at *tv* + 14. The faults check
+(``--only faults``) saw ``eco2_holdoff_short`` fail strobe_interval seed 13.
+The project's RTL checks ``strobe_to_tone_rtl``, ``clock_pulse_rtl`` and
+``reset_x_rtl`` passed (12 cycles, 452.1 ps, no unknown output), and so did
+the model's 111 tests. The workload passed at frame periods of 2,834 to
+2,850 cycles with seed 1. Three review benches were kept outside the project:
+
+* a comparison of the edit's logic table with the patched tone generator over
+  all 1,024 states and inputs, which was seen to fail on two planted table
+  errors
+* a bench of the tone generator alone with a stop, a start and a one-cycle
+  reset at every edge of the hold-off, which was seen to fail on the
+  low-power build's tone generator
+* a variant of the testbench (tests ``review_holdoff`` and ``review_settle0``)
+  that puts ABORT, ``dp_rst_n`` alone or ``hresetn`` alone inside the
+  hold-off after a normal and a deferred stop at both rates, each followed by
+  a whole run of the case ``holdoff`` against the model, and that runs a
+  deferred capture with a settle of 0
+
+Synthesis, the edit and its layout, equivalence, sign-off's frozen, timing
+and layout checks, the database checks of ``make checks-eco2`` and the
+mode-switch simulation were not run, because the review had no database of
+the ECO. They are to be run in the release run. Coverage and mutants were not
+run again.
+
+The review found no fault in the RTL or in the edit's logic table. The faults
+below are in the documents and in the sign-off configuration. Rows P1 to P5
+are the plan's own findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H1
+     - With SETTLE_A = 0, which the ports document allows, a deferred third
+       capture started by a strobe at its arming edge *tv* + 14 takes the
+       stopped tone's last loopback sample, returned at the bound
+       *tv* + 14, as slot 2's first sample, with *v_start* = 674 left from
+       the stopped tone. The section Loopback bound of *Holsworthy-IQC ports
+       and registers* says that such a sample is never counted. The capture
+       unit does what its section says, since a settle of 0 includes the
+       sample that the pin flops loaded at the go edge.
+     - minor
+     - The SETTLE_A and SETTLE_B rows give the settle minimum of the
+       specification's section Sequencer, and the Loopback bound paragraph
+       holds for a settle of at least 1. A settle below that minimum already
+       mixes two LO phases in slot 1, so no RTL change is proposed. A drain
+       of 23 edges would make the sentence hold for any settle, at one more
+       edge of hold-off.
+     - review_settle0 (case holdoff, SETTLE 0, stall lag 8, rate A); reading
+       of the documents
+     - open
+   * - H2
+     - ``[frozen]`` excepts ``spare_c*_dff_*``, which matches both flops of
+       every cluster and not only the one that the edit clocks. An edit that
+       also clocks a second spare flop adds a sink to the tree and still
+       passes the frozen check's clock_tree item.
+     - minor
+     - The except names the one flop that the edit report lists, or
+       ``make checks-eco2`` requires exactly one spare flop with a clock
+       net.
+     - reading of the configuration
+     - open
+   * - H3
+     - D has two meanings in the specification. In section Sequencer it is
+       the front end's return delay, and SETTLE must be at least
+       L_CAP + D + 3 (12 for D = 6). In section ECO 2: strobe hold-off and
+       in the ports document it is the latest return with stalls (14), which
+       in the same rule asks for 20.
+     - editorial
+     - One of the two gets another letter, and the settle rule says whether
+       stalls are included.
+     - reading of the documents
+     - open
+   * - P1
+     - The metal-only rule as first written let only spare and tie cells
+       change connections, so a spare's output could reach no existing D
+       cone without a second driver on its net.
+     - serious
+     - Existing cells keep master and place, and the edit moves named input
+       pins of existing cells onto spare outputs.
+     - sign-off's frozen check (base_layers, clock_tree, ports, pins,
+       pin_order and outline kept, cells_added and cells_moved at 0); the
+       ECO's run record eco2_01 (to be written)
+     - configuration and edit read: the six items are kept, and the edit
+       moves three D pins and the loads of ``tone_running`` in both
+       polarities. To be run in the release run
+   * - P2
+     - The hold-off had no source. The bench's tones64 run stalls the
+       channel up to eight more cycles, so a last sample can return 14 edges
+       after *tv*, later than a hold-off of 6.
+     - serious
+     - The ports document states the bound D = 14 on the latest valid
+       return, stalls included, and the specification derives the arming
+       edges from it once.
+     - ``make strobe-interval-eco2``, the strobe_interval run
+     - passed: 85 of 85 runs, FIGURE loopback_return_edges 14 in each
+       strobe_interval run (both rates)
+   * - P3
+     - TONE_DEFER_STOP armed at *tv* + 2 and the next tone at *tv* + 3, so a
+       strobe at *tv* + 2 restarted a deferred tone with four samples in
+       flight.
+     - serious
+     - Both arming transitions are named and held: the deferred capture at
+       *tv* + 14, the next tone at *tv* + 15.
+     - ``make strobe-interval-eco2``, the strobe_interval run; fault
+       ``eco2_holdoff_short``
+     - passed: strobes at *tv* + 13 after a deferral and *tv* + 14 after a
+       normal stop missed and counted, one edge later taken, FIGURE
+       holdoff_arm_edges 14; fault caught by strobe_interval seed 13
+   * - P4
+     - A hold-off flop on a leaf behind the wave gate or the context gate
+       stops at *tv*, holds its state, and every later strobe is missed
+       until a reset.
+     - serious
+     - The hold-off is the tone generator's drain count. Its one new bit is
+       a spare flop on an ungated clk_dp leaf that is not one of the
+       deepest.
+     - sign-off's frozen clock_tree check, ``make checks-eco2`` (clock phase
+       and skew), hold at FF
+     - edit read: the flop takes the clock net of ``drain[0]``, which is
+       ungated clk_dp in the RTL. Whether that leaf is one of the deepest is
+       not known before the clock phase check. To be run in the release run
+   * - P5
+     - A delay of ``tone_busy`` by four edges needed four flops or a counter
+       and about six gates, more than a cluster holds near the arming logic,
+       and the plan had an except with no clock_tree kept.
+     - serious
+     - As P4, with two flops a cluster and clock_tree kept.
+     - sign-off's frozen check; the run record eco2_01, which lists each
+       spare used, its distance and the nets rerouted (to be written)
+     - configuration and edit read: 15 spares taken nearest first and
+       reported with their distance, at most 45 nets rerouted. To be run in
+       the release run
+
+The cases below were worked and showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 37 18 10
+
+   * - ID
+     - Case
+     - What was seen
+     - Covered by
+     - Status
+   * - C1
+     - The arming edges
+     - After a stop the tone generator holds ``tone_running`` 22 edges, to
+       *tv* + 12, and ``tone_busy`` follows one edge later.
+       TONE_DEFER_STOP arms at *tv* + 14, and TONE_STOP reaches TONE_IDLE
+       at *tv* + 14 and arms the next tone at *tv* + 15. A strobe with pin
+       edge *s* starts a tone only if ``armed`` is already set at *s*.
+     - reading; tone generator bench (``tone_running`` 0 from *tv* + 12)
+     - passed
+   * - C2
+     - Strobes at the arming edge and one edge before it, next tone after a
+       normal stop, rates A and B
+     - The strobe at *tv* + 14 is missed and counted, the one at *tv* + 15
+       starts the tone with its first sample 12 edges later.
+     - strobe_interval, seeds 1 to 5
+     - passed
+   * - C3
+     - The same for a deferred third capture
+     - The strobe at *tv* + 13 is missed and counted, the one at *tv* + 14
+       restarts the tone for slot 2 at 45 degrees, and the results and
+       coefficients equal the model's.
+     - strobe_interval, seeds 1 to 5
+     - passed
+   * - C4
+     - The first tone of a run
+     - ``tone_busy`` is 0 when a run starts, because a run ends only after
+       its last result and solve or, after ABORT, once ``tone_busy`` is 0.
+     - sign-off bench, 12 runs
+     - passed
+   * - C5
+     - ECO 1's drop of an armed tone
+     - A drop leaves TONE_ARMED only, which comes after the hold-off. A
+       pending rate keeps TONE_IDLE from arming after the stop.
+     - rate_drop run of the sign-off bench
+     - passed
+   * - C6
+     - START and ABORT inside the hold-off
+     - START can't meet the hold-off, since a run is idle only after its
+       end or a reset. The stop that ABORT sends finds no running tone and
+       leaves the drain alone. RUN_ABORT waits for ``tone_busy``, so DONE
+       comes up to 12 cycles later. The next run matches the model.
+     - review_holdoff (``go_abort`` after edges *tv* + 7 to *tv* + 12, both
+       rates, both kinds of stop); tone generator bench (a stop at each edge)
+     - passed
+   * - C7
+     - Each reset alone inside the hold-off
+     - The tone generator's ``rst_run_n`` clears the drain at the next edge
+       and the sequencer's registered reset clears the run one edge later.
+       No tone is armed before a new START, and the next run matches the
+       model.
+     - review_holdoff (``dp_rst_n`` alone reaching the tone generator after
+       *tv* + 2 to *tv* + 12, ``hresetn`` alone after *tv* + 3 to
+       *tv* + 13, both rates); tone generator bench (a one-cycle reset at
+       each edge)
+     - passed
+   * - C8
+     - A rate request at a tone's end, and ECO 1's bound of 7 hclk cycles
+     - A rate is applied only with no result pending. A stopped tone's
+       result comes at least 163 cycles after its decision, and
+       ``tone_busy`` is 0 about 25 edges after it, so the hold-off never
+       decides when a change is applied.
+     - reading; rate_drop and modeswitch runs (rate apply 5 hclk cycles)
+     - passed
+   * - C9
+     - Scan shift
+     - The wave gate opens on ``scan_en``. The new flop is off the chains
+       and feeds only ``tone_running``, which reaches functional D pins and
+       the gate's enable, neither of them used in shift.
+     - reading; the scan shift check of ``make checks-eco2``
+     - read; check to be run in the release run
+   * - C10
+     - The low-power build's clock gates
+     - The wave gate stays open 12 edges longer. In those edges the phase
+       holds, the CORDIC and the scaling take values that are never read
+       without their valid bits, which are 0, and ``tone_valid`` and
+       ``tone_data`` stay 0. The context gate's TONE_DEFER_STOP term also
+       opens longer, over registers that hold.
+     - reading; tone generator bench (pins and enable at every edge of the
+       hold-off); ``reset_x_rtl``
+     - passed
+   * - C11
+     - STROBES_MISSED
+     - A strobe in the hold-off finds ``armed`` at 0 and is counted as any
+       strobe with no tone armed.
+     - strobe_interval (5 missed a rate, register equal); workload at
+       2,830 to 2,845 cycles (35 or 36 missed, register equal)
+     - passed
+   * - C12
+     - Strobe to first tone
+     - Only arming moves. ``tone_running`` is 0 from *tv* + 12, so the
+       tone generator takes every strobe that the sequencer takes.
+     - ``strobe_to_tone_rtl`` (12 against 16); sign-off bench (12 at least
+       and at most); strobe_interval (strobe edge of each tone)
+     - passed
+   * - C13
+     - The metal-only edit's logic table
+     - With each ``qn:`` net the complement of its register, the table gives
+       the specification's equations: ``drain[4]`` = ``rst_n`` &
+       (*stop* | ``drain[4]`` & *nz*), an OR term ``rst_n`` & *reload* on
+       ``drain[0]``, ``drain[1]`` and ``drain[3]``, and ``tone_running`` OR
+       ``drain[4]``. A reload and a stop together give 11 in the RTL and in
+       the table. The reset net that the edit finds is taken as the
+       active-high reset, which only the equivalence of the final netlist
+       confirms.
+     - by hand; table bench (1,024 states and inputs, 0 mismatches);
+       equivalence of the ECO's final netlist
+     - passed; equivalence to be run in the release run
+   * - C14
+     - The frame period that the hold-off gives
+     - At 2,846 cycles 35 strobes are missed in 207,301 cycles, at 2,847 5
+       strobes in 121,958, as the specification's 2,847 says.
+     - workload at 2,834 to 2,850 cycles, seed 1
+     - passed
