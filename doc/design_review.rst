@@ -518,7 +518,9 @@ sample at *tv* + 14 and the first strobe taken at *tv* + 14. The faults check
 The project's RTL checks ``strobe_to_tone_rtl``, ``clock_pulse_rtl`` and
 ``reset_x_rtl`` passed (12 cycles, 452.1 ps, no unknown output), and so did
 the model's 111 tests. The workload passed at frame periods of 2,834 to
-2,850 cycles with seed 1. Three review benches were kept outside the project:
+2,850 cycles with seed 1. The low-power build's synthesis (``make lp-synth``)
+was read where the edit finds its nets. Three review benches were kept outside
+the project:
 
 * a comparison of the edit's logic table with the patched tone generator over
   all 1,024 states and inputs, which was seen to fail on two planted table
@@ -532,8 +534,8 @@ the model's 111 tests. The workload passed at frame periods of 2,834 to
   a whole run of the case ``holdoff`` against the model, and that runs a
   deferred capture with a settle of 0
 
-Synthesis, the edit and its layout, equivalence, sign-off's frozen, timing
-and layout checks, the database checks of ``make checks-eco2`` and the
+The ECO's synthesis, the edit and its layout, equivalence, sign-off's frozen,
+timing and layout checks, the database checks of ``make checks-eco2`` and the
 mode-switch simulation were not run, because the review had no database of
 the ECO. They are to be run in the release run. Coverage and mutants were not
 run again.
@@ -640,7 +642,7 @@ are the plan's own findings.
      - sign-off's frozen clock_tree check, ``make checks-eco2`` (clock phase
        and skew), hold at FF
      - edit read: the flop takes the clock net of ``drain[0]``, which is
-       ungated clk_dp in the RTL. Whether that leaf is one of the deepest is
+       ungated clk_dp in the RTL and in the low-power build's synthesis. Whether that leaf is one of the deepest is
        not known before the clock phase check. To be run in the release run
    * - P5
      - A delay of ``tone_busy`` by four edges needed four flops or a counter
@@ -766,11 +768,15 @@ The cases below were worked and showed no fault.
        (*stop* | ``drain[4]`` & *nz*), an OR term ``rst_n`` & *reload* on
        ``drain[0]``, ``drain[1]`` and ``drain[3]``, and ``tone_running`` OR
        ``drain[4]``. A reload and a stop together give 11 in the RTL and in
-       the table. The reset net that the edit finds is taken as the
-       active-high reset, which only the equivalence of the final netlist
-       confirms.
+       the table. The table takes the reset net that the edit finds as the
+       active-high reset. In the low-power build's synthesis the wave gate's
+       enable is an OR2 of that reset (the OR of the two reset
+       synchronizers' inverted outputs) and of ``tone_running``, an
+       inverter's output, and every reader of ``tone_running`` in either
+       polarity is on those two nets. The routed database can differ, so the
+       equivalence of the final netlist remains the proof.
      - by hand; table bench (1,024 states and inputs, 0 mismatches);
-       equivalence of the ECO's final netlist
+       netlist of ``make lp-synth``; equivalence of the ECO's final netlist
      - passed; equivalence to be run in the release run
    * - C14
      - The frame period that the hold-off gives
