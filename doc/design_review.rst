@@ -541,8 +541,8 @@ the ECO. They are to be run in the release run. Coverage and mutants were not
 run again.
 
 The review found no fault in the RTL or in the edit's logic table. The faults
-below are in the documents and in the sign-off configuration. Rows P1 to P5
-are the plan's own findings.
+below were in the documents and in the sign-off configuration, and are fixed
+there. Rows P1 to P5 are the plan's own findings.
 
 .. list-table::
    :header-rows: 1
@@ -555,46 +555,43 @@ are the plan's own findings.
      - Covered by
      - Status
    * - H1
-     - With SETTLE_A = 0, which the ports document allows, a deferred third
+     - With SETTLE_A = 0, which the ports document allowed, a deferred third
        capture started by a strobe at its arming edge *tv* + 14 takes the
        stopped tone's last loopback sample, returned at the bound
        *tv* + 14, as slot 2's first sample, with *v_start* = 674 left from
        the stopped tone. The section Loopback bound of *Holsworthy-IQC ports
-       and registers* says that such a sample is never counted. The capture
+       and registers* said that such a sample is never counted. The capture
        unit does what its section says, since a settle of 0 includes the
        sample that the pin flops loaded at the go edge.
      - minor
      - The SETTLE_A and SETTLE_B rows give the settle minimum of the
-       specification's section Sequencer, and the Loopback bound paragraph
-       holds for a settle of at least 1. A settle below that minimum already
-       mixes two LO phases in slot 1, so no RTL change is proposed. A drain
-       of 23 edges would make the sentence hold for any settle, at one more
-       edge of hold-off.
-     - review_settle0 (case holdoff, SETTLE 0, stall lag 8, rate A); reading
-       of the documents
-     - open
+       specification's section Sequencer at the bound, 20 (L_CAP + D + 3),
+       and the Loopback bound paragraph holds for a settle of at least
+       D + 3. A settle below that minimum already mixes two LO phases in
+       slot 1, so the RTL is not changed.
+     - review_settle0 (case holdoff, SETTLE 0, stall lag 8, rate A), which
+       lies under the minimum; reading of the documents
+     - fixed in the documents
    * - H2
-     - ``[frozen]`` excepts ``spare_c*_dff_*``, which matches both flops of
+     - ``[frozen]`` excepted ``spare_c*_dff_*``, which matches both flops of
        every cluster and not only the one that the edit clocks. An edit that
-       also clocks a second spare flop adds a sink to the tree and still
-       passes the frozen check's clock_tree item.
+       also clocked a second spare flop would add a sink to the tree and
+       still pass the frozen check's clock_tree item.
      - minor
-     - The except names the one flop that the edit report lists, or
-       ``make checks-eco2`` requires exactly one spare flop with a clock
-       net.
-     - reading of the configuration
-     - open
+     - The except names the one flop that the edit report lists.
+     - sign-off's frozen check on iqc_lp_eco2 (eco2_01)
+     - fixed
    * - H3
-     - D has two meanings in the specification. In section Sequencer it is
+     - D had two meanings in the specification. In section Sequencer it was
        the front end's return delay, and SETTLE must be at least
        L_CAP + D + 3 (12 for D = 6). In section ECO 2: strobe hold-off and
        in the ports document it is the latest return with stalls (14), which
        in the same rule asks for 20.
      - editorial
-     - One of the two gets another letter, and the settle rule says whether
-       stalls are included.
+     - Section Sequencer calls the return delay *d*, includes stalls in it,
+       and gives the settle minimum at the bound D.
      - reading of the documents
-     - open
+     - fixed
    * - P1
      - The metal-only rule as first written let only spare and tie cells
        change connections, so a spare's output could reach no existing D

@@ -321,8 +321,9 @@ flop by edge *tv* + D at the latest, stalls included, with
 
 This covers a channel of six cycles and stalls that hold a sample back by up
 to eight cycles more. The front end may return the samples sooner and with
-gaps. A sample at the pin flop at edge *tv* + D is never counted for a strobe
-at edge *tv* + D or later.
+gaps. With SETTLE at least D + 3, as the settle rows require, a sample at the
+pin flop at edge *tv* + D is never counted for a strobe at edge *tv* + D or
+later, because a slot takes no sample before its settle time ends.
 
 Level ``iqc_lp_eco2`` (the low-power build with ECO 2) arms no tone before the
 edge that D gives, for the next tone and for a deferred third capture alike.
@@ -433,12 +434,14 @@ Register map
      - SETTLE_A
      - RW, cfg
      - 64
-     - [15:0] settle time at rate A, clk_dp cycles
+     - [15:0] settle time at rate A, clk_dp cycles, at least 20 (L_CAP + D + 3, section
+       Loopback bound)
    * - 0x014
      - SETTLE_B
      - RW, cfg
      - 48
-     - [15:0] settle time at rate B
+     - [15:0] settle time at rate B, at least 20 (L_CAP + D + 3, section
+       Loopback bound)
    * - 0x018
      - GUARD_A
      - RW, cfg

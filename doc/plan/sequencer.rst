@@ -186,11 +186,12 @@ pins one edge later. Every RF output is two flops from the decision: stage 1 is
 loaded with the state, stage 2 drives the pin.
 
 For slot 1 the LO reaches the pins at *x0* + 2. With a front end that returns
-a sample *D* cycles after it leaves, the first sample sent at 90 degrees is in
-the loopback pin flop at *x0* + *D* + 3, so SETTLE must be at least
-L_CAP + *D* + 3 (12 for *D* = 6) for slot 1 to hold only samples of the new
-phase. Slot 0 and an in-period slot 2 need *D* + 3. The reset values leave room
-for this.
+every sample at most *d* cycles after it leaves, stalls included, the first
+sample sent at 90 degrees is in the loopback pin flop at *x0* + *d* + 3, so
+SETTLE must be at least L_CAP + *d* + 3 (12 for *d* = 6) for slot 1 to hold
+only samples of the new phase. Slot 0 and an in-period slot 2 need *d* + 3. At
+the bound D = 14 of *Holsworthy-IQC ports and registers* (section Loopback
+bound), that is 20 and 17. The reset values leave room for this.
 
 Worked example
 --------------
