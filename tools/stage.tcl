@@ -4,6 +4,7 @@
 set stage $::env(FLOW_STAGE)
 switch $stage {
   scan_stitch { check_run {placement power_grid} }
+  spares { check_run {placement power_grid} }
   cts { check_run {placement power_grid} }
   repair - repair_shift { check_run -allow {STA-1122} {placement power_grid} }
   global_route { check_run {placement} }
