@@ -64,8 +64,16 @@ $(eval $(call stage_rules,$(LP),$(LP_RTL),$(LP_SETTINGS),$(LP_CONSTRAINTS),lp_sc
 LP_FINAL := $(call final_files,$(LP_FINAL_DIR))
 LP_CORNER_TIMING := $(call corner_reports,$(LP_FINAL_DIR))
 
-# Placed timing in each functional mode at SS, the measure of every change before the tree
-lp-place: $(LP_PLACE)/placed.def lp-timing
+# Spare cell clusters on the stitched placement, which the level's clock tree reads in its place
+$(LP_PLACE)/spares.odb $(LP_PLACE)/spares.def $(LP_PLACE)/reports/spares.txt &: $(LP_PLACE)/placed.odb \
+  $(call content,$(call lp_script,spares) $(LP_SETTINGS)) | lp-root
+	@$(call layout_stage,spares,$(LP_PLACE))
+
+$(LP_LAYOUT)/cts.odb: $(LP_PLACE)/spares.odb
+
+# Placed timing in each functional mode at SS, the measure of every change before the tree, and
+# the spare clusters on that placement
+lp-place: $(LP_PLACE)/placed.def lp-timing $(LP_PLACE)/spares.def
 lp-timing: $(LP_PLACE)/reports/func_A.summary.txt $(LP_PLACE)/reports/func_B.summary.txt
 
 $(LP_FINAL_DIR)/$(DESIGN).gds: $(LP_FINAL_DIR)/final.def $(call content,flow/gds.py)

@@ -1,8 +1,9 @@
-# Clock trees of the low-power build: clk_dp from the clock mux root, hclk_int from the test mux
+# Clock trees of the low-power build: clk_dp from the clock mux root, hclk_int from the test mux,
+# on the placement with its spare cells
 
 source flow/settings.tcl
 read_libraries
-read_db $place_dir/placed.odb
+read_db $place_dir/spares.odb
 read_sdc constraints/flow.sdc
 set_parasitics
 set_dont_use $dont_use
