@@ -47,6 +47,9 @@ PIN_GROUPS = [
 CLOCK_ROOT = "u_clocks.u_clock_mux.u_root"
 
 PHYSICAL = re.compile(r"(FILLER|DECAP|TAPCELL)")
+SPARE = re.compile(r"spare_c(\d+)_")
+SPARE_COLOR = 0xe8001c
+SPARE_MARK = 3.0
 CLOCK_TREE = re.compile(r"clkbuf_|scan_clk_port")
 
 # Pins that tie a cell to other units without saying where it belongs: clocks, and the scan path,
@@ -245,6 +248,7 @@ def main():
 
     counts = collections.Counter()
     macros = []
+    spares = collections.defaultdict(list)
     root = None
     for name, master, x, y, orientation in components:
         if PHYSICAL.match(master):
@@ -257,6 +261,10 @@ def main():
         x0, y0 = int(x) / dbu, int(y) / dbu
         if name == CLOCK_ROOT:
             root = (x0 + width / 2, y0 + height / 2)
+        spare = SPARE.match(name)
+        if spare:
+            spares[spare.group(1)].append((x0, y0, x0 + width, y0 + height))
+            continue
         box = picture.box(x0, y0, x0 + width, y0 + height)
         if block:
             macros.append((name, x0, y0, width, height))
@@ -349,8 +357,19 @@ def main():
     labels.insert(shape)
     labels.insert(db.Path([db.Point(picture.um(x - 1.7), picture.um(y + 1.7)), db.Point(picture.um(x - 4.6), picture.um(y + 4.6))], picture.um(0.5)))
 
+    # Spare clusters: a square about the middle of each
+    spare_marks = picture.layer(SPARE_COLOR)
+    for boxes in spares.values():
+        x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2
+        y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2
+        spare_marks.insert(picture.box(x - SPARE_MARK / 2, y - SPARE_MARK / 2, x + SPARE_MARK / 2, y + SPARE_MARK / 2))
+    if spares:
+        print(f"picture: {len(spares)} spare clusters marked")
+
     # Legend under the die
     entries = [(name.upper(), color) for name, color in UNITS.items()] + [("CLOCK TREE, OTHER", OTHER)]
+    if spares:
+        entries.append(("SPARE CLUSTER", SPARE_COLOR))
     columns = 5
     column_width = (die_width + 12.0) / columns
     legend_top = -12.0
@@ -362,7 +381,8 @@ def main():
         labels.insert(picture.text(string, legend_height, left + 5.2, middle, anchor="west"))
 
     margin = 6.0
-    frame = db.DBox(-margin - 8.0, legend_top - 6.5 - 4.0, die_width + margin, die_height + 9.0)
+    legend_rows = (len(entries) + columns - 1) // columns
+    frame = db.DBox(-margin - 8.0, legend_top - 6.5 * (legend_rows - 1) - 4.0, die_width + margin, die_height + 9.0)
     picture.render(args.out, frame, args.width)
     print(f"picture: {args.out}, {args.width} px wide, {len(macros)} macros, {sum(counts.values())} cells drawn")
 
