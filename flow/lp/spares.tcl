@@ -14,7 +14,7 @@ set mix [dict create]
 foreach vt $spare_thresholds { dict set mix $vt 0 }
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE"} continue
+  if {![$master isCore]} continue
   if {[matches_any [$master getName] $spare_mix_excluded]} continue
   foreach vt $spare_thresholds {
     if {[string match *_ASAP7_75t_$vt [$master getName]]} {
@@ -293,7 +293,7 @@ set spare_area 0
 set cell_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] ne "CORE"} continue
+  if {![$master isCore]} continue
   set area [expr {[$master getWidth] * [$master getHeight] / double($units * $units)}]
   set cell_area [expr {$cell_area + $area}]
   if {[string match spare_c* [$inst getName]]} { set spare_area [expr {$spare_area + $area}] }
