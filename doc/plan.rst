@@ -1119,6 +1119,128 @@ proof is undecided. A proof of the whole design
 against ECO 1 was undecided too. For these three units the testbench and the
 review's lockstep simulations stand for the function.
 
+Spare cells
+===========
+
+From release 1.5 the level carries spare cells for metal-only ECOs. They stand
+in clusters that a stage of their own (``flow/lp/spares.tcl``) places on the
+stitched placement, before the clock tree, so that every later step sees them.
+Their placement is FIRM, and later detailed placements leave them where they
+are. A cluster holds the cells below. Each cell takes the threshold that keeps
+the spares at the level's own mix of logic cells (23% LVT, 66% RVT, 11% SLVT).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 14 42
+
+   * - Kind
+     - Master
+     - Per cluster
+     - Instance names
+   * - Inverter
+     - INVx1
+     - 2
+     - ``spare_cNN_inv_0``, ``spare_cNN_inv_1``
+   * - NAND2
+     - NAND2x1
+     - 2
+     - ``spare_cNN_nand2_0``, ``spare_cNN_nand2_1``
+   * - NOR2
+     - NOR2x1
+     - 2
+     - ``spare_cNN_nor2_0``, ``spare_cNN_nor2_1``
+   * - AOI22
+     - AOI22x1
+     - 1
+     - ``spare_cNN_aoi22_0``
+   * - OAI22
+     - OAI22x1
+     - 1
+     - ``spare_cNN_oai22_0``
+   * - XOR2
+     - XOR2x1
+     - 1
+     - ``spare_cNN_xor2_0``
+   * - AO22
+     - AO22x1
+     - 1
+     - ``spare_cNN_ao22_0``
+   * - Buffer
+     - BUFx2
+     - 1
+     - ``spare_cNN_buf_0``
+   * - Flip-flop
+     - DFFHQNx1
+     - 2
+     - ``spare_cNN_dff_0``, ``spare_cNN_dff_1``
+   * - Tie low
+     - TIELOx1
+     - 1
+     - ``spare_cNN_tie``, driving net ``spare_cNN_low``
+
+NN is the cluster's number in two digits, so the second NAND2 of cluster 7 is
+``spare_c07_nand2_1``. Masters carry the threshold suffix of the kit
+(``NAND2x1_ASAP7_75t_R``). An ECO finds its spares by these names and masters,
+nearest first, and the stage's list (``build/lp/place/reports/spares.txt``)
+gives each cluster's middle, the middle of its cells' bounding box.
+
+Our registers take their reset synchronously in their D logic, so the spare
+flip-flops are the plain D flip-flop that synthesis maps them to. They are not
+scan flip-flops and stand on no chain. Every input of a cluster, the
+flip-flops' clock and data included, is on the cluster's tie net, and every
+output is left open. The tie net and every spare but the flip-flops are
+dont_touch, so that repair neither buffers the tie net nor resizes or removes
+a spare. The flip-flops are left out because the clock tree builder stops at a
+dont_touch flip-flop. With its clock on a tie net a spare flip-flop is no sink
+of any tree, and the level's trees keep their 6,651 clk_dp sinks.
+
+Pitch. Every row site must lie within 30 um of a cluster's middle. A site in
+one box of a square grid is at most half the box's diagonal from the box's
+middle, so a pitch up to 30 x 1.414 = 42.4 um would do with every cluster at
+its box's middle. We keep the pitch to at most 36 um, which leaves about 5 um
+for a cluster that stands off its box's middle, where a macro covers the
+middle, and for the cluster's own extent of about 2 by 3 um. The rows span
+249.6 by 177.7 um, so the grid has 7 by 5 boxes of 35.66 by 35.53 um. A box
+that holds rows gets a cluster at the point of its rows nearest its middle.
+The six boxes inside the notch hold none, which leaves 29 clusters. The stage
+then samples the rows every 1 um and adds a cluster at the farthest sample
+while one lies more than 29 um from every cluster. In run lp_spares_01 the
+farthest sample was 25.3 um away, so none was added.
+
+Dense group. Four more clusters stand on a circle of 8 um radius about the
+point midway between the tone generator's cells and the sequencer's tone
+state register, (142.3, 72.4) um, about 24 um from the notch's inner corner.
+Their middles are at (148.0, 78.2), (136.7, 78.2), (136.6, 66.8) and
+(148.0, 67.0) um (clusters 29 to 32). With them, eight clusters lie within
+30 um of the tone state register, against four from the grid alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Spare cells, run lp_spares_01
+     - Figure
+   * - Clusters (grid, dense group)
+     - 33 (29, 4)
+   * - Spare cells, tie cells included
+     - 462
+   * - Area of one cluster, of all
+     - 1.735 um2, 57.26 um2
+   * - Share of the standard-cell area (7,082.9 um2 with spares and taps)
+     - 0.81%
+   * - Utilization of the L after placement, before and after the spares
+     - 53.8%, 54.0%
+   * - Utilization of the L in the final database, before and after
+     - 54.7%, 54.9%
+   * - Farthest row site from a cluster's middle, limit 30 um
+     - 25.26 um, at (250.64, 1.22) um
+
+The utilization is the floorplan check's, cells, taps and macros over the
+core. ``make checks-lp`` measures the reach and counts each cluster's cells
+against the stage's list (``scripts/spare_check.py``), and its self-test
+shows the check failing on a final DEF without cluster 0 and on one with
+every spare moved onto cluster 0.
+
 
 =====================
 Verification approach
