@@ -127,8 +127,8 @@ proc spare_master {base} {
 }
 
 # One cluster about a point: the tie cell nearest it, then the cells by falling width, every
-# input on the tie net. The flops stay movable by the tree builder's rules, so only the others
-# and the tie net are dont_touch.
+# input on the tie net. The tie net and every cell but the flip-flops are dont_touch, because
+# the tree builder stops at a dont_touch flip-flop. FIRM placement holds the flip-flops too.
 set clusters {}
 proc place_cluster {px py group} {
   global block units clusters spare_cells spare_tie spare_search row_orient occupied
