@@ -1230,13 +1230,13 @@ Their middles are at (148.0, 78.2), (136.7, 78.2), (136.6, 66.8) and
      - 0.81%
    * - Utilization of the L after placement, before and after the spares
      - 53.8%, 54.0%
-   * - Utilization of the L in the final database, before and after
+   * - Utilization of the L in the final database, before (lp_signoff_01) and after
      - 54.7%, 54.9%
    * - Farthest row site from a cluster's middle, limit 30 um
      - 25.26 um, at (250.64, 1.22) um
 
-The utilization is the floorplan check's, cells, taps and macros over the
-core. ``make checks-lp`` measures the reach and counts each cluster's cells
+The utilization is the floorplan check's figure, the area of cells, taps and
+macros over the core area. ``make checks-lp`` measures the reach and counts each cluster's cells
 against the stage's list (``scripts/spare_check.py``), and its self-test
 shows the check failing on a final DEF without cluster 0 and on one with
 every spare moved onto cluster 0.
