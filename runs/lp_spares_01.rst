@@ -98,6 +98,15 @@ onto cluster 00 it is 241.44 um.
 ``make doc/layout_lp.png`` drew the level's picture from the final DEF, with
 each cluster as a red square.
 
-Not run on this database: sign-off's function, decks and project groups
-(bench, gatesim, coverage and mutants, DRC and LVS, goals and record), the
-mode-switch simulation, the idle power estimate and the hand-off views.
+A second run on the same database, ``signoff run signoff/iqc_lp.toml --only
+gatesim,drc,lvs --out build/signoff/spares_extra -j 8``, passed all three in
+15 minutes. The bench passed on the synthesized and final netlists from three
+random starts and from all ones, so the spare flip-flops, which stay unknown
+with their clock held low, reach no output. The DRC deck ran its 258 rules on
+94 of the die's 468 windows, as it does by default, and judged nothing beyond
+the 16 rules that stock blocks break too. The GDS held every cell and wire of
+the database, and the traced metal showed no short and no open net.
+
+Not run on this database: sign-off's bench, coverage, mutants, goals and
+record, the mode-switch simulation, the idle power estimate and the hand-off
+views.
