@@ -101,8 +101,8 @@ each cluster as a red square.
 A second run on the same database, ``signoff run signoff/iqc_lp.toml --only
 gatesim,drc,lvs --out build/signoff/spares_extra -j 8``, passed all three in
 15 minutes. The bench passed on the synthesized and final netlists from three
-random starts and from all ones, so the spare flip-flops, which stay unknown
-with their clock held low, reach no output. The DRC deck ran its 258 rules on
+random starts and from all ones, so the spare flip-flops, whose state never
+changes with their clock held low, reach no output. The DRC deck ran its 258 rules on
 94 of the die's 468 windows, as it does by default, and judged nothing beyond
 the 16 rules that stock blocks break too. The GDS held every cell and wire of
 the database, and the traced metal showed no short and no open net.
