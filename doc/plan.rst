@@ -1270,7 +1270,8 @@ after a tone. *Holsworthy-IQC ports and registers* (section Loopback bound)
 has the front end return every valid sample of the tone into the ``lb_valid``
 pin flop by edge *tv* + D, with D = 14. A strobe whose pin edge is *s* starts
 an armed tone at *s*, and the capture unit clears its sample count at *s* + 1,
-which drops the sample that the pin flop took at *s*. Only samples whose pin
+which drops the sample that the pin flop took at *s*. With a settle time of
+at least one cycle (the ports document asks for 20), only samples whose pin
 edge is after *s* are counted. A strobe at *s* >= *tv* + D therefore counts
 no sample of the stopped tone, and the first edge at which a tone may be
 armed is
