@@ -489,15 +489,25 @@ chip:
   44.6 mW against the release's 53.1 mW, fixed macro budgets included, and
   an idle block with clocks running takes about 4.4 mW against 15.8 mW,
   without the budgets.
-* The clock tree holds 36 gates and 443 buffers. Insertion at SS is 249.1 ps
-  and skew 20.5 ps, and clk_a's shortest low phase at the sinks is 418.8 ps,
-  0.3 ps under the release's.
+* The clock tree holds 36 gates and 422 buffers. Insertion at SS is 250.2 ps
+  and skew 21.0 ps, and clk_a's shortest low phase at the sinks is 418.9 ps,
+  0.2 ps under the release's (lp_spares_01).
 * Every gate is open while ``scan_en`` is high, so scan shift and its
   16 chains are as in the release, stitched over the level's own placement.
 * ``make views-readback-lp`` reads its views back as for the release.
 
 The level's views replace the release's for a chip built for low power, and
 are not mixed with them.
+
+From release 1.5 the level carries 33 clusters of spare cells for changes in
+metal alone (*Holsworthy-IQC specification*, section Spare cells). 29 stand on
+a grid of about 36 um over the L's standard-cell rows and four around
+(142.3, 72.4) um, between the tone generator and the sequencer, so that no row
+site is farther than 25.3 um from a cluster. ``build/lp/place/reports/spares.txt``
+lists each cluster's cells and place, and the level's picture marks them in
+red. Each cluster has two inverters, two NAND2, two NOR2, an AOI22, an OAI22, an
+XOR2, an AO22, a buffer and two D flip-flops, with inputs on the cluster's tie
+cell and outputs open. They draw only leakage and are not in the views' timing.
 
 ECO 2 on the low-power build
 ============================
@@ -513,8 +523,14 @@ until no sample of the stopped tone can still arrive. A strobe in the
 hold-off is ignored and counted in STROBES_MISSED, so the TDD frame loses a
 strobe rather than a result. With the workload's tones this moves the
 shortest frame period at which each strobe after a tone starts the chain's
-next tone from 2,835 to 2,847 clk_dp cycles. A front end with a longer return needs a larger D, and so a
-longer hold-off, which the change cannot give without a new RTL patch.
+next tone from 2,835 to 2,847 clk_dp cycles. SETTLE_A and SETTLE_B must be at
+least 20 at this bound. A front end with a longer return needs a larger D, and
+so a longer hold-off, which the change cannot give without a new RTL patch.
+
+The change takes 15 spare cells of clusters 10 and 30 to 32, beside the tone
+generator, and one spare flip-flop joins clk_dp's tree as the drain count's
+fifth bit. Every other cell, place and wire of the low-power build stays, and
+``make views-lp-eco2`` writes the ECO's views into ``build/eco2/views``.
 
 Known limitations
 =================

@@ -9,11 +9,11 @@ gds = "build/eco2/final/iqc_top.gds"
 
 # A change in metal alone: every cell, place and fill of the level's routed database stays, and
 # its clock tree with it but for the one spare flop that the change clocks as the drain count's
-# fifth bit
+# fifth bit, which the edit takes nearest first and names in its report
 [frozen]
 start = "build/lp/final/final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["spare_c*_dff_*"]
+except = ["spare_c31_dff_1"]
 reason = "ECO 2 takes spare cells of the low-power build's routed database in metal alone; the spare flop it uses joins an ungated clk_dp leaf as drain[4], off the scan chains"
 
 # Size of the change: 15 spare cells drive 15 new nets, and they read or move pins of 14
