@@ -22,6 +22,7 @@ switch $stage {
   eco2_edit { check_run {placement power_grid} }
   eco2_route { check_run -allow {STA-1122 DRT-9890} {placement power_grid routed route_violations} }
   eco2_final { check_run -allow {STA-1122} {placement power_grid routed} }
+  eco2_paths { check_run -allow {STA-9764} clocked }
   timing {
     if {[string match cts_* $::env(FLOW_MODE)]} {
       check_run -allow {STA-9761 STA-9764} clocked
