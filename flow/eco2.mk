@@ -42,3 +42,17 @@ eco2-gds: $(ECO2_FINAL_DIR)/$(DESIGN).gds
 
 # The ECO's final files, which its views and sign-off read
 ECO2_OUTPUTS = $(ECO2_FINAL) $(ECO2_FINAL_DIR)/$(DESIGN).gds
+
+# Worst slack into the change's endpoints, on the level's database and on the ECO's, in every mode
+# at SS and FF
+ECO2_PATHS := $(foreach level,lp eco2,$(foreach mode,$(MODES),$(foreach corner,SS FF,$(ECO2_LAYOUT)/reports/paths.$(level).$(mode).$(corner).txt)))
+$(ECO2_LAYOUT)/reports/paths.lp.%.txt: export FLOW_FINAL = $(abspath $(LP_FINAL_DIR))
+$(ECO2_LAYOUT)/reports/paths.lp.%.txt: $(LP_FINAL) $(call content,flow/eco2_paths.tcl $(LP_CONSTRAINTS)) | lp-root
+	@$(call layout_stage,eco2_paths,$(ECO2_LAYOUT),lp.$*)
+$(ECO2_LAYOUT)/reports/paths.eco2.%.txt: export FLOW_FINAL = $(abspath $(ECO2_FINAL_DIR))
+$(ECO2_LAYOUT)/reports/paths.eco2.%.txt: $(ECO2_FINAL) $(call content,flow/eco2_paths.tcl $(LP_CONSTRAINTS)) | lp-root
+	@$(call layout_stage,eco2_paths,$(ECO2_LAYOUT),eco2.$*)
+
+.PHONY: eco2-paths
+eco2-paths: $(ECO2_PATHS)
+	@cat $^
