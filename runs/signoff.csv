@@ -69,17 +69,17 @@ iqc_lp,bench_set_read_cycles,1024
 iqc_lp,bench_short_strobe_lost_phases,14
 iqc_lp,bench_strobe_to_tone_cycles,12
 iqc_lp,bench_strobes_missed,4
-iqc_lp,cell_area_um2,7172.11
+iqc_lp,cell_area_um2,7236
 iqc_lp,core_area_um2,44341.8
 iqc_lp,die_area_um2,45269.3
 iqc_lp,excepted_endpoints,1092
 iqc_lp,exceptions,35
-iqc_lp,hold_slack_ns,0.016816
-iqc_lp,logic_power_mw,9.41857
+iqc_lp,hold_slack_ns,0.016802
+iqc_lp,logic_power_mw,9.41035
 iqc_lp,max_delays_ns,0.9
 iqc_lp,period_ns,0.9042
-iqc_lp,power_mw,44.6352
-iqc_lp,setup_slack_ns,0.031984
+iqc_lp,power_mw,44.6268
+iqc_lp,setup_slack_ns,0.036054
 iqc_lp,synth_cells,44312
 iqc_lp,timed_endpoints,47410
-iqc_lp,wire_length_um,330209
+iqc_lp,wire_length_um,327687
