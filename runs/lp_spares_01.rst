@@ -110,3 +110,19 @@ the database, and the traced metal showed no short and no open net.
 Not run on this database: sign-off's bench, coverage, mutants, goals and
 record, the mode-switch simulation, the idle power estimate and the hand-off
 views.
+
+Whole sign-off
+--------------
+
+After the stage joined the main line, ``make lp-final lp-gds`` rebuilt the
+level with a final DEF equal byte for byte to this run's, and
+``signoff run signoff/iqc_lp.toml --record`` ended::
+
+   SIGNOFF PASS iqc_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +36.1 ps and hold +16.8 ps, 44.627 mW of workload power, lines
+97.55% and branches 95.16% covered, and mutants 29 of 30 and 19 of 20 killed.
+``make checks-lp`` passed but for ``clock_phase`` (418.9 against 419.1 ps),
+with ``spare_cells`` at 25.26 um, ``make checks-lp-selftest`` saw each
+damaged input fail, and ``make mode-switch-lp`` passed (``CHECK mode_switch
+PASS 452.1 452``).

@@ -50,6 +50,9 @@ lp_signoff_01,low-power build: GDS and whole sign-off (recorded): SIGNOFF PASS; 
 lp_signoff_01,low-power build: GDS and whole sign-off (recorded): SIGNOFF PASS; power 44.64 mW,func_B,265.6,0.0,16.8,0,0,51213 (placed cells; L 54.7%),runs/lp_signoff_01.rst
 lp_signoff_01,low-power build: GDS and whole sign-off (recorded): SIGNOFF PASS; power 44.64 mW,shift,512.8,0.0,16.8,0,0,51213 (placed cells; L 54.7%),runs/lp_signoff_01.rst
 release_1.4,release run at 9db92f4 (--release; tagged v1.4): iqc_lp SIGNOFF PASS; clock_phase and lp views read-back missed,func_A,32.0,0.0,16.8,0,0,51213 (placed cells; L 54.7%),runs/release_1.4.rst
-lp_spares_01,low-power build with 33 spare clusters: sign-off groups logic; timing; layout pass (PARTIAL),func_A,36.1,0.0,16.8,38 congested gcells (45 before),router 0; deck not run,51540 (placed cells; L 54.9%),runs/lp_spares_01.rst
-lp_spares_01,low-power build with 33 spare clusters: sign-off groups logic; timing; layout pass (PARTIAL),func_B,271.5,0.0,16.8,38 congested gcells (45 before),router 0; deck not run,51540 (placed cells; L 54.9%),runs/lp_spares_01.rst
-lp_spares_01,low-power build with 33 spare clusters: sign-off groups logic; timing; layout pass (PARTIAL),shift,534.2,0.0,17.4,38 congested gcells (45 before),router 0; deck not run,51540 (placed cells; L 54.9%),runs/lp_spares_01.rst
+lp_spares_01,low-power build with 33 spare clusters: GDS and whole sign-off (recorded): SIGNOFF PASS; power 44.63 mW,func_A,36.1,0.0,16.8,38 congested gcells (45 before),0,51540 (placed cells; L 54.9%),runs/lp_spares_01.rst
+lp_spares_01,low-power build with 33 spare clusters: GDS and whole sign-off (recorded): SIGNOFF PASS; power 44.63 mW,func_B,271.5,0.0,16.8,38 congested gcells (45 before),0,51540 (placed cells; L 54.9%),runs/lp_spares_01.rst
+lp_spares_01,low-power build with 33 spare clusters: GDS and whole sign-off (recorded): SIGNOFF PASS; power 44.63 mW,shift,534.2,0.0,17.4,38 congested gcells (45 before),0,51540 (placed cells; L 54.9%),runs/lp_spares_01.rst
+eco2_01,ECO 2 in metal on the low-power build: GDS and whole sign-off (recorded): SIGNOFF PASS; 15 spares; 33 nets rerouted,func_A,36.1,0.0,16.8,0,0,51540 (placed cells; L 54.9%),runs/eco2_01.rst
+eco2_01,ECO 2 in metal on the low-power build: GDS and whole sign-off (recorded): SIGNOFF PASS; 15 spares; 33 nets rerouted,func_B,271.5,0.0,16.8,0,0,51540 (placed cells; L 54.9%),runs/eco2_01.rst
+eco2_01,ECO 2 in metal on the low-power build: GDS and whole sign-off (recorded): SIGNOFF PASS; 15 spares; 33 nets rerouted,shift,533.7,0.0,17.4,0,0,51540 (placed cells; L 54.9%),runs/eco2_01.rst

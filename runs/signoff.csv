@@ -83,3 +83,25 @@ iqc_lp,setup_slack_ns,0.036054
 iqc_lp,synth_cells,44312
 iqc_lp,timed_endpoints,47410
 iqc_lp,wire_length_um,327687
+iqc_lp_eco2,bench_cycles,140819
+iqc_lp_eco2,bench_rate_apply_hclk_cycles,5
+iqc_lp_eco2,bench_result_latency_cycles,862
+iqc_lp_eco2,bench_result_latency_port_cycles,895
+iqc_lp_eco2,bench_set_read_cycles,1024
+iqc_lp_eco2,bench_short_strobe_lost_phases,14
+iqc_lp_eco2,bench_strobe_to_tone_cycles,12
+iqc_lp_eco2,bench_strobes_missed,4
+iqc_lp_eco2,cell_area_um2,7236
+iqc_lp_eco2,core_area_um2,44341.8
+iqc_lp_eco2,die_area_um2,45269.3
+iqc_lp_eco2,excepted_endpoints,1092
+iqc_lp_eco2,exceptions,35
+iqc_lp_eco2,hold_slack_ns,0.016802
+iqc_lp_eco2,logic_power_mw,9.4147
+iqc_lp_eco2,max_delays_ns,0.9
+iqc_lp_eco2,period_ns,0.9042
+iqc_lp_eco2,power_mw,44.6312
+iqc_lp_eco2,setup_slack_ns,0.036054
+iqc_lp_eco2,synth_cells,44366
+iqc_lp_eco2,timed_endpoints,47413
+iqc_lp_eco2,wire_length_um,327939
