@@ -536,9 +536,9 @@ the project:
 
 The ECO's synthesis, the edit and its layout, equivalence, sign-off's frozen,
 timing and layout checks, the database checks of ``make checks-eco2`` and the
-mode-switch simulation were not run, because the review had no database of
-the ECO. They are to be run in the release run. Coverage and mutants were not
-run again.
+mode-switch simulation were not run by the review, which had no database of
+the ECO. They were run after it, in the ECO's recorded run (eco2_01), and the
+rows below give their results.
 
 The review found no fault in the RTL or in the edit's logic table. The faults
 below were in the documents and in the sign-off configuration, and are fixed
@@ -601,10 +601,9 @@ there. Rows P1 to P5 are the plan's own findings.
        pins of existing cells onto spare outputs.
      - sign-off's frozen check (base_layers, clock_tree, ports, pins,
        pin_order and outline kept, cells_added and cells_moved at 0); the
-       ECO's run record eco2_01 (to be written)
-     - configuration and edit read: the six items are kept, and the edit
-       moves three D pins and the loads of ``tone_running`` in both
-       polarities. To be run in the release run
+       ECO's run record eco2_01
+     - passed (eco2_01): frozen 7 of 7 items, 0 cells added or moved, three
+       D pins and five loads of ``tone_running`` moved
    * - P2
      - The hold-off had no source. The bench's tones64 run stalls the
        channel up to eight more cycles, so a last sample can return 14 edges
@@ -639,8 +638,11 @@ there. Rows P1 to P5 are the plan's own findings.
      - sign-off's frozen clock_tree check, ``make checks-eco2`` (clock phase
        and skew), hold at FF
      - edit read: the flop takes the clock net of ``drain[0]``, which is
-       ungated clk_dp in the RTL and in the low-power build's synthesis. Whether that leaf is one of the deepest is
-       not known before the clock phase check. To be run in the release run
+       ungated clk_dp in the RTL and in the low-power build's synthesis.
+       Passed (eco2_01): the flop is on ``clknet_leaf_48``, the shortest low
+       phase stays on ``clknet_leaf_53`` at 418.9 ps (the level's own miss),
+       skew 21.0 ps, hold at FF +16.8 ps, and the frozen clock tree differs
+       only by that flop
    * - P5
      - A delay of ``tone_busy`` by four edges needed four flops or a counter
        and about six gates, more than a cluster holds near the arming logic,
@@ -648,10 +650,9 @@ there. Rows P1 to P5 are the plan's own findings.
      - serious
      - As P4, with two flops a cluster and clock_tree kept.
      - sign-off's frozen check; the run record eco2_01, which lists each
-       spare used, its distance and the nets rerouted (to be written)
-     - configuration and edit read: 15 spares taken nearest first and
-       reported with their distance, at most 45 nets rerouted. To be run in
-       the release run
+       spare used, its distance and the nets rerouted
+     - passed (eco2_01): 15 spares from four clusters, the farthest 18.4 um
+       from its logic, 33 nets rerouted against at most 45
 
 The cases below were worked and showed no fault.
 
@@ -733,7 +734,8 @@ The cases below were worked and showed no fault.
        and feeds only ``tone_running``, which reaches functional D pins and
        the gate's enable, neither of them used in shift.
      - reading; the scan shift check of ``make checks-eco2``
-     - read; check to be run in the release run
+     - passed: scan shift through 16 of 16 chains on the ECO's database
+       (eco2_01)
    * - C10
      - The low-power build's clock gates
      - The wave gate stays open 12 edges longer. In those edges the phase
@@ -774,7 +776,8 @@ The cases below were worked and showed no fault.
        equivalence of the final netlist remains the proof.
      - by hand; table bench (1,024 states and inputs, 0 mismatches);
        netlist of ``make lp-synth``; equivalence of the ECO's final netlist
-     - passed; equivalence to be run in the release run
+     - passed; the ECO's final netlist is EQUIVALENT to the patched
+       synthesis (eco2_01)
    * - C14
      - The frame period that the hold-off gives
      - At 2,846 cycles 35 strobes are missed in 207,301 cycles, at 2,847 5
