@@ -56,3 +56,6 @@ lp_spares_01,low-power build with 33 spare clusters: GDS and whole sign-off (rec
 eco2_01,ECO 2 in metal on the low-power build: GDS and whole sign-off (recorded): SIGNOFF PASS; 15 spares; 33 nets rerouted,func_A,36.1,0.0,16.8,0,0,51540 (placed cells; L 54.9%),runs/eco2_01.rst
 eco2_01,ECO 2 in metal on the low-power build: GDS and whole sign-off (recorded): SIGNOFF PASS; 15 spares; 33 nets rerouted,func_B,271.5,0.0,16.8,0,0,51540 (placed cells; L 54.9%),runs/eco2_01.rst
 eco2_01,ECO 2 in metal on the low-power build: GDS and whole sign-off (recorded): SIGNOFF PASS; 15 spares; 33 nets rerouted,shift,533.7,0.0,17.4,0,0,51540 (placed cells; L 54.9%),runs/eco2_01.rst
+release_1.5,release run at b6a7dfa (--release; tagged v1.5): five levels SIGNOFF PASS; clock_phase missed on iqc_lp and iqc_lp_eco2 (iqc_lp_eco2 row),func_A,36.1,0.0,16.8,0,0,51540 (placed cells; L 54.9%),runs/release_1.5.rst
+release_1.5,release run at b6a7dfa (--release; tagged v1.5): five levels SIGNOFF PASS; clock_phase missed on iqc_lp and iqc_lp_eco2 (iqc_lp_eco2 row),func_B,271.5,0.0,16.8,0,0,51540 (placed cells; L 54.9%),runs/release_1.5.rst
+release_1.5,release run at b6a7dfa (--release; tagged v1.5): five levels SIGNOFF PASS; clock_phase missed on iqc_lp and iqc_lp_eco2 (iqc_lp_eco2 row),shift,533.7,0.0,17.4,0,0,51540 (placed cells; L 54.9%),runs/release_1.5.rst
