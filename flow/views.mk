@@ -1,4 +1,5 @@
-# Hand-off views and their read-back, for the release, ECO 1, the 1,228.8 MHz grade and the low-power build
+# Hand-off views and their read-back, for the release, ECO 1, the 1,228.8 MHz grade, the low-power
+# build and ECO 2
 
 READBACK_CORNERS := SS FF
 READBACK_TOLERANCE_PS := 5
@@ -13,10 +14,10 @@ views_suffix = $(subst _,-,$(patsubst iqc%,%,$(1)))
 # One level's views: $(call views_level,LEVEL,FINAL_DIR,VIEWS_DIR,WORK_DIR,CONSTRAINTS[,STAGE_ROOT,ROOT_TARGET,POWER_REPORT])
 # The views are the LEF abstract, each mode's SDC and Liberty at each corner, the netlist, the
 # GDS, and the parasitics under each corner's name, since one extraction serves them all. Each
-# SDC and Liberty view is written in a session of its own corner. The sessions log to WORK_DIR
-# and read the final database where FLOW_FINAL points. With STAGE_ROOT they run in that folder, which ROOT_TARGET
-# makes, and read its flow/ and constraints/. With POWER_REPORT, a sign-off report, each Liberty view
-# also carries the workload power of that report.
+# SDC and Liberty view is written in a session of its own corner. The sessions log to WORK_DIR and
+# read the final database where FLOW_FINAL points. With STAGE_ROOT they run in that folder, which
+# ROOT_TARGET makes, and read its flow/ and constraints/. With POWER_REPORT, a sign-off report, each
+# Liberty view also carries the workload power of that report.
 define views_level
 $(3)/%: PNR_THREADS = $$(LAYOUT_THREADS)
 $(3)/% $(4)/%: export FLOW_VIEWS = $(if $(6),$(abspath $(3)),$(3))
