@@ -784,3 +784,62 @@ The cases below were worked and showed no fault.
        strobes in 121,958, as the specification's 2,847 says.
      - workload at 2,834 to 2,850 cycles, seed 1
      - passed
+
+The rectangular derivative
+==========================
+
+The derivative ``iqc_rect`` lays ECO 2's RTL out on a plain rectangle (the
+specification's section The rectangular derivative). Its plan was reviewed
+against the statement of work and the specification by working the clock
+paths, the area and the pin counts through the rectangle. The review found one
+serious and two minor faults, and the plan was changed for each before the
+floorplan was written. It also checked 72 pins on the east edge (about 2.2 um
+each), 191 on the south and 39 on the west, a macro area of 10,743 um2, a bank
+band 84.3 um tall with about 70 um below it and 40 um west of it, and the
+capture write of about 150 um between registers, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The plan compared a straight 225 um from the clock pins to the west
+       corners with the L's rectilinear 216 um. Rectilinear, the west corners
+       are about 295 um from the middle of the east edge, 35% farther, and
+       with a third of the tree growing with length that costs about 28 ps,
+       more than the tree's 25 ps margin.
+     - serious
+     - The floorplan removes the rows of both west corners beyond 250 um of
+       the clock pins and west of the bank band, so no clk_dp sink can stand
+       there, and the specification derives the tree's budget on the
+       rectilinear path from the low-power tree's measured stage delays.
+     - floorplan log and picture (rect_place_01); tree trial before routing,
+       insertion and skew in func_A and func_B at SS and FF (rect_tree_01);
+       ``make checks-rect`` on the final database
+     - fixed; trial 260.4 ps and 14.0 ps against 350 ps and 80 ps
+   * - R2
+     - The die-area goal of 34,600 um2 was set before the level's synthesis.
+       At 1.4:1 it holds about 33,790 um2 of core, so at 54% at most about
+       7,500 um2 of placed cells.
+     - minor
+     - None to the goal. The level's netlist is ECO 2's copy, whose area is
+       known within a fraction of a percent, and a larger figure would be
+       listed as open rather than met by raising utilization.
+     - floorplan log (rect_place_01): 34,096.6 um2
+     - passed
+   * - R3
+     - The clock-phase floor of 419.1 ps had no derivation in the plan and is
+       not half of any period at this level.
+     - minor
+     - The specification states that it is the release's own shortest clk_a
+       low phase at the sinks at SS, held so that no later tree narrows it,
+       and that the 452 ps limit applies at the mux in the mode-switch
+       simulation.
+     - ``clock_phase`` of ``make checks-rect``; ``make mode-switch-rect``
+     - fixed in the documents

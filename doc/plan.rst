@@ -1400,6 +1400,138 @@ runs it with seeds 1 to 5 together with the workload at frame periods of
 2,830 to 2,845 cycles. The bench already has the twelve runs that sign-off
 allows, so ``strobe_interval`` is not one of its runs.
 
+==========================
+The rectangular derivative
+==========================
+
+A second chip places the front end's loopback decimation block east of the
+engine rather than in its notch, so the block gets a plain rectangle (level
+``iqc_rect``). Its RTL is ECO 2's patched copy (``make eco2-copy``),
+synthesized afresh, so the strobe hold-off is ordinary logic and no spare cell
+is spent on it. Clocks, modes, constraints, port budgets, uncertainties, the
+48.0 mW power goal, the IR limit and macro budgets, routing layers, the
+spare-cell rule and every port-visible latency are the low-power build's, and
+the bench, model and cases are ECO 2's. Only the physical design is new. Its
+scripts are ``flow/rect/`` and ``flow/rect.mk``, and every other stage runs
+the low-power build's scripts.
+
+Outline of the rectangle
+========================
+
+The outline is sized by the 54% rule exactly as the L is, from the level's
+own netlist. The spare clusters are counted in from the start at their planned
+share of 1% of the cell area, since the rectangle carries them from its first
+placement. With *m* = 1.08 um of core margin and *W* = 1.4 *H*, the core
+(*W* - 2\ *m*)(*H* - 2\ *m*) must hold the core area, which is solved for *H*
+and rounded up to two rows, with *W* then rounded to two sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Figure (floorplan log of record rect_place_01)
+     - Value
+   * - Synthesized cells, flops at scan size
+     - 6,647.7 um2
+   * - Placed cells: x 1.06 for placement, x 1.01 for spares
+     - 7,117.0 um2
+   * - Macros
+     - 10,743.2 um2
+   * - Core area at 54%
+     - 33,074.5 um2
+   * - Die
+     - 218.484 x 156.060 um
+   * - Die area, goal at most 34,600 um2
+     - 34,096.6 um2
+
+The bank band (two rows of 42.12 um) and the results table under it
+(46.8 um with its halo) need at least 133.4 um of height, well under the
+156.06 um that the area gives, so the area sets the outline.
+
+Floorplan of the rectangle
+==========================
+
+Samples enter on the east edge, are packed and written westward into the
+banks, and the 64-bit reads leave the banks southward into the correlator.
+The solver, fit and their macros sit along the south edge next to the
+coefficient port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Contents
+   * - East strip, 35 um
+     - the clock mux and the clk_dp root near the clock pins, the loopback
+       registers and the capture's packing, the tone generator and the tone
+       engine, and the tone table south of the root
+   * - North band
+     - the 12 capture banks in two rows of six (set 0 above) against the east
+       strip, from x = 55.93 to 182.40 um, with their pins facing three
+       channels as in the L
+   * - Middle band
+     - the correlator, each lane under the bank columns it reads
+   * - South band
+     - the results table, normal-equation and coefficient macros along the
+       south edge, with the solver, fit, AHB slave and coefficient store
+   * - West corners
+     - no rows (below)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Pins, in order
+   * - East
+     - clk_a, clk_b, hclk, scan_clk and dp_rst_n at the middle, lb_valid and
+       lb_data north of them, tdd_strobe, tone_valid and tone_data south of
+       them
+   * - South
+     - AHB-Lite from the west end, then the coefficient read port ending at
+       the east strip
+   * - West
+     - rf_chain, rf_lo_phase and rf_lb_en at 36% of the height, the scan ports
+       north of them
+
+The clock pins stand at the middle of the east edge, so the west corners are
+about 295 um from them, rectilinear, against 216 um from the L's inner corner
+to its outer corners. The floorplan therefore removes the rows of both west
+corners wherever a cell would stand more than 250 um from the clock pins
+(``clock_sink_reach``), and every row west of the bank band above the band's
+lower edge. No cell of any clock can stand there, so no clk_dp sink does.
+The rows left cover 15,715 um2, which the placed cells fill to about 45%
+(record rect_place_01).
+
+Placement keeps the AHB slave next to the register file and the sequencer it
+serves rather than in the southwest corner, which the plan had proposed for
+it. The corner is left without rows instead, which keeps it free of clk_dp
+sinks whatever placement does.
+
+Clock tree of the rectangle
+===========================
+
+The low-power tree was measured at 250.2 ps of insertion and 21.0 ps of skew
+at SS, with 36 clock gates, for a longest branch of 216 um (record
+lp_spares_01). Of that, 85 ps is the root (the port buffer and the mux's
+AO222), which does not grow with length, and 165 ps is the tree. Taking a
+third of the tree as wire and repeaters that grow with the branch gives
+55 ps over 216 um, or 0.26 ps/um. At the rectangle's 250 um reach the tree
+then takes 9 ps more, about 259 ps in all, and 91 ps stays under the 350 ps
+limit. Without the row cut the corners at 295 um would have added 20 ps.
+
+The tree trial on the placed design (record rect_tree_01) measured at most
+260.4 ps of insertion (func_B, SS) and 14.0 ps of skew, with placement's wire
+estimates. That is 90 ps under the limit, so no clk_dp logic had to move.
+
+The clock-phase floor stays 419.1 ps. It is the release's own shortest clk_a
+low phase at the clk_dp sinks at SS, and it is held so that no later tree
+narrows the phase below that of the signed-off release. It is not half of a
+clock period (clk_a's half period is 452.1 ps). The statement's 452 ps pulse
+limit applies to clk_dp at the mux output and is checked in the mode-switch
+simulation, and sign-off's minimum pulse-width checks apply at the sinks.
+
 
 =====================
 Verification approach
