@@ -35,9 +35,9 @@ final: $(FINAL) $(CORNER_TIMING) $(EQUIVALENCE)/final.pass
 
 gds: $(FINAL_DIR)/$(DESIGN).gds
 
-views: $(VIEWS_DIR)/MANIFEST.json views-eco1 views-fast views-lp views-lp-eco2
+views: $(VIEWS_DIR)/MANIFEST.json views-eco1 views-fast views-lp views-lp-eco2 views-rect
 
-picture: doc/layout.png doc/layout_routed.png doc/layout_fast.png doc/layout_lp.png
+picture: doc/layout.png doc/layout_routed.png doc/layout_fast.png doc/layout_lp.png doc/layout_rect.png
 
 doc/layout.png doc/layout_routed.png: doc/%: $(FINAL_DIR)/%
 	cp $< $@
@@ -53,7 +53,8 @@ clean:
 # Continuous integration: the sign-off command's function checks, those of the patched copies of
 # ECO 1, the grade, the low-power build and ECO 2, the model's tests, the flow through global
 # placement with equivalence, the floorplan check, and the early sign-off run, for the release,
-# the grade and the low-power build.
+# the grade, the low-power build and the rectangular derivative. The derivative's design and bench
+# are ECO 2's copy, whose bench runs once, in ECO 2's step.
 # The system interpreter, which has NumPy and gets pytest from the distribution
 PYTHON ?= /usr/bin/python3
 
@@ -70,6 +71,7 @@ ci:
 	signoff run signoff/iqc_lp.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_lp
 	$(MAKE) eco2-copy
 	signoff run signoff/iqc_lp_eco2.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_eco2
+	signoff run signoff/iqc_rect.toml --only lock,design -j 8 --out $(BUILD)/signoff/ci_rect
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
 	$(MAKE) place equivalence check-floorplan check-floorplan-selftest
 	signoff run signoff/iqc.toml --early $(PLACE_DIR)/placed.def --out $(BUILD)/signoff/early
@@ -77,6 +79,8 @@ ci:
 	signoff run signoff/iqc_fast.toml --early $(FAST_PLACE)/placed.def --out $(BUILD)/signoff/early_fast
 	$(MAKE) lp-place $(EQUIVALENCE)/lp_placed.pass
 	signoff run signoff/iqc_lp.toml --early $(LP_PLACE)/placed.def --out $(BUILD)/signoff/early_lp
+	$(MAKE) rect-place $(EQUIVALENCE)/rect_placed.pass check-floorplan-rect
+	signoff run signoff/iqc_rect.toml --early $(RECT_PLACE)/placed.def --out $(BUILD)/signoff/early_rect
 -include scripts/checks.mk
 -include scripts/mode_switch.mk
 -include scripts/proofs.mk
@@ -89,8 +93,9 @@ ci:
 -include scripts/lp_power.mk
 -include scripts/idle_power.mk
 
-# Sign-off of the five levels: every group on the final layouts of the release, ECO 1, the grade,
-# the low-power build and ECO 2 on it, then the project's own checks and the mode-switch simulation on each
+# Sign-off of the six levels: every group on the final layouts of the release, ECO 1, the grade,
+# the low-power build, ECO 2 on it and the rectangular derivative, then the project's own checks
+# and the mode-switch simulation on each
 # database where their make includes are present. These run whatever the verdicts, and the target
 # fails with any of them.
 # SIGNOFF_FLAGS passes options such as --record or --release to the sign-off runs.
@@ -99,12 +104,14 @@ signoff: $(SYNTH_DIR)/synth.v $(FINAL_DIR)/final.def $(FINAL_DIR)/$(DESIGN).gds 
   $(FAST_SYNTH)/synth.v $(FAST_FINAL) $(FAST_FINAL_DIR)/$(DESIGN).gds $(FAST_CORNER_TIMING) $(EQUIVALENCE)/fast_final.pass \
   $(LP_SYNTH)/synth.v $(LP_FINAL) $(LP_FINAL_DIR)/$(DESIGN).gds $(LP_CORNER_TIMING) $(EQUIVALENCE)/lp_final.pass \
   $(ECO2)/synth/synth.v $(ECO2_OUTPUTS) $(ECO2_CORNER_TIMING) $(EQUIVALENCE)/eco2_final.pass \
+  $(RECT_SYNTH)/synth.v $(RECT_FINAL) $(RECT_FINAL_DIR)/$(DESIGN).gds $(RECT_CORNER_TIMING) $(EQUIVALENCE)/rect_final.pass \
   lp-unit-proofs
 	signoff run signoff/iqc.toml $(SIGNOFF_FLAGS); status=$$?; \
 	signoff run signoff/iqc_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/iqc_fast.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/iqc_lp.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/iqc_lp_eco2.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/iqc_rect.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(wildcard scripts/checks.mk),$(MAKE) checks || status=1; $(MAKE) checks-eco1 || status=1;) \
 	$(if $(wildcard scripts/fast_checks.mk),$(MAKE) checks-fast || status=1;) \
 	$(if $(wildcard scripts/lp_checks.mk),$(MAKE) checks-lp || status=1;) \
@@ -113,4 +120,5 @@ signoff: $(SYNTH_DIR)/synth.v $(FINAL_DIR)/final.def $(FINAL_DIR)/$(DESIGN).gds 
 	$(if $(wildcard scripts/lp_checks.mk),$(MAKE) mode-switch-lp || status=1;) \
 	$(if $(wildcard scripts/eco2_checks.mk),$(MAKE) checks-eco2 || status=1; $(MAKE) mode-switch-eco2 || status=1; \
 	  $(MAKE) strobe-interval-eco2 || status=1;) \
+	$(if $(wildcard scripts/rect_checks.mk),$(MAKE) checks-rect || status=1; $(MAKE) mode-switch-rect || status=1;) \
 	exit $$status

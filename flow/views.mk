@@ -1,5 +1,5 @@
 # Hand-off views and their read-back, for the release, ECO 1, the 1,228.8 MHz grade, the low-power
-# build and ECO 2
+# build, ECO 2 and the rectangular derivative
 
 READBACK_CORNERS := SS FF
 READBACK_TOLERANCE_PS := 5
@@ -94,3 +94,8 @@ $(eval $(call views_level,iqc_lp,$(BUILD)/lp/final,$(BUILD)/lp/views,$(BUILD)/lp
 # carry the power of its own sign-off run.
 $(eval $(call views_level,iqc_lp_eco2,$(BUILD)/eco2/final,$(BUILD)/eco2/views,$(BUILD)/eco2/views_work,\
   $(CONSTRAINTS) $(wildcard constraints/lp/*.sdc),$(abspath $(BUILD)/lp/run),lp-root,$(BUILD)/signoff/iqc_lp_eco2/report.json))
+
+# The rectangular derivative runs in its own folder, and its Liberty views carry the power of its
+# own sign-off run.
+$(eval $(call views_level,iqc_rect,$(BUILD)/rect/final,$(BUILD)/rect/views,$(BUILD)/rect/views_work,\
+  $(CONSTRAINTS) $(wildcard constraints/lp/*.sdc),$(abspath $(BUILD)/rect/run),rect-root,$(BUILD)/signoff/iqc_rect/report.json))
