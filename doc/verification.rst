@@ -1298,6 +1298,35 @@ missing log, a time-out and a simulator error as failures, and its self-test
 change) and ``runs/seed_regression_1.3.csv``, and the record is
 ``runs/bench_01.rst``.
 
+Seed regression of the low-power build and ECO 2
+------------------------------------------------
+
+``make seed-regression-lp`` and ``make seed-regression-eco2`` run the same
+regression on copies made as ``make lp-copy`` and ``make eco2-copy`` make
+them, every run over seeds 1 to 40 at clk_a 904.2 ps, each into its own table
+(``REGRESSION_LEVELS`` names the copies of a plain ``make seed-regression``).
+Run ``bench_02`` (``runs/bench_02.rst``) made them at 4 jobs, on the bench of
+release 1.3 with ECO 1's patch and, for ECO 2, ECO 2's. Every run passed, and
+the tables are ``runs/seed_regression_lp.csv`` and
+``runs/seed_regression_eco2.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 20 32
+
+   * - Set, clk_a
+     - Runs
+     - Seeds
+     - Passed
+   * - low-power build, 904.2 ps
+     - 12
+     - 1 to 40
+     - 480 of 480
+   * - ECO 2 on the low-power build, 904.2 ps
+     - 12
+     - 1 to 40
+     - 480 of 480
+
 Review of the change
 --------------------
 
