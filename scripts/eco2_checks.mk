@@ -1,5 +1,5 @@
-# The project's checks, the mode-switch simulation and the strobe-interval runs of ECO 2 on the
-# low-power build
+# The project's checks, the mode-switch simulation, the strobe-interval runs and the tone
+# generator's hold-off bench of ECO 2 on the low-power build
 
 ifeq ($(origin run_check),undefined)
 include scripts/checks.mk
@@ -11,7 +11,8 @@ ECO2_FINAL_DIR := $(ECO2)/final
 ECO2_CHECKS = CHECKS_DIR=$(ECO2)/checks CHECK_RTL=$(ECO2_SRC)/rtl CHECK_FINAL=$(ECO2_FINAL_DIR) CHECK_STAGE=final \
   SCAN_REPORT=$(LP_PLACE)/reports/scan_chains.txt CHECK_PHASE_FLOOR_PS=$(LP_PHASE_FLOOR_PS)
 
-.PHONY: checks-eco2 mode-switch-eco2 strobe-interval-eco2 strobe-interval-eco2-selftest
+.PHONY: checks-eco2 mode-switch-eco2 strobe-interval-eco2 strobe-interval-eco2-selftest tone-gen-holdoff \
+  tone-gen-holdoff-selftest
 
 checks-eco2: $(ECO2_SRC)/design.json
 	@$(MAKE) --no-print-directory checks $(ECO2_CHECKS)
@@ -53,3 +54,19 @@ strobe-interval-eco2-selftest: $(STROBE_SELFTEST)/obj/iqc_tb
 	  --expect-fail "the level's RTL without the hold-off" \
 	  -- $(PYTHON) scripts/strobe_interval.py --bench $< --out $(STROBE_SELFTEST)/runs --seeds 1 --periods 2835-2837 \
 	  --interval --jobs $(STROBE_JOBS)
+
+# Tone generator alone: a second stop, a start and a one-cycle reset at each edge from the stop to
+# one edge past the hold-off, against the edges and samples of the specification. The level's
+# tone generator, which holds tone_running for 10 edges only, must fail it.
+TONE_HOLDOFF_DIR := $(ECO2)/checks/tone_gen_holdoff
+tone_holdoff_files = tb/unit/kit_cells.v $(addprefix $(1)/rtl/,iqc_clock_gate.v iqc_cordic.v iqc_tone_gen.v) \
+  tb/unit/tb_tone_gen_holdoff.sv
+
+tone-gen-holdoff: $(ECO2_SRC)/design.json
+	@$(call run_check,tone_gen_holdoff,$(TONE_HOLDOFF_DIR)/tone_gen_holdoff.txt) --input $(ECO2_SRC)/rtl/iqc_tone_gen.v \
+	  -- $(call simulate,tb_tone_gen_holdoff,$(call tone_holdoff_files,$(ECO2_SRC)))
+
+tone-gen-holdoff-selftest: $(LP_SRC)/design.json
+	@$(call run_check,tone_gen_holdoff,$(TONE_HOLDOFF_DIR)/selftest.txt) --input $(LP_SRC)/rtl/iqc_tone_gen.v \
+	  --expect-fail "the level's tone generator without the hold-off" \
+	  -- $(call simulate,tb_tone_gen_holdoff,$(call tone_holdoff_files,$(LP_SRC)))
