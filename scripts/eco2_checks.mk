@@ -1,5 +1,5 @@
-# The project's checks, the mode-switch simulation, the strobe-interval runs and the tone
-# generator's hold-off bench of ECO 2 on the low-power build
+# The project's checks, the mode-switch simulation, the strobe-interval runs and the hold-off
+# benches of ECO 2 on the low-power build
 
 ifeq ($(origin run_check),undefined)
 include scripts/checks.mk
@@ -12,7 +12,7 @@ ECO2_CHECKS = CHECKS_DIR=$(ECO2)/checks CHECK_RTL=$(ECO2_SRC)/rtl CHECK_FINAL=$(
   SCAN_REPORT=$(LP_PLACE)/reports/scan_chains.txt CHECK_PHASE_FLOOR_PS=$(LP_PHASE_FLOOR_PS)
 
 .PHONY: checks-eco2 mode-switch-eco2 strobe-interval-eco2 strobe-interval-eco2-selftest tone-gen-holdoff \
-  tone-gen-holdoff-selftest
+  tone-gen-holdoff-selftest holdoff-resets-eco2 holdoff-resets-eco2-selftest
 
 checks-eco2: $(ECO2_SRC)/design.json
 	@$(MAKE) --no-print-directory checks $(ECO2_CHECKS)
@@ -70,3 +70,45 @@ tone-gen-holdoff-selftest: $(LP_SRC)/design.json
 	@$(call run_check,tone_gen_holdoff,$(TONE_HOLDOFF_DIR)/selftest.txt) --input $(LP_SRC)/rtl/iqc_tone_gen.v \
 	  --expect-fail "the level's tone generator without the hold-off" \
 	  -- $(call simulate,tb_tone_gen_holdoff,$(call tone_holdoff_files,$(LP_SRC)))
+
+# Resets inside the hold-off: the ECO's testbench with the tests holdoff_resets and
+# holdoff_settle0 added by a patch of its own, so that the ECO's patches and the sign-off bench
+# stay as they are. Each run is a few seconds, and the seeds move the edges that the trials hit.
+HOLDOFF_DIR := $(ECO2)/checks/holdoff_resets
+HOLDOFF_PATCH := tb/own/holdoff_resets.patch
+HOLDOFF_BENCH := $(HOLDOFF_DIR)/tb/iqc_tb.sv
+HOLDOFF_SEEDS ?= 1-4
+HOLDOFF_JOBS ?= 3
+HOLDOFF_TESTS := --test holdoff_resets --test holdoff_settle0
+holdoff_bench_files = $(STROBE_MODELS) $$($(PYTHON) scripts/seed_regression.py files $(ECO2_SRC)/design.json \
+  | sed 's|$(ECO2_SRC)/tb/iqc_tb.sv|$(HOLDOFF_BENCH)|$(1)')
+
+$(HOLDOFF_BENCH): $(ECO2_SRC)/design.json $(call content,$(HOLDOFF_PATCH))
+	@mkdir -p $(@D)
+	@cp $(ECO2_SRC)/tb/iqc_tb.sv $@.new && patch -s -d $(@D) $(@F).new < $(HOLDOFF_PATCH) && mv $@.new $@
+
+$(HOLDOFF_DIR)/obj/iqc_tb: $(HOLDOFF_BENCH) $(ECO2_RTL) $(call content,$(STROBE_MODELS) tools/checks.mk)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(call bench_build,iqc_tb,$(@D),$(call holdoff_bench_files)) > $(HOLDOFF_DIR)/build.log 2>&1 \
+	  || { tail -20 $(HOLDOFF_DIR)/build.log; false; }
+
+holdoff-resets-eco2: $(HOLDOFF_DIR)/obj/iqc_tb
+	@$(call run_check,holdoff_resets,$(HOLDOFF_DIR)/holdoff_resets.txt) --input "$(ECO2_SRC)/rtl $(HOLDOFF_PATCH)" \
+	  --timeout 1200 -- $(PYTHON) scripts/strobe_interval.py --bench $< --out $(HOLDOFF_DIR)/runs \
+	  --seeds $(HOLDOFF_SEEDS) $(HOLDOFF_TESTS) --jobs $(HOLDOFF_JOBS)
+
+# The same bench on the level's RTL without the hold-off must fail: an abort lands after the
+# short hold, and the whole runs after the trials see strobes one edge before the arming edge
+# start tones on the stopped tone's last samples.
+HOLDOFF_SELFTEST := $(HOLDOFF_DIR)/selftest
+
+$(HOLDOFF_SELFTEST)/obj/iqc_tb: $(HOLDOFF_BENCH) $(LP_SRC)/design.json $(call content,$(STROBE_MODELS) tools/checks.mk)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(call bench_build,iqc_tb,$(@D),$(call holdoff_bench_files,; s|$(ECO2_SRC)/rtl/|$(LP_SRC)/rtl/|g)) \
+	  > $(HOLDOFF_SELFTEST)/build.log 2>&1 || { tail -20 $(HOLDOFF_SELFTEST)/build.log; false; }
+
+holdoff-resets-eco2-selftest: $(HOLDOFF_SELFTEST)/obj/iqc_tb
+	@$(call run_check,holdoff_resets,$(HOLDOFF_SELFTEST)/holdoff_resets.txt) --input $(LP_SRC)/rtl --timeout 1200 \
+	  --expect-fail "the level's RTL without the hold-off" \
+	  -- $(PYTHON) scripts/strobe_interval.py --bench $< --out $(HOLDOFF_SELFTEST)/runs --seeds 1 $(HOLDOFF_TESTS) \
+	  --jobs $(HOLDOFF_JOBS)

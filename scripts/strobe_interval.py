@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the testbench's strobe-interval trials and the workload over a range of frame periods, and tabulates them."""
+"""Runs the testbench's strobe-interval trials, its other hold-off tests and the workload over a range of frame periods, and tabulates them."""
 import argparse
 import concurrent.futures
 import os
@@ -21,6 +21,8 @@ def runs(args):
     for seed in span(args.seeds):
         if args.interval:
             yield f"interval.seed{seed}", ["+test=strobe_interval", f"+seed={seed}"]
+        for test in args.test:
+            yield f"{test}.seed{seed}", [f"+test={test}", f"+seed={seed}"]
         for period in span(args.periods) if args.periods else []:
             yield f"workload.period{period}.seed{seed}", ["+test=workload", f"+seed={seed}", f"+strobe_period={period}"]
 
@@ -42,6 +44,9 @@ def simulate(binary, out, name, plusargs, timeout):
     first_error = next((line for line in lines if line.startswith(("ERROR", "first bench error"))), "")
     if status is None:
         first_error = f"time-out after {timeout} s"
+    # A passing run may print reports that its test expects
+    if passed:
+        first_error = ""
     return name, passed, missed, figures, first_error
 
 
@@ -52,6 +57,7 @@ def main():
     parser.add_argument("--seeds", default="1-5")
     parser.add_argument("--periods", default="", help="workload frame periods in cycles, as FIRST-LAST")
     parser.add_argument("--interval", action="store_true", help="also the run strobe_interval for each seed")
+    parser.add_argument("--test", action="append", default=[], help="a further test of the bench for each seed")
     parser.add_argument("--jobs", type=int, default=6)
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
@@ -66,11 +72,11 @@ def main():
         results = list(pool.map(lambda job: simulate(args.bench, args.out, job[0], job[1], args.timeout), jobs))
 
     # Table: run, verdict, strobes missed (bench/register), cycles, and the hold-off figures
-    rows = ["run verdict missed cycles loopback_return_edges holdoff_arm_edges first_error"]
+    rows = ["run verdict missed cycles loopback_return_edges holdoff_arm_edges trials_after_tv first_error"]
     for name, passed, missed, figures, first_error in results:
         rows.append(" ".join([name, "PASS" if passed else "FAIL", missed, figures.get("cycles", "-"),
                               figures.get("loopback_return_edges", "-"), figures.get("holdoff_arm_edges", "-"),
-                              first_error.replace(" ", "_") or "-"]))
+                              figures.get("holdoff_trials_after_tv", "-"), first_error.replace(" ", "_") or "-"]))
     with open(os.path.join(args.out, "table.txt"), "w") as table:
         table.write("\n".join(rows) + "\n")
     for row in rows[1:]:
