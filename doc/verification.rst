@@ -1518,6 +1518,162 @@ on the ECO's RTL with ``+stopped_strobes``, 20 rounds, every entry and tap
 equal to the model. The ECO's final netlist does not exist yet, so
 ``make mode-switch-eco2`` and ``make checks-eco2`` have not run.
 
+Resets inside the hold-off
+--------------------------
+
+After a stop the tone generator holds ``tone_running`` for 22 edges, from
+*tv* - 10 to *tv* + 11, and a reset or an abort can meet it anywhere in that
+window. Two benches cover this, and neither is one of sign-off's bench runs.
+Both run on the ECO's copy in well under a minute, and each has a self-test
+that must fail on the low-power build's tone generator, whose drain count
+holds ``tone_running`` for 10 edges only. The low-power build's RTL differs
+from the ECO's copy in ``iqc_tone_gen.v`` alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What it runs
+   * - ``make tone-gen-holdoff``
+     - ``tb/unit/tb_tone_gen_holdoff.sv`` on the copy's tone generator
+   * - ``make tone-gen-holdoff-selftest``
+     - the same bench on the low-power build's tone generator, which must
+       fail
+   * - ``make holdoff-resets-eco2``
+     - tests ``holdoff_resets`` and ``holdoff_settle0`` at seeds 1 to 4,
+       three runs at a time (``scripts/strobe_interval.py --test``)
+   * - ``make holdoff-resets-eco2-selftest``
+     - both tests at seed 1 on the low-power build's RTL, which must fail
+
+The unit bench drives the tone generator alone and models what the
+specification's section ECO 2: strobe hold-off gives for its ports: a start
+is taken only while ``tone_running`` is 0, the first sample is on the pins 11
+edges after it, the last one 9 edges after the stop, and ``tone_running``
+stays 1 for 22 edges from the stop. A reset clears the drain count and the
+pins in one edge. Every edge is compared with that model, ``tone_data`` sample by sample from
+the CORDIC grid of the cases, and so is ``tone_busy``, which the bench takes
+through a flop as the sequencer does. Around 72 tones on grid frequencies it
+puts a second stop, a start, and a one-cycle reset followed by a start in the
+first cycle after it, at each of the 24 edges from the stop to the first one
+at which a start is taken again. It checks 72 holds and 1,992 samples. Each
+hold is measured with ``tone_running`` 0 from *tv* + 12 and ``tone_busy`` from
+*tv* + 13, which put the arming edges at *tv* + 14 and *tv* + 15.
+
+The test ``holdoff_resets`` is added to a copy of the ECO's testbench by
+``tb/own/holdoff_resets.patch``, so that the ECO's patches and the bench that
+sign-off runs stay as they are. It runs case ``holdoff`` with the loopback at
+its bound, as strobe_interval does, up to the stop of tone 1 (two captures)
+or of tone 2 (third capture deferred), and then asks for ABORT, ``dp_rst_n``
+alone (32 ns) or ``hresetn`` alone (8 hclk cycles) at an edge after the stop.
+That gives 12 trials a run, at rates A (clk_a 904.2 ps) and B (clk_b
+1,356.3 ps). It then checks what the run
+``resets`` checks after each reset (STATUS during and after it, the first
+access after it, quiet outputs, no tone for a strobe), or BUSY clearing with
+ABORTED after the abort, and follows each trial with a whole run of case
+``holdoff`` in the manner of strobe_interval, so strobes one edge before the
+arming edge are missed and the results and coefficients equal the model's.
+
+To make sure that each trial lands in the hold-off, the test looks inside
+the design. It takes the edge at which the tone generator's reset or the
+sequencer's abort acts, fails the trial unless ``tone_running`` was held by the
+drain count there, and fails it if a done event comes while ``tone_running``
+is 1. ABORT and ``hresetn`` reach the tone generator up to 11 and 6 edges
+after they are asked for (``dp_rst_n`` one edge), so they are asked earlier.
+Over seeds 1 to 4 the 48 trials landed at these edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 32 32
+
+   * - Trial
+     - Rate
+     - After a normal stop
+     - After a deferred stop
+   * - ABORT
+     - A
+     - *tv* - 1 to *tv* + 7
+     - *tv* - 1 to *tv* + 7
+   * - ABORT
+     - B
+     - *tv* - 2 to *tv* + 4
+     - *tv* - 2 to *tv* + 6
+   * - ``dp_rst_n`` alone
+     - A
+     - *tv* - 9 to *tv* + 5
+     - *tv* - 6 to *tv* + 11
+   * - ``dp_rst_n`` alone
+     - B
+     - *tv* - 7 to *tv* + 10
+     - *tv* - 8 to *tv* + 9
+   * - ``hresetn`` alone
+     - A
+     - *tv* - 6 to *tv* + 5
+     - *tv* - 3 to *tv* + 8
+   * - ``hresetn`` alone
+     - B
+     - *tv* - 4 to *tv* + 6
+     - *tv* - 5 to *tv* + 6
+
+24 of the 48 trials landed after *tv*, in the part of the hold that ECO 2
+added.
+
+The test ``holdoff_settle0`` repeats the case of review H1 (*Holsworthy-IQC
+design review*, section ECO 2: strobe hold-off). It runs case ``holdoff`` at
+rate A with SETTLE_A = 0 and then 1, with the last loopback sample of each
+tone at *tv* + 14, and puts every strobe after a stop at the deferred
+capture's arming edge *tv* + 14. Such a strobe must start exactly the
+deferred third captures, and STROBES_MISSED must match. Inside the design the
+test finds the edge whose sample slot 2 takes first. With a settle of 0 that
+is the stopped tone's last sample, in the pin flop at the strobe edge, as the
+capture unit's section says. With a settle of 1 it is the restarted tone's
+first sample, as the derivation of the arming edge assumes. The results are
+not compared in these two runs, because below the settle minimum of 20 slot 1
+takes samples at both LO phases. The tone monitor expects a settle of at least
+1, so it reports ``rf_lb_en`` one edge early after each capture that took the
+stale sample. The test expects exactly one such report per capture and takes
+those reports off the monitor's count. Two whole runs of case ``holdoff`` at
+the case's settle follow, at rates A and B, against the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - Target
+     - Outcome
+     - Figures
+   * - ``make tone-gen-holdoff``
+     - pass
+     - 72 tones, 72 holds, 1,992 samples, 0 errors, under a second
+   * - ``make tone-gen-holdoff-selftest``
+     - fails as it must
+     - 4,809 errors, the first at *tv*: ``tone_running`` 0, expected 1
+   * - ``make holdoff-resets-eco2``
+     - 8 of 8 runs pass
+     - 12 trials a run, 4 to 7 of them after *tv*. STROBES_MISSED equal
+       to the bench's count in every whole run, loopback_return_edges 14.
+       About 20 s with the build
+   * - ``make holdoff-resets-eco2-selftest``
+     - both runs fail as they must
+     - holdoff_resets: the strobe at *tv* + 14 started a tone, the next tone
+       is armed at *tv* + 15. holdoff_settle0: the strobe at *tv* + 14
+       started tone 1, which is not a deferred third capture. About 12 s
+
+These benches leave some things out:
+
+* Resets and aborts are applied only while ``tone_running`` is held after a
+  stop. They are not applied in the edges from *tv* + 12 to the arming edges,
+  where only the sequencer's ``tone_busy`` and state still wait.
+* Over seeds 1 to 4 the top-level trials reach 21 of the 22 edges of the
+  hold, all but the stop edge *tv* - 10, and each combination of kind, stop
+  and rate gets four trials. Only the unit bench puts a reset at every edge.
+* The arming edges themselves are checked at the ports by strobe_interval and
+  by the whole runs after each trial. The unit bench checks ``tone_busy`` on a
+  flop of its own and not the sequencer's.
+* Resets of both domains together and resets shorter than their minimum
+  are not applied inside the hold-off.
+* The benches run on the copy's RTL only, not on the ECO's netlist.
+
 Not covered in ECO 2
 --------------------
 

@@ -56,8 +56,8 @@ strobe-interval-eco2-selftest: $(STROBE_SELFTEST)/obj/iqc_tb
 	  --interval --jobs $(STROBE_JOBS)
 
 # Tone generator alone: a second stop, a start and a one-cycle reset at each edge from the stop to
-# one edge past the hold-off, against the edges and samples of the specification. The level's
-# tone generator, which holds tone_running for 10 edges only, must fail it.
+# the first one at which a start is taken again, against the edges and samples of the
+# specification. The level's tone generator, which holds tone_running for 10 edges only, must fail it.
 TONE_HOLDOFF_DIR := $(ECO2)/checks/tone_gen_holdoff
 tone_holdoff_files = tb/unit/kit_cells.v $(addprefix $(1)/rtl/,iqc_clock_gate.v iqc_cordic.v iqc_tone_gen.v) \
   tb/unit/tb_tone_gen_holdoff.sv
