@@ -1551,9 +1551,9 @@ specification's section ECO 2: strobe hold-off gives for its ports: a start
 is taken only while ``tone_running`` is 0, the first sample is on the pins 11
 edges after it, the last one 9 edges after the stop, and ``tone_running``
 stays 1 for 22 edges from the stop. A reset clears the drain count and the
-pins in one edge. Every edge is compared with that model, ``tone_data`` sample by sample from
-the CORDIC grid of the cases, and so is ``tone_busy``, which the bench takes
-through a flop as the sequencer does. Around 72 tones on grid frequencies it
+pins in one edge. Every edge is compared with that model, ``tone_data``
+sample by sample from the CORDIC grid of the cases, and so is ``tone_busy``,
+which the bench takes through a flop as the sequencer does. Around 72 tones on grid frequencies it
 puts a second stop, a start, and a one-cycle reset followed by a start in the
 first cycle after it, at each of the 24 edges from the stop to the first one
 at which a start is taken again. It checks 72 holds and 1,992 samples. Each
