@@ -1547,18 +1547,19 @@ from the ECO's copy in ``iqc_tone_gen.v`` alone.
      - both tests at seed 1 on the low-power build's RTL, which must fail
 
 The unit bench drives the tone generator alone and models what the
-specification's section ECO 2: strobe hold-off gives for its ports: a start
-is taken only while ``tone_running`` is 0, the first sample is on the pins 11
+specification's section ECO 2: strobe hold-off gives for its ports: a start is
+taken only while ``tone_running`` is 0, the first sample is on the pins 11
 edges after it, the last one 9 edges after the stop, and ``tone_running``
 stays 1 for 22 edges from the stop. A reset clears the drain count and the
-pins in one edge. Every edge is compared with that model, ``tone_data``
-sample by sample from the CORDIC grid of the cases, and so is ``tone_busy``,
-which the bench takes through a flop as the sequencer does. Around 72 tones on grid frequencies it
-puts a second stop, a start, and a one-cycle reset followed by a start in the
-first cycle after it, at each of the 24 edges from the stop to the first one
-at which a start is taken again. It checks 72 holds and 1,992 samples. Each
-hold is measured with ``tone_running`` 0 from *tv* + 12 and ``tone_busy`` from
-*tv* + 13, which put the arming edges at *tv* + 14 and *tv* + 15.
+pins in one edge. Every edge is compared with that model, ``tone_data`` sample
+by sample from the CORDIC grid of the cases, and so is ``tone_busy``, which
+the bench takes through a flop as the sequencer does. Around 72 tones on grid
+frequencies it puts a second stop, a start, and a one-cycle reset followed by
+a start in the first cycle after it, at each of the 24 edges from the stop to
+the first one at which a start is taken again. It checks 72 holds and 1,992
+samples. Each hold is measured with ``tone_running`` 0 from *tv* + 12 and
+``tone_busy`` from *tv* + 13, which put the arming edges at *tv* + 14 and *tv*
++ 15.
 
 The test ``holdoff_resets`` is added to a copy of the ECO's testbench by
 ``tb/own/holdoff_resets.patch``, so that the ECO's patches and the bench that
