@@ -1558,8 +1558,8 @@ frequencies it puts a second stop, a start, and a one-cycle reset followed by
 a start in the first cycle after it, at each of the 24 edges from the stop to
 the first one at which a start is taken again. It checks 72 holds and 1,992
 samples. Each hold is measured with ``tone_running`` 0 from *tv* + 12 and
-``tone_busy`` from *tv* + 13, which put the arming edges at *tv* + 14 and *tv*
-+ 15.
+``tone_busy`` from *tv* + 13, which put the arming edges at *tv* + 14 and
+*tv* + 15.
 
 The test ``holdoff_resets`` is added to a copy of the ECO's testbench by
 ``tb/own/holdoff_resets.patch``, so that the ECO's patches and the bench that
