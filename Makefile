@@ -119,6 +119,7 @@ signoff: $(SYNTH_DIR)/synth.v $(FINAL_DIR)/final.def $(FINAL_DIR)/$(DESIGN).gds 
 	$(if $(wildcard scripts/fast_checks.mk),$(MAKE) mode-switch-fast || status=1;) \
 	$(if $(wildcard scripts/lp_checks.mk),$(MAKE) mode-switch-lp || status=1;) \
 	$(if $(wildcard scripts/eco2_checks.mk),$(MAKE) checks-eco2 || status=1; $(MAKE) mode-switch-eco2 || status=1; \
-	  $(MAKE) strobe-interval-eco2 || status=1;) \
+	  $(MAKE) strobe-interval-eco2 || status=1; $(MAKE) tone-gen-holdoff || status=1; \
+	  $(MAKE) holdoff-resets-eco2 || status=1;) \
 	$(if $(wildcard scripts/rect_checks.mk),$(MAKE) checks-rect || status=1; $(MAKE) mode-switch-rect || status=1;) \
 	exit $$status
