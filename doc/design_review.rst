@@ -519,8 +519,8 @@ The project's RTL checks ``strobe_to_tone_rtl``, ``clock_pulse_rtl`` and
 ``reset_x_rtl`` passed (12 cycles, 452.1 ps, no unknown output), and so did
 the model's 111 tests. The workload passed at frame periods of 2,834 to
 2,850 cycles with seed 1. The low-power build's synthesis (``make lp-synth``)
-was read where the edit finds its nets. Three review benches were kept outside
-the project:
+was read where the edit finds its nets. The review used three benches of its
+own:
 
 * a comparison of the edit's logic table with the patched tone generator over
   all 1,024 states and inputs, which was seen to fail on two planted table
@@ -533,6 +533,12 @@ the project:
   hold-off after a normal and a deferred stop at both rates, each followed by
   a whole run of the case ``holdoff`` against the model, and that runs a
   deferred capture with a settle of 0
+
+The second and third were later written again in the project as
+``make tone-gen-holdoff`` and ``make holdoff-resets-eco2`` (tests
+``holdoff_resets`` and ``holdoff_settle0``), each seen to fail on the
+low-power build's tone generator, and ``make signoff`` runs them. The table
+bench was not committed.
 
 The ECO's synthesis, the edit and its layout, equivalence, sign-off's frozen,
 timing and layout checks, the database checks of ``make checks-eco2`` and the

@@ -1718,8 +1718,10 @@ Not covered in ECO 2
   (lines 97.6%, branches 95.2%, mutants 29 of 30 and 18 of 20), with
   strobe_interval among the runs. Its survivors 27 and 91 are in the fit and
   97 in the sequencer's PERF latency register, and no mutant was drawn in the
-  drain count, so the new logic is held only by strobe_interval, the sweep
-  and the planted fault.
+  drain count, so the new logic is held by strobe_interval, the sweep, the
+  planted fault and the runs of section Resets inside the hold-off
+  (``make tone-gen-holdoff holdoff-resets-eco2``), which sign-off does not
+  count for mutants.
 
 What the bench does not check
 =============================
