@@ -37,6 +37,7 @@ rect-root:
 $(eval $(call stage_rules,$(RECT),$(ECO2_RTL),$(RECT_SETTINGS),$(LP_CONSTRAINTS),rect_script,,rect-root))
 RECT_FINAL := $(call final_files,$(RECT_FINAL_DIR))
 RECT_CORNER_TIMING := $(call corner_reports,$(RECT_FINAL_DIR))
+$(RECT_SYNTH)/synth.v: RTL_FILES = $(ECO2_RTL)
 $(RECT_SYNTH)/synth.v: $(ECO2_SRC)/design.json
 
 # Spare cell clusters on the stitched placement, which the level's clock tree reads
