@@ -23,11 +23,27 @@ PIN_SIDES = {
 }
 CORNER_PINS = ["clk_a", "clk_b", "hclk", "scan_clk", "dp_rst_n"]
 
+# The rectangle: east edge toward the front end, clocks at its middle
+EDGE_REACH = 0.75
+AHB_PINS = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hresetn", "hreadyout", "hresp",
+            "hrdata*", "irq"]
+RECT_PIN_GROUPS = {
+    "clock": ("east", CORNER_PINS),
+    "loopback": ("east", ["lb_data*", "lb_valid"]),
+    "strobe and tone": ("east", ["tdd_strobe", "tone_data*", "tone_valid"]),
+    "AHB": ("south", AHB_PINS),
+    "coefficient port": ("south", ["coef_*"]),
+    "RF control": ("west", ["rf_chain*", "rf_lo_phase*", "rf_lb_en"]),
+    "scan": ("west", ["test_mode", "scan_en", "scan_in*", "scan_out*"]),
+}
+CLOCK_DP_ROOT = "u_clocks.u_clock_mux.u_root"
+SEQUENTIAL = ("DFF", "SDF", "ASYNC_DFF", "DHL", "DLL")
 
-def read_settings(path):
-    """The plain 'set name value' lines of the flow's settings."""
+
+def read_settings(paths):
+    """The plain 'set name value' lines of the flow's settings, a later file overriding."""
     settings = {}
-    for line in open(path):
+    for line in (line for path in paths for line in open(path)):
         match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
         if match:
             value = match.group(2)
@@ -58,6 +74,30 @@ def read_lef(paths):
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     return sizes, outputs
+
+
+def read_pin_centres(paths, masters):
+    """Centre of each pin's shapes in the given LEF macros, from the macro's origin."""
+    centres = {}
+    for path in paths:
+        macro = pin = None
+        shapes = []
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1] if words[1] in masters else None
+            elif macro and words[0] == "PIN":
+                pin, shapes = words[1], []
+            elif macro and pin and words[0] == "RECT":
+                shapes.append([float(word) for word in words[1:5]])
+            elif macro and pin and words[0] == "END" and words[1:2] == [pin]:
+                if shapes:
+                    centres[(macro, pin)] = ((min(s[0] for s in shapes) + max(s[2] for s in shapes)) / 2,
+                                             (min(s[1] for s in shapes) + max(s[3] for s in shapes)) / 2)
+                pin = None
+    return centres
 
 
 def statements(text):
@@ -142,6 +182,50 @@ class Check:
         self.misses.append(text)
 
 
+def check_utilization(design, settings, sizes, core, outline, result):
+    """Placed area over the core against the target; returns the macros."""
+    used = 0.0
+    macros = {}
+    for name, component in design["components"].items():
+        if component["place"] is None:
+            result.miss("placement: %s is not placed" % name)
+            continue
+        w, h = sizes[component["master"]]
+        # Fill and decap cells only take up the free area
+        if not component["master"].startswith(("FILLER", "DECAP")):
+            used += w * h
+        if component["master"].startswith(("fakeram", "fakeregfile")):
+            macros[name] = component
+    utilization = used / core
+    target = float(settings["target_utilization"])
+    print("utilization of %s: %.1f%% (cells, taps and macros %.0f um2 over the core's %.0f um2), target %.0f%% +- %.0f"
+          % (outline, 100 * utilization, used, core, 100 * target, 100 * UTILIZATION_TOLERANCE))
+    if abs(utilization - target) > UTILIZATION_TOLERANCE:
+        result.miss("utilization: %.1f%% is outside %.0f%% +- %.0f" % (100 * utilization, 100 * target, 100 * UTILIZATION_TOLERANCE))
+    return macros
+
+
+def check_keepouts(design, settings, sizes, macros, core_name, result, outside):
+    halo_x, halo_y = float(settings["macro_halo_x"]), float(settings["macro_halo_y"])
+    keepouts = []
+    for name, component in macros.items():
+        x0, y0, x1, y1 = box(component, sizes)
+        keepouts.append((name, x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y))
+        if outside(x0, y0, x1, y1):
+            result.miss("macro %s lies outside %s" % (name, core_name))
+    intruders = 0
+    for name, component in design["components"].items():
+        if name in macros or component["place"] is None:
+            continue
+        x0, y0, x1, y1 = box(component, sizes)
+        for macro, kx0, ky0, kx1, ky1 in keepouts:
+            if x0 < kx1 - 1e-6 and kx0 < x1 - 1e-6 and y0 < ky1 - 1e-6 and ky0 < y1 - 1e-6:
+                intruders += 1
+                if intruders <= 5:
+                    result.miss("keep-out: %s lies within the halo of %s" % (name, macro))
+    print("keep-outs: %d macros, %d cells inside a halo" % (len(macros), intruders))
+
+
 def check(design, settings, sizes, outputs):
     result = Check()
     die = design["die"]
@@ -161,45 +245,12 @@ def check(design, settings, sizes, outputs):
     # Utilization of the L core
     margin = float(settings["core_margin"])
     core = (width - 2 * margin) * (notch_y - 2 * margin) + (notch_x - 2 * margin) * (height - notch_y)
-    used = 0.0
-    macros = {}
-    for name, component in design["components"].items():
-        if component["place"] is None:
-            result.miss("placement: %s is not placed" % name)
-            continue
-        w, h = sizes[component["master"]]
-        # Fill and decap cells only take up the free area
-        if not component["master"].startswith(("FILLER", "DECAP")):
-            used += w * h
-        if component["master"].startswith(("fakeram", "fakeregfile")):
-            macros[name] = component
-    utilization = used / core
-    target = float(settings["target_utilization"])
-    print("utilization of the L: %.1f%% (cells, taps and macros %.0f um2 over the core's %.0f um2), target %.0f%% +- %.0f"
-          % (100 * utilization, used, core, 100 * target, 100 * UTILIZATION_TOLERANCE))
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
-        result.miss("utilization: %.1f%% is outside %.0f%% +- %.0f" % (100 * utilization, 100 * target, 100 * UTILIZATION_TOLERANCE))
+    macros = check_utilization(design, settings, sizes, core, "the L", result)
 
     # Keep-outs around the macros
-    halo_x, halo_y = float(settings["macro_halo_x"]), float(settings["macro_halo_y"])
-    keepouts = []
-    for name, component in macros.items():
-        x0, y0, x1, y1 = box(component, sizes)
-        keepouts.append((name, x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y))
-        if x0 < margin - 1e-6 or y0 < margin - 1e-6 or x1 > width - margin + 1e-6 or y1 > height - margin + 1e-6 \
-                or (x1 > notch_x - margin + 1e-6 and y1 > notch_y - margin + 1e-6):
-            result.miss("macro %s lies outside the L core" % name)
-    intruders = 0
-    for name, component in design["components"].items():
-        if name in macros or component["place"] is None:
-            continue
-        x0, y0, x1, y1 = box(component, sizes)
-        for macro, kx0, ky0, kx1, ky1 in keepouts:
-            if x0 < kx1 - 1e-6 and kx0 < x1 - 1e-6 and y0 < ky1 - 1e-6 and ky0 < y1 - 1e-6:
-                intruders += 1
-                if intruders <= 5:
-                    result.miss("keep-out: %s lies within the halo of %s" % (name, macro))
-    print("keep-outs: %d macros, %d cells inside a halo" % (len(macros), intruders))
+    check_keepouts(design, settings, sizes, macros, "the L core", result,
+                   lambda x0, y0, x1, y1: x0 < margin - 1e-6 or y0 < margin - 1e-6 or x1 > width - margin + 1e-6
+                   or y1 > height - margin + 1e-6 or (x1 > notch_x - margin + 1e-6 and y1 > notch_y - margin + 1e-6))
 
     # Pin sides
     setback = float(settings["notch_pin_setback"])
@@ -243,6 +294,155 @@ def check(design, settings, sizes, outputs):
             result.miss("pin %s is %.1f um from the notch's inner corner" % (name, abs(at[0] - notch_x) + abs(at[1] - notch_y)))
     print("pins: %d signal pins on their sides" % len(placed_sides))
 
+    check_banks_scan_layers(design, settings, sizes, outputs, macros, result)
+    return result
+
+
+def check_rectangle(design, settings, sizes, outputs, centres):
+    result = Check()
+    die = design["die"]
+    if len(die) == 2:
+        die = [die[0], (die[1][0], die[0][1]), die[1], (die[0][0], die[1][1])]
+    xs = sorted({x for x, _ in die})
+    ys = sorted({y for _, y in die})
+    if len(die) != 4 or len(xs) != 2 or len(ys) != 2 or xs[0] != 0 or ys[0] != 0:
+        result.miss("die: not a rectangle from the origin: %s" % design["die"])
+        return result
+    width, height = xs[1], ys[1]
+    ratio = width / height
+    print("die: %.3f x %.3f um, %.1f um2, aspect ratio %.3f" % (width, height, width * height, ratio))
+    if abs(ratio - float(settings["aspect_ratio"])) > 0.01:
+        result.miss("die: aspect ratio %.3f, not %s" % (ratio, settings["aspect_ratio"]))
+
+    # Utilization of the rectangle's core
+    margin = float(settings["core_margin"])
+    core = (width - 2 * margin) * (height - 2 * margin)
+    macros = check_utilization(design, settings, sizes, core, "the rectangle", result)
+
+    # Keep-outs around the macros
+    check_keepouts(design, settings, sizes, macros, "the core", result,
+                   lambda x0, y0, x1, y1: x0 < margin - 1e-6 or y0 < margin - 1e-6 or x1 > width - margin + 1e-6
+                   or y1 > height - margin + 1e-6)
+
+    # Pin sides, then each group's place on its edge
+    def side_of(x, y):
+        if x <= EDGE_REACH:
+            return "west"
+        if y <= EDGE_REACH:
+            return "south"
+        if y >= height - EDGE_REACH:
+            return "north"
+        if x >= width - EDGE_REACH:
+            return "east"
+        return "inside"
+
+    groups = dict((group, []) for group in RECT_PIN_GROUPS)
+    placed = 0
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        if pin["at"] is None:
+            result.miss("pin %s is not placed" % name)
+            continue
+        wanted = [group for group, (_, patterns) in RECT_PIN_GROUPS.items() if matches(name, patterns)]
+        side = side_of(*pin["at"])
+        if not wanted:
+            result.miss("pin %s has no side in the plan" % name)
+        elif side != RECT_PIN_GROUPS[wanted[0]][0]:
+            result.miss("pin %s is on the %s edge, the plan puts it on the %s edge" % (name, side, RECT_PIN_GROUPS[wanted[0]][0]))
+        else:
+            groups[wanted[0]].append(pin["at"])
+            placed += 1
+        for layer in pin["layers"]:
+            if int(layer[1:]) > SIGNAL_TOP:
+                result.miss("pin %s is on %s, above the signal layers" % (name, layer))
+    for name in CORNER_PINS:
+        at = design["pins"].get(name, {}).get("at")
+        if at and abs(at[0] - width) + abs(at[1] - height / 2) > CORNER_REACH:
+            result.miss("pin %s is %.1f um from the middle of the east edge" % (name, abs(at[0] - width) + abs(at[1] - height / 2)))
+
+    def order(first, second, axis, text):
+        if groups[first] and groups[second] and max(at[axis] for at in groups[first]) >= min(at[axis] for at in groups[second]):
+            result.miss("pins: the %s pins are not all %s the %s pins" % (second, text, first))
+
+    order("clock", "loopback", 1, "north of")
+    order("strobe and tone", "clock", 1, "north of")
+    order("AHB", "coefficient port", 0, "east of")
+    order("RF control", "scan", 1, "north of")
+    if groups["AHB"] and max(at[0] for at in groups["AHB"]) >= width / 2:
+        result.miss("pins: the AHB pins reach past the south edge's west half")
+    print("pins: %d signal pins on their sides, %s" % (placed, ", ".join("%d %s" % (len(at), group) for group, at in groups.items())))
+
+    check_banks_scan_layers(design, settings, sizes, outputs, macros, result)
+    check_sink_reach(design, settings, sizes, outputs, centres, result)
+    return result
+
+
+def clock_sinks(design, outputs):
+    """Clock pins of the flops and macros that the clk_dp root reaches through the tree's cells."""
+    pin_net, loads = {}, {}
+    for net, info in design["nets"].items():
+        for instance, pin in info["pins"]:
+            pin_net[(instance, pin)] = net
+            loads.setdefault(net, []).append((instance, pin))
+    root = next((name for name in design["components"] if name.replace("\\", "") == CLOCK_DP_ROOT), None)
+    if root is None:
+        return None
+    nets = [pin_net.get((root, pin)) for pin in outputs.get(design["components"][root]["master"], ())]
+    sinks, seen = [], set()
+    while nets:
+        net = nets.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in loads[net]:
+            if instance == "PIN":
+                continue
+            master = design["components"][instance]["master"]
+            if master.startswith(("fakeram", "fakeregfile")) or (master.startswith(SEQUENTIAL) and pin == "CLK"):
+                sinks.append((instance, pin))
+            elif not master.startswith(SEQUENTIAL):
+                nets.extend(pin_net.get((instance, output)) for output in outputs.get(master, ()))
+    return sinks
+
+
+def pin_place(component, centres, sizes, pin):
+    """Die coordinates of a pin's centre, by the instance's orientation."""
+    x, y, orientation = component["place"]
+    width, height = sizes[component["master"]]
+    px, py = centres[(component["master"], pin)]
+    turned = {"N": (px, py), "S": (width - px, height - py), "FN": (width - px, py), "FS": (px, height - py),
+              "W": (height - py, px), "E": (py, width - px), "FW": (py, px), "FE": (height - py, width - px)}
+    dx, dy = turned[orientation]
+    return x + dx, y + dy
+
+
+def check_sink_reach(design, settings, sizes, outputs, centres, result):
+    """Every clk_dp sink within the reach of the clk_a pin, rectilinear."""
+    reach = float(settings["clock_sink_reach"])
+    origin = design["pins"].get("clk_a", {}).get("at")
+    sinks = clock_sinks(design, outputs)
+    if origin is None or not sinks:
+        result.miss("clock sinks: %s" % ("no placed clk_a pin" if origin is None else "the clk_dp root reaches no sink"))
+        return
+    distances = []
+    for instance, pin in sinks:
+        component = design["components"][instance]
+        if component["place"] is None or (component["master"], pin) not in centres:
+            result.miss("clock sinks: %s %s has no place or no pin shape" % (instance, pin))
+            continue
+        x, y = pin_place(component, centres, sizes, pin)
+        distances.append((abs(x - origin[0]) + abs(y - origin[1]), instance, pin))
+    distances.sort(reverse=True)
+    beyond = [entry for entry in distances if entry[0] > reach + 1e-6]
+    for distance, instance, pin in beyond[:5]:
+        result.miss("clock sinks: %s %s is %.1f um from clk_a, beyond %.1f um" % (instance, pin, distance, reach))
+    if distances:
+        print("clock sinks: %d on clk_dp, farthest %.1f um from clk_a (%s %s), reach %.1f um, %d beyond"
+              % (len(distances), distances[0][0], distances[0][1], distances[0][2], reach, len(beyond)))
+
+
+def check_banks_scan_layers(design, settings, sizes, outputs, macros, result):
     # Capture banks turn their pins into a channel that a facing bank shares
     banks = {name: component for name, component in macros.items() if component["master"] == "fakeram_256x64"}
     faces = {}
@@ -383,7 +583,6 @@ def check(design, settings, sizes, outputs):
         if not any(layer in info["layers"] for info in design["special"].values()):
             result.miss("power grid: nothing on %s" % layer)
     print("layers: signals up to %s, power on M8 and M9" % top)
-    return result
 
 
 def damaged_copies(design):
@@ -437,11 +636,45 @@ def damaged_copies(design):
     return copies
 
 
+def damaged_pin_copies(design):
+    """Pins of the rectangle moved off their edge or out of their group's order."""
+    copies = []
+    width, height = [max(values) for values in zip(*design["die"])]
+    pins = design["pins"]
+
+    def moved_pin(name, at, label):
+        bad = copy.deepcopy(design)
+        bad["pins"][name]["at"] = at
+        copies.append((label, bad))
+
+    clock_y = [pins[name]["at"][1] for name in CORNER_PINS]
+    moved_pin("tdd_strobe", (width - 40.0, height - 0.15), "the strobe pin moved to the north edge")
+    moved_pin("lb_valid", (width - 0.15, min(clock_y) - 20.0), "lb_valid moved south of the clock pins")
+    moved_pin("clk_a", (width - 0.15, height - 8.0), "clk_a moved to the east edge's north end")
+    coef_x = max(at["at"][0] for name, at in pins.items() if name.startswith("coef_"))
+    moved_pin("hsel", (coef_x + 2.0, 0.15), "hsel moved east of the coefficient port")
+    rf_y = min(at["at"][1] for name, at in pins.items() if name.startswith("rf_"))
+    moved_pin("scan_en", (0.15, rf_y - 10.0), "scan_en moved south of the RF control pins")
+    return copies
+
+
+def damaged_reach_copies(design, outputs):
+    height = max(y for _, y in design["die"])
+    bad = copy.deepcopy(design)
+    flop = next(instance for instance, pin in clock_sinks(bad, outputs) if pin == "CLK")
+    bad["components"][flop]["place"] = (1.6, height - 3.0, "N")
+    return [("a clk_dp flop in the northwest corner", bad)]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="settings file; give each file that a level's settings source, in their order")
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--outline", choices=("L", "rectangle"), default="L")
+    parser.add_argument("--sink-reach-only", action="store_true",
+                        help="check only that every clk_dp sink lies within clock_sink_reach of clk_a")
     parser.add_argument("--selftest", action="store_true",
                         help="damage copies of the DEF one way each; pass only if every copy fails")
     args = parser.parse_args()
@@ -452,20 +685,40 @@ def main():
     sizes, outputs = read_lef(lefs)
     design = parse_def(args.def_file)
 
+    # The rectangle and the reach measure from the sinks' pin shapes
+    if args.outline == "rectangle" or args.sink_reach_only:
+        centres = read_pin_centres(lefs, {component["master"] for component in design["components"].values()})
+
+    def run(design):
+        if args.sink_reach_only:
+            result = Check()
+            check_sink_reach(design, settings, sizes, outputs, centres, result)
+            return result
+        if args.outline == "rectangle":
+            return check_rectangle(design, settings, sizes, outputs, centres)
+        return check(design, settings, sizes, outputs)
+
+    def damages(design):
+        if args.sink_reach_only:
+            return damaged_reach_copies(design, outputs)
+        if args.outline == "rectangle":
+            return damaged_copies(design) + damaged_pin_copies(design) + damaged_reach_copies(design, outputs)
+        return damaged_copies(design)
+
     if not args.selftest:
-        result = check(design, settings, sizes, outputs)
+        result = run(design)
         for text in result.misses:
             print("MISS " + text)
         print("check_floorplan: %s" % ("FAIL, %d misses" % len(result.misses) if result.misses else "PASS"))
         sys.exit(1 if result.misses else 0)
 
     failed = 0
-    clean = check(design, settings, sizes, outputs)
+    clean = run(design)
     if clean.misses:
         print("selftest: the undamaged DEF fails: %s" % clean.misses[0])
         failed += 1
-    for label, bad in damaged_copies(design):
-        result = check(bad, settings, sizes, outputs)
+    for label, bad in damages(design):
+        result = run(bad)
         if result.misses:
             print("selftest: caught %s: %s" % (label, result.misses[0]))
         else:
