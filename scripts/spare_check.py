@@ -12,14 +12,16 @@ SPARE_NAME = re.compile(r"^spare_c(\d+)_(?:(tie)|([a-z0-9]+)_(\d+))$")
 THRESHOLD_SUFFIX = re.compile(r"^(\w+)_ASAP7_75t_(L|R|SL)$")
 
 
-def read_settings(path):
-    """The spare settings: reach, tie master and each kind's master and count."""
-    text = open(path).read()
-    reach = re.search(r"^set spare_reach\s+(\S+)", text, re.M)
-    tie = re.search(r"^set spare_tie\s+(\S+)", text, re.M)
-    cells = re.search(r"^set spare_cells\s*\{(.*?)\}", text, re.M | re.S)
+def read_settings(paths):
+    """The spare settings: reach, tie master and each kind's master and count, a later file overriding."""
+    reach = tie = cells = None
+    for path in paths:
+        text = open(path).read()
+        reach = re.search(r"^set spare_reach\s+(\S+)", text, re.M) or reach
+        tie = re.search(r"^set spare_tie\s+(\S+)", text, re.M) or tie
+        cells = re.search(r"^set spare_cells\s*\{(.*?)\}", text, re.M | re.S) or cells
     if not (reach and tie and cells):
-        raise SystemExit("spare_check: %s lacks spare_reach, spare_tie or spare_cells" % path)
+        raise SystemExit("spare_check: no spare_reach, spare_tie or spare_cells in %s" % " ".join(paths))
     words = cells.group(1).split()
     kinds = {words[i]: (words[i + 1], int(words[i + 2])) for i in range(0, len(words), 3)}
     return float(reach.group(1)), tie.group(1), kinds
@@ -77,7 +79,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef-dir", required=True, help="folder of the kit's cell LEF files")
-    parser.add_argument("--settings", required=True, help="the level's settings, with the spare settings")
+    parser.add_argument("--settings", required=True, action="append",
+                        help="the level's settings, with the spare settings; give each file that they source, in order")
     parser.add_argument("--clusters", required=True, help="the spare stage's cluster list")
     args = parser.parse_args()
 
