@@ -83,6 +83,7 @@ ci:
 -include scripts/fast_checks.mk
 -include scripts/lp_checks.mk
 -include scripts/eco2_checks.mk
+-include scripts/rect_checks.mk
 -include scripts/eco1_stops.mk
 -include scripts/bench_checks.mk
 -include scripts/seed_regression.mk

@@ -97,10 +97,11 @@ check-slvt_share:
 	@$(call run_check,slvt_share,$(CHECKS_DIR)/slvt_share.txt) --input $(CHECK_DEF) \
 	  -- $(PYTHON) scripts/check_slvt.py $(CHECK_DEF)
 
-# Floorplan and scan targets of the DEF under check, by the floorplan check
+# Floorplan and scan targets of the DEF under check, by the floorplan check, with the L's rules
+# unless FLOORPLAN_CHECK_ARGS names another outline
 check-floorplan_def:
 	@$(call run_check,floorplan_def,$(CHECKS_DIR)/floorplan_def.txt) --input $(CHECK_DEF) \
-	  --figure 'utilization of the L: ([0-9.]+)%' --limit 54+-2 \
+	  --figure 'utilization of the [A-Za-z]+: ([0-9.]+)%' --limit 54+-2 \
 	  -- $(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) $(FLOORPLAN_CHECK_ARGS)
 
 # Strobe to first tone sample, clk_dp pulse width and unknowns after reset, on the RTL

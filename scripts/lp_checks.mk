@@ -14,9 +14,12 @@ checks-lp: $(LP_SRC)/design.json
 	@$(MAKE) --no-print-directory checks $(LP_CHECKS) CHECK_NAMES="$(CHECK_NAMES) spare_cells"
 
 # Spare clusters of the DEF under check against the spare stage's list: every row site within the
-# reach of a cluster, and every cluster whole, with its masters
+# reach of a cluster, and every cluster whole, with its masters. A level built on this one gives
+# its own settings files, in the order they are sourced, and its own list.
+SPARE_SETTINGS ?= flow/lp/settings.tcl
+SPARE_CLUSTERS ?= $(LP_PLACE)/reports/spares.txt
 spare_check = $(PYTHON) scripts/spare_check.py --def $(1) --lef-dir $(FLOW_HOME)/platforms/asap7/lef \
-  --settings flow/lp/settings.tcl --clusters $(LP_PLACE)/reports/spares.txt
+  $(addprefix --settings ,$(SPARE_SETTINGS)) --clusters $(SPARE_CLUSTERS)
 
 check-spare_cells:
 	@$(call run_check,spare_cells,$(CHECKS_DIR)/spare_cells.txt) --input $(CHECK_DEF) -- $(call spare_check,$(CHECK_DEF))
