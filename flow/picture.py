@@ -44,6 +44,19 @@ PIN_GROUPS = [
     (r"coef_.*", "COEFFICIENT PORT", "south", (0, 0)),
     (r"test_mode|scan_.*", "SCAN", "north", (0, 0)),
 ]
+# On a plain rectangle every front-end group is on the east edge, the clocks at its middle, and the
+# scan ports join RF control on the west edge. The frame then widens to hold the east labels, and
+# the RF label moves down along its edge, clear of the scan label.
+RECT_PIN_GROUPS = [
+    (r"clk_a|clk_b|hclk|scan_clk|dp_rst_n", "CLOCKS", "east", (0, 0)),
+    (r"lb_.*", "LOOPBACK", "east", (0, 0)),
+    (r"tdd_strobe", "STROBE", "east", (0, 0)),
+    (r"tone_.*", "TONE", "east", (0, 0)),
+    (r"rf_.*", "RF CONTROL", "west", (0, -8.0)),
+    (r"h[a-z]+|irq", "AHB", "south", (0, 0)),
+    (r"coef_.*", "COEFFICIENT PORT", "south", (0, 0)),
+    (r"test_mode|scan_.*", "SCAN", "west", (0, 0)),
+]
 CLOCK_ROOT = "u_clocks.u_clock_mux.u_root"
 
 PHYSICAL = re.compile(r"(FILLER|DECAP|TAPCELL)")
@@ -227,6 +240,12 @@ def main():
     args = parser.parse_args()
 
     dbu, die, components, pins, nets = parse_def(args.def_file)
+    # A rectangle's DIEAREA gives only two corners
+    rectangle = len(die) == 2
+    if rectangle:
+        (left, bottom), (right, top) = die
+        die = [(left, bottom), (right, bottom), (right, top), (left, top)]
+    pin_groups = RECT_PIN_GROUPS if rectangle else PIN_GROUPS
     sizes = lef_sizes(args.lef)
     unit = assign_units(components, nets)
 
@@ -294,6 +313,11 @@ def main():
                 labels.insert(picture.text(string, line_height, x0 + width / 2 - offset, y0 + height / 2, vertical=True))
             elif style == "across":
                 labels.insert(picture.text(string, line_height, x0 + width / 2, y0 + height / 2 + offset))
+            elif rectangle:
+                # The tone table stands against the east edge's pin labels, so its label goes west of it.
+                shape = picture.text(string, line_height, x0 - 1.5, y0 + height / 2, anchor="east")
+                label_back.insert(shape.bbox().enlarged(picture.um(0.8)))
+                labels.insert(shape)
             else:
                 shape = picture.text(string, line_height, x0 + width + 1.5, y0 + height / 2, anchor="west")
                 label_back.insert(shape.bbox().enlarged(picture.um(0.8)))
@@ -307,11 +331,12 @@ def main():
     placed = collections.defaultdict(list)
     for name, (bx0, by0, bx1, by1), x, y, orientation in pins:
         base = re.sub(r"\[\d+\]$", "", name)
-        group = next((label for pattern, label, *_ in PIN_GROUPS if re.fullmatch(pattern, base)), None)
+        group = next((label for pattern, label, *_ in pin_groups if re.fullmatch(pattern, base)), None)
         if group is None:
             sys.exit(f"picture: pin {name} is in no group")
         placed[group].append(((x + bx0) / dbu, (y + by0) / dbu, (x + bx1) / dbu, (y + by1) / dbu))
-    for pattern, group, side, (shift_x, shift_y) in PIN_GROUPS:
+    label_right = 0.0
+    for pattern, group, side, (shift_x, shift_y) in pin_groups:
         spans = placed.get(group)
         if not spans:
             sys.exit(f"picture: no pins of group {group}")
@@ -342,7 +367,9 @@ def main():
         shape = picture.text(group, label_height, point[0] + shift_x, point[1] + shift_y,
                              anchor=anchor, vertical=side == "west")
         labels.insert(shape)
-        if shift_x or shift_y:
+        label_right = max(label_right, shape.bbox().right / picture.scale)
+        # A leader only where a label moves off a north or east bar
+        if (shift_x or shift_y) and side in ("north", "east"):
             frame = shape.bbox()
             start = db.Point(picture.um((x0 + x1) / 2), picture.um((y0 + y1) / 2))
             end = db.Point(frame.left - picture.um(0.8), frame.bottom + picture.um(0.3 * label_height))
@@ -382,7 +409,8 @@ def main():
 
     margin = 6.0
     legend_rows = (len(entries) + columns - 1) // columns
-    frame = db.DBox(-margin - 8.0, legend_top - 6.5 * (legend_rows - 1) - 4.0, die_width + margin, die_height + 9.0)
+    right = max(die_width, label_right) + margin if rectangle else die_width + margin
+    frame = db.DBox(-margin - 8.0, legend_top - 6.5 * (legend_rows - 1) - 4.0, right, die_height + 9.0)
     picture.render(args.out, frame, args.width)
     print(f"picture: {args.out}, {args.width} px wide, {len(macros)} macros, {sum(counts.values())} cells drawn")
 
