@@ -59,3 +59,4 @@ eco2_01,ECO 2 in metal on the low-power build: GDS and whole sign-off (recorded)
 release_1.5,release run at b6a7dfa (--release; tagged v1.5): five levels SIGNOFF PASS; clock_phase missed on iqc_lp and iqc_lp_eco2 (iqc_lp_eco2 row),func_A,36.1,0.0,16.8,0,0,51540 (placed cells; L 54.9%),runs/release_1.5.rst
 release_1.5,release run at b6a7dfa (--release; tagged v1.5): five levels SIGNOFF PASS; clock_phase missed on iqc_lp and iqc_lp_eco2 (iqc_lp_eco2 row),func_B,271.5,0.0,16.8,0,0,51540 (placed cells; L 54.9%),runs/release_1.5.rst
 release_1.5,release run at b6a7dfa (--release; tagged v1.5): five levels SIGNOFF PASS; clock_phase missed on iqc_lp and iqc_lp_eco2 (iqc_lp_eco2 row),shift,533.7,0.0,17.4,0,0,51540 (placed cells; L 54.9%),runs/release_1.5.rst
+eco2_mutant91_01,ECO 2 mutant run (lock; design; bench; mutants) at d2b51f5: mutants 29 of 30 and 18 of 20; survivor 91 shown equivalent at the ports (no layout),all,not a layout run,,,,,,runs/eco2_mutant91_01.rst
