@@ -61,3 +61,6 @@ release_1.5,release run at b6a7dfa (--release; tagged v1.5): five levels SIGNOFF
 release_1.5,release run at b6a7dfa (--release; tagged v1.5): five levels SIGNOFF PASS; clock_phase missed on iqc_lp and iqc_lp_eco2 (iqc_lp_eco2 row),shift,533.7,0.0,17.4,0,0,51540 (placed cells; L 54.9%),runs/release_1.5.rst
 bench_02,seed regression of the low-power build and ECO 2: 480 of 480 runs on each (no layout),all,not a layout run,,,,,,runs/bench_02.rst
 eco2_mutant91_01,ECO 2 mutant run (lock; design; bench; mutants) at d2b51f5: mutants 29 of 30 and 18 of 20; survivor 91 shown equivalent at the ports (no layout),all,not a layout run,,,,,,runs/eco2_mutant91_01.rst
+rect_place_01,placement of the rectangular derivative with spares (ECO 2's copy),func_A,16.9,0.0,29.6,not routed,not routed,34097 (die; core 33065 at 54%),runs/rect_place_01.rst
+rect_place_01,placement of the rectangular derivative with spares (ECO 2's copy),func_B,333.5,0.0,29.6,not routed,not routed,34097 (die; core 33065 at 54%),runs/rect_place_01.rst
+rect_tree_01,clock tree trial before routing: insertion 291.2 ps and skew 15.6 ps at SS (no timing run),all,not a timing run,,,,,,runs/rect_tree_01.rst
