@@ -1432,13 +1432,13 @@ and rounded up to two rows, with *W* then rounded to two sites.
    * - Figure (floorplan log of record rect_place_01)
      - Value
    * - Synthesized cells, flops at scan size
-     - 6,647.7 um2
+     - 6,643.0 um2
    * - Placed cells: x 1.06 for placement, x 1.01 for spares
-     - 7,117.0 um2
+     - 7,112.0 um2
    * - Macros
      - 10,743.2 um2
    * - Core area at 54%
-     - 33,074.5 um2
+     - 33,065.2 um2
    * - Die
      - 218.484 x 156.060 um
    * - Die area, goal at most 34,600 um2
@@ -1522,8 +1522,13 @@ then takes 9 ps more, about 259 ps in all, and 91 ps stays under the 350 ps
 limit. Without the row cut the corners at 295 um would have added 20 ps.
 
 The tree trial on the placed design (record rect_tree_01) measured at most
-260.4 ps of insertion (func_B, SS) and 14.0 ps of skew, with placement's wire
-estimates. That is 90 ps under the limit, so no clk_dp logic had to move.
+291.2 ps of insertion (func_B, SS) and 15.6 ps of skew, with placement's wire
+estimates, against 260.1 ps for the low-power build's tree measured the same
+way. The estimate above is therefore about 30 ps short for this tree, whose
+latest sinks are the capture unit's read registers in the bank channels
+rather than the farthest flops. The trial is still 58.8 ps under the limit,
+more than the 30 ps at which clk_dp logic would have had to move, and the
+routed tree has 286.0 ps of insertion and 24.3 ps of skew (record rect_01).
 
 The clock-phase floor stays 419.1 ps. It is the release's own shortest clk_a
 low phase at the clk_dp sinks at SS, and it is held so that no later tree
