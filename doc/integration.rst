@@ -532,6 +532,57 @@ generator, and one spare flip-flop joins clk_dp's tree as the drain count's
 fifth bit. Every other cell, place and wire of the low-power build stays, and
 ``make views-lp-eco2`` writes the ECO's views into ``build/eco2/views``.
 
+The rectangular derivative
+==========================
+
+The derivative (sign-off level ``iqc_rect``) is for a chip whose front end
+places the loopback decimation block east of the engine, so the block is a
+plain rectangle of 218.484 x 156.060 um (34,096.6 um2) instead of the L. Its
+function and every port's behaviour are ECO 2's cycle for cycle, with the
+same loopback bound D = 14 and SETTLE minimum of 20, and its clocks,
+constraints, port budgets and power goal are the low-power build's. Its RTL is
+ECO 2's patched copy synthesized afresh, so the hold-off is ordinary logic
+and all 33 spare clusters are free.
+
+.. image:: layout_rect.png
+   :width: 840
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Ports, in order
+   * - East
+     - ``clk_a``, ``clk_b``, ``hclk``, ``scan_clk`` and ``dp_rst_n`` at the
+       middle of the edge, ``lb_valid`` then ``lb_data`` north of them, and
+       ``tdd_strobe``, ``tone_valid`` then ``tone_data`` south of them
+   * - South
+     - the AHB-Lite ports from the west end (``hsel`` first, ``irq`` last),
+       then the coefficient port ending at the east strip
+   * - West
+     - ``rf_chain``, ``rf_lo_phase`` and ``rf_lb_en`` at 36% of the height,
+       then ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` north of
+       them
+
+Every pin stands on the die edge, on M4 on the east and west edges and on M5
+on the south edge, so the abstract needs no lanes. What differs for the chip
+from the low-power build and ECO 2:
+
+* The LEF is the rectangle, and the pin order and sides are those above, not
+  the L's. The pin names and directions are unchanged.
+* The clock pins are at the middle of the east edge. The floorplan keeps
+  every clk_dp sink within 250 um of them, so both west corners hold no
+  cells. clk_dp insertion is 286.0 ps at SS and skew 24.3 ps, against 250.2
+  and 21.0 ps in the L, and the shortest clk_a low phase at the sinks is
+  420.7 ps (rect_01). A chip that balances its own clocks against the block
+  must take the derivative's Liberty views, whose clock latency is its own.
+* ``make views-rect`` writes the views into ``build/rect/views``, and
+  ``make views-readback-rect`` reads them back as for the other levels.
+* The spare clusters stand on a grid of about 31 um over the rectangle's rows
+  with four beside the tone engine, and ``build/rect/place/reports/spares.txt``
+  lists them.
+
 Known limitations
 =================
 
