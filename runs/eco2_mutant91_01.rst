@@ -47,8 +47,12 @@ Sign-off's own proof of the mutant gave no answer, so the mutant is counted
 as a survivor and not as equivalent. We checked both
 facts with a model checker (SymbiYosys 0.68 with Yosys 0.69, engine ``abc
 pdr``), each on the unit alone with its inputs free, and each also on RTL
-with a planted fault. These runs were made outside the repository and are
-not part of ``make proofs``.
+with a planted fault. These runs were made outside the repository, and the
+table gives their figures. The same two properties are now committed as
+``tests/proofs/fit_requests.sv`` (the sequencer) and
+``tests/proofs/fit_floor.sv`` (the fit), with their planted faults and mutant
+91 as patches against ECO 2's copy, and ``make proofs`` runs them on that
+copy. Their verdicts there are those of the table (run ``proofs_02``).
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +152,6 @@ What failed or went unchecked
 * Mutant 91 stays a survivor here and on any level whose draw picks it, since
   no test at the ports can catch it.
 * The model-checker runs use one clock with the clock gates passing it
-  through, and leave the macros' read data free. They are not in ``make
-  proofs``.
+  through, and leave the macros' read data free. This holds for the
+  committed proofs too.
 * Survivors 27 and 97 were not looked at in this run.

@@ -61,3 +61,4 @@ release_1.5,release run at b6a7dfa (--release; tagged v1.5): five levels SIGNOFF
 release_1.5,release run at b6a7dfa (--release; tagged v1.5): five levels SIGNOFF PASS; clock_phase missed on iqc_lp and iqc_lp_eco2 (iqc_lp_eco2 row),shift,533.7,0.0,17.4,0,0,51540 (placed cells; L 54.9%),runs/release_1.5.rst
 bench_02,seed regression of the low-power build and ECO 2: 480 of 480 runs on each (no layout),all,not a layout run,,,,,,runs/bench_02.rst
 eco2_mutant91_01,ECO 2 mutant run (lock; design; bench; mutants) at d2b51f5: mutants 29 of 30 and 18 of 20; survivor 91 shown equivalent at the ports (no layout),all,not a layout run,,,,,,runs/eco2_mutant91_01.rst
+proofs_02,model-checker proofs at 2073430: 13 of 13 verdicts as expected with mutant 91 on ECO 2's copy (no layout),all,not a layout run,,,,,,runs/proofs_02.rst
