@@ -515,7 +515,9 @@ the expected verdict in run ``proofs_01``. The argument for 97 rests on
 reasoning and on the latency figure that every run reads. No proof was run for
 it, because its step 3 needs the correlator, the solver and the sequencer
 together and an invariant that ties the latency counter to their progress
-over some 860 cycles.
+over some 860 cycles. ECO 2's draw leaves one more survivor in the fit, 91,
+whose two steps the same target proves on ECO 2's copy (section Floor value
+taken beside an update).
 
 .. list-table::
    :header-rows: 1
@@ -692,6 +694,81 @@ At one lane a slot takes 1,024 read cycles and the latency is 1,373, and the
 third run caught this mutant. The planted fault of the PERF0 check therefore
 holds bit 9 instead (see Planted faults), which every two-lane latency above
 511 needs.
+
+Floor value taken beside an update
+----------------------------------
+
+ECO 2's control draw, on the patched copy that the rectangular derivative
+shares, leaves mutant 91 in the fit alive (``runs/eco2_mutant91_01.rst``).
+Sign-off's own proof gave no answer for it, so it is counted as a survivor
+and not as covered. In IDLE the fit tests an update before a solve. The
+solve's branch loads ``solve_chain`` and ``floor_value``, from which
+THRESHOLD forms the pivot threshold (PIVOT_FLOOR, in 1/256 of the diagonal
+load). The mutant holds the update's condition ``!fit_clear && fit_update``
+at 0 in the logic of ``floor_value`` alone, so that register also loads
+PIVOT_FLOOR when an update and a solve come in one cycle. The fit still runs
+the update.
+
+1. The sequencer never raises ``fit_update`` and ``fit_solve`` in one cycle.
+   It sets ``fit_update`` only while ``update_pending`` is set, and
+   ``fit_solve`` only on ``chain_finished``, which needs ``update_pending``
+   clear. Both requests are registers on the same clock whose next values
+   come from the same ``update_pending``, so the cycle in which the mutant
+   differs never comes.
+2. Even with both requests together, ``floor_value`` is read only in
+   THRESHOLD. The fit reaches THRESHOLD only through the expansion that a
+   solve starts in IDLE with no clear and no update beside it, and at that
+   edge both designs load ``floor_value`` from PIVOT_FLOOR. A value taken
+   earlier is overwritten before it is read.
+
+Each step alone keeps the mutant from the ports, in every mode. Both are
+proved on ECO 2's copy by ``make proofs``, which runs them on
+``build/eco2/src/rtl`` (``PROOF_ECO2_RTL``, made by ``make eco2-copy``), and
+``make proofs-eco2`` runs them alone. Step 1 is proved for ``iqc_sequencer``
+alone (``tests/proofs/fit_requests.sv``), with every other unit's outputs
+and the macros' read data free. The copy's sequencer uses ``read_done``
+before its declaration, so the reader is given
+``--allow-use-before-declare`` there. Step 2 is proved for ``iqc_fit`` alone
+(``tests/proofs/fit_floor.sv``), with its inputs and the normal-equation
+macros' read data free. It checks that in THRESHOLD ``floor_value`` equals
+PIVOT_FLOOR as taken by the last solve accepted alone in IDLE, and it also
+runs on the copy with mutant 91, where it must hold as well. Both check from
+the first reset on. The planted faults and the mutant are patches against
+ECO 2's copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 40 24
+
+   * - Step
+     - Run
+     - RTL
+     - Verdict in run ``proofs_02``
+   * - 1
+     - ``fit_requests proof``
+     - ECO 2's copy
+     - proved, 2 s
+   * -
+     - ``fit_requests fault``
+     - ``chain_finished`` without ``!update_pending``
+     - counterexample at step 17, 2 s
+   * - 2
+     - ``fit_floor proof``
+     - ECO 2's copy
+     - proved, 9 s
+   * -
+     - ``fit_floor mutant``
+     - mutant 91
+     - proved, 9 s
+   * -
+     - ``fit_floor fault``
+     - no load of ``floor_value`` at a solve
+     - counterexample at step 935, 104 s
+
+The fit's planted fault is seen only after an update has filled the normal
+equations and a solve has expanded them, 935 cycles from reset, and the run
+is the longest of ``make proofs``. Its read data stays free, because holding
+it at 0, as ``fit_rx_read``'s fault run does, gave no faster answer.
 
 Mode-switch simulation
 ======================
@@ -1717,7 +1794,8 @@ Not covered in ECO 2
 * ``signoff run signoff/iqc_lp_eco2.toml --only coverage,mutants`` passed
   (lines 97.6%, branches 95.2%, mutants 29 of 30 and 18 of 20), with
   strobe_interval among the runs. Its survivors 27 and 91 are in the fit and
-  97 in the sequencer's PERF latency register, and no mutant was drawn in the
+  97 in the sequencer's PERF latency register (91 changes no output, see
+  section Mutants), and no mutant was drawn in the
   drain count, so the new logic is held by strobe_interval, the sweep, the
   planted fault and the runs of section Resets inside the hold-off
   (``make tone-gen-holdoff holdoff-resets-eco2``), which sign-off does not
