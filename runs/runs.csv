@@ -64,3 +64,4 @@ eco2_mutant91_01,ECO 2 mutant run (lock; design; bench; mutants) at d2b51f5: mut
 rect_place_01,placement of the rectangular derivative with spares (ECO 2's copy),func_A,16.9,0.0,29.6,not routed,not routed,34097 (die; core 33065 at 54%),runs/rect_place_01.rst
 rect_place_01,placement of the rectangular derivative with spares (ECO 2's copy),func_B,333.5,0.0,29.6,not routed,not routed,34097 (die; core 33065 at 54%),runs/rect_place_01.rst
 rect_tree_01,clock tree trial before routing: insertion 291.2 ps and skew 15.6 ps at SS (no timing run),all,not a timing run,,,,,,runs/rect_tree_01.rst
+proofs_02,model-checker proofs at 2073430: 13 of 13 verdicts as expected with mutant 91 on ECO 2's copy (no layout),all,not a layout run,,,,,,runs/proofs_02.rst
