@@ -5,6 +5,7 @@ import os
 import re
 import subprocess
 import sys
+import time
 
 
 def main():
@@ -27,6 +28,7 @@ def main():
     log_path = os.path.splitext(args.result)[0] + ".log"
     status, figure, limit, notes = "FAIL", "", args.limit, []
     verdict_seen = False
+    start = time.monotonic()
     try:
         with open(log_path, "w") as log:
             run = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
@@ -37,6 +39,7 @@ def main():
     except OSError as error:
         exit_code = None
         notes.append("cannot run %s: %s" % (command[0], error))
+    seconds = time.monotonic() - start
     text = open(log_path, errors="replace").read() if os.path.exists(log_path) else ""
 
     # A bench ends with "VERDICT name PASS|FAIL figure limit"; other commands pass by their exit code.
@@ -60,7 +63,7 @@ def main():
     figure = figure or "none"
 
     details = [line for line in text.splitlines() if line.startswith(("MEASURE", "FAULT", "MISS"))]
-    result_line = "CHECK %s %s %s %s" % (args.name, status, figure, limit or "none")
+    result_line = "CHECK %s %s %s %s in %.0f s" % (args.name, status, figure, limit or "none", seconds)
     lines = [result_line]
     if args.input:
         lines.append("input %s" % args.input)
