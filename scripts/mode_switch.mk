@@ -8,8 +8,14 @@ MODE_SWITCH_NETLIST ?= $(CHECK_FINAL)/final.v
 MODE_SWITCH_BENCH ?= tb/own/mode_switch_tb.sv
 MODE_SWITCH_ARGS ?=
 MODE_SWITCH_ROUNDS ?= 20
-MODE_SWITCH_THREADS ?= 4
-MODE_SWITCH_LIMIT ?= 900
+
+# One simulator thread. With four, the run spent minutes with its workers idle and its main
+# thread alone, and ECO 2's took 172 to 876 s, against 92 to 306 s on one thread.
+MODE_SWITCH_THREADS ?= 1
+
+# Wall-time limit, from the longest run measured (306 s) scaled to the release's heavier run,
+# with a margin of two (Mode-switch simulation, Run time). A run that reaches it fails.
+MODE_SWITCH_LIMIT ?= 1200
 MODE_SWITCH_SELFTESTS := mode_switch_clock_mux mode_switch_result_at_switch
 
 .PHONY: mode-switch mode-switch-selftest $(addprefix selftest-,$(MODE_SWITCH_SELFTESTS))
