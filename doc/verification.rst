@@ -848,6 +848,26 @@ check fails on each:
        runs. The 4 runs whose request came before the first tone pass, since
        no tone had updated the fit
 
+Run time
+--------
+
+The bench's work is fixed by the seed. Every run on one netlist prints the same
+MEASURE lines, whatever the thread count, and the low-power build's and ECO 2's
+netlists print identical ones. What varies is how fast the simulator gets
+through that work. With four threads it spent stretches of a minute or more
+with its worker threads idle while its main thread ran alone, more slowly than
+a run on one thread, and the run on ECO 2's netlist took 172 to 876 s. On one
+thread the same run took 92 to 263 s on the shared machine, and 306 s when it
+had a third of a CPU (run mode_switch_time_01). The target therefore runs the
+simulator on one thread, and the CHECK line ends with the run's wall time, for
+example ``CHECK mode_switch PASS 452.1 452 in 92 s``.
+
+The limit is derived from the longest run measured, 306 s. The release's
+netlist was not measured. Its run took 1.8 times as long as ECO 2's on the
+synthesized netlists (80 s against 45 s on one thread), so we take
+1.8 x 306 = 550 s as its longest run. The limit is twice that, rounded up to
+1,200 s. A run that reaches it is stopped and fails.
+
 Not covered
 -----------
 
