@@ -65,3 +65,6 @@ rect_place_01,placement of the rectangular derivative with spares (ECO 2's copy)
 rect_place_01,placement of the rectangular derivative with spares (ECO 2's copy),func_B,333.5,0.0,29.6,not routed,not routed,34097 (die; core 33065 at 54%),runs/rect_place_01.rst
 rect_tree_01,clock tree trial before routing: insertion 291.2 ps and skew 15.6 ps at SS (no timing run),all,not a timing run,,,,,,runs/rect_tree_01.rst
 proofs_02,model-checker proofs at 2073430: 13 of 13 verdicts as expected with mutant 91 on ECO 2's copy (no layout),all,not a layout run,,,,,,runs/proofs_02.rst
+rect_01,routed database of the rectangular derivative: SIGNOFF PASS (29 passed); port buffers held from the tree,func_A,26.0,0.0,17.9,81 congested gcells,0,52846 (placed cells; 54.7%),runs/rect_01.rst
+rect_01,routed database of the rectangular derivative: SIGNOFF PASS (29 passed); port buffers held from the tree,func_B,271.1,0.0,17.9,81 congested gcells,0,52846 (placed cells; 54.7%),runs/rect_01.rst
+rect_01,routed database of the rectangular derivative: SIGNOFF PASS (29 passed); port buffers held from the tree,shift,426.9,0.0,17.9,81 congested gcells,0,52846 (placed cells; 54.7%),runs/rect_01.rst
