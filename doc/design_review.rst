@@ -828,7 +828,7 @@ capture write of about 150 um between registers, and found them sound.
      - floorplan log and picture (rect_place_01); tree trial before routing,
        insertion and skew in func_A and func_B at SS and FF (rect_tree_01);
        ``make checks-rect`` on the final database
-     - fixed; trial 291.2 ps and 15.6 ps, routed 286.0 ps and 24.3 ps,
+     - fixed; trial 291.2 ps and 15.6 ps, routed 284.7 ps and 23.8 ps,
        against 350 ps and 80 ps
    * - R2
      - The die-area goal of 34,600 um2 was set before the level's synthesis.

@@ -573,9 +573,9 @@ from the low-power build and ECO 2:
   the L's. The pin names and directions are unchanged.
 * The clock pins are at the middle of the east edge. The floorplan keeps
   every clk_dp sink within 250 um of them, so both west corners hold no
-  cells. clk_dp insertion is 286.0 ps at SS and skew 24.3 ps, against 250.2
+  cells. clk_dp insertion is 284.7 ps at SS and skew 23.8 ps, against 250.2
   and 21.0 ps in the L, and the shortest clk_a low phase at the sinks is
-  420.7 ps (rect_01). A chip that balances its own clocks against the block
+  420.9 ps (rect_01). A chip that balances its own clocks against the block
   must take the derivative's Liberty views, whose clock latency is its own.
 * ``make views-rect`` writes the views into ``build/rect/views``, and
   ``make views-readback-rect`` reads them back as for the other levels.

@@ -1528,7 +1528,7 @@ way. The estimate above is therefore about 30 ps short for this tree, whose
 latest sinks are the capture unit's read registers in the bank channels
 rather than the farthest flops. The trial is still 58.8 ps under the limit,
 more than the 30 ps at which clk_dp logic would have had to move, and the
-routed tree has 286.0 ps of insertion and 24.3 ps of skew (record rect_01).
+routed tree has 284.7 ps of insertion and 23.8 ps of skew (record rect_01).
 
 The clock-phase floor stays 419.1 ps. It is the release's own shortest clk_a
 low phase at the clk_dp sinks at SS, and it is held so that no later tree

@@ -18,15 +18,15 @@ measurement on the low-power build's tree stage gives the comparison.
    * - Insertion, func_A / func_B (ps)
      - 248.6 / 260.1
      - 288.3 / 291.2
-     - 286.0 at most
+     - 284.7 at most
    * - Skew (ps)
      - 15.2
      - 15.6
-     - 24.3
+     - 23.8
    * - Shortest clk_a low phase at the sinks (ps)
      - 419.3
      - 423.2
-     - 420.7
+     - 420.9
    * - Tree cells / sinks
      - 422 / 6,651
      - 324 / 6,652
