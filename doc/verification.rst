@@ -1821,6 +1821,29 @@ Not covered in ECO 2
   (``make tone-gen-holdoff holdoff-resets-eco2``), which sign-off does not
   count for mutants.
 
+The rectangular derivative
+==========================
+
+The derivative's RTL, bench, model and cases are ECO 2's patched copy, so
+its sign-off configuration names ECO 2's ``design.json`` and runs the same
+twelve bench runs, the same extra ``strobe_interval`` run and the same planted
+fault (``eco2_holdoff_short``). Its gate-level runs, coverage and mutants are
+its own, on its own synthesis, which equals ECO 2's byte for byte. Everything
+that runs on ECO 2's RTL alone covers the derivative too: the strobe-interval
+sweep, the hold-off's tone generator bench and reset runs, the seed regression
+of bench_02 and the proofs of proofs_02. CI runs the bench once, in ECO 2's
+step, and checks the derivative's lock and design in a step of its own.
+
+The derivative's own checks are those of its layout. ``make checks-rect``
+runs the project's checks on its final database with the rectangle's
+floorplan rules and the reach check (every clk_dp sink within 250 um of the
+clock pins), and ``make mode-switch-rect`` runs the mode-switch simulation on
+its routed netlist. ``make checks-rect-selftest`` and ``make
+check-floorplan-rect-selftest`` show each new rule failing on a damaged copy:
+a pin on the wrong edge or out of order, a clk_dp flop moved into the
+northwest corner (292.6 um from the clock pins), a spare cluster taken out or
+moved, and a phase floor that the tree cannot meet.
+
 What the bench does not check
 =============================
 
