@@ -8,10 +8,10 @@ PROOF_NAMES := fit_rx_read capture_go capture_copy capture_first_cycle
 
 # ECO 2's proofs run on its patched copy, against which their patches are written.
 PROOF_ECO2_RTL ?= $(ECO2_SRC)/rtl
-PROOF_ECO2_NAMES := fit_requests fit_floor
+PROOF_ECO2_NAMES := fit_requests fit_floor fit_operand
 
 # Proofs that must also hold on their mutant's RTL
-PROOF_MUTANT_NAMES := fit_floor
+PROOF_MUTANT_NAMES := fit_floor fit_operand
 
 proof_rtl = $(if $(filter $(1),$(PROOF_ECO2_NAMES)),$(PROOF_ECO2_RTL),$(PROOF_RTL))
 proof_kinds = proof fault $(if $(filter $(1),$(PROOF_MUTANT_NAMES)),mutant)
