@@ -515,9 +515,10 @@ the expected verdict in run ``proofs_01``. The argument for 97 rests on
 reasoning and on the latency figure that every run reads. No proof was run for
 it, because its step 3 needs the correlator, the solver and the sequencer
 together and an invariant that ties the latency counter to their progress
-over some 860 cycles. ECO 2's draw leaves one more survivor in the fit, 91,
-whose two steps the same target proves on ECO 2's copy (section Floor value
-taken beside an update).
+over some 860 cycles. ECO 2's draws leave two more survivors in the fit, 91
+and 27, which the same target proves on ECO 2's copy (sections Floor value
+taken beside an update and Multiplier operand reset value), and 97 again,
+whose argument carries over to that copy unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -538,6 +539,16 @@ taken beside an update).
        the logic of ``capture_busy``
      - survives, equivalent at the ports
    * - 97
+     - ``iqc_sequencer``: bit 10 of the next value of ``latency1`` stuck at 0
+     - survives, equivalent at the ports with two lanes
+   * - ECO 2, 27
+     - ``iqc_fit``: reset value of ``mul_x`` 2 instead of 0
+     - survives, equivalent at the ports
+   * - ECO 2, 91
+     - ``iqc_fit``: update condition stuck at 0 in the logic of
+       ``floor_value``
+     - survives, equivalent at the ports
+   * - ECO 2, 97
      - ``iqc_sequencer``: bit 10 of the next value of ``latency1`` stuck at 0
      - survives, equivalent at the ports with two lanes
 
@@ -769,6 +780,79 @@ The fit's planted fault is seen only after an update has filled the normal
 equations and a solve has expanded them, 935 cycles from reset, and the run
 is the longest of ``make proofs``. Its read data stays free, because holding
 it at 0, as ``fit_rx_read``'s fault run does, gave no faster answer.
+
+Multiplier operand reset value
+------------------------------
+
+ECO 2's draw over all modules leaves mutant 27 in the fit alive on the
+copy and on the rectangular derivative. It inverts bit 1 of the reset
+value of ``mul_x``, the factor operand of the fit's 17 by 17 multiplier, so
+the register comes out of reset holding 2 instead of 0.
+
+1. ``mul_x`` has one reader, ``product``, which takes ``mul_x * mul_y`` at
+   every edge of the multiplier's clock out of reset.
+2. ``mul_x`` and ``mul_y`` are loaded together, in JOB_PASS without an
+   abort, and reset together. Until the first such load after a reset
+   ``mul_y`` is 0, so ``product`` is 0 in both designs whatever ``mul_x``
+   holds.
+3. The first load gives ``mul_x`` the same factor in both designs, and from
+   then on they cannot be told apart. Another reset starts the argument
+   again.
+
+Step 2 is proved for ``iqc_fit`` alone (``tests/proofs/fit_operand.sv``),
+with its inputs and the normal-equation macros' read data free: from the
+first reset on, until the first operand load after the last reset,
+``mul_y`` and ``product`` are 0. It also runs on the copy with mutant 27,
+where it must hold as well. The planted fault leaves ``mul_y`` out of the
+reset, and the checker finds a free start value in the first cycle out of
+reset. Steps 1 and 3 rest on the RTL's text, where ``mul_x`` is written in
+two places and read in one. As in the other proofs the clock gates pass the
+clock through. ``mul_x``, ``mul_y`` and ``product`` share the multiplier's
+gate, which is open in reset and in JOB_PASS, so a closed gate only holds
+all three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Run
+     - RTL
+     - Verdict in run ``proofs_03``
+   * - ``fit_operand proof``
+     - ECO 2's copy
+     - proved, 4 s
+   * - ``fit_operand mutant``
+     - mutant 27
+     - proved, 5 s
+   * - ``fit_operand fault``
+     - ``mul_y`` not reset
+     - counterexample at step 1, 3 s
+
+Result latency bit 10 on ECO 2's copy
+-------------------------------------
+
+ECO 2's control draw holds the same bit of the same counter as the release's
+mutant 97 (section Result latency bit 10), and it survives for the same
+reason. The copy keeps two correlator lanes. Its patches add clock gates to
+the solver and to the sequencer's context registers, whose enables cover
+``tone_start``, ``capture_done`` and ``result_valid``, and leave the latency
+counters, ``result_take`` and the choice of counter by ``tone_index`` as
+they were. Every tone takes the set given by bit 0 of its index, so the
+counter sampled at a result is the one that the tone's own last slot
+restarted. An abort clears the solver, and a rate change waits until no
+result is pending, so no result is written for an older tone after either.
+In the rectangular derivative's sign-off run, every log of an unmutated
+bench run (RTL, coverage, gate-level and the mutant check's reference runs,
+136 logs) gives a worst result latency of 862 cycles, below the 1,024 at
+which the mutant differs.
+
+As on the release, no proof was run for it. Each step that bounds the
+latency needs the correlator, the solver and the sequencer together, and
+the bound holds only over some 860 cycles, so the argument rests on
+reasoning and on the figure that every run reads. The release's planted
+fault of the PERF0 check, which holds bit 9 instead, shows that the bench
+sees a counter that is wrong above 511. That fault was run on the release's
+RTL, not on ECO 2's copy.
 
 Mode-switch simulation
 ======================
@@ -1814,8 +1898,8 @@ Not covered in ECO 2
 * ``signoff run signoff/iqc_lp_eco2.toml --only coverage,mutants`` passed
   (lines 97.6%, branches 95.2%, mutants 29 of 30 and 18 of 20), with
   strobe_interval among the runs. Its survivors 27 and 91 are in the fit and
-  97 in the sequencer's PERF latency register (91 changes no output, see
-  section Mutants), and no mutant was drawn in the
+  97 in the sequencer's PERF latency register. None of them changes an
+  output (section Mutants). No mutant was drawn in the
   drain count, so the new logic is held by strobe_interval, the sweep, the
   planted fault and the runs of section Resets inside the hold-off
   (``make tone-gen-holdoff holdoff-resets-eco2``), which sign-off does not
@@ -1831,7 +1915,7 @@ fault (``eco2_holdoff_short``). Its gate-level runs, coverage and mutants are
 its own, on its own synthesis, which equals ECO 2's byte for byte. Everything
 that runs on ECO 2's RTL alone covers the derivative too: the strobe-interval
 sweep, the hold-off's tone generator bench and reset runs, the seed regression
-of bench_02 and the proofs of proofs_02. CI runs the bench once, in ECO 2's
+of bench_02 and the proofs of proofs_02 and proofs_03. CI runs the bench once, in ECO 2's
 step, and checks the derivative's lock and design in a step of its own.
 
 The derivative's own checks are those of its layout. ``make checks-rect``
