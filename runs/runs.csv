@@ -68,3 +68,4 @@ proofs_02,model-checker proofs at 2073430: 13 of 13 verdicts as expected with mu
 rect_01,routed database of the rectangular derivative: SIGNOFF PASS (29 passed); port buffers held from the tree,func_A,26.0,0.0,17.9,81 congested gcells,0,52846 (placed cells; 54.7%),runs/rect_01.rst
 rect_01,routed database of the rectangular derivative: SIGNOFF PASS (29 passed); port buffers held from the tree,func_B,271.1,0.0,17.9,81 congested gcells,0,52846 (placed cells; 54.7%),runs/rect_01.rst
 rect_01,routed database of the rectangular derivative: SIGNOFF PASS (29 passed); port buffers held from the tree,shift,426.9,0.0,17.9,81 congested gcells,0,52846 (placed cells; 54.7%),runs/rect_01.rst
+proofs_03,model-checker proofs at ac0273e: 16 of 16 verdicts as expected with mutant 27 on ECO 2's copy (no layout),all,not a layout run,,,,,,runs/proofs_03.rst
