@@ -22,7 +22,7 @@ proof_targets = $(addprefix proof-,$(1)) $(addprefix proof-fault-,$(1)) $(addpre
 
 # Prints one group's results and sets status=1 for a missing one: $(call proof_summary,NAMES,RTL)
 define proof_summary
-echo "proofs on $(2), each also on RTL with its planted fault$(if $(filter $(1),$(PROOF_MUTANT_NAMES)), and $(filter $(1),$(PROOF_MUTANT_NAMES)) on its mutant):"; \
+echo "proofs on $(2), each also on RTL with its planted fault$(if $(filter $(1),$(PROOF_MUTANT_NAMES)), and $(subst $(space), and ,$(filter $(1),$(PROOF_MUTANT_NAMES))) each on its mutant):"; \
 for result in $(call proof_results,$(1)); do \
   if [ -f $$result ]; then cat $$result; \
   else echo "PROOF $$(basename $$result .txt | tr . ' ') FAIL (no result)"; status=1; fi; \
