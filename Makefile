@@ -74,13 +74,22 @@ ci:
 	signoff run signoff/iqc_rect.toml --only lock,design -j 8 --out $(BUILD)/signoff/ci_rect
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
 	$(MAKE) place equivalence check-floorplan check-floorplan-selftest
-	signoff run signoff/iqc.toml --early $(PLACE_DIR)/placed.def --out $(BUILD)/signoff/early
 	$(MAKE) fast-place $(EQUIVALENCE)/fast_placed.pass
-	signoff run signoff/iqc_fast.toml --early $(FAST_PLACE)/placed.def --out $(BUILD)/signoff/early_fast
 	$(MAKE) lp-place $(EQUIVALENCE)/lp_placed.pass
-	signoff run signoff/iqc_lp.toml --early $(LP_PLACE)/placed.def --out $(BUILD)/signoff/early_lp
 	$(MAKE) rect-place $(EQUIVALENCE)/rect_placed.pass check-floorplan-rect
-	signoff run signoff/iqc_rect.toml --early $(RECT_PLACE)/placed.def --out $(BUILD)/signoff/early_rect
+	$(MAKE) -k -j4 -Otarget early-runs
+
+# Sign-off's early run on each level's placed DEF. The four run side by side, since each spends
+# minutes on one thread, and each writes to a folder of its own.
+EARLY_LEVELS := iqc iqc_fast iqc_lp iqc_rect
+early_def.iqc := $(PLACE_DIR)/placed.def
+early_def.iqc_fast := $(FAST_PLACE)/placed.def
+early_def.iqc_lp := $(LP_PLACE)/placed.def
+early_def.iqc_rect := $(RECT_PLACE)/placed.def
+.PHONY: early-runs $(addprefix early-,$(EARLY_LEVELS))
+early-runs: $(addprefix early-,$(EARLY_LEVELS))
+$(addprefix early-,$(EARLY_LEVELS)): early-%:
+	signoff run signoff/$*.toml --early $(early_def.$*) --out $(BUILD)/signoff/early_$*
 -include scripts/checks.mk
 -include scripts/mode_switch.mk
 -include scripts/proofs.mk
