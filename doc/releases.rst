@@ -446,3 +446,43 @@ spare clusters placed as the integration notes' section The low-power build
 gives. ECO 2 needs the front end to return every loopback sample within
 D = 14 clk_dp edges of the first edge at which ``tone_valid`` is 0, and
 SETTLE_A and SETTLE_B of at least 20. Its views are in ``build/eco2/views``.
+
+Release 1.6
+===========
+
+Release 1.6 is commit f105447, tagged ``v1.6``, and its run is
+``release_1.6``. It adds the rectangular derivative ``iqc_rect`` for a second
+chip whose front end places the loopback decimation block east of the engine:
+ECO 2's RTL synthesized afresh and laid out on a 218.484 x 156.060 um
+rectangle, with the clock pins at the middle of the east edge and no rows in
+the west corners beyond 250 um of them. Its function, ports, constraints and
+power goal are ECO 2's and the low-power build's. The five older levels'
+databases are unchanged.
+
+A fresh clone with an empty ``HOME`` ran ``make signoff
+SIGNOFF_FLAGS=--release`` in 140 min 37 s and ended::
+
+   SIGNOFF PASS iqc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS iqc_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS iqc_fast: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS iqc_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS iqc_lp_eco2: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS iqc_rect: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+All six levels are signed off, and the five older final databases are
+unchanged byte for byte. The project's checks passed on the derivative, whose
+shortest clk_a low phase at the sinks is 420.9 ps, and ``tb/pending`` still
+lists the one miss of the low-power build and ECO 2 (418.9 ps against
+419.1 ps), for which the make target exits 2. The mode-switch simulation
+passed on all six databases in 74 to 151 s each, on one simulator thread
+(``release_1.6``). Release 1.5's open items were also worked: the cause of
+the mode-switch run's varying time, proofs for the surviving mutants 91 and
+27, the hold-off's reset benches as project runs, and a seed regression of
+the low-power build and ECO 2.
+
+For chip integration, the older levels are unchanged. The derivative has its
+own LEF (the rectangle), pin sides and order, and clock latency, which the
+integration notes' section The rectangular derivative gives, and its views
+are in ``build/rect/views``. Its ports behave as ECO 2's, so the front end
+must return every loopback sample within D = 14 clk_dp edges, and SETTLE_A
+and SETTLE_B must be at least 20.
