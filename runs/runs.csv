@@ -69,3 +69,6 @@ rect_01,routed database of the rectangular derivative: SIGNOFF PASS (29 passed);
 rect_01,routed database of the rectangular derivative: SIGNOFF PASS (29 passed); port buffers held from the tree,func_B,271.1,0.0,17.9,81 congested gcells,0,52846 (placed cells; 54.7%),runs/rect_01.rst
 rect_01,routed database of the rectangular derivative: SIGNOFF PASS (29 passed); port buffers held from the tree,shift,426.9,0.0,17.9,81 congested gcells,0,52846 (placed cells; 54.7%),runs/rect_01.rst
 proofs_03,model-checker proofs at ac0273e: 16 of 16 verdicts as expected with mutant 27 on ECO 2's copy (no layout),all,not a layout run,,,,,,runs/proofs_03.rst
+release_1.6,release run at f105447 (--release; tagged v1.6): six levels SIGNOFF PASS; clock_phase missed on iqc_lp and iqc_lp_eco2 (iqc_rect row),func_A,26.0,0.0,17.9,81 congested gcells,0,52846 (placed cells; 54.7%),runs/release_1.6.rst
+release_1.6,release run at f105447 (--release; tagged v1.6): six levels SIGNOFF PASS; clock_phase missed on iqc_lp and iqc_lp_eco2 (iqc_rect row),func_B,271.1,0.0,17.9,81 congested gcells,0,52846 (placed cells; 54.7%),runs/release_1.6.rst
+release_1.6,release run at f105447 (--release; tagged v1.6): six levels SIGNOFF PASS; clock_phase missed on iqc_lp and iqc_lp_eco2 (iqc_rect row),shift,426.9,0.0,17.9,81 congested gcells,0,52846 (placed cells; 54.7%),runs/release_1.6.rst
