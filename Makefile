@@ -9,6 +9,7 @@ include eco/eco1.mk
 include grade/fast.mk
 include lowpower/lp.mk
 include eco/eco2.mk
+include eco/eco3.mk
 include flow/rect.mk
 include tools/equivalence.mk
 

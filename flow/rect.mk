@@ -1,4 +1,4 @@
-# The rectangular derivative (level iqc_rect): ECO 2's patched RTL, synthesized afresh and laid out
+# The rectangular derivative (level iqc_rect): ECO 3's patched RTL, synthesized afresh and laid out
 # on a plain 1.4:1 rectangle with the low-power build's settings. Its stages run the release's
 # layout scripts in a folder of the level's build (RECT_ROOT), where the grade's scan stitch, the
 # low-power build's spare and tree stages and the rectangle's floorplan take their places.
@@ -33,12 +33,12 @@ rect-root:
 	@ln -sf $(CURDIR)/tools/stage.tcl $(CURDIR)/tools/synth.tcl $(RECT_ROOT)/tools/
 	@find $(RECT_ROOT) -xtype l -delete
 
-# Synthesis of ECO 2's copy to the final timing, with the release's stage rules
-$(eval $(call stage_rules,$(RECT),$(ECO2_RTL),$(RECT_SETTINGS),$(LP_CONSTRAINTS),rect_script,,rect-root))
+# Synthesis of ECO 3's copy to the final timing, with the release's stage rules
+$(eval $(call stage_rules,$(RECT),$(ECO3_RTL),$(RECT_SETTINGS),$(LP_CONSTRAINTS),rect_script,,rect-root))
 RECT_FINAL := $(call final_files,$(RECT_FINAL_DIR))
 RECT_CORNER_TIMING := $(call corner_reports,$(RECT_FINAL_DIR))
-$(RECT_SYNTH)/synth.v: RTL_FILES = $(ECO2_RTL)
-$(RECT_SYNTH)/synth.v: $(ECO2_SRC)/design.json
+$(RECT_SYNTH)/synth.v: RTL_FILES = $(ECO3_RTL)
+$(RECT_SYNTH)/synth.v: $(ECO3_SRC)/design.json
 
 # Spare cell clusters on the stitched placement, which the level's clock tree reads
 $(RECT_PLACE)/spares.odb $(RECT_PLACE)/spares.def $(RECT_PLACE)/reports/spares.txt &: $(RECT_PLACE)/placed.odb \

@@ -4,14 +4,14 @@ ifeq ($(origin run_check),undefined)
 include scripts/checks.mk
 endif
 
-# The level runs ECO 2's RTL with the low-power build's clocks, constraints, spare rule and phase
+# The level runs ECO 3's RTL with the low-power build's clocks, constraints, spare rule and phase
 # floor, on its own placement, stitch and spare clusters. Only its final database is checked.
 RECT_SETTINGS_ORDER := $(SETTINGS) flow/lp/settings.tcl flow/rect/settings.tcl
 RECT_FLOORPLAN_ARGS = $(addprefix --settings ,$(RECT_SETTINGS_ORDER)) --outline rectangle \
   --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 RECT_SPARE_SETTINGS := flow/lp/settings.tcl flow/rect/settings.tcl
 RECT_SINK_REACH := $(shell sed -n 's/^set clock_sink_reach  *//p' flow/rect/settings.tcl)
-RECT_CHECKS = CHECKS_DIR=$(RECT)/checks CHECK_RTL=$(ECO2_SRC)/rtl CHECK_FINAL=$(RECT_FINAL_DIR) CHECK_STAGE=final \
+RECT_CHECKS = CHECKS_DIR=$(RECT)/checks CHECK_RTL=$(ECO3_SRC)/rtl CHECK_FINAL=$(RECT_FINAL_DIR) CHECK_STAGE=final \
   SCAN_REPORT=$(RECT_PLACE)/reports/scan_chains.txt CHECK_PHASE_FLOOR_PS=$(LP_PHASE_FLOOR_PS) \
   FLOORPLAN_CHECK_ARGS='$(RECT_FLOORPLAN_ARGS)' SPARE_SETTINGS='$(RECT_SPARE_SETTINGS)' \
   SPARE_CLUSTERS=$(RECT_PLACE)/reports/spares.txt
@@ -19,7 +19,7 @@ RECT_CHECKS = CHECKS_DIR=$(RECT)/checks CHECK_RTL=$(ECO2_SRC)/rtl CHECK_FINAL=$(
 .PHONY: checks-rect mode-switch-rect checks-rect-selftest check-floorplan-rect check-floorplan-rect-selftest \
   check-clock_sink_reach selftest-rect_spare_cells_removed selftest-rect_spare_cells_moved selftest-rect_clock_sink_reach
 
-checks-rect: $(ECO2_SRC)/design.json
+checks-rect: $(ECO3_SRC)/design.json
 	@$(if $(LP_PHASE_FLOOR_PS),,echo "checks-rect: no phase floor, LP_PHASE_FLOOR_PS is not set"; exit 1;) \
 	$(MAKE) --no-print-directory checks $(RECT_CHECKS) CHECK_NAMES="$(CHECK_NAMES) spare_cells clock_sink_reach"
 
@@ -30,8 +30,8 @@ check-clock_sink_reach:
 	  -- $(PYTHON) scripts/check_floorplan.py --sink-reach-only --def $(CHECK_DEF) $(RECT_FLOORPLAN_ARGS)
 
 # The level carries ECO 1, so some of its switches come with the strobes stopped.
-mode-switch-rect: $(ECO2_SRC)/design.json
-	@$(MAKE) --no-print-directory mode-switch $(RECT_CHECKS) MODE_SWITCH_BENCH=$(ECO2_SRC)/tb/own/mode_switch_tb.sv \
+mode-switch-rect: $(ECO3_SRC)/design.json
+	@$(MAKE) --no-print-directory mode-switch $(RECT_CHECKS) MODE_SWITCH_BENCH=$(ECO3_SRC)/tb/own/mode_switch_tb.sv \
 	  MODE_SWITCH_ARGS=+stopped_strobes
 
 # Floorplan and scan targets of the placed rectangle, and the same check on damaged copies

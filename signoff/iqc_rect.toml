@@ -1,6 +1,6 @@
 include = ["signoff/iqc_rect.limits.toml", "signoff/iqc_modes.toml", "signoff/iqc_design.toml"]
-# ECO 2's patched copy: the derivative's RTL, bench, model and cases
-design = "build/eco2/src/design.json"
+# ECO 3's patched copy: the derivative's RTL, bench, model and cases
+design = "build/eco3/src/design.json"
 
 # The copy's own synthesis and the rectangle's layout
 [files]
@@ -42,14 +42,14 @@ max = 7
 [[extra_bench]]
 top = "iqc_tb"
 files = [
-  "build/eco2/src/tb/iqc_tb_pkg.sv",
-  "build/eco2/src/tb/iqc_ahb_master.sv",
-  "build/eco2/src/tb/iqc_ahb_checker.sv",
-  "build/eco2/src/tb/iqc_loopback.sv",
-  "build/eco2/src/tb/iqc_tone_monitor.sv",
-  "build/eco2/src/tb/iqc_coef_reader.sv",
-  "build/eco2/src/tb/iqc_port_checker.sv",
-  "build/eco2/src/tb/iqc_tb.sv"
+  "build/eco3/src/tb/iqc_tb_pkg.sv",
+  "build/eco3/src/tb/iqc_ahb_master.sv",
+  "build/eco3/src/tb/iqc_ahb_checker.sv",
+  "build/eco3/src/tb/iqc_loopback.sv",
+  "build/eco3/src/tb/iqc_tone_monitor.sv",
+  "build/eco3/src/tb/iqc_coef_reader.sv",
+  "build/eco3/src/tb/iqc_port_checker.sv",
+  "build/eco3/src/tb/iqc_tb.sv"
 ]
 plusargs = ["+test=strobe_interval +seed=13"]
 
