@@ -67,9 +67,9 @@ $(EQUIVALENCE)/eco2_synth.pass: $(ECO2)/synth/synth.v $(call content,tools/eqche
 $(EQUIVALENCE)/eco2_final.pass: $(ECO2)/final/final.v $(EQUIVALENCE)/eco2_synth.pass $(call content,tools/eqcheck_netlists.yaml)
 	@$(call prove,netlist_equivalence,eco2_final,$(ECO2)/synth/synth.v,$(ECO2)/final/final.v)
 
-# The rectangular derivative: its synthesis with ECO 2's patched RTL, its placed and final netlists
+# The rectangular derivative: its synthesis with ECO 3's patched RTL, its placed and final netlists
 # with that synthesis
-$(EQUIVALENCE)/rect_synth.pass: RTL_FILES = $(ECO2_RTL)
+$(EQUIVALENCE)/rect_synth.pass: RTL_FILES = $(ECO3_RTL)
 $(EQUIVALENCE)/rect_synth.pass: $(RECT_SYNTH)/synth.v $(call content,tools/eqcheck.yaml)
 	@$(call prove,equivalence,rect_synth,$(RECT_SYNTH)/synth.v,$(RECT_SYNTH)/stages)
 
