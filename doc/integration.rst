@@ -88,9 +88,9 @@ The chip supplies four clocks. Their periods and uncertainties are in the
 specification, section Clocks and modes.
 
 * ``clk_a`` and ``clk_b`` come from the two outputs of the sample PLL. They are
-  asynchronous to each other and to ``hclk``. Both must keep running whenever
-  software may change the rate, because the clock mux hands over between them
-  with a handshake on both.
+  asynchronous to each other and to ``hclk``. The clock mux hands over between
+  them with a handshake on both, so a switch to a held clock stops clk_dp until
+  that clock starts (see Rate switch).
 * ``hclk`` is the fabric clock and must be the clock of the AHB master and of
   the correctors that use the coefficient port.
 * ``scan_clk`` is used in shift only and may be held low otherwise.
@@ -240,8 +240,8 @@ Resets
 At power-up both resets are asserted together, with clk_a, clk_b and hclk
 running, so that the clock mux leaves its unknown state and settles on clk_a.
 They may then be released in either order. STATUS.DP_RESET reads 0 once the
-datapath reset has been released on both sides, and the first AHB transfer
-after ``hresetn`` is answered normally.
+fabric side has released the datapath reset, and the first AHB transfer after
+``hresetn`` is answered normally.
 
 Every register except the synchronizers resets synchronously, which is why the
 clocks must run during a reset. Neither reset alone changes the rate in use.
@@ -262,8 +262,8 @@ Software changes the rate as the testbench does:
    is armed but not started is dropped, so the strobes may already be stopped,
    as they are for a carrier-plan change. A tone that has started completes
    first without further strobes, unless its third capture is deferred to the
-   next strobe (below). With no tone armed or running, no result pending and
-   no fit update or solve in progress, RATE_APPLIED follows within 7 hclk
+   next strobe (below). With no tone running, no result pending and no fit
+   update or solve in progress, RATE_APPLIED follows within 7 hclk
    cycles of the CTRL write. Otherwise that work comes first, a whole chain
    solve at most (*Holsworthy-IQC specification*, section Rate changes). A
    run in progress then restarts from its first chain and first tone.

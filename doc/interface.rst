@@ -213,10 +213,10 @@ the applied rate through a reset of one domain.
      - Reason
    * - ``dp_rst_n``
      - 32 ns
-     - At least twice the time for the first clk_dp edge after a rate-switch
-       pause to clear every clk_dp register and end of a handshake, for the
-       cleared ends to pass the fabric side's two-flop synchronizers, and for
-       one more fabric cycle.
+     - At least twice the time for the first two clk_dp edges after a
+       rate-switch pause to clear every clk_dp register and end of a
+       handshake, for the cleared ends to pass the fabric side's two-flop
+       synchronizers, and for one more fabric cycle.
    * - ``hresetn``
      - 8 hclk cycles (20 ns)
      - Longer than the time for the hclk flop that carries it into the clk_dp
@@ -240,8 +240,8 @@ A reset of one domain alone does this to a run in progress:
   aborted, the sets are released and the normal equations count as empty. The
   results table keeps its contents, but they are undefined for the aborted
   run. On the fabric side STATUS.BUSY clears, STATUS.ABORTED sets if BUSY was
-  set, and STATUS.DP_RESET reads 1 until the reset has been released on both
-  sides. Table accesses are answered ERROR and ``coef_ready`` is 0 for every
+  set, and STATUS.DP_RESET reads 1 until the fabric side has released the
+  reset. Table accesses are answered ERROR and ``coef_ready`` is 0 for every
   chain while it lasts. A chain whose update had been granted stays not valid,
   and the other chains' valid bits are kept. The applied rate is kept.
 * ``hresetn`` alone returns every fabric register to reset: CTRL, the
@@ -259,7 +259,8 @@ was in flight is lost, never repeated. After ``hresetn`` ends, the first AHB
 transfer is answered normally. While STATUS.DP_RESET = 1, START is refused and
 table accesses are answered ERROR. The first table access after DP_RESET
 returns to 0 reaches the tables, even if the clk_dp side has not quite left
-its own reset, because its synchronizer holds the request until it has.
+its own reset, because its synchronizer holds the request until it has. The
+tone table keeps its contents through either reset.
 
 Datapath ports
 ==============
@@ -277,12 +278,13 @@ unit's latencies in their own sections. At the ports it looks like this.
    * - ``tdd_strobe``
      - Its pin flop going from 0 to 1 starts the armed tone. A strobe while
        no tone is armed is ignored, and counted in STROBES_MISSED during a
-       run. The level is otherwise not used. The strobe must stay high for at
-       least 5 clk_a or 3 clk_b cycles. A rate switch from A to B leaves up to
-       half a clk_a period and two and a half clk_b periods between two clk_dp
-       edges (3.84 ns, or 3.80 ns with the 1,228.8 MHz clk_a), and a shorter
-       strobe that falls between them is never sampled. It then neither starts
-       a tone nor counts in STROBES_MISSED.
+       run. The level is otherwise not used. The strobe must stay high, and low
+       between pulses, for at least 5 clk_a or 3 clk_b cycles. A rate switch
+       from A to B leaves up to half a clk_a period and two and a half clk_b
+       periods between two clk_dp edges (3.84 ns, or 3.80 ns with the
+       1,228.8 MHz clk_a), and a shorter strobe that falls between them is
+       never sampled. It then neither starts a tone nor counts in
+       STROBES_MISSED.
    * - ``tone_data``, ``tone_valid``
      - Sample *n* of the tone is on the pins L_TONE + *n* edges after the
        strobe edge, with ``tone_valid`` = 1 and no gaps until the tone stops.
@@ -290,7 +292,9 @@ unit's latencies in their own sections. At the ports it looks like this.
        are the CORDIC outputs for the phase *n* x (F << 12) mod 2\ :sup:`32`.
        ``tone_data`` is 0 while ``tone_valid`` is 0.
    * - ``rf_lb_en``
-     - 1 from two edges after the strobe until the tone stops.
+     - 1 from two edges after the strobe. It falls ten edges before
+       ``tone_valid`` does, and stays 0 for a tone that an abort stops in its
+       start cycle.
    * - ``rf_lo_phase``
      - 0 from the tone's start, 1 from slot 0's end, 2 for a third capture.
        It keeps its last value after the tone stops. A deferred third capture
@@ -338,10 +342,12 @@ AHB-Lite slave
 ==============
 
 A transfer is accepted at the hclk edge where ``hsel``, ``htrans[1]`` and
-``hready`` are all 1. IDLE and BUSY transfers get a zero-wait OKAY. The slave
-takes word transfers only. A transfer with ``hsize`` other than 2, an unaligned
-address, an unmapped address or a write to a read-only register is answered
-ERROR and changes nothing. ERROR is the two-cycle AHB response: ``hreadyout`` =
+``hready`` are all 1. IDLE and BUSY transfers get a zero-wait OKAY. Whenever
+no transfer that the slave accepted is in its data phase, ``hsel`` = 0
+included, ``hreadyout`` = 1 and ``hresp`` = 0. The slave takes word transfers
+only. A transfer with ``hsize`` other than 2, an unaligned address, an
+unmapped address or a write to a read-only register is answered ERROR and
+changes nothing. ERROR is the two-cycle AHB response: ``hreadyout`` =
 0 and ``hresp`` = 1, then ``hreadyout`` = 1 and ``hresp`` = 1.
 
 .. list-table::
@@ -361,8 +367,9 @@ ERROR and changes nothing. ERROR is the two-cycle AHB response: ``hreadyout`` =
      - ``hreadyout`` = 0 until the bridge answers, then OKAY with the read
        data, or ERROR
    * - tone-table write
-     - one wait state to take ``hwdata`` and check the frequency word, then the
-       bridge as for any table access
+     - ERROR at once while BUSY = 1. Otherwise one wait state to take
+       ``hwdata`` and check the frequency word, then the bridge as for any
+       table access
 
 The back-to-back rule applies after every write, including a table write and a
 write answered ERROR, and to the next transfer whatever its address. So a
@@ -588,7 +595,8 @@ STATUS
    * - 11:8
      - CHAIN_FAIL
      - R
-     - the chains whose fit failed in the last run, cleared by START
+     - the chains whose fit failed in the last run (before the abort in an
+       aborted run), cleared by START
    * - 15:12
      - CHAIN
      - R

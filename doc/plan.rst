@@ -317,10 +317,11 @@ gives its states and timing.
 has it. Each is asserted at once in the other domains and released there
 through a reset synchronizer. Scan flops in ASAP7 have no asynchronous reset,
 so datapath and fabric registers reset synchronously, and only the
-reset synchronizers and the clock mux's flops reset asynchronously. The clock
-mux is reset only while both resets are asserted, so a reset of one domain
-alone never stops or cuts clk_dp. The clocks section lists the reset signals
-and which registers each one clears.
+reset synchronizers and the two-flop synchronizers (``iqc_sync``) reset
+asynchronously. The clock mux's flops take the mux reset as data on their own
+clocks. The clock mux is reset only while both resets are asserted, so a reset
+of one domain alone never stops or cuts clk_dp. The clocks section lists the
+reset signals and which registers each one clears.
 
 Either reset clears both ends of every handshake and of the bridge, and each
 side stays closed until it sees the other out of reset. The minimum length of

@@ -191,8 +191,9 @@ are all 1 (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY. Edge
      - ``hreadyout`` stays 0 until the clk_dp side answers, then OKAY with the
        read data, or ERROR
    * - TONE write
-     - one wait state to take ``hwdata``, then the frequency-word check, then
-       the bridge as for any table access
+     - ERROR at once while BUSY = 1. Otherwise one wait state to take
+       ``hwdata``, then the frequency-word check, then the bridge as for any
+       table access
 
 The back-to-back rule applies after every write, including one that was
 answered ERROR and a table write, and to every following transfer whatever its

@@ -277,18 +277,20 @@ Resets
 
 Each reset synchronizer asserts its output as soon as its input falls and
 releases it on the second rising edge of its clock after the input rises. Its
-two flops are the only ones besides the mux that reset asynchronously. Every
-other register resets synchronously, so a reset takes effect at the first edge
-of the register's clock while it is asserted.
+two flops and those of every two-flop synchronizer (``iqc_sync``) are the only
+ones that reset asynchronously. Every other register resets synchronously, so a
+reset takes effect at the first edge of the register's clock while it is
+asserted.
 
 What each reset does
 --------------------
 
 ``dp_rst_n`` alone asserts ``rst_dp_n`` and ``rst_dp_h_n`` at once. Every clk_dp
-register returns to reset at the next clk_dp edge, except the sequencer's
-applied-rate register and the clock-running divider, which need both resets.
-The fabric side sees the datapath in reset on its next edge. clk_dp keeps
-running at the applied rate.
+register returns to reset at the next clk_dp edge, and the sequencer's one edge
+later, because the sequencer registers its combined reset first. The exceptions
+are the sequencer's applied-rate register and the clock-running divider, which
+need both resets. The fabric side sees the datapath in reset on its next edge.
+clk_dp keeps running at the applied rate.
 
 ``hresetn`` alone resets every hclk register at the next hclk edge and asserts
 ``rst_h_dp_n`` one hclk edge later, through ``hresetn_held``, so the clk_dp units reset at their next edge as they do
@@ -314,27 +316,31 @@ the longest clk_dp pause, 3.4 ns, before the first clk_dp edge.
    * - Step while ``dp_rst_n`` is low
      - Time (ns)
      - Running total
-   * - first clk_dp edge, after a switch pause and one clk_b period
+   * - first clk_dp edge, after a switch pause and one clk_b period, which
+       clears every clk_dp register outside the sequencer
      - 4.8
      - 4.8
-   * - every clk_dp end of a handshake is cleared at that edge, and the cleared
-       toggle passes the fabric side's two-flop synchronizer
+   * - next clk_dp edge, at which the sequencer clears its ends of the done,
+       acknowledge, chain and missed-strobe crossings
+     - 1.4
+     - 6.2
+   * - the cleared ends pass the fabric side's two-flop synchronizers
      - 5.0
-     - 9.8
+     - 11.2
    * - the fabric side, in reset since its first edge, holds its end closed for
        one more cycle
      - 2.5
-     - 12.3
+     - 13.7
 
-Twice 12.3 ns is 24.6 ns, which the 32 ns minimum covers. For ``hresetn``, the
+Twice 13.7 ns is 27.4 ns, which the 32 ns minimum covers. For ``hresetn``, the
 fabric side resets at its first edge, ``rst_h_dp_n`` follows one hclk cycle later
 (2.5 ns), and it must stay asserted until the clk_dp side has cleared its ends
-(4.8 ns) and those cleared values have passed the fabric side's synchronizers
-(5.0 ns), 12.3 ns in all. Eight hclk
-cycles (20 ns) cover it with 7.7 ns to spare. Both resets together also need the mux handshake
-to finish while both are asserted, about 4 x 1.356 + 3 x 0.904 = 8.1 ns, and
-one clk_a edge after it to clear the applied rate, which the 20 ns of overlap
-that the two minimums give covers.
+(4.8 ns, and 1.4 ns more for the sequencer's) and those cleared values have
+passed the fabric side's synchronizers (5.0 ns), 13.7 ns in all. Eight hclk
+cycles (20 ns) cover it with 6.3 ns to spare. Both resets together also need
+the mux handshake to finish while both are asserted, about
+4 x 1.356 + 3 x 0.904 = 8.1 ns, and one clk_a edge after it to clear the
+applied rate, which the 20 ns of overlap that the two minimums give covers.
 
 Clock-running detector
 ======================

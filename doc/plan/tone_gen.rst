@@ -245,8 +245,7 @@ Stop
 the last one to enter the CORDIC. That sample is on the pins after edge
 *u* + 10, and after edge *u* + 11 ``tone_valid`` is 0 and ``tone_data`` is 0. A
 tone started at *s* and stopped at *u* therefore sends *u* - *s* - 1 samples.
-``tone_running`` falls at the same edge as ``tone_valid``, *u* + 11, so the
-sequencer can drop ``rf_lb_en`` with it.
+``tone_running`` falls at the same edge as ``tone_valid``, *u* + 11.
 
 ``tone_stop`` takes effect only while a tone is starting or running, and it
 wins over the start flop: a stop at *s* + 1 leaves the tone with no samples,
