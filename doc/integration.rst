@@ -539,10 +539,12 @@ The derivative (sign-off level ``iqc_rect``) is for a chip whose front end
 places the loopback decimation block east of the engine, so the block is a
 plain rectangle of 218.484 x 156.060 um (34,096.6 um2) instead of the L. Its
 function and every port's behaviour are ECO 2's cycle for cycle, with the
-same loopback bound D = 14 and SETTLE minimum of 20, and its clocks,
-constraints, port budgets and power goal are the low-power build's. Its RTL is
-ECO 2's patched copy synthesized afresh, so the hold-off is ordinary logic
-and all 33 spare clusters are free.
+same loopback bound D = 14 and SETTLE minimum of 20, except that it carries
+ECO 3, which sends the abort to clk_dp as a level (*Holsworthy-IQC ports and
+registers*, section Requests that meet). Its clocks, constraints, port
+budgets and power goal are the low-power build's. Its RTL is ECO 3's patched
+copy synthesized afresh, so the hold-off is ordinary logic and all 33 spare
+clusters are free.
 
 .. image:: layout_rect.png
    :width: 840

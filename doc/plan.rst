@@ -272,9 +272,16 @@ Crossings and resets
      - Scheme
    * - hclk
      - clk_dp
-     - START, ABORT
+     - START
      - toggle through a two-flop synchronizer, configuration held stable
        while BUSY and qualified by the start toggle
+   * - hclk
+     - clk_dp
+     - ABORT
+     - level through a two-flop synchronizer, set by the first ABORT while
+       BUSY and held until the done event clears BUSY. Levels before ECO 3
+       send the abort as a toggle, which a second ABORT while clk_dp is
+       stopped cancels.
    * - hclk
      - clk_dp
      - rate request
@@ -1407,12 +1414,13 @@ The rectangular derivative
 
 A second chip places the front end's loopback decimation block east of the
 engine rather than in its notch, so the block gets a plain rectangle (level
-``iqc_rect``). Its RTL is ECO 2's patched copy (``make eco2-copy``),
-synthesized afresh, so the strobe hold-off is ordinary logic and no spare cell
-is spent on it. Clocks, modes, constraints, port budgets, uncertainties, the
-48.0 mW power goal, the IR limit and macro budgets, routing layers, the
-spare-cell rule and every port-visible latency are the low-power build's, and
-the bench, model and cases are ECO 2's. Only the physical design is new. Its
+``iqc_rect``). Its RTL is ECO 3's patched copy (``make eco3-copy``), that is
+ECO 2's with the abort sent as a level. It is synthesized afresh, so the
+strobe hold-off is ordinary logic and no spare cell is spent on it. Clocks,
+modes, constraints, port budgets, uncertainties, the 48.0 mW power goal, the
+IR limit and macro budgets, routing layers, the spare-cell rule and every
+port-visible latency are the low-power build's, and the bench, model and cases
+are ECO 2's. Only the physical design is new. Its
 scripts are ``flow/rect/`` and ``flow/rect.mk``, and every other stage runs
 the low-power build's scripts.
 

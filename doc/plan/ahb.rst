@@ -4,7 +4,7 @@ AHB slave
 
 ``iqc_ahb`` is the block's 32-bit AHB-Lite slave. It runs on ``hclk_int``, holds
 the control, status and configuration registers, and contains the fabric ends
-of every crossing to clk_dp: the start and abort toggles, the rate request, the
+of every crossing to clk_dp: the start toggle, the abort and rate requests, the
 done event, the table bridge and the status synchronizers. Its flops use a
 synchronous reset on ``hrst_n`` (``hresetn``). ``dp_reset_h_n`` tells it that the
 datapath is in reset, and ``dp_clk_run`` that clk_dp is running.
@@ -228,7 +228,8 @@ BUSY as it stood before the write's last edge.
    * - START = 1, DP_RESET = 1 or DP_CLK_RUN = 0
      - refused, START_ERR set, BUSY stays 0
    * - ABORT = 1, BUSY = 1
-     - abort toggle sent, BUSY stays 1 until the done event
+     - abort request set and held until the done event clears BUSY. A
+       further ABORT has no effect
    * - ABORT = 1, BUSY = 0
      - ignored
 
@@ -301,9 +302,10 @@ bit changes at a time.
      - flips at an accepted START. The ``cfg_*`` outputs are the
        configuration registers, which cannot change while BUSY, so they are
        stable before the toggle is sent and until the done event
-   * - ``abort_toggle``
+   * - ``abort_request``
      - to clk_dp
-     - flips at an ABORT while BUSY
+     - level, set at the first ABORT while BUSY and cleared by the done event
+       that clears BUSY or by either reset
    * - ``rate_request``
      - to clk_dp
      - CTRL.RATE, a level
@@ -343,13 +345,13 @@ rate change. The sequencer sees ``hresetn`` through its own reset synchronizer
 and aborts any run, so no done event follows.
 
 While ``dp_reset_h_n`` is low the slave clears its ends of all handshakes
-(start, abort and bridge request toggles, done and acknowledge trackers, the
-missed-strobe count tracker), clears BUSY and sets ABORTED if BUSY was set,
-answers every table and PERF access ERROR and refuses START. A bridge access
-that is waiting when the datapath enters reset ends with ERROR. Register
-accesses still work. When ``dp_reset_h_n`` rises the slave opens again. A
-request sent before the sequencer has left its own reset is kept by the
-synchronizer and served once it has.
+(start and bridge request toggles, abort request, done and acknowledge
+trackers, the missed-strobe count tracker), clears BUSY and sets ABORTED if
+BUSY was set, answers every table and PERF access ERROR and refuses START. A
+bridge access that is waiting when the datapath enters reset ends with ERROR.
+Register accesses still work. When ``dp_reset_h_n`` rises the slave opens
+again. A request sent before the sequencer has left its own reset is kept by
+the synchronizer and served once it has.
 
 The minimum reset lengths are those of the specification: ``dp_rst_n`` low for
 at least 32 ns and ``hresetn`` low for at least 8 hclk cycles.

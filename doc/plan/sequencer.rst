@@ -102,10 +102,11 @@ Run control
      - waits for ``fit_done``, records ``fit_fail`` for the chain, then goes
        to GAP if chains remain and to END if not
    * - ABORT
-     - entered when the abort toggle arrives during a run. ``run_abort`` and,
-       if a tone runs, ``tone_stop`` are sent. The state waits until
-       ``tone_running``, ``capture_busy`` and ``fit_busy`` are all 0, then
-       goes to END marked aborted
+     - entered when the synchronized abort request is 1 in GAP, CHAIN, TONES
+       or SOLVE, or in IDLE in the cycle in which the start toggle arrives.
+       ``run_abort`` and, if a tone runs, ``tone_stop`` are sent. The state
+       waits until ``tone_running``, ``capture_busy`` and ``fit_busy`` are all
+       0, then goes to END marked aborted
    * - END
      - ``done_aborted`` and ``done_fit_fail`` are loaded. After 8 cycles
        ``done_toggle`` flips and the run returns to IDLE
@@ -384,10 +385,10 @@ Resets
 abort any run, one edge after they are seen, because their AND is registered
 once before it fans out: the units are reset with the sequencer, the tone and the
 captures stop, ``rf_lb_en`` falls and no done event is sent. Both clear the
-sequencer's ends of the start, abort, bridge and done handshakes. The
-synchronizers of the start, abort and bridge toggles are cleared by
+sequencer's ends of the start, bridge and done handshakes. The synchronizers
+of the start toggle, the abort request and the bridge toggle are cleared by
 ``rst_h_dp_n``, so after a fabric reset they show the fabric side's cleared
-toggles at once. The rate request synchronizer has no reset. The results table
+values at once. The rate request synchronizer has no reset. The results table
 keeps its contents, which are undefined for the aborted run. The applied rate
 is kept.
 
