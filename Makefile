@@ -97,6 +97,7 @@ $(addprefix early-,$(EARLY_LEVELS)): early-%:
 -include scripts/fast_checks.mk
 -include scripts/lp_checks.mk
 -include scripts/eco2_checks.mk
+-include scripts/eco3_checks.mk
 -include scripts/rect_checks.mk
 -include scripts/eco1_stops.mk
 -include scripts/bench_checks.mk
