@@ -6,8 +6,7 @@ endif
 
 .PHONY: abort-stopped-clock abort-stopped-clock-selftest
 
-# The test abort_stopped_clock comes with the copy's bench, from the ECO's bench patch. The bench
-# reads its cases from ECO 2's copy, so both copies are made first.
+# The test abort_stopped_clock comes with the copy's bench, from the ECO's bench patch.
 ABORT_DIR := $(ECO3)/checks/abort_stopped_clock
 ABORT_MODELS := tb/unit/kit_cells.v $(sort $(wildcard models/*.v))
 ABORT_SEEDS ?= 1-3
@@ -17,8 +16,7 @@ abort_bench_files = $(ABORT_MODELS) $$($(PYTHON) scripts/seed_regression.py file
 abort_runs = $(PYTHON) scripts/strobe_interval.py --bench $(1) --out $(2) --test abort_stopped_clock \
   --jobs $(ABORT_JOBS)
 
-$(ABORT_DIR)/obj/iqc_tb: $(ECO3_SRC)/design.json $(ECO3_RTL) $(call content,$(ABORT_MODELS) tools/checks.mk) \
-  | $(ECO2_SRC)/design.json
+$(ABORT_DIR)/obj/iqc_tb: $(ECO3_SRC)/design.json $(ECO3_RTL) $(call content,$(ABORT_MODELS) tools/checks.mk)
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@$(call bench_build,iqc_tb,$(@D),$(call abort_bench_files,$(ECO3_SRC)/rtl)) > $(ABORT_DIR)/build.log 2>&1 \
 	  || { tail -20 $(ABORT_DIR)/build.log; false; }

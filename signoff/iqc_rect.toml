@@ -38,7 +38,7 @@ max = 862
 figure = "bench_max_rate_apply_hclk_cycles"
 max = 7
 
-# ECO 2's hold-off run, outside the bench's twelve runs as for ECO 2
+# ECO 2's hold-off run and ECO 3's abort run, outside the bench's twelve runs as for ECO 2
 [[extra_bench]]
 top = "iqc_tb"
 files = [
@@ -51,7 +51,7 @@ files = [
   "build/eco3/src/tb/iqc_port_checker.sv",
   "build/eco3/src/tb/iqc_tb.sv"
 ]
-plusargs = ["+test=strobe_interval +seed=13"]
+plusargs = ["+test=strobe_interval +seed=13", "+test=abort_stopped_clock +seed=14"]
 
 # ECO 2's own fault, on the RTL that the derivative shares: the hold-off one edge short arms a
 # deferred third capture at tv + 13, while the last loopback sample is still due at tv + 14
@@ -60,3 +60,11 @@ name = "eco2_holdoff_short"
 patch = "tests/faults/eco2_holdoff_short.patch"
 command = "make strobe-interval-eco2 STROBE_ARGS='--seeds 13 --interval'"
 says = "CHECK strobe_interval FAIL"
+
+# ECO 3's own fault: the sequencer takes the abort only in the cycle in which it arrives and only in
+# an active run, so an ABORT that meets its run's start in one clk_dp cycle is lost
+[[fault]]
+name = "eco3_abort_same_cycle"
+patch = "tests/faults/eco3_abort_same_cycle.patch"
+command = "make abort-stopped-clock ABORT_SEEDS=1"
+says = "CHECK abort_stopped_clock FAIL"

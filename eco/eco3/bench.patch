@@ -2,6 +2,15 @@ ECO 3: the testbench's test abort_stopped_clock, ABORT while a switch to a held 
 
 --- a/tb/iqc_tb.sv
 +++ b/tb/iqc_tb.sv
+@@ -9,7 +9,7 @@
+   localparam int ERROR = 1;
+ 
+   // The ECO's cases are the patched copy's, and runs start in the project's root
+-  localparam string CASES = "build/eco2/src/tests/cases";
++  localparam string CASES = "build/eco3/src/tests/cases";
+   localparam real DP_SKEW = 0.01;
+   localparam real RESET_DRIVE_DELAY = 0.05;
+   localparam int STROBE_WIDTH = 4;
 @@ -29,6 +29,7 @@
    real  clk_b_phase;
    real  hclk_phase;
