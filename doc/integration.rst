@@ -269,8 +269,9 @@ Software changes the rate as the testbench does:
    run in progress then restarts from its first chain and first tone.
    If a third capture is deferred to the next strobe, the change waits for
    that strobe. With the strobes stopped, RATE_APPLIED then stays at the old
-   rate: write CTRL.ABORT, wait for the done interrupt, and start the run
-   again after the switch.
+   rate: write CTRL.ABORT, poll STATUS until BUSY = 0 and ABORTED = 1, and
+   start the run again after the switch. ``irq`` follows DONE only, so an
+   aborted run raises no interrupt.
 3. Wait a little longer than the clock-running detector's window of 16 hclk
    cycles and check that STATUS.DP_CLK_RUN is 1. A 0 means that the selected
    source clock is not running (see below).

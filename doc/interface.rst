@@ -543,8 +543,9 @@ ABORT bits are judged with BUSY as it stood before the write completes.
 * ABORT = 1 while BUSY = 1 ends the run at once. The tone stops and no further
   results entry or coefficient is written, except that an update already
   granted completes its 8 taps. BUSY clears and ABORTED sets when the done
-  event returns. A further ABORT before then has no effect. START and ABORT
-  together while BUSY abort the run and set START_ERR.
+  event returns. A further ABORT before then has no effect (level
+  ``iqc_rect``, with ECO 3). START and ABORT together while BUSY abort the run
+  and set START_ERR.
 * ABORT = 1 while BUSY = 0 has no effect.
 
 STATUS
@@ -777,14 +778,19 @@ Requests that meet
    * - ABORT and the run's own end
      - If the run ends before the abort reaches the datapath, the done event
        sets DONE and not ABORTED. Which of the two is seen is free.
-   * - ABORT and a START that waits for a stopped clk_dp
+   * - ABORT and a START that waits for a stopped clk_dp (``iqc_rect``)
      - The run ends aborted once clk_dp runs. BUSY clears and ABORTED sets,
        no tone is sent and no results entry or coefficient is written. The
        same holds whenever the abort reaches the datapath in the clk_dp cycle
        in which its run's start does.
-   * - ABORT written again while BUSY = 1
+   * - ABORT written again while BUSY = 1 (``iqc_rect``)
      - No further effect, also while clk_dp is stopped. The run ends aborted
        as for one ABORT, once clk_dp runs.
+   * - Either of the two rows above on a level without ECO 3
+     - The abort is lost and the run goes on to its end with DONE. Levels
+       ``iqc``, ``iqc_eco1``, ``iqc_fast``, ``iqc_lp`` and ``iqc_lp_eco2``
+       send the abort as a toggle, which a start in the same clk_dp cycle
+       consumes and a second ABORT while clk_dp is stopped cancels.
    * - Rate request during a run
      - RATE is stored at once and applied at the next idle point between
        tones, or after the chain's solve. A tone that is armed and not yet

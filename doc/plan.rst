@@ -280,8 +280,8 @@ Crossings and resets
      - ABORT
      - level through a two-flop synchronizer, set by the first ABORT while
        BUSY and held until the done event clears BUSY. Levels before ECO 3
-       send the abort as a toggle, which a second ABORT while clk_dp is
-       stopped cancels.
+       send the abort as a toggle, which a start in the same clk_dp cycle
+       consumes and a second ABORT while clk_dp is stopped cancels.
    * - hclk
      - clk_dp
      - rate request
@@ -1419,10 +1419,10 @@ ECO 2's with the abort sent as a level. It is synthesized afresh, so the
 strobe hold-off is ordinary logic and no spare cell is spent on it. Clocks,
 modes, constraints, port budgets, uncertainties, the 48.0 mW power goal, the
 IR limit and macro budgets, routing layers, the spare-cell rule and every
-port-visible latency are the low-power build's, and the bench, model and cases
-are ECO 2's. Only the physical design is new. Its
-scripts are ``flow/rect/`` and ``flow/rect.mk``, and every other stage runs
-the low-power build's scripts.
+port-visible latency are the low-power build's. The model and cases are
+ECO 2's, and the bench is ECO 2's with ECO 3's abort run. Only the physical
+design is new. Its scripts are ``flow/rect/`` and ``flow/rect.mk``, and every
+other stage runs the low-power build's scripts.
 
 Outline of the rectangle
 ========================
