@@ -29,7 +29,7 @@ ECO 3: the testbench's test abort_stopped_clock, ABORT while a switch to a held 
      end
    end
  
-@@ -3592,6 +3594,317 @@
+@@ -3592,6 +3594,320 @@
        $display("FIGURE rate_apply_hclk_cycles %0d", rate_apply_worst);
      endtask
  
@@ -85,9 +85,12 @@ ECO 3: the testbench's test abort_stopped_clock, ABORT while a switch to a held 
 +          poll_word(ADDR_RESULT + 12'(32 * e + 4 * w), value, resp);
 +          if (resp != OKAY)
 +            fail($sformatf("%s: results entry %0d word %0d read answered %0d", what, e, w, resp));
-+          else if (value !== abort_image[e][w] && changed++ == 0)
-+            fail($sformatf("%s: results entry %0d word %0d written after the abort, %h then %h", what, e, w,
-+                           abort_image[e][w], value));
++          else if (value !== abort_image[e][w]) begin
++            if (changed == 0)
++              fail($sformatf("%s: results entry %0d word %0d written after the abort, %h then %h", what, e, w,
++                             abort_image[e][w], value));
++            changed = changed + 1;
++          end
 +        end
 +      if (changed > 1)
 +        fail($sformatf("%s: %0d results words written after the abort", what, changed));
@@ -347,7 +350,7 @@ ECO 3: the testbench's test abort_stopped_clock, ABORT while a switch to a held 
      task run_test();
        case (test_name)
          "workload": test_workload();
-@@ -3608,6 +3921,7 @@
+@@ -3608,6 +3924,7 @@
          "heldclock": test_heldclock();
          "rate_drop": test_rate_drop();
          "strobe_interval": test_strobe_interval();
