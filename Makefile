@@ -54,8 +54,8 @@ clean:
 # Continuous integration: the sign-off command's function checks, those of the patched copies of
 # ECO 1, the grade, the low-power build and ECO 2, the model's tests, the flow through global
 # placement with equivalence, the floorplan check, and the early sign-off run, for the release,
-# the grade, the low-power build and the rectangular derivative. The derivative's design and bench
-# are ECO 2's copy, whose bench runs once, in ECO 2's step.
+# the grade, the low-power build and the rectangular derivative, whose design and bench are
+# ECO 3's copy.
 # The system interpreter, which has NumPy and gets pytest from the distribution
 PYTHON ?= /usr/bin/python3
 
@@ -72,7 +72,8 @@ ci:
 	signoff run signoff/iqc_lp.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_lp
 	$(MAKE) eco2-copy
 	signoff run signoff/iqc_lp_eco2.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_eco2
-	signoff run signoff/iqc_rect.toml --only lock,design -j 8 --out $(BUILD)/signoff/ci_rect
+	$(MAKE) eco3-copy
+	signoff run signoff/iqc_rect.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_rect
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
 	$(MAKE) place equivalence check-floorplan check-floorplan-selftest
 	$(MAKE) fast-place $(EQUIVALENCE)/fast_placed.pass
@@ -106,7 +107,7 @@ $(addprefix early-,$(EARLY_LEVELS)): early-%:
 -include scripts/idle_power.mk
 
 # Sign-off of the six levels: every group on the final layouts of the release, ECO 1, the grade,
-# the low-power build, ECO 2 on it and the rectangular derivative, then the project's own checks
+# the low-power build, ECO 2 on it and the rectangular derivative with ECO 3, then the project's own checks
 # and the mode-switch simulation on each
 # database where their make includes are present. These run whatever the verdicts, and the target
 # fails with any of them.
@@ -134,4 +135,5 @@ signoff: $(SYNTH_DIR)/synth.v $(FINAL_DIR)/final.def $(FINAL_DIR)/$(DESIGN).gds 
 	  $(MAKE) strobe-interval-eco2 || status=1; $(MAKE) tone-gen-holdoff || status=1; \
 	  $(MAKE) holdoff-resets-eco2 || status=1;) \
 	$(if $(wildcard scripts/rect_checks.mk),$(MAKE) checks-rect || status=1; $(MAKE) mode-switch-rect || status=1;) \
+	$(if $(wildcard scripts/eco3_checks.mk),$(MAKE) abort-stopped-clock || status=1;) \
 	exit $$status

@@ -850,3 +850,72 @@ capture write of about 150 um between registers, and found them sound.
        simulation.
      - ``clock_phase`` of ``make checks-rect``; ``make mode-switch-rect``
      - fixed in the documents
+
+ECO 3: abort as a level
+=======================
+
+ECO 3 sends the abort from hclk to clk_dp as a level, set by the first ABORT
+while BUSY = 1 and held until the done event clears BUSY, and the sequencer
+acts on it in every active state and in the IDLE cycle that takes the start.
+The change was reviewed against the statement of work, the specification and
+the patched RTL by working cases cycle by cycle and with a review bench of its
+own, which ended the run aborted on ECO 3's copy and failed on ECO 2's. It
+found no fault in the RTL and three in the documents and the tests, each
+fixed before the derivative was laid out again.
+
+Cases that did not fail: a stale ABORT written while the run was already in
+END or IDLE with the done event in flight, and in the done event's own hclk
+cycle, followed by a START as soon as BUSY fell (the new run was never
+aborted); the abort level frozen at 1 in the stopped synchronizer after an
+aborted run, followed by a START (both synchronizers shift together, so the
+level reads 0 when the start shows); each reset alone and both in five phases
+of an aborted run; START and ABORT in one write; ABORT against a rate restart.
+The level's fall comes at least one hclk cycle (2.5 ns) before the next
+start's toggle, against a crossing bound of 0.9 ns, so the clk_dp side never
+sees the new start with the old level. That ordering was reasoned, not
+simulated, since RTL simulation has no metastability.
+
+The start term of ``go_abort`` only ends such a run one cycle sooner, because
+the level is still 1 in GAP. It keeps a strobe in that one cycle out of
+STROBES_MISSED, so a mutant without it is expected to survive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The ports document's new rows for an ABORT meeting a waiting START
+       and for a repeated ABORT read as true of every level, but on ECO 2's
+       copy, as on the release, STATUS stays 0x1051 with the run in TONES
+       2 us after clk_b starts.
+     - moderate
+     - The rows and the CTRL sentence name ``iqc_rect``, and a row gives the
+       outcome on the five levels without ECO 3. The README and the releases
+       document name those levels.
+     - ``make abort-stopped-clock-selftest`` (fails on ECO 2's RTL)
+     - fixed in the documents
+   * - E2
+     - The integration notes' rate-switch steps told software to wait for the
+       done interrupt after an ABORT. ``irq`` follows DONE only, so with
+       IRQ_EN = 1 an aborted run reads STATUS 0x90 and ``irq`` stays 0.
+     - moderate
+     - The step polls STATUS until BUSY = 0 and ABORTED = 1 and says that an
+       aborted run raises no interrupt.
+     - none; the design is unchanged
+     - fixed in the documents
+   * - E3
+     - Nothing in the project wrote ABORT while clk_dp was stopped, so both
+       cases passed the bench on ECO 2's copy.
+     - moderate
+     - ECO 3's bench patch adds the run ``abort_stopped_clock`` (case 1 from
+       each rate, case 2 with ABORTs 2, 7 and 60 hclk cycles apart from each
+       rate), and the derivative's sign-off plants ``eco3_abort_same_cycle``.
+     - ``make abort-stopped-clock`` and its self-test; sign-off's faults on
+       ``iqc_rect``
+     - fixed

@@ -1,11 +1,11 @@
-# ECO 3 on ECO 2's RTL: the abort request as a level. Its patched copy and synthesis, which the
-# rectangular derivative lays out.
+# ECO 3 on ECO 2's RTL: the abort request as a level. Its patched copy, which the rectangular
+# derivative lays out.
 
 ECO3 := $(BUILD)/eco3
 ECO3_SRC := $(ECO3)/src
 ECO3_PATCHES := $(sort $(wildcard eco/eco3/*.patch))
 
-.PHONY: eco3-copy eco3-synth
+.PHONY: eco3-copy
 
 eco3-copy: $(ECO3_SRC)/design.json
 
@@ -20,9 +20,3 @@ $(ECO3_SRC)/design.json: $(call content,$(ECO1_PATCHES) $(LP_PATCHES) $(ECO2_PAT
 
 ECO3_RTL := $(addprefix $(ECO3_SRC)/,$(RTL_FILES))
 $(ECO3_RTL): $(ECO3_SRC)/design.json ;
-
-eco3-synth: $(ECO3)/synth/synth.v
-
-$(ECO3)/synth/synth.v: RTL_FILES = $(ECO3_RTL)
-$(ECO3)/synth/synth.v: $(ECO3_SRC)/design.json $(call content,$(LP_CONSTRAINTS) tools/synth.tcl)
-	@$(call synthesize,$(ECO3)/synth)

@@ -38,7 +38,9 @@ $(eval $(call stage_rules,$(RECT),$(ECO3_RTL),$(RECT_SETTINGS),$(LP_CONSTRAINTS)
 RECT_FINAL := $(call final_files,$(RECT_FINAL_DIR))
 RECT_CORNER_TIMING := $(call corner_reports,$(RECT_FINAL_DIR))
 $(RECT_SYNTH)/synth.v: RTL_FILES = $(ECO3_RTL)
-$(RECT_SYNTH)/synth.v: $(ECO3_SRC)/design.json
+# The copy's RTL enters through its checksums, so that a new copy with the same RTL, as after a
+# change of the bench patch, redoes no synthesis and no layout.
+$(RECT_SYNTH)/synth.v: | $(ECO3_SRC)/design.json
 
 # Spare cell clusters on the stitched placement, which the level's clock tree reads
 $(RECT_PLACE)/spares.odb $(RECT_PLACE)/spares.def $(RECT_PLACE)/reports/spares.txt &: $(RECT_PLACE)/placed.odb \
