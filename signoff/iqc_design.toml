@@ -47,7 +47,7 @@ reason = "the hclk copy of hresetn asserts the clk_dp reset synchronizer and the
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.start_toggle", "u_ahb.abort_toggle", "u_ahb.bridge_req_toggle", "u_ahb.rate_request", "u_sequencer.bridge_ack_toggle", "u_sequencer.done_toggle", "u_fit.lock_req", "u_coef_store.grant", "u_fit.update_done_toggle", "u_clocks.u_clock_monitor.divider[2]"]
+from = ["u_ahb.start_toggle", "u_ahb.abort_*", "u_ahb.bridge_req_toggle", "u_ahb.rate_request", "u_sequencer.bridge_ack_toggle", "u_sequencer.done_toggle", "u_fit.lock_req", "u_coef_store.grant", "u_fit.update_done_toggle", "u_clocks.u_clock_monitor.divider[2]"]
 reason = "toggle and level handshakes between hclk and clk_dp, each through a two-flop synchronizer"
 
 [[crossing]]

@@ -49,6 +49,14 @@ set width [expr {ceil($aspect_ratio * $height / (2*$site_width)) * 2*$site_width
 puts [format "outline: cells %.1f um2 (placed %.1f um2 with growth and spares), macros %.1f um2, core %.1f um2 at %.0f%%, die %.3f x %.3f um = %.1f um2" \
   $cell_area $placed_area $macro_area $core_area [expr {100 * $target_utilization}] $width $height [expr {$width * $height}]]
 
+# Frozen outline
+if {[info exists frozen_die_size]} {
+  lassign $frozen_die_size width height
+  set frozen_core [expr {($width - 2*$m) * ($height - 2*$m)}]
+  puts [format "outline: frozen at %.3f x %.3f um = %.1f um2, core %.1f um2 at %.1f%%" \
+    $width $height [expr {$width * $height}] $frozen_core [expr {100 * ($placed_area + $macro_area) / $frozen_core}]]
+}
+
 initialize_floorplan -site $site -die_area [list 0 0 $width $height] \
   -core_area [list $m $m [expr {$width - $m}] [expr {$height - $m}]]
 source $platform/openRoad/make_tracks.tcl

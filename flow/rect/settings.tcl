@@ -6,6 +6,10 @@ source flow/lp/settings.tcl
 # Floorplan
 # The spare clusters take about 1% of the cell area, and the rectangle is sized with them.
 set spare_area_share 0.01
+# The outline is frozen where the 54% rule put it at the level's RTL freeze, on ECO 2's netlist,
+# so that a later change of the RTL keeps the die and its pins. Synthesis of ECO 3's copy came
+# out 1.4% larger, and the rule would have grown the die with it.
+set frozen_die_size {218.484 156.060}
 # Results table and its halo under the bank band
 set south_band_least 48.0
 # The east strip holds the clock root, the loopback registers and the capture's packing, the tone
