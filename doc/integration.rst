@@ -90,7 +90,10 @@ specification, section Clocks and modes.
 * ``clk_a`` and ``clk_b`` come from the two outputs of the sample PLL. They are
   asynchronous to each other and to ``hclk``. The clock mux hands over between
   them with a handshake on both, so a switch to a held clock stops clk_dp until
-  that clock starts (see Rate switch).
+  that clock starts (see Rate switch). Every level but ``iqc_rect`` can then
+  lose an ABORT (*Holsworthy-IQC ports and registers*, section Requests that
+  meet), so with those levels both clocks must keep running whenever software
+  may change the rate.
 * ``hclk`` is the fabric clock and must be the clock of the AHB master and of
   the correctors that use the coefficient port.
 * ``scan_clk`` is used in shift only and may be held low otherwise.
@@ -576,9 +579,9 @@ from the low-power build and ECO 2:
   the L's. The pin names and directions are unchanged.
 * The clock pins are at the middle of the east edge. The floorplan keeps
   every clk_dp sink within 250 um of them, so both west corners hold no
-  cells. clk_dp insertion is 284.7 ps at SS and skew 23.8 ps, against 250.2
+  cells. clk_dp insertion is 278.4 ps at SS and skew 22.7 ps, against 250.2
   and 21.0 ps in the L, and the shortest clk_a low phase at the sinks is
-  420.9 ps (rect_01). A chip that balances its own clocks against the block
+  419.7 ps (rect_02). A chip that balances its own clocks against the block
   must take the derivative's Liberty views, whose clock latency is its own.
 * ``make views-rect`` writes the views into ``build/rect/views``, and
   ``make views-readback-rect`` reads them back as for the other levels.

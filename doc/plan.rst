@@ -1457,6 +1457,12 @@ The bank band (two rows of 42.12 um) and the results table under it
 (46.8 um with its halo) need at least 133.4 um of height, well under the
 156.06 um that the area gives, so the area sets the outline.
 
+The outline is frozen at these figures, which ECO 2's netlist gave at the
+level's RTL freeze, so that a change of the RTL keeps the die and the pins.
+ECO 3's netlist has 6,880.4 um2 of synthesized cells, which fill the frozen
+core to 54.4% (floorplan log of record rect_02), inside the floorplan check's
+54% +- 2.
+
 Floorplan of the rectangle
 ==========================
 
@@ -1537,7 +1543,8 @@ way. The estimate above is therefore about 30 ps short for this tree, whose
 latest sinks are the capture unit's read registers in the bank channels
 rather than the farthest flops. The trial is still 58.8 ps under the limit,
 more than the 30 ps at which clk_dp logic would have had to move, and the
-routed tree has 284.7 ps of insertion and 23.8 ps of skew (record rect_01).
+routed tree has 278.4 ps of insertion and 22.7 ps of skew on ECO 3's netlist
+(record rect_02).
 
 The clock-phase floor stays 419.1 ps. It is the release's own shortest clk_a
 low phase at the clk_dp sinks at SS, and it is held so that no later tree

@@ -3,10 +3,11 @@ Releases
 ========
 
 Holsworthy-IQC is handed to chip integration as a flat hard block with its top
-``iqc_top``, at up to five sign-off levels: the release (``iqc``), ECO 1 on
+``iqc_top``, at up to six sign-off levels: the release (``iqc``), ECO 1 on
 the release's routed database (``iqc_eco1``), the 1,228.8 MHz grade
-(``iqc_fast``), the low-power build (``iqc_lp``) and ECO 2 on the low-power
-build's routed database (``iqc_lp_eco2``). A release is one commit. A fresh
+(``iqc_fast``), the low-power build (``iqc_lp``), ECO 2 on the low-power
+build's routed database (``iqc_lp_eco2``) and the rectangular derivative
+(``iqc_rect``). A release is one commit. A fresh
 clone of it, with an empty ``HOME`` on 15 cores, rebuilds every level from the
 RTL to the GDS with ``make signoff SIGNOFF_FLAGS=--release``, and then writes
 the views and the pictures. With ``--release`` a pending item fails its
@@ -486,3 +487,31 @@ integration notes' section The rectangular derivative gives, and its views
 are in ``build/rect/views``. Its ports behave as ECO 2's, so the front end
 must return every loopback sample within D = 14 clk_dp edges, and SETTLE_A
 and SETTLE_B must be at least 20.
+
+ECO 3 after release 1.6
+=======================
+
+ECO 3 is not a release. It sends the abort from the AHB slave to the
+sequencer as a level held until the done event, in place of a toggle
+(*Holsworthy-IQC ports and registers*, section Requests that meet). On a level
+without it an ABORT written while BUSY = 1 is lost when a switch to a held
+source clock has stopped clk_dp and either a START waits beside the abort,
+whose toggle the start then consumes in the same clk_dp cycle, or a second
+ABORT cancels the toggle. The run then goes on to DONE.
+
+Only the rectangular derivative carries ECO 3. Its database was laid out
+again from ECO 3's copy and signed off at commit c822832 (``rect_02``), with
+the outline and pins of release 1.6. These databases are frozen and keep the fault, so with them both source
+clocks must keep running whenever software may change the rate, as the
+integration notes of releases 1.0 to 1.6 asked:
+
+* ``iqc``, ``iqc_eco1``, ``iqc_fast`` and ``iqc_lp``, as in releases 1.0 to
+  1.6;
+* ``iqc_lp_eco2``, whose metal-only database keeps the low-power build's
+  sequencer and slave;
+* ``iqc_rect`` as tagged ``v1.6`` (``final.odb`` sha256 c183d434...).
+
+For chip integration, the derivative's views and timing change with its new
+database (``make views-rect``), while its pins, outline and constraints are
+those of release 1.6.
+

@@ -1908,15 +1908,17 @@ Not covered in ECO 2
 The rectangular derivative
 ==========================
 
-The derivative's RTL, bench, model and cases are ECO 2's patched copy, so
-its sign-off configuration names ECO 2's ``design.json`` and runs the same
-twelve bench runs, the same extra ``strobe_interval`` run and the same planted
-fault (``eco2_holdoff_short``). Its gate-level runs, coverage and mutants are
-its own, on its own synthesis, which equals ECO 2's byte for byte. Everything
-that runs on ECO 2's RTL alone covers the derivative too: the strobe-interval
-sweep, the hold-off's tone generator bench and reset runs, the seed regression
-of bench_02 and the proofs of proofs_02 and proofs_03. CI runs the bench once, in ECO 2's
-step, and checks the derivative's lock and design in a step of its own.
+The derivative's RTL, bench, model and cases are ECO 3's patched copy, that
+is ECO 2's with the abort sent as a level and the run ``abort_stopped_clock``
+(section ECO 3: abort as a level). Its sign-off configuration names that
+copy's ``design.json`` and runs the twelve bench runs, the extra runs
+``strobe_interval`` and ``abort_stopped_clock`` and the planted faults
+``eco2_holdoff_short`` and ``eco3_abort_same_cycle``. Its gate-level runs,
+coverage and mutants are its own, on its own synthesis. What runs on ECO 2's
+RTL alone (the strobe-interval sweep, the hold-off's tone generator bench and
+reset runs, the seed regression of bench_02 and the proofs of proofs_02 and
+proofs_03) was not run again on ECO 3's copy, whose change is confined to the
+abort's crossing. CI runs the derivative's bench in a step of its own.
 
 The derivative's own checks are those of its layout. ``make checks-rect``
 runs the project's checks on its final database with the rectangle's
@@ -1927,6 +1929,49 @@ check-floorplan-rect-selftest`` show each new rule failing on a damaged copy:
 a pin on the wrong edge or out of order, a clk_dp flop moved into the
 northwest corner (292.6 um from the clock pins), a spare cluster taken out or
 moved, and a phase floor that the tree cannot meet.
+
+ECO 3: abort as a level
+=======================
+
+ECO 3's bench patch adds the run ``abort_stopped_clock`` and a held clk_a
+beside the held clk_b. The run works the two cases of the ports document's
+section Requests that meet, each from both rates, with the case ``minimal``
+(TONE_COUNT 8, one chain).
+
+* An ABORT that meets a waiting START. A rate write to the held clock stops
+  clk_dp, START is taken while DP_CLK_RUN still reads 1, and ABORT follows
+  16 hclk cycles later. DP_CLK_RUN must fall within 16 hclk cycles of the
+  START, so the START has waited for the stopped clock.
+* A repeated ABORT. A run starts two tones, the strobes stop, a rate write to
+  the held clock stops clk_dp, and two ABORTs follow 2, 7 or 60 hclk cycles
+  apart while DP_CLK_RUN reads 0.
+
+In each of the eight trials the held clock then starts with the strobes on.
+STATUS must show BUSY = 0 and ABORTED = 1 within 24 hclk cycles (10 to 14 were
+measured), with DONE, START_ERR and CHAIN at 0. For 2,000 clk_dp cycles after
+that no tone may start, ``irq`` must stay low, and the results entries, the
+coefficient valid bits and ``coef_ready`` must be as they were.
+
+``make abort-stopped-clock`` runs seeds 1 to 3 on ECO 3's copy (the seed moves
+the START between hclk edges 9 and 14), and ``make
+abort-stopped-clock-selftest`` runs the same bench on ECO 2's RTL, where every
+trial fails with STATUS 0x1051 50 hclk cycles after the clock starts and the
+run goes on to DONE with new coefficients. The planted fault
+``eco3_abort_same_cycle`` makes the sequencer take the abort only in the cycle
+in which it arrives and only in an active run. Both trials of the first case
+catch it.
+
+Not covered in ECO 3:
+
+* The run uses one case at the nominal clock periods, and no reset while the
+  abort waits.
+* A sequencer without the start term of ``go_abort`` passes the run, because
+  the held level still ends the run one cycle later in GAP. The only
+  difference at the ports is a strobe in that cycle counting in
+  STROBES_MISSED, which no run places.
+* That the level's fall reaches clk_dp before the next run's start rests on
+  reasoning (*Holsworthy-IQC design review*, section ECO 3: abort as a level),
+  since the simulator has no metastability.
 
 What the bench does not check
 =============================
@@ -1940,8 +1985,7 @@ What the bench does not check
   such an entry before its tone's result arrives, so for those polls alone an
   unknown ``hrdata`` is not an error.
 * The tone table is taken to keep its contents through either reset, as a
-  macro without a reset does. The specification says this of the results
-  table only.
+  macro without a reset does.
 * The exact write cycles of a coefficient update are not visible at the ports,
   so the resets of the coef_update run are placed by time from ``coef_ready``
   falling, as the undisturbed update measured it.

@@ -72,3 +72,6 @@ proofs_03,model-checker proofs at ac0273e: 16 of 16 verdicts as expected with mu
 release_1.6,release run at f105447 (--release; tagged v1.6): six levels SIGNOFF PASS; clock_phase missed on iqc_lp and iqc_lp_eco2 (iqc_rect row),func_A,26.0,0.0,17.9,81 congested gcells,0,52846 (placed cells; 54.7%),runs/release_1.6.rst
 release_1.6,release run at f105447 (--release; tagged v1.6): six levels SIGNOFF PASS; clock_phase missed on iqc_lp and iqc_lp_eco2 (iqc_rect row),func_B,271.1,0.0,17.9,81 congested gcells,0,52846 (placed cells; 54.7%),runs/release_1.6.rst
 release_1.6,release run at f105447 (--release; tagged v1.6): six levels SIGNOFF PASS; clock_phase missed on iqc_lp and iqc_lp_eco2 (iqc_rect row),shift,426.9,0.0,17.9,81 congested gcells,0,52846 (placed cells; 54.7%),runs/release_1.6.rst
+rect_02,routed database of the rectangular derivative with ECO 3 (outline frozen at release 1.6's): SIGNOFF PASS (29 passed); the first database failed crossings only,func_A,22.8,0.0,17.7,55 congested gcells,0,55737 (placed cells; 55.3%),runs/rect_02.rst
+rect_02,routed database of the rectangular derivative with ECO 3 (outline frozen at release 1.6's): SIGNOFF PASS (29 passed); the first database failed crossings only,func_B,314.8,0.0,17.7,55 congested gcells,0,55737 (placed cells; 55.3%),runs/rect_02.rst
+rect_02,routed database of the rectangular derivative with ECO 3 (outline frozen at release 1.6's): SIGNOFF PASS (29 passed); the first database failed crossings only,shift,313.6,0.0,17.7,55 congested gcells,0,55737 (placed cells; 55.3%),runs/rect_02.rst

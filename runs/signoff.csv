@@ -113,17 +113,17 @@ iqc_rect,bench_set_read_cycles,1024
 iqc_rect,bench_short_strobe_lost_phases,14
 iqc_rect,bench_strobe_to_tone_cycles,12
 iqc_rect,bench_strobes_missed,4
-iqc_rect,cell_area_um2,7314.45
+iqc_rect,cell_area_um2,7517.55
 iqc_rect,core_area_um2,33292.3
 iqc_rect,die_area_um2,34096.6
 iqc_rect,excepted_endpoints,1092
 iqc_rect,exceptions,35
-iqc_rect,hold_slack_ns,0.017321
-iqc_rect,logic_power_mw,9.37982
+iqc_rect,hold_slack_ns,0.01709
+iqc_rect,logic_power_mw,9.62476
 iqc_rect,max_delays_ns,0.9
 iqc_rect,period_ns,0.9042
-iqc_rect,power_mw,44.5962
-iqc_rect,setup_slack_ns,0.030915
-iqc_rect,synth_cells,44366
-iqc_rect,timed_endpoints,47416
-iqc_rect,wire_length_um,350157
+iqc_rect,power_mw,44.8428
+iqc_rect,setup_slack_ns,0.032317
+iqc_rect,synth_cells,47727
+iqc_rect,timed_endpoints,47410
+iqc_rect,wire_length_um,359918
