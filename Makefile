@@ -75,14 +75,11 @@ ci:
 	$(MAKE) eco3-copy
 	signoff run signoff/iqc_rect.toml --only lock,design,bench -j 8 --out $(BUILD)/signoff/ci_rect
 	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
-	$(MAKE) place equivalence check-floorplan check-floorplan-selftest
-	$(MAKE) fast-place $(EQUIVALENCE)/fast_placed.pass
-	$(MAKE) lp-place $(EQUIVALENCE)/lp_placed.pass
-	$(MAKE) rect-place $(EQUIVALENCE)/rect_placed.pass check-floorplan-rect
 	$(MAKE) -k -j4 -Otarget early-runs
 
-# Sign-off's early run on each level's placed DEF. The four run side by side, since each spends
-# minutes on one thread, and each writes to a folder of its own.
+# Sign-off's early run on each level's placed DEF, after the level's placement, its proof against
+# the RTL and its floorplan checks. The four levels run side by side, since their stages and early
+# runs spend minutes on one thread, and each writes to folders of its own.
 EARLY_LEVELS := iqc iqc_fast iqc_lp iqc_rect
 early_def.iqc := $(PLACE_DIR)/placed.def
 early_def.iqc_fast := $(FAST_PLACE)/placed.def
@@ -90,6 +87,10 @@ early_def.iqc_lp := $(LP_PLACE)/placed.def
 early_def.iqc_rect := $(RECT_PLACE)/placed.def
 .PHONY: early-runs $(addprefix early-,$(EARLY_LEVELS))
 early-runs: $(addprefix early-,$(EARLY_LEVELS))
+early-iqc: place equivalence check-floorplan check-floorplan-selftest
+early-iqc_fast: fast-place $(EQUIVALENCE)/fast_placed.pass
+early-iqc_lp: lp-place $(EQUIVALENCE)/lp_placed.pass
+early-iqc_rect: rect-place $(EQUIVALENCE)/rect_placed.pass check-floorplan-rect
 $(addprefix early-,$(EARLY_LEVELS)): early-%:
 	signoff run signoff/$*.toml --early $(early_def.$*) --out $(BUILD)/signoff/early_$*
 -include scripts/checks.mk
