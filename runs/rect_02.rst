@@ -48,7 +48,11 @@ Signed-off database
 
    SIGNOFF PASS iqc_rect: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-``final.odb`` sha256 70710fb5..., GDS 8312867c...
+``final.odb`` sha256 70710fb5..., GDS 8312867c... A fresh clone of commit
+2c618a5 with an empty ``HOME`` rebuilt every level with ``make signoff
+SIGNOFF_FLAGS=--release`` to the same ``final.odb``, and the five older
+levels' databases unchanged (13b4c0e0..., f3f4859b..., 67129763...,
+c96e3b46..., 8b8a3caf...).
 
 .. list-table::
    :header-rows: 1
