@@ -501,9 +501,10 @@ ABORT cancels the toggle. The run then goes on to DONE.
 
 Only the rectangular derivative carries ECO 3. Its database was laid out
 again from ECO 3's copy and signed off at commit c822832 (``rect_02``), with
-the outline and pins of release 1.6. These databases are frozen and keep the fault, so with them both source
-clocks must keep running whenever software may change the rate, as the
-integration notes of releases 1.0 to 1.6 asked:
+the outline and pins of release 1.6. The databases below are frozen and keep
+the fault, so with them both source clocks must keep running whenever
+software may change the rate, as the integration notes of releases 1.0 to
+1.6 asked:
 
 * ``iqc``, ``iqc_eco1``, ``iqc_fast`` and ``iqc_lp``, as in releases 1.0 to
   1.6;
